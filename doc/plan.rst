@@ -252,3 +252,62 @@ it writes the bits selected by ``wmask_in``. A read of a word that is written
 at the same edge returns X. A bench can make one bit of one macro stuck
 through variables of the package ``fakeregfile_fault`` in the same file, to
 show a BIST failure.
+
+Clocks, resets and modes
+------------------------
+
+``clk`` runs the queues, scoreboards, merger, lanes and the BIST controller.
+``ring_clk`` is a 100 MHz clock, asynchronous to ``clk``, and runs only the
+ring and the ring side of the crossings. Nothing else crosses between them.
+
+========== ================================================ =========================
+Mode       Static pins                                      Clocks
+========== ================================================ =========================
+``func``   ``test_mode`` 0, ``scan_en`` 0, ``mbist_mode`` 0 ``clk`` 1017.25 ps,
+                                                            ``ring_clk`` 10 ns
+``bist``   ``test_mode`` 0, ``scan_en`` 0, ``mbist_mode`` 1 ``clk`` 1017.25 ps,
+                                                            ``ring_clk`` 10 ns
+``shift``  ``test_mode`` 1, ``scan_en`` 1                   ``clk`` 10 ns,
+                                                            ``ring_clk`` 10 ns
+========== ================================================ =========================
+
+Each reset is asserted asynchronously and released through a two-stage
+synchroniser (``isu_reset_sync``) in its own domain, which ``test_mode``
+bypasses so that scan controls every flip-flop. The lanes take the
+synchronised core reset from the top.
+
+Crossings
+~~~~~~~~~
+
+Configuration goes from the ring to the core, and status from the core to
+the ring, each through ``isu_cdc_handshake``: a holding register with no
+reset, a request level that is synchronised into the other domain, and an
+acknowledge level that is synchronised back. The sender loads the holding
+register only while its request and the synchronised acknowledge are both
+low, so the holding register never changes while the other side may sample
+it, whatever either reset does. The raw ``rst_n`` is also synchronised into
+the ring domain, as the ring's view of a core reset. ``mbist_start`` is
+synchronised into the core domain.
+
+Test
+----
+
+Every flip-flop is on a scan chain. Chains hold at most 400 flip-flops, lie
+within 10% of each other in length and never mix the two clocks. Each lane
+has four chains, and the top has ten chains of ``clk`` flip-flops and one of
+``ring_clk`` flip-flops (see the interface document for the port map).
+Flip-flops are swapped for scan flip-flops after the floorplan and stitched
+by placement after a first global placement, so the RTL has the scan ports
+but no chains. Clock gates are the ``isu_clock_gate`` wrapper, whose test
+enable is ``test_mode``.
+
+Memory BIST
+~~~~~~~~~~~
+
+The controller sits in the top, at the north end of the west column, and
+broadcasts one operation per cycle to all 64 collars: write or read, word
+address and pattern. March C- is ten operations per word, so one background
+over 64 words takes 640 cycles and the two backgrounds 1,280. With the
+synchroniser on ``mbist_start`` and the pipeline to the collars the run takes
+about 1,290 cycles against the limit of 15,000. Each collar compares read data
+with the pattern and keeps a sticky fail bit, which the ring reads.
