@@ -1,0 +1,8 @@
+# Jinzhou-ISU build: synthesis, layout and checks of the lane and the top
+
+include flow/common/common.mk
+include tools/tools.mk
+include flow/isu_lane/isu_lane.mk
+-include flow/isu/isu.mk
+
+.DEFAULT_GOAL := ci-lane

@@ -1,0 +1,50 @@
+# Kit, libraries and run settings shared by the lane and top flows
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+THREADS ?= 4
+BUILD_DIR := build
+export FLOW_HOME PLATFORM_DIR THREADS
+
+# physical views
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+             $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+MACRO_NAME := fakeregfile_64x64
+MACRO_LEF := $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
+MACRO_LIB := $(LIB_DIR)/$(MACRO_NAME).lib
+SITE := asap7sc7p5t
+TAP_CELL := TAPCELL_ASAP7_75t_L
+SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+export TECH_LEF CELL_LEFS MACRO_NAME MACRO_LEF MACRO_LIB SITE TAP_CELL SET_RC_TCL RCX_RULES
+
+# Liberty by corner
+# LVT is the base flavour and SLVT serves timing repair. RVT buffers and sequential cells are
+# read only for cells that others name: the specification's port driver BUFx4_ASAP7_75t_R, and
+# the clock gate cell of isu_clock_gate.
+VT_FLAVOURS := LVT SLVT
+kit_libs = $(foreach vt,$(VT_FLAVOURS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib
+SLOW_LIBS := $(call kit_libs,SS) $(MACRO_LIB)
+FAST_LIBS := $(call kit_libs,FF) $(MACRO_LIB)
+TYPICAL_LIBS := $(call kit_libs,TT) $(MACRO_LIB)
+export SLOW_LIBS FAST_LIBS TYPICAL_LIBS
+
+# cells kept out of synthesis and repair
+# DFFHQx4 and DFFLQx4 have no scan twin. The xp and x1p sizes, which include the HB delay
+# cells, are barred as in the kit's own flow. Synthesis and repair never pick RVT.
+DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R
+export DONT_USE_CELLS
+
+# SLVT share limit, percent of cells
+SLVT_MAX_PCT := 35
+export SLVT_MAX_PCT

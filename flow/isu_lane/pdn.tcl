@@ -1,0 +1,31 @@
+# Lane power grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6
+
+source flow/common/stage.tcl
+load_stage
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Cell rails on M1 with M2 over them to land the vias from the straps. The straps reach
+# the core's sides, and the M6 straps become the lane's supply pins.
+define_pdn_grid -name lane -voltage_domains CORE -pins M6
+add_pdn_stripe -grid lane -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid lane -layer M2 -width 0.018 -followpins
+lassign $::env(LANE_M5_STRAP) width spacing pitch offset
+add_pdn_stripe -grid lane -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+lassign $::env(LANE_M6_STRAP) width spacing pitch offset
+add_pdn_stripe -grid lane -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
+add_pdn_connect -grid lane -layers {M1 M2}
+add_pdn_connect -grid lane -layers {M2 M5}
+add_pdn_connect -grid lane -layers {M5 M6}
+
+# The macros' supply pins are M4 bars across their width, reached from the M5 straps.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $::env(MACRO_NAME) \
+  -halo $::env(LANE_MACRO_HALO)
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+save_stage

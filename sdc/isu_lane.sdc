@@ -1,0 +1,99 @@
+# Lane partition constraints, in ps and fF
+
+# Sign-off names the mode in SIGNOFF_MODE (func, bist or shift). The layout flow uses the
+# mode "flow": func timing with the test pins left free, so that shift paths get hold repair.
+if {[info exists ::SIGNOFF_MODE]} {
+  set lane_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set lane_mode $::env(SIGNOFF_MODE)
+} else {
+  set lane_mode func
+}
+if {$lane_mode ni {func bist shift flow}} {
+  error "isu_lane.sdc: unknown mode $lane_mode"
+}
+
+# core clock
+if {$lane_mode eq "shift"} {
+  set clock_period 10000.0
+} else {
+  set clock_period 1017.25
+}
+create_clock -name clk -period $clock_period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register file macro has a typical view only, so it gets twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# static test pins
+switch $lane_mode {
+  func {
+    # Functional mode: scan, test bypasses and the BIST collars are off.
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports mbist_active]
+  }
+  bist {
+    # At-speed BIST: the collars drive the macros and scan is off.
+    set_case_analysis 0 [get_ports test_mode]
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 1 [get_ports mbist_active]
+  }
+  shift {
+    # Scan shift: every flop loads from its scan input and test bypasses are on.
+    set_case_analysis 1 [get_ports test_mode]
+    set_case_analysis 1 [get_ports scan_en]
+  }
+}
+
+# port drivers and loads
+# A block view for the top is written without the drivers, which would add their delay to
+# every arc of the view.
+set_load 4 [all_outputs]
+if {![info exists ::env(BLOCK_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# Budgets count from the registers' mean clock arrival.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# read control and BIST, west, from a top register about 250 um away
+set west_inputs [get_ports {ctl_* mbist_active mbist_clear mbist_write mbist_read mbist_addr* mbist_data* rst_n}]
+set_input_delay {*}$outside -max 350 $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+set_output_delay {*}$outside -max 350 [get_ports mbist_fail*]
+set_output_delay {*}$outside -min 0 [get_ports mbist_fail*]
+
+# write-back, east: the top's 550 ps plus one east-strip buffer
+set_input_delay {*}$outside -max 600 [get_ports wb_*]
+set_input_delay {*}$outside -min 0 [get_ports wb_*]
+
+# operands, east: the top's 460 ps plus one buffer and its wire
+set_output_delay {*}$outside -max 520 [get_ports opnd_*]
+set_output_delay {*}$outside -min 0 [get_ports opnd_*]
+
+# scan ports, west
+if {$lane_mode eq "shift"} {
+  set scan_budget 2000
+} else {
+  set scan_budget 350
+}
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# test pins, timed only where the flow leaves them free
+if {$lane_mode eq "flow"} {
+  set_input_delay {*}$outside -max 350 [get_ports {test_mode scan_en}]
+  set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
+}

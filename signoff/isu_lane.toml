@@ -1,0 +1,76 @@
+# Lane partition sign-off
+include = "signoff/isu_lane.limits.toml"
+design = "designs/isu_lane.json"
+
+[files]
+synth = "build/isu_lane/synth/isu_lane.v"
+def = "build/isu_lane/3_4_detail.def"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["sdc/isu_lane.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["sdc/isu_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/isu_lane.sdc"]
+
+# read control, BIST operation and the top's synchronised reset, west
+[[timing.port]]
+name = ["ctl_*", "mbist_active", "mbist_clear", "mbist_write", "mbist_read", "mbist_addr*", "mbist_data*", "rst_n"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["mbist_fail*"]
+output_ns = [0.0, 0.350]
+
+# write-back, east
+[[timing.port]]
+name = ["wb_*"]
+input_ns = [0.0, 0.600]
+
+# operands, east
+[[timing.port]]
+name = ["opnd_*"]
+output_ns = [0.0, 0.520]
+
+# scan ports, west: slow in shift, and like the west control in the other modes
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan flops replace the plain ones after the floorplan, and the chains are stitched
+# after the first global placement. The RTL ties scan_out low and leaves scan_in unread.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in layout"
