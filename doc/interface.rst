@@ -41,8 +41,8 @@ ring_rst_n     in    1     Ring reset, active low, asserted asynchronously
 test_mode      in    1     Static. 1 in scan test: bypasses the reset synchronisers
                            and enables every clock gate
 scan_en        in    1     Static in each mode. 1 selects the scan shift path
-scan_in        in    43    One bit per scan chain
-scan_out       out   43    One bit per scan chain
+scan_in        in    142   One bit per scan chain
+scan_out       out   142   One bit per scan chain
 mbist_mode     in    1     Static. 1 selects memory BIST. Changes only while ``rst_n`` is low
 mbist_start    in    1     Starts a BIST run on its rising edge. Asynchronous, synchronised inside
 mbist_done     out   1     1 once a BIST run has ended, until the next run or a core reset
@@ -103,9 +103,9 @@ Scan chains
 ~~~~~~~~~~~
 
 ``scan_in[i]`` and ``scan_out[i]`` are the ends of chain *i*. Chains
-``4*L`` to ``4*L+3`` run through lane *L* (``u_lane0`` to ``u_lane7``),
-chains 32 to 41 through the top's ``clk`` flip-flops and chain 42 through its
-``ring_clk`` flip-flops. A chain never mixes the two clocks. In RTL the chains
+``15*L`` to ``15*L+14`` run through lane *L* (``u_lane0`` to ``u_lane7``),
+chains 120 to 140 through the top's ``clk`` flip-flops and chain 141 through
+its ``ring_clk`` flip-flops. A chain never mixes the two clocks. In RTL the chains
 are not yet stitched and ``scan_out`` is 0.
 
 Packets and operations
@@ -184,7 +184,7 @@ on, and its operands reach the east edge two cycles after the result came
 back.
 
 A source is *forwarded* in cycle *k* if the latest packet of its thread that
-writes it issued in cycle *k-6* or *k-7* (with ``FWD_DEPTH`` = 2). Forwarded
+writes it issued in one of the cycles *k-8* to *k-6* (``FWD_DEPTH`` = 3). Forwarded
 sources need no bank read. Every other source reads the bank.
 
 Merging

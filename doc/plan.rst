@@ -85,16 +85,17 @@ A result on the east edge in cycle *t* is registered in its lane at edge
 *t+1* (forwarding stage 0), and its tag in the top's east register at the same
 edge. Stage *d* of the forwarding shift register holds in cycle *t+1+d* the
 result of cycle *t*, for *d* = 0 to ``FWD_DEPTH``-1. The lane writes both
-macros of the bank at edge *t+*\ ``FWD_DEPTH``, from stage ``FWD_DEPTH``-2 (with
-the planned depth of 2, straight from stage 0). A macro read at the next edge
-returns the new value.
+macros of the bank at edge *t+*\ ``FWD_DEPTH``, from stage ``FWD_DEPTH``-2. With
+the chosen depth of 3 that is stage 1, which gives the bank write multiplexers
+a full cycle of their own. A macro read at the next edge returns the new
+value.
 
 The crossbar works in cycle *m+3* for a packet that issued in cycle *m*. In
 that cycle stage *d* holds the result of cycle *m+2-d*, and a bank read
 (issued at edge *m+3*) sees every result of cycle *m+2-*\ ``FWD_DEPTH`` or
 earlier. A producer that issued in cycle *p* returns in cycle *p+8*, so a
-consumer with *m-p* = 6 takes stage 0, *m-p* = 7 takes stage 1, and from
-*m-p* = 6+``FWD_DEPTH`` on the bank has it. The window meets the bank's first
+consumer with *m-p* = 6 takes stage 0, *m-p* = 7 stage 1, *m-p* = 8 stage 2,
+and from *m-p* = 6+``FWD_DEPTH`` on the bank has it. The window meets the bank's first
 valid read with no gap, and the pending rule (*m-p* >= 6) makes every source
 either forwarded or in the bank.
 
@@ -110,7 +111,7 @@ Module                  Work
 ``isu_merger``          Ready and fit checks of the four heads, rotating priority, bundle
 ``isu_dispatch``        Forwarding match, bank read port assignment, operand selects to lanes
 ``isu_slot_pipe``       Slot control from the bundle to the east edge
-``isu_tag_check``       Write-back tags back to the west, compare with the issued bundles
+``isu_tag_check``       Write-back tags against the slot control sent, error back to the west
 ``isu_ring``            Ring receiver, sender and register map (``ring_clk``)
 ``isu_cdc_handshake``   Holding register and four-phase handshake between the clocks
 ``isu_mbist_ctrl``      March C- controller, broadcast to the lanes' collars
@@ -134,10 +135,14 @@ Scoreboard
 
 A pending bit per register and thread (256 bits) is set at edge *m+1* for the
 destinations of a packet that issued in cycle *m*, and cleared at edge *m+6*
-unless a later packet of the line also writes the register. The delay line
-holds the write tags of the last 6+``FWD_DEPTH`` bundles. The merger's
-forwarded check and the dispatch's forwarding match compare sources with the
-delay line entries of cycles *m-6* and *m-7*. The youngest match wins.
+unless a younger packet still in flight also writes the register, which a
+"superseded" flag per delay line entry tracks. The delay line holds the
+write tags of the four bundles after the bundle register and then a window
+of ``FWD_DEPTH`` bundles whose results can be forwarded, each with its
+thread as a one-hot code. The merger compares every source of the four heads
+with the window, so the forwarded check (which frees a bank read) and the
+choice of forwarding stage and slot are made once, in the merge cycle. The
+youngest match wins.
 
 Merger
 ~~~~~~
@@ -147,16 +152,21 @@ head, ready, the slot mask, the reads per bank of non-forwarded first
 occurrences and the writes per bank, then walks the heads in pointer order
 and takes each that fits what is already taken. Bank reads of different
 threads always name different words. The result is registered as the bundle
-(per slot: valid, thread, operation) at edge *m+1*, with the pending bits
-and the pointer.
+(per slot: valid, thread, operation, and per source its forwarding stage and
+slot) at edge *m+1*, with the pending bits and the pointer.
+
+The merge decision is the top's longest path: about 22 to 25 cells from the
+queue head to the bundle register. Each queue keeps its read pointer in
+eight copies, because one flip-flop cannot drive all 160 head multiplexers
+in time.
 
 Dispatch
 ~~~~~~~~
 
-In cycle *m+1* the dispatch compares each of the bundle's ten sources with
-the delay line, picks the forwarding stage and slot for forwarded sources,
-and gives each bank's first different word port 0 (the bank's south macro)
-and its second port 1. It drives to every lane, through a fan-out over the
+In cycle *m+1* the dispatch takes the forwarding choice from the bundle and
+assigns the read ports of the other sources. Each bank's words are ranked by
+thread and then by their order in the packet, and the first gets port 0 (the
+bank's south macro), the second port 1. It drives to every lane, through a fan-out over the
 full height, the read enable and address of each of the eight macros and a
 5-bit select per operand.
 
@@ -165,9 +175,21 @@ Select   Operand source
 ======== ===============================================
 0        Zero
 1 to 8   Read data of macro *select-1* (``2*bank+port``)
-9 to 16  Forwarding stage *d* of slot *s*, select
+9 to 20  Forwarding stage *d* of slot *s*, select
          ``9+4*d+s``
 ======== ===============================================
+
+Slot control and tag check
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slot control pipeline carries each bundle's valid, write, function and
+tag through the middle channel to the east edge in three registers. The tag
+check sits at the east end too: it keeps the slot control that was sent for
+five more cycles and compares it with the write-back valid and tag of the
+cycle in which the result is due. Only the one-bit mismatch travels back
+west, in two registers, to the sticky ``TAG_ERR``. Comparing at the east edge
+saves sending 36 tag bits back across the lanes. The check is off while
+``mbist_active`` is high.
 
 Lane
 ----
@@ -276,30 +298,118 @@ synchroniser (``isu_reset_sync``) in its own domain, which ``test_mode``
 bypasses so that scan controls every flip-flop. The lanes take the
 synchronised core reset from the top.
 
+Ring node
+~~~~~~~~~
+
+The ring node keeps one three-byte buffer, whose head byte is also the
+``ring_out_data`` register. The node is either receiving (``ring_in_ready``
+high) or sending (``ring_out_valid`` high), and after a ring reset both are
+low for one cycle before it receives.
+
+========= ====== ======================== =====================================
+State     Count  Event                    Next
+========= ====== ======================== =====================================
+Receive   0      byte with ``first``      head taken, count 1
+Receive   0      byte without ``first``   dropped
+Receive   1      byte                     address taken, count 2
+Receive   2      byte                     message carried out or rewritten,
+                                          then Send with count 0
+Receive   any    byte with ``first``      new message, count 1
+Send      0 to 2 byte taken downstream    buffer shifts; after the third byte,
+                                          Receive with count 0
+========= ====== ======================== =====================================
+
+In the cycle the last byte arrives, a request with hop 0 is carried out and
+turned into its response, a request with a higher hop has it decreased, and
+a response is left as it is. CTRL and SCRATCH live in the ring domain.
+STATUS and MBIST_FAIL are read from a mirror of the core's status, and read as
+0 (STATUS as 0x01) while the ring's core-in-reset flag is high. That flag is
+the ring's synchronised copy of ``rst_n``, or'ed with a "not configured" bit
+that comes with the status. A configuration transfer is owed after a ring
+reset, after a write of CTRL or ERR_CLEAR, and for as long as the flag is
+high. An ERR_CLEAR write sets a clear bit that travels once with the next
+configuration word, so it can never be lost or repeated by a reset.
+
 Crossings
 ~~~~~~~~~
 
-Configuration goes from the ring to the core, and status from the core to
-the ring, each through ``isu_cdc_handshake``: a holding register with no
-reset, a request level that is synchronised into the other domain, and an
-acknowledge level that is synchronised back. The sender loads the holding
-register only while its request and the synchronised acknowledge are both
-low, so the holding register never changes while the other side may sample
-it, whatever either reset does. The raw ``rst_n`` is also synchronised into
-the ring domain, as the ring's view of a core reset. ``mbist_start`` is
-synchronised into the core domain.
+Configuration goes from the ring to the core (5 bits), and status from the
+core to the ring (70 bits), each through ``isu_cdc_handshake``: a holding
+register with no reset, a request level that is synchronised into the other
+domain, and an acknowledge level that is synchronised back. The sender loads
+the holding register only while its request and the synchronised acknowledge
+are both low, and the receiver takes it in the cycle after its synchronised
+request rises. The core sends its status again every time the handshake goes
+idle, about every four ring cycles.
+
+================================ =================== ==========================================
+Signal                           From, to            Structure
+================================ =================== ==========================================
+``rst_n``                        pin, ``clk``        ``isu_reset_sync``
+``ring_rst_n``                   pin, ``ring_clk``   ``isu_reset_sync``
+``rst_n``                        pin, ``ring_clk``   ``isu_reset_sync``, the ring's view of a
+                                                     core reset
+``mbist_start``                  pin, ``clk``        ``isu_sync``, then edge detection
+``mbist_mode``                   static pin, ``clk`` one register; changes only in reset
+request of each handshake        sender, receiver    ``isu_sync``, reset value 1
+acknowledge of each handshake    receiver, sender    ``isu_sync``, reset value 1
+holding registers                sender, receiver    taken under the synchronised request
+================================ =================== ==========================================
+
+The receiver's request synchroniser resets to 1, so a receiver in reset
+acknowledges at once and the sender cannot load while it is down, and the
+receiver ignores a request that is already high when it leaves reset. The
+sender's acknowledge synchroniser also resets to 1, so after its own reset the
+sender waits for a low acknowledge before it loads.
+
+Minimum reset lengths
+~~~~~~~~~~~~~~~~~~~~~
+
+*T* is the ring period, 10 ns, about ten core cycles.
+
+``rst_n`` must stay low for at least 3\ *T*. A core reset drops the status
+request at once, but the ring's first synchroniser stage may have sampled it
+high just before, so the ring can still take that last transfer at its third
+edge after the fall. The mirror's "configured" bit is held low from the fall
+of ``rst_n`` until two ring edges after its rise, so with 3\ *T* the
+configured bit always comes from a transfer loaded after the reset. The core
+reloads its holding register only three cycles after its own release, which
+the same window covers. The core's two-stage release takes two core cycles.
+
+``ring_rst_n`` must stay low for at least 2\ *T*. Every ring flip-flop resets
+at once. After the release the ring's acknowledge synchroniser starts at 1, so
+the ring cannot load for two ring edges, and by then the core has long seen
+the request fall, which takes it three core cycles. The status handshake is
+safe for any length because a ring receiver in reset acknowledges at once.
+Two ring periods make sure that at least one ring edge passes with the reset
+asserted, so the neighbours see ``ring_in_ready`` and ``ring_out_valid`` low,
+and that the release passes through both synchroniser stages.
 
 Test
 ----
 
-Every flip-flop is on a scan chain. Chains hold at most 400 flip-flops, lie
-within 10% of each other in length and never mix the two clocks. Each lane
-has four chains, and the top has ten chains of ``clk`` flip-flops and one of
-``ring_clk`` flip-flops (see the interface document for the port map).
-Flip-flops are swapped for scan flip-flops after the floorplan and stitched
-by placement after a first global placement, so the RTL has the scan ports
-but no chains. Clock gates are the ``isu_clock_gate`` wrapper, whose test
-enable is ``test_mode``.
+Every flip-flop is on a scan chain, and the RTL has the scan ports but no
+chains: flip-flops are swapped for scan flip-flops after the floorplan and
+stitched by placement after a first global placement. Chains hold at most
+400 flip-flops, lie within 10% of each other in length over both levels, and
+never mix the two clocks. The ``ring_clk`` domain has 128 flip-flops, all on
+one chain, so that chain sets the length of every other. With the first
+synthesis counts (1,856 flip-flops per lane at a forwarding depth of 3, and
+2,664 ``clk`` flip-flops in the top) we get the following.
+
+============== ====== ==================== ==================
+Part           Chains Flip-flops per chain Scan ports
+============== ====== ==================== ==================
+Each lane      15     about 124            ``15*L`` to ``15*L+14``
+Top, ``clk``   21     about 127            120 to 140
+Top, ring      1      128                  141
+============== ====== ==================== ==================
+
+The spread is 4%, inside the 10% limit, and a chain shifts in 128 cycles.
+Clock gates are the ``isu_clock_gate`` wrapper, whose test enable is
+``test_mode``. The reset synchronisers are bypassed in ``test_mode`` through
+a kit AND-OR cell, so that the raw reset reaches no flip-flop while
+``test_mode`` is low.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -311,3 +421,31 @@ over 64 words takes 640 cycles and the two backgrounds 1,280. With the
 synchroniser on ``mbist_start`` and the pipeline to the collars the run takes
 about 1,290 cycles against the limit of 15,000. Each collar compares read data
 with the pattern and keeps a sticky fail bit, which the ring reads.
+
+Sizes
+-----
+
+We counted cells at the first synthesis of each level, at the slow corner
+with LVT and SLVT cells, before scan, hold buffers and timing repair.
+
+============================ =========== =========== ============
+Level                        Cells       Flip-flops  Cell area
+============================ =========== =========== ============
+``isu_lane``, depth 2        10,572      1,516       1,440 um2
+``isu_lane``, depth 3        11,986      1,856       1,698 um2
+``isu`` alone, depth 2       18,216      2,752       2,516 um2
+``isu`` alone, depth 3       19,565      2,792       2,706 um2
+============================ =========== =========== ============
+
+The plan's rule keeps the depth whose lane lies nearest the 19,000-cell
+estimate and meets timing. Both depths met the lane's clock at synthesis
+with over 500 ps to spare on the crossbar, and the top's merge decision was
+within 10 ps of zero for both, so we keep ``FWD_DEPTH`` = 3. The lane is
+still well below the estimate, because its crossbar is an AND-OR tree over
+one-hot selects rather than a tree of wide multiplexers, so the planned size
+is corrected to about 12,000 cells per lane before scan and repair. The top
+is above its 15,000-cell estimate, mostly in the merger (about 6,500 cells)
+and the scoreboard (about 4,300), and is corrected to about 19,600 cells plus
+its port buffers. At placement the top had 7,921 port buffers, counted apart.
+Both stay well inside the specification's cell limits (38,000 for the lane,
+30,000 for the top).

@@ -7,7 +7,7 @@ module isu_clock_gate (
 );
 
   // test_mode on SE keeps the clock running during scan shift and capture
-  ICGx2_ASAP7_75t_R u_icg (
+  ICGx2_ASAP7_75t_L u_icg (
     .ENA(enable),
     .SE(test_mode),
     .CLK(clk),

@@ -14,7 +14,7 @@ package isu_pkg;
   localparam int WORD_ADDR_BITS = 6;
 
   // forwarding window in cycles, 2 or 3
-  localparam int FWD_DEPTH = 2;
+  localparam int FWD_DEPTH = 3;
 
   // slots and operands
   localparam int SLOTS = 4;
@@ -64,8 +64,8 @@ package isu_pkg;
   localparam int QUEUE_DEPTH = 2;
 
   // scan chains
-  localparam int LANE_SCAN_CHAINS = 4;
-  localparam int CORE_SCAN_CHAINS = 10;
+  localparam int LANE_SCAN_CHAINS = 15;
+  localparam int CORE_SCAN_CHAINS = 21;
   localparam int RING_SCAN_CHAINS = 1;
   localparam int SCAN_CHAINS = LANES * LANE_SCAN_CHAINS + CORE_SCAN_CHAINS + RING_SCAN_CHAINS;
 

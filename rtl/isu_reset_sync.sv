@@ -19,7 +19,24 @@ module isu_reset_sync (
     end
   end
 
-  // In test mode the reset pin drives the flops directly so that ATPG controls it
-  assign rst_sync_n = test_mode ? rst_n : release_n;
+  // Test bypass
+  // In test mode the reset pin drives the flops directly so that ATPG controls
+  // it. The multiplexer is a kit cell, because synthesis otherwise merges it
+  // into a gate with a consensus term through which the raw reset reaches every
+  // flop even with test_mode held low.
+  logic functional;
+
+  INVx1_ASAP7_75t_L u_test_inverter (
+    .A(test_mode),
+    .Y(functional)
+  );
+
+  AO22x1_ASAP7_75t_L u_bypass (
+    .A1(test_mode),
+    .A2(rst_n),
+    .B1(functional),
+    .B2(release_n),
+    .Y(rst_sync_n)
+  );
 
 endmodule

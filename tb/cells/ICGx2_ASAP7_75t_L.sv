@@ -1,0 +1,17 @@
+// Simulation model of the kit's clock gate, for the project's own simulator runs
+module ICGx2_ASAP7_75t_L (
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) enable_latched = ENA | SE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
