@@ -154,7 +154,8 @@ were never written since power-up hold no defined value, and a core reset or
 a BIST run leaves every register undefined.
 
 An operand whose source is not used, and all operands of a slot that is not
-valid in a cycle, are zero. ``slot_<s>_write``, ``_func`` and ``_tag`` are
+valid in a cycle, are zero (see `Resets and start-up`_ for the first cycles of
+a core reset). ``slot_<s>_write``, ``_func`` and ``_tag`` are
 zero when ``slot_<s>_valid`` is 0.
 
 Issue
@@ -310,7 +311,11 @@ synchroniser in their own domain. Both clocks run during reset.
 A core reset (``rst_n`` low) empties the queues, the pipeline, the
 scoreboards and the sticky errors, ends any BIST run, and clears
 ``mbist_done`` and ``mbist_pass``. While it lasts, every ``pkt<t>_ready`` and
-every ``slot_<s>_valid`` is low, operands are zero, and write-back is ignored.
+every ``slot_<s>_valid`` is low and write-back is ignored. The operand
+registers have no reset of their own: they are zero from the second rising
+edge of ``clk`` after ``rst_n`` falls, and until then hold their last value
+(or an unknown one after power-up). The slots ignore operands while their
+slot is not valid.
 The ring keeps working: a ring read returns at once, and STATUS reads
 ``CORE_RESET`` = 1. After the release the core loads its copy of CTRL from the
 ring domain, and only then is it *running* and raises ``pkt<t>_ready``. This

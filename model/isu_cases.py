@@ -61,12 +61,12 @@ def latency_case():
 CASES = {"merge": merge_case, "latency": latency_case}
 
 
-def stimulus_lines(programs):
+def stimulus_lines(programs, cycles):
     lines = []
     for thread, program in enumerate(programs):
         for gap, pkt in program:
             lines.append(thread << 176 | gap << 160 | pkt)
-    lines.append(0xFF << 176)
+    lines.append(0xFF << 176 | cycles << 160)
     return lines
 
 
@@ -77,8 +77,8 @@ def write_case(name, directory):
     digits_expect = EXPECT_BITS // 4
     with open(directory / f"{name}_stim.hex", "w") as out:
         out.write(HEADER.format(case=name))
-        out.write("// {thread[7:0], gap[15:0], packet[159:0]} per packet, thread ff ends the list\n")
-        for line in stimulus_lines(programs):
+        out.write("// {thread[7:0], gap[15:0], packet[159:0]} per packet, then ff and the trace length in cycles\n")
+        for line in stimulus_lines(programs, cycles):
             out.write(f"{line:0{digits_stimulus}x}\n")
     with open(directory / f"{name}_expect.hex", "w") as out:
         out.write(HEADER.format(case=name))

@@ -9,7 +9,7 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 import isu_cases  # noqa: E402
-from isu_model import (SLOTS, Isu, decode_packet, is_legal, issue_cycles, op,  # noqa: E402
+from isu_model import (FWD_DEPTH, SLOTS, Isu, decode_packet, is_legal, issue_cycles, op,  # noqa: E402
                        packet, run, slot_result, taken_cycles)
 
 
@@ -70,11 +70,12 @@ class Merging(unittest.TestCase):
         programs = [[(7, packet(mac0=op(a=4, b=8)))], [(0, writer), (6, reader)], [], []]
         trace = run(programs, 20)
         self.assertEqual(trace[8].issued, [0, 1])
-        # one cycle later it is read from the bank, and thread 1 waits
-        programs = [[(8, packet(mac0=op(a=4, b=8)))], [(0, writer), (7, reader)], [], []]
+        # once the window has passed it is read from the bank, and thread 1 waits
+        late = FWD_DEPTH - 1
+        programs = [[(8 + late, packet(mac0=op(a=4, b=8)))], [(0, writer), (7 + late, reader)], [], []]
         trace = run(programs, 20)
-        self.assertEqual(trace[9].issued, [0])
-        self.assertEqual(trace[10].issued, [1])
+        self.assertEqual(trace[9 + late].issued, [0])
+        self.assertEqual(trace[10 + late].issued, [1])
 
     def test_two_threads_share_one_slot(self):
         programs = [[(0, packet(mac0=op(func=t)))] * 40 for t in range(2)] + [[], []]
