@@ -4,5 +4,6 @@ include flow/common/common.mk
 include tools/tools.mk
 include flow/isu_lane/isu_lane.mk
 -include flow/isu/isu.mk
+include flow/ci.mk
 
-.DEFAULT_GOAL := ci-lane
+.DEFAULT_GOAL := ci

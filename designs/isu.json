@@ -23,24 +23,71 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.01725, "target_ns": 1.01725},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.01725,
+      "target_ns": 1.01725
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "isu_tb",
-    "files": ["tb/isu_tb.sv"],
+    "files": [
+      "tb/isu_tb_pkg.sv",
+      "tb/isu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=contention", "+test=resets", "+test=bist", "+test=random", "+test=ring"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=contention",
+      "+test=random",
+      "+test=random +seed=2",
+      "+test=resets",
+      "+test=handshake",
+      "+test=ring",
+      "+test=errors",
+      "+test=bist",
+      "+test=bist_fail"
+    ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
-  "macros": ["isu_lane", "fakeregfile_64x64"],
+  "model": "model/isu_model.py",
+  "macros": [
+    "isu_lane",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/isu/isu.mk", "sdc": ["sdc/isu.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/isu/isu.mk",
+    "sdc": [
+      "sdc/isu.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -48,14 +48,18 @@
       "+test=workload",
       "+test=latency",
       "+test=contention",
-      "+test=resets",
-      "+test=bist",
       "+test=random",
-      "+test=ring"
+      "+test=random +seed=2",
+      "+test=resets",
+      "+test=handshake",
+      "+test=ring",
+      "+test=errors",
+      "+test=bist",
+      "+test=bist_fail"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": null,
+  "model": "model/isu_model.py",
   "macros": [
     "fakeregfile_64x64"
   ],
