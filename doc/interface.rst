@@ -150,8 +150,14 @@ Register values
 Each operand of an issued operation carries the value of its source register
 as written by the latest result of an earlier packet of the same thread that
 writes that register. A packet never sees its own results. Registers that
-were never written since power-up hold no defined value, and a core reset or
-a BIST run leaves every register undefined.
+were never written since power-up hold no defined value. A core reset leaves
+the registers as they are, but results in flight are lost, and a write at the
+edge where the reset is asserted can leave its word undefined. A BIST run
+that passes leaves every register with the last March background (see
+`Memory BIST`_): in each 64-bit lane slice, bit *i* of register *r* is
+``i[0] XOR r[2]``, so registers with ``r[2]`` = 0 read
+``0xAAAA_AAAA_AAAA_AAAA`` in every slice and the others
+``0x5555_5555_5555_5555``.
 
 An operand whose source is not used, and all operands of a slot that is not
 valid in a cycle, are zero (see `Resets and start-up`_ for the first cycles of
@@ -296,7 +302,9 @@ Bit    STATUS field   Meaning
 =====  ============== ================================================================
 
 While ``CORE_RESET`` is 1, bits 7:1 of STATUS and every MBIST_FAIL register
-read 0. Status read through the ring follows the core's state with a delay of
+read 0. ``CORE_RESET`` follows the fall of ``rst_n`` at once: a read of
+STATUS whose last byte is taken at a ``ring_clk`` edge after ``rst_n`` has
+fallen returns ``CORE_RESET`` = 1. Status read through the ring follows the core's state with a delay of
 at most 10 ``ring_clk`` cycles. A write of CTRL or ERR_CLEAR takes effect in
 the core within 10 ``ring_clk`` cycles after the byte that ends the request.
 Macro *m* of a lane is macro ``2*bank + port``: port 0 of a bank is the macro
