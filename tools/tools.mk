@@ -14,7 +14,7 @@ write_reference = $(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib
   --findings $(2).findings -o $(2) $(4)
 
 # place and route: script, log
-run_pnr = $(PNR) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+run_pnr = PNR_HOOKS=tools/pnr_hooks.tcl $(PNR) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
 # equivalence: folder that holds ref/, net/ and stages/, then the top, the clock and the
 # netlist's constant inputs as name=value
