@@ -1,3 +1,14 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,cell_area_um2,record
 lane-place-1,isu_lane,3_4_detail,179.6,0.0,-9.6,29,,1676,isu_lane_first_placement.rst
 lane-place-2,isu_lane,3_4_detail,182.6,0.0,-10.2,0,,1667,isu_lane_first_placement.rst
+top-place-1,isu,3_2_resize,15.3,0.0,3.6,,,3138,isu_first_placement.rst
+top-place-2,isu,3_3_resize,-5.4,-8.2,0.9,,,4324,isu_placement_fwd3.rst
+top-route-1,isu,5_3_fill,-9.1,-69.1,8.9,,360,,isu_route.rst
+top-route-2,isu,5_2_route,,,,,8970,,isu_route.rst
+top-route-3,isu,6_1_eco,1.6,0.0,10.4,,0,,isu_route.rst
+top-route-4,isu,6_1_eco,-33.8,-202.7,10.4,,0,5587,isu_route.rst
+lane-place-3,isu_lane,3_4_detail,111.0,0.0,-7.2,,,,isu_lane_route.rst
+lane-route-1,isu_lane,6_1_fill,75.2,0.0,8.8,0,0,2223,isu_lane_route.rst
+lane-route-2,isu_lane,6_1_fill,83.3,0.0,6.4,0,0,2243,isu_lane_route.rst
+lane-route-3,isu_lane,6_1_fill,70.5,0.0,7.9,0,0,2265,isu_lane_route.rst
+lane-route-4,isu_lane,6_1_fill,66.5,0.0,8.8,0,0,2287,isu_lane_route.rst

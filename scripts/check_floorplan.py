@@ -107,6 +107,9 @@ def main():
     parser.add_argument("--macro", default="fakeregfile_64x64")
     parser.add_argument("--top-layer", default="M6")
     parser.add_argument("--slvt-max", type=float, default=35.0)
+    parser.add_argument("--other-chain", type=int, nargs="*", default=[],
+                        help="chain lengths of the other level")
+    parser.add_argument("--stage", default="placed", help="name of the stage, for the report")
     args = parser.parse_args()
 
     layout = read_def(args.def_path)
@@ -137,7 +140,7 @@ def main():
                if not part["master"].startswith(("FILLER", "DECAP")))
     utilisation = used / core_area
     target = float(settings["LANE_UTILISATION"])
-    print(f"utilisation {100 * utilisation:.1f}% of a {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um core"
+    print(f"{args.stage} utilisation {100 * utilisation:.1f}% of a {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um core"
           f" (target {100 * target:.0f}% of the routed content)")
     if utilisation > target + 0.01:
         fault(f"utilisation: {100 * utilisation:.1f}% is over the {100 * target:.0f}% target")
@@ -228,7 +231,8 @@ def main():
 
     # threshold mix
     cells = [part["master"] for part in layout["components"].values()
-             if re.search(r"_ASAP7_75t_(L|SL|R)$", part["master"]) and not part["master"].startswith("TAPCELL")]
+             if re.search(r"_ASAP7_75t_(L|SL|R)$", part["master"])
+             and not part["master"].startswith(("TAPCELL", "FILLER", "DECAP"))]
     slvt = 100.0 * sum(master.endswith("_SL") for master in cells) / max(len(cells), 1)
     print(f"slvt {slvt:.1f}% of {len(cells)} cells")
     if slvt > args.slvt_max:
@@ -243,8 +247,11 @@ def main():
         fault(f"scan: {len(chains)} chains, {wanted} expected")
     if lengths and max(lengths) > longest:
         fault(f"scan: a chain of {max(lengths)} flops, over {longest}")
-    if lengths and (max(lengths) - min(lengths)) > 0.1 * max(lengths):
-        fault(f"scan: chains of {min(lengths)} to {max(lengths)} flops are not within 10%")
+    # Chains of both levels must lie within 10% of each other, so the top's are counted too.
+    every_length = lengths + args.other_chain
+    if every_length and (max(every_length) - min(every_length)) > 0.1 * max(every_length):
+        fault(f"scan: chains of {min(every_length)} to {max(every_length)} flops, with the other level's,"
+              f" are not within 10%")
     flops = {name for name, part in layout["components"].items() if re.match(r"(SDF|DFF|ASYNC)", part["master"])}
     stitched = [name for chain in chains for name in chain]
     if len(stitched) != len(set(stitched)):

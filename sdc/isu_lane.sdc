@@ -66,11 +66,15 @@ if {![info exists ::env(BLOCK_VIEW)]} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# read control and BIST, west, from a top register about 250 um away
+# Read control and BIST, west. The control leaves the top's dispatch logic after its bundle
+# register, and the BIST operation leaves the controller at the north end of the west column.
+# Both then cross up to about 270 um of the west column to reach the lane.
 set west_inputs [get_ports {ctl_* mbist_active mbist_clear mbist_write mbist_read mbist_addr* mbist_data* rst_n}]
-set_input_delay {*}$outside -max 350 $west_inputs
+set_input_delay {*}$outside -max 600 $west_inputs
 set_input_delay {*}$outside -min 0 $west_inputs
-set_output_delay {*}$outside -max 350 [get_ports mbist_fail*]
+
+# BIST fail bits, west, to the top's status register at the north end
+set_output_delay {*}$outside -max 600 [get_ports mbist_fail*]
 set_output_delay {*}$outside -min 0 [get_ports mbist_fail*]
 
 # write-back, east: the top's 550 ps plus one east-strip buffer
@@ -85,7 +89,7 @@ set_output_delay {*}$outside -min 0 [get_ports opnd_*]
 if {$lane_mode eq "shift"} {
   set scan_budget 2000
 } else {
-  set scan_budget 350
+  set scan_budget 600
 }
 set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
@@ -94,6 +98,6 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # test pins, timed only where the flow leaves them free
 if {$lane_mode eq "flow"} {
-  set_input_delay {*}$outside -max 350 [get_ports {test_mode scan_en}]
+  set_input_delay {*}$outside -max 600 [get_ports {test_mode scan_en}]
   set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
 }

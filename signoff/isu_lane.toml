@@ -4,7 +4,8 @@ design = "designs/isu_lane.json"
 
 [files]
 synth = "build/isu_lane/synth/isu_lane.v"
-def = "build/isu_lane/3_4_detail.def"
+def = "build/isu_lane/6_1_fill.def"
+gds = "build/isu_lane/isu_lane.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -25,11 +26,11 @@ sdc = ["sdc/isu_lane.sdc"]
 # read control, BIST operation and the top's synchronised reset, west
 [[timing.port]]
 name = ["ctl_*", "mbist_active", "mbist_clear", "mbist_write", "mbist_read", "mbist_addr*", "mbist_data*", "rst_n"]
-input_ns = [0.0, 0.350]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["mbist_fail*"]
-output_ns = [0.0, 0.350]
+output_ns = [0.0, 0.600]
 
 # write-back, east
 [[timing.port]]
@@ -55,12 +56,12 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.350]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func", "bist"]
-output_ns = [0.0, 0.350]
+output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["*"]

@@ -21,6 +21,12 @@ SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
 RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 export TECH_LEF CELL_LEFS MACRO_NAME MACRO_LEF MACRO_LIB SITE TAP_CELL SET_RC_TCL RCX_RULES
 
+# layouts of the cells, and the technology file that maps layers for the GDS
+CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
+            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
 # Liberty by corner
 # LVT is the base flavour and SLVT serves timing repair. RVT buffers and sequential cells are
 # read only for cells that others name: the specification's port driver BUFx4_ASAP7_75t_R, and

@@ -23,7 +23,7 @@ if {[llength $macros] != $::env(LANE_MACROS)} {
 }
 
 # Size the core for the routed content: scan flops, hold buffers at the macro inputs and the
-# growth from placement to routing add about a third to the synthesised cells.
+# growth from placement to routing add LANE_GROWTH to the synthesised cells.
 set routed_cell_area [expr {$cell_area * $::env(LANE_GROWTH)}]
 set core_area [expr {($routed_cell_area + $macro_area) / $::env(LANE_UTILISATION)}]
 foreach lib [[$block getDb] getLibs] {

@@ -10,9 +10,11 @@ LANE_SYNTH := $(LANE_BUILD)/synth
 LANE_NETLIST := $(LANE_SYNTH)/isu_lane.v
 
 # floorplan
-# The core holds its synthesised cells grown by a third, and the macros, at 52%.
+# The core holds its synthesised cells grown by 45%, and the macros, at 52%. The first
+# routed lane grew its cells by 40% (port buffers, about 2,200 hold buffers on the port
+# registers and macro inputs, the clock tree and repair), which the planned third missed.
 LANE_UTILISATION := 0.52
-LANE_GROWTH := 1.33
+LANE_GROWTH := 1.45
 LANE_ASPECT := 2.5
 LANE_MARGIN_X := 1.08
 LANE_MARGIN_Y := 0.54
@@ -28,8 +30,12 @@ LANE_TAP_REACH := 30
 LANE_EAST_PINS := flow/isu_lane/east_pins.txt
 LANE_PIN_FILL := 0.9
 
-# power grid: width, spacing, pitch and offset of each strap pair
-LANE_M5_STRAP := 0.12 0.072 5.4 0.3
+# Power grid: width, spacing, pitch and offset of each strap pair. The M5 pairs stand at
+# half the M6 pitch, so that every macro's M4 supply bars meet three or four of them and the
+# M1 rails run at most 1.35 um to a strap: at 5.4 um the lane dropped 1.46% against its 0.7%,
+# and at 2.7 um 0.69%, most of it at the macros. The M5 straps are the third width of the
+# layer's width table (0.216 um) for margin, and take 19% of its tracks.
+LANE_M5_STRAP := 0.216 0.072 2.7 0.3
 LANE_M6_STRAP := 0.288 0.096 5.4 0.513
 
 # scan
@@ -42,17 +48,47 @@ LANE_PLACE_DENSITY := 0.62
 LANE_LAYERS := M2-M6
 LANE_CLOCK_LAYERS := M4-M6
 
+# clock tree
+# Clock wires are estimated on M5, which has under half the resistance per micron of the
+# platform's default clock estimate. The skew bound keeps port registers near the mean
+# arrival, and the slew aim leaves room under the 60 ps that sign-off allows at typical.
+LANE_CLOCK_WIRE_LAYER := M5
+LANE_CTS_MAX_SKEW := 40
+LANE_CTS_MAX_SLEW := 50
+LANE_CTS_CLUSTER_SIZE := 20
+LANE_MACRO_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
+LANE_MACRO_CLOCK_OFFSET := 3.0
+
+# Repair, at the slow and fast corners together. The hold margin covers the few ps that
+# hold inside a block reads worse in flat timing with the top.
+LANE_REPAIR_CORNERS := slow fast
+LANE_SETUP_MARGIN := 20
+LANE_HOLD_MARGIN := 10
+
+# routing and fill
+LANE_ROUTE_ITERATIONS := 64
+LANE_ROUTE_SEED := 1
+LANE_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+
 export LANE_UTILISATION LANE_GROWTH LANE_ASPECT LANE_MARGIN_X LANE_MARGIN_Y LANE_MACROS \
   LANE_MACRO_PATTERN LANE_MACRO_WEST LANE_MACRO_EAST LANE_MACRO_HALO LANE_TAP_DISTANCE \
   LANE_TAP_REACH LANE_EAST_PINS LANE_PIN_FILL LANE_M5_STRAP LANE_M6_STRAP LANE_SCAN_MAX_LENGTH \
-  LANE_SCAN_NO_END LANE_PLACE_DENSITY LANE_LAYERS LANE_CLOCK_LAYERS
+  LANE_SCAN_NO_END LANE_PLACE_DENSITY LANE_LAYERS LANE_CLOCK_LAYERS LANE_CTS_MAX_SKEW \
+  LANE_CTS_MAX_SLEW LANE_CTS_CLUSTER_SIZE LANE_MACRO_CLOCK_BUFFER LANE_MACRO_CLOCK_OFFSET LANE_SETUP_MARGIN LANE_HOLD_MARGIN LANE_ROUTE_ITERATIONS \
+  LANE_ROUTE_SEED LANE_FILL_CELLS
+
+# Layout runs take 8 threads, synthesis the machine's default, so that both repeat exactly.
+$(LANE_BUILD)/% lane-checks: THREADS := 8
+$(LANE_NETLIST): THREADS := $(THREADS)
 
 # The layout runs time the mode "flow" of the constraints: func with the test pins free.
-LANE_ENV := DESIGN_TOP=isu_lane DESIGN_SDC=$(LANE_SDC) SIGNOFF_MODE=flow
+LANE_ENV := DESIGN_TOP=isu_lane DESIGN_SDC=$(LANE_SDC) SIGNOFF_MODE=flow CLOCK_WIRE_LAYER=$(LANE_CLOCK_WIRE_LAYER)
 
 # Each stage's settings go to a file that changes only with them, so a stage reruns when
 # its own settings, scripts or input database change, and not otherwise.
-LANE_STAGES := 2_1_floorplan 2_2_scan_swap 2_3_pdn 3_1_global 3_2_scan 3_3_resize 3_4_detail
+LANE_STAGES := 2_1_floorplan 2_2_scan_swap 2_3_pdn 3_1_global 3_2_scan 3_3_resize 3_4_detail \
+  4_1_cts 4_2_hold 5_1_grt 5_2_route 6_1_fill
 LANE_VARS_2_1_floorplan := LANE_UTILISATION LANE_GROWTH LANE_ASPECT LANE_MARGIN_X LANE_MARGIN_Y \
   LANE_MACROS LANE_MACRO_PATTERN LANE_MACRO_WEST LANE_MACRO_EAST LANE_MACRO_HALO \
   LANE_TAP_DISTANCE LANE_TAP_REACH LANE_PIN_FILL LANE_M6_STRAP
@@ -62,6 +98,18 @@ LANE_VARS_3_1_global := LANE_PLACE_DENSITY LANE_LAYERS LANE_CLOCK_LAYERS
 LANE_VARS_3_2_scan := LANE_SCAN_MAX_LENGTH LANE_SCAN_NO_END
 LANE_VARS_3_3_resize := LANE_PLACE_DENSITY LANE_LAYERS LANE_CLOCK_LAYERS
 LANE_VARS_3_4_detail :=
+LANE_VARS_4_1_cts := LANE_LAYERS LANE_CLOCK_LAYERS LANE_CLOCK_WIRE_LAYER LANE_CTS_MAX_SKEW LANE_CTS_MAX_SLEW \
+  LANE_CTS_CLUSTER_SIZE LANE_MACRO_CLOCK_BUFFER LANE_MACRO_CLOCK_OFFSET LANE_SETUP_MARGIN LANE_REPAIR_CORNERS
+LANE_VARS_4_2_hold := LANE_CLOCK_WIRE_LAYER LANE_SETUP_MARGIN LANE_HOLD_MARGIN LANE_REPAIR_CORNERS
+LANE_VARS_5_1_grt := LANE_LAYERS LANE_CLOCK_LAYERS LANE_CLOCK_WIRE_LAYER LANE_SETUP_MARGIN LANE_HOLD_MARGIN \
+  LANE_REPAIR_CORNERS
+LANE_VARS_5_2_route := LANE_LAYERS LANE_ROUTE_ITERATIONS LANE_ROUTE_SEED
+LANE_VARS_6_1_fill := LANE_FILL_CELLS
+
+# Stages behind the tree load both corners, so that repairs see setup and hold at once.
+LANE_CORNERS_4_1_cts := $(LANE_REPAIR_CORNERS)
+LANE_CORNERS_4_2_hold := $(LANE_REPAIR_CORNERS)
+LANE_CORNERS_5_1_grt := $(LANE_REPAIR_CORNERS)
 define newline
 
 
@@ -85,7 +133,8 @@ $(LANE_NETLIST): $(LANE_RTL) $(LANE_SDC) tools/synth.tcl $(LANE_DESIGN)
 define lane_stage
 $(LANE_BUILD)/$(1).odb: $(LANE_BUILD)/$(1).stamp ;
 $(LANE_BUILD)/$(1).stamp: $(2) $(3) $(4) flow/common/stage.tcl $(LANE_SDC) $(LANE_BUILD)/vars/$(1).vars
-	$(LANE_ENV) STAGE_IN=$(patsubst %.odb,%,$(3)) STAGE_OUT=$(LANE_BUILD)/$(1) $$(call run_pnr,$(2),$(LANE_BUILD)/logs/$(1).log)
+	$(LANE_ENV) $(if $(LANE_CORNERS_$(1)),CORNERS="$(LANE_CORNERS_$(1))") \
+	  STAGE_IN=$(patsubst %.odb,%,$(3)) STAGE_OUT=$(LANE_BUILD)/$(1) $$(call run_pnr,$(2),$(LANE_BUILD)/logs/$(1).log)
 	$$(call check_pnr_log,$(LANE_BUILD)/logs/$(1).log)
 	for suffix in odb def $(5); do \
 	  cmp -s $(LANE_BUILD)/$(1).$$$$suffix.new $(LANE_BUILD)/$(1).$$$$suffix || \
@@ -102,6 +151,11 @@ $(eval $(call lane_stage,3_1_global,flow/isu_lane/global_place.tcl,$(LANE_BUILD)
 $(eval $(call lane_stage,3_2_scan,flow/isu_lane/scan_stitch.tcl,$(LANE_BUILD)/3_1_global.odb,,chains v equiv.v))
 $(eval $(call lane_stage,3_3_resize,flow/isu_lane/resize.tcl,$(LANE_BUILD)/3_2_scan.odb))
 $(eval $(call lane_stage,3_4_detail,flow/isu_lane/detail_place.tcl,$(LANE_BUILD)/3_3_resize.odb))
+$(eval $(call lane_stage,4_1_cts,flow/isu_lane/cts.tcl,$(LANE_BUILD)/3_4_detail.odb,tools/pnr_hooks.tcl))
+$(eval $(call lane_stage,4_2_hold,flow/isu_lane/hold.tcl,$(LANE_BUILD)/4_1_cts.odb))
+$(eval $(call lane_stage,5_1_grt,flow/isu_lane/global_route.tcl,$(LANE_BUILD)/4_2_hold.odb,,congestion.rpt guide))
+$(eval $(call lane_stage,5_2_route,flow/isu_lane/detail_route.tcl,$(LANE_BUILD)/5_1_grt.odb,,drc.rpt))
+$(eval $(call lane_stage,6_1_fill,flow/isu_lane/fill.tcl,$(LANE_BUILD)/5_2_route.odb))
 
 $(LANE_EAST_PINS): flow/isu_lane/east_pins.py rtl/isu_pkg.sv
 	python3 flow/isu_lane/east_pins.py --package rtl/isu_pkg.sv --output $@
@@ -131,21 +185,61 @@ $(LANE_BUILD)/reports/%.timing: $(LANE_BUILD)/%.odb flow/common/report_timing.tc
 	done
 	cat $@
 
-# Views for the top, one session for each corner, since a session with several gives every
-# view the slow clock-to-output. They follow the placed lane until it is routed.
-LANE_VIEW_STAGE := 3_4_detail
-$(LANE_BUILD)/isu_lane_slow.lib $(LANE_BUILD)/isu_lane.lef &: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb flow/isu_lane/views.tcl $(LANE_SDC)
-	$(LANE_ENV) BLOCK_VIEW=1 VIEW_CORNER=slow VIEW_LIB=$(LANE_BUILD)/isu_lane_slow.lib VIEW_LEF=$(LANE_BUILD)/isu_lane.lef \
-	  STAGE_IN=$(LANE_BUILD)/$(LANE_VIEW_STAGE) $(call run_pnr,flow/isu_lane/views.tcl,$(LANE_BUILD)/logs/views_slow.log)
-	$(call check_pnr_log,$(LANE_BUILD)/logs/views_slow.log)
-	mv $(LANE_BUILD)/isu_lane_slow.lib.new $(LANE_BUILD)/isu_lane_slow.lib
+# Views for the top, from the routed lane, one session for each corner, since a session
+# with several gives every view the slow clock-to-output.
+LANE_FINAL := 6_1_fill
+LANE_VIEW_CORNERS := slow typical fast
+LANE_VIEWS := $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_BUILD)/isu_lane_$(corner).lib) $(LANE_BUILD)/isu_lane.lef
+$(LANE_VIEWS) &: $(LANE_BUILD)/$(LANE_FINAL).odb flow/isu_lane/views.tcl $(LANE_SDC)
+	for corner in $(LANE_VIEW_CORNERS); do \
+	  lef=; test $$corner = slow && lef=$(LANE_BUILD)/isu_lane.lef; \
+	  $(LANE_ENV) BLOCK_VIEW=1 CORNERS=$$corner VIEW_LIB=$(LANE_BUILD)/isu_lane_$$corner.lib \
+	    VIEW_SPEF=$(LANE_BUILD)/isu_lane_$$corner.spef VIEW_LEF=$$lef \
+	    STAGE_IN=$(LANE_BUILD)/$(LANE_FINAL) $(call run_pnr,flow/isu_lane/views.tcl,$(LANE_BUILD)/logs/views_$$corner.log); \
+	  $(call check_pnr_log,$(LANE_BUILD)/logs/views_$$corner.log) || exit 1; \
+	  mv $(LANE_BUILD)/isu_lane_$$corner.lib.new $(LANE_BUILD)/isu_lane_$$corner.lib; \
+	done
 	mv $(LANE_BUILD)/isu_lane.lef.new $(LANE_BUILD)/isu_lane.lef
 
-$(LANE_BUILD)/isu_lane_fast.lib: $(LANE_BUILD)/$(LANE_VIEW_STAGE).odb flow/isu_lane/views.tcl $(LANE_SDC)
-	$(LANE_ENV) BLOCK_VIEW=1 VIEW_CORNER=fast VIEW_LIB=$@ SLOW_LIBS="$(FAST_LIBS)" \
-	  STAGE_IN=$(LANE_BUILD)/$(LANE_VIEW_STAGE) $(call run_pnr,flow/isu_lane/views.tcl,$(LANE_BUILD)/logs/views_fast.log)
-	$(call check_pnr_log,$(LANE_BUILD)/logs/views_fast.log)
+# GDS of the routed lane, the kit's cells kept as instances. The register-file macro has
+# no layout in the kit, so its cell stays empty.
+LANE_GDS := $(LANE_BUILD)/isu_lane.gds
+$(LANE_GDS): $(LANE_BUILD)/$(LANE_FINAL).odb flow/common/stream_gds.py
+	klayout -zz -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)" \
+	  -rd def_file=$(LANE_BUILD)/$(LANE_FINAL).def -rd cells="$(CELL_GDS)" -rd top=isu_lane \
+	  -rd allow_empty=$(MACRO_NAME) -rd output=$@.new -r flow/common/stream_gds.py \
+	  > $(LANE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(LANE_BUILD)/logs/gds.log; exit 1; }
 	mv $@.new $@
+
+# Pictures of the routed lane, and of the congestion of its global route from the guides
+LANE_PICTURES := runs/isu_lane_layout.png runs/isu_lane_congestion.png
+LANE_PICTURE_WIDTH := 640
+runs/isu_lane_layout.png: $(LANE_BUILD)/$(LANE_FINAL).odb flow/common/picture.tcl
+	PICTURE_DEF=$(LANE_BUILD)/$(LANE_FINAL).def PICTURE_PNG=$@ PICTURE_WIDTH=$(LANE_PICTURE_WIDTH) \
+	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl > $(LANE_BUILD)/logs/picture_layout.log 2>&1
+runs/isu_lane_congestion.png: $(LANE_BUILD)/5_1_grt.odb flow/common/congestion_map.py
+	python3 flow/common/congestion_map.py --def $(LANE_BUILD)/5_1_grt.def --guides $(LANE_BUILD)/5_1_grt.guide \
+	  --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) $(MACRO_LEF) --layers $(LANE_LAYERS) --output $@
+
+# Own checks of the routed lane: floorplan and scan targets placed and routed, the traced
+# chains, the abstract's pins, and the macros' functional setup slack at the slow corner.
+LANE_TOP_CHAIN := 128
+LANE_MACRO_SLACK_MIN := 50
+LANE_CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --chains $(LANE_BUILD)/3_2_scan.chains \
+  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --east-pins $(LANE_EAST_PINS) --settings flow/isu_lane/isu_lane.mk \
+  --macro $(MACRO_NAME) --slvt-max $(SLVT_MAX_PCT) --other-chain $(LANE_TOP_CHAIN)
+LANE_SCAN_CHAINS := $(shell sed -n 's/.*localparam int LANE_SCAN_CHAINS = \([0-9]*\);.*/\1/p' rtl/isu_pkg.sv)
+
+lane-checks: $(LANE_BUILD)/$(LANE_FINAL).odb $(LANE_BUILD)/isu_lane.lef
+	$(LANE_CHECK_FLOORPLAN) --stage placed --def $(LANE_BUILD)/3_4_detail.def
+	$(LANE_CHECK_FLOORPLAN) --stage routed --def $(LANE_BUILD)/$(LANE_FINAL).def
+	python3 scripts/check_lane_scan.py --def $(LANE_BUILD)/$(LANE_FINAL).def --lef $(CELL_LEFS) $(MACRO_LEF) \
+	  --chains $(LANE_SCAN_CHAINS) --max-length $(LANE_SCAN_MAX_LENGTH) --other-chain $(LANE_TOP_CHAIN)
+	python3 scripts/check_abstract.py --lef $(LANE_BUILD)/isu_lane.lef --east-pins $(LANE_EAST_PINS)
+	$(LANE_ENV) SIGNOFF_MODE=func CORNERS=slow STAGE_IN=$(LANE_BUILD)/$(LANE_FINAL) MACRO_SLACK_MIN=$(LANE_MACRO_SLACK_MIN) \
+	  CHECK_SPEF=$(LANE_BUILD)/check_slow.spef $(call run_pnr,scripts/check_macro_slack.tcl,$(LANE_BUILD)/logs/macro_slack.log)
+	$(call check_pnr_log,$(LANE_BUILD)/logs/macro_slack.log)
+	grep '^macro_slack:' $(LANE_BUILD)/logs/macro_slack.log
 
 # equivalence of the stitched netlist with the RTL, scan held off
 LANE_EQUIV := $(LANE_BUILD)/equiv
@@ -158,19 +252,24 @@ $(LANE_EQUIV)/pass: $(LANE_BUILD)/3_2_scan.odb $(LANE_NETLIST) tools/equiv_job.p
 	touch $@
 
 # targets
-.PHONY: lane-synth lane-floorplan lane-place lane-check lane-early lane-equiv lane-congestion lane-views ci-lane lane-fwd3
+.PHONY: lane-synth lane-floorplan lane-place lane-check lane-early lane-equiv lane-congestion lane-views lane-gds \
+  lane-route lane-checks lane-pictures lane-signoff ci-lane lane-fwd3
 lane-synth: $(LANE_NETLIST)
 lane-floorplan: $(LANE_BUILD)/2_3_pdn.odb
 lane-place: $(LANE_BUILD)/3_4_detail.odb $(LANE_BUILD)/reports/3_4_detail.timing
+lane-route: $(LANE_BUILD)/$(LANE_FINAL).odb
 lane-equiv: $(LANE_EQUIV)/pass
 lane-congestion: $(LANE_BUILD)/reports/3_4_detail.congestion
-lane-views: $(LANE_BUILD)/isu_lane_slow.lib $(LANE_BUILD)/isu_lane_fast.lib $(LANE_BUILD)/isu_lane.lef
+lane-views: $(LANE_VIEWS)
+lane-gds: $(LANE_GDS)
+lane-pictures: $(LANE_PICTURES)
+
+# The whole sign-off run of the lane takes about 20 minutes and up to 36 GB.
+lane-signoff: $(LANE_GDS) $(LANE_VIEWS) lane-checks
+	signoff run signoff/isu_lane.toml --out build/signoff/isu_lane
 
 lane-check: $(LANE_BUILD)/3_4_detail.odb
-	python3 scripts/check_floorplan.py --def $(LANE_BUILD)/3_4_detail.def \
-	  --chains $(LANE_BUILD)/3_2_scan.chains --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) \
-	  --east-pins $(LANE_EAST_PINS) --settings flow/isu_lane/isu_lane.mk --macro $(MACRO_NAME) \
-	  --slvt-max $(SLVT_MAX_PCT)
+	$(LANE_CHECK_FLOORPLAN) --stage placed --def $(LANE_BUILD)/3_4_detail.def
 
 lane-early: $(LANE_BUILD)/3_4_detail.odb
 	signoff run signoff/isu_lane.toml --early $(LANE_BUILD)/3_4_detail.def

@@ -81,6 +81,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 close $chain_file
 
+# Timing repair must not fold the scan muxes into the logic before them, where the chain
+# checks could no longer trace the chains.
+foreach inst [$block getInsts] {
+  if {[string match *_scan_mux [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 save_stage
 
 # Netlists: the stitched one, and a copy without the scan outputs for the proof against
