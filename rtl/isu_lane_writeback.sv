@@ -28,26 +28,29 @@ module isu_lane_writeback (
 
   localparam int WRITE_STAGE = FWD_DEPTH - 2;
 
-  // bank write selects
-  // The lowest slot that names each bank is decoded ahead of stage 0 and
-  // registered one-hot. Behind the register, the priority chain and its
-  // 70-load selects would leave the macro write inputs with almost no setup
-  // margin (15 ps at synthesis).
-  logic [SLOTS-1:0] accepted;
-  logic [BANKS-1:0][SLOTS-1:0] write_select;
-  logic [BANKS-1:0] taken;
-
-  assign accepted = wb_valid & {SLOTS{~bist_active}};
-
-  always_comb begin
+  // Bank write selects
+  // The lowest slot that names each bank is decoded into a one-hot select. With
+  // a write stage after stage 0 the decode sits between stage 0 and stage 1, so
+  // the write-back valid and tag pins go straight into flops: they reach the
+  // lanes at both ends of the stack late from the middle channel. At depth 2
+  // the decode has to sit ahead of stage 0 instead.
+  function automatic logic [BANKS-1:0][SLOTS-1:0] lowest_slot(
+    input logic [SLOTS-1:0] valid,
+    input logic [SLOTS-1:0][TAG_BITS-1:0] tag
+  );
+    logic [BANKS-1:0] taken;
     for (int bank = 0; bank < BANKS; bank++) begin
       taken[bank] = 1'b0;
       for (int slot = 0; slot < SLOTS; slot++) begin
-        write_select[bank][slot] = accepted[slot] && (wb_tag[slot][1:0] == bank[1:0]) && !taken[bank];
-        taken[bank] = taken[bank] | write_select[bank][slot];
+        lowest_slot[bank][slot] = valid[slot] && (tag[slot][1:0] == bank[1:0]) && !taken[bank];
+        taken[bank] = taken[bank] | lowest_slot[bank][slot];
       end
     end
-  end
+  endfunction
+
+  logic [SLOTS-1:0] accepted;
+
+  assign accepted = wb_valid & {SLOTS{~bist_active}};
 
   logic [WRITE_STAGE:0][SLOTS-1:0] valid_q;
   logic [WRITE_STAGE:0][BANKS-1:0][SLOTS-1:0] select_q;
@@ -61,10 +64,8 @@ module isu_lane_writeback (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q[0] <= '0;
-      select_q[0] <= '0;
     end else begin
       valid_q[0] <= accepted;
-      select_q[0] <= write_select;
     end
   end
 
@@ -75,6 +76,18 @@ module isu_lane_writeback (
 
   assign stage_data[0] = data_q;
 
+  if (WRITE_STAGE == 0) begin : g_early_select
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        select_q[0] <= '0;
+      end else begin
+        select_q[0] <= lowest_slot(accepted, wb_tag);
+      end
+    end
+  end else begin : g_late_select
+    assign select_q[0] = '0;
+  end
+
   // valid, select and tag up to the write stage
   for (genvar stage = 1; stage <= WRITE_STAGE; stage++) begin : g_tag_stage
     always_ff @(posedge clk or negedge rst_n) begin
@@ -83,7 +96,7 @@ module isu_lane_writeback (
         select_q[stage] <= '0;
       end else begin
         valid_q[stage] <= valid_q[stage-1];
-        select_q[stage] <= select_q[stage-1];
+        select_q[stage] <= stage == 1 ? lowest_slot(valid_q[0], tag_q[0]) : select_q[stage-1];
       end
     end
 

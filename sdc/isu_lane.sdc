@@ -77,9 +77,14 @@ set_input_delay {*}$outside -min 0 $west_inputs
 set_output_delay {*}$outside -max 600 [get_ports mbist_fail*]
 set_output_delay {*}$outside -min 0 [get_ports mbist_fail*]
 
-# write-back, east: the top's 550 ps plus one east-strip buffer
-set_input_delay {*}$outside -max 600 [get_ports wb_*]
-set_input_delay {*}$outside -min 0 [get_ports wb_*]
+# write-back data, east: the top's 550 ps plus one east-strip buffer
+set_input_delay {*}$outside -max 600 [get_ports wb_*_data*]
+set_input_delay {*}$outside -min 0 [get_ports wb_*_data*]
+
+# write-back valids and tags, east: fanned out from the middle channel along
+# the east strip, up to 270 um to the lanes at either end of the stack
+set_input_delay {*}$outside -max 800 [get_ports {wb_*_valid wb_*_tag*}]
+set_input_delay {*}$outside -min 0 [get_ports {wb_*_valid wb_*_tag*}]
 
 # operands, east: the top's 460 ps plus one buffer and its wire
 set_output_delay {*}$outside -max 520 [get_ports opnd_*]

@@ -32,10 +32,15 @@ input_ns = [0.0, 0.600]
 name = ["mbist_fail*"]
 output_ns = [0.0, 0.600]
 
-# write-back, east
+# write-back data, east
 [[timing.port]]
-name = ["wb_*"]
+name = ["wb_*_data*"]
 input_ns = [0.0, 0.600]
+
+# write-back valids and tags, east, from the middle channel along the east strip
+[[timing.port]]
+name = ["wb_*_valid", "wb_*_tag*"]
+input_ns = [0.0, 0.800]
 
 # operands, east
 [[timing.port]]
