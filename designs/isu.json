@@ -66,7 +66,8 @@
       "+test=ring",
       "+test=errors",
       "+test=bist",
-      "+test=bist_fail"
+      "+test=bist_fail",
+      "+test=legality"
     ]
   },
   "spec": "doc/interface.rst",

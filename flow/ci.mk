@@ -24,3 +24,20 @@ four-state:
 	scripts/four_state_reset.sh $(call run_simulation,build/tb/four_state/files.f,isu_tb,1)
 
 .PHONY: four-state
+
+# Scan shift through every chain of the final netlists, the lane's alone and the
+# top's with its eight lanes, with chain order from the stitching step
+SCAN_SHIFT_BUILD := $(BUILD_DIR)/verif/scan_shift
+SCAN_SHIFT_LANE_NETLIST ?= $(TOP_LANE_NETLIST)
+
+scan-shift:
+	status=0; \
+	python3 scripts/scan_shift.py --top isu_lane --netlist $(SCAN_SHIFT_LANE_NETLIST) \
+	  --chains $(LANE_BUILD)/3_2_scan.chains --work $(SCAN_SHIFT_BUILD)/isu_lane \
+	  -- $(call run_simulation,$(SCAN_SHIFT_BUILD)/isu_lane/files.f,scan_shift_tb,1) || status=1; \
+	python3 scripts/scan_shift.py --top isu --netlist $(TOP_BUILD)/final.v --chains $(TOP_BUILD)/3_2_scan.chains \
+	  --lane-netlist $(SCAN_SHIFT_LANE_NETLIST) --lane-chains $(LANE_BUILD)/3_2_scan.chains \
+	  --work $(SCAN_SHIFT_BUILD)/isu -- $(call run_simulation,$(SCAN_SHIFT_BUILD)/isu/files.f,scan_shift_tb,1) || status=1; \
+	exit $$status
+
+.PHONY: scan-shift

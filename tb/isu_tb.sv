@@ -1346,10 +1346,15 @@ module isu_tb;
     expect_status();
   endtask
 
-  // BIST run: optionally one stuck bit in macro MACRO of lane LANE
+  // BIST runs, optionally with one stuck bit in macro MACRO of lane LANE. A
+  // failing session adds two runs with a bit stuck at 0 in every macro, on an
+  // even bit of an even word and on an odd bit of an odd word. A collar whose
+  // pattern lost its data bit on one half of the word never writes a 1 there,
+  // and those macros would pass.
   task automatic bist_session(input int lane, input int macro);
     longint start_cycle;
-    longint cycles_taken [2];
+    longint cycles_taken [4];
+    int runs;
 
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -1366,7 +1371,14 @@ module isu_tb;
     repeat (14) @(posedge ring_clk);
     expect_status();
 
-    for (int run = 0; run < 2; run++) begin
+    runs = lane < 0 ? 2 : 4;
+    for (int run = 0; run < runs; run++) begin
+      if (run >= 2) begin
+        fakeregfile_fault::stuck_instance = "u_macro";
+        fakeregfile_fault::stuck_word = run == 2 ? 36 : 9;
+        fakeregfile_fault::stuck_bit = run == 2 ? 20 : 43;
+        fakeregfile_fault::stuck_value = 1'b0;
+      end
       @(posedge clk);
       #(period_ns * 0.3);
       mbist_start = 1'b1;
@@ -1400,7 +1412,7 @@ module isu_tb;
       mbist_pass_expected = lane < 0;
       expect_status();
       for (int index = 0; index < LANES; index++) begin
-        expect_register(ADDR_MBIST_FAIL + 8'(index), index == lane ? 8'(1 << macro) : 8'h00);
+        expect_register(ADDR_MBIST_FAIL + 8'(index), run >= 2 ? 8'hFF : (index == lane ? 8'(1 << macro) : 8'h00));
       end
     end
     print_figure("mbist_cycles", real'(cycles_taken[0]));
@@ -1408,9 +1420,10 @@ module isu_tb;
       fail($sformatf("a start during the run changed its length from %0d to %0d", cycles_taken[0], cycles_taken[1]));
     end
     writeback_noise = 1'b0;
+    stop_programs();
     wait_cycles_core(8);
 
-    // leave BIST mode through a core reset, then run traffic
+    // leave BIST mode through a core reset, read what a passing run left, then run traffic
     @(negedge clk);
     rst_n = 1'b0;
     #5;
@@ -1419,13 +1432,44 @@ module isu_tb;
     rst_n = 1'b1;
     fakeregfile_fault::stuck_instance = "";
     wait_running();
-    wait_drained();
+    if (lane < 0) begin
+      read_background();
+    end
     init_registers();
     hold = 1'b1;
     program_random(40, 1);
     start_programs();
     wait_drained();
     expect_status();
+  endtask
+
+  // Every register of every thread holds the last March background after a
+  // passing run. Each packet reads two registers of every bank, and every
+  // register is read once through each macro of its bank. Nothing was written
+  // since the run, so every source is a bank read.
+  task automatic read_background();
+    @(negedge clk);
+    hold = 1'b1;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      for (int reg_index = 0; reg_index < REGS; reg_index++) begin
+        shadow[thread][reg_index] = {LANES{reg_index[2] ? 64'h5555_5555_5555_5555 : 64'hAAAA_AAAA_AAAA_AAAA}};
+        known[thread][reg_index] = 1'b1;
+      end
+      for (int row = 0; row < REGS / BANKS / 2; row++) begin
+        for (int order = 0; order < 2; order++) begin
+          int registers [OPERANDS];
+          for (int bank = 0; bank < BANKS; bank++) begin
+            registers[2 * bank] = BANKS * (2 * row + order) + bank;
+            registers[2 * bank + 1] = BANKS * (2 * row + 1 - order) + bank;
+          end
+          registers[8] = registers[1];
+          registers[9] = registers[6];
+          add_packet(thread, 0, sources_packet(registers, '1, '1, registers[0]));
+        end
+      end
+    end
+    start_programs();
+    wait_drained();
   endtask
 
   task automatic run_bist();
@@ -1637,6 +1681,38 @@ module isu_tb;
     program_random(2000, 1);
     start_programs();
 
+    // A STATUS read whose last byte is taken after rst_n falls shows CORE_RESET,
+    // so rst_n falls between the edges that take the second and the third byte.
+    wait_cycles_core(80);
+    expect_status();
+    @(posedge ring_clk);
+    ring_put({2'(RING_OP_READ), 6'd0}, 1'b1);
+    ring_put(ADDR_STATUS, 1'b0);
+    #(2.0 + real'($urandom % 60) / 10.0);
+    rst_n = 1'b0;
+    fork
+      begin
+        #30.0;
+        rst_n = 1'b1;
+      end
+      ring_put(8'($urandom), 1'b0);
+    join
+    ring_wait_cycles = 0;
+    while (ring_messages.size() == 0 && ring_wait_cycles < 10) begin
+      @(posedge ring_clk);
+      ring_wait_cycles++;
+    end
+    if (ring_messages.size() == 0) begin
+      fail("no reply to a STATUS read across the fall of rst_n");
+    end else if (ring_messages[0] !== {2'(RING_OP_READ_RESP), 6'd0, ADDR_STATUS, 8'h01}) begin
+      fail($sformatf("STATUS read across the fall of rst_n answers %h, expected CORE_RESET alone",
+                     ring_messages[0]));
+    end
+    ring_messages.delete();
+    wait_running();
+    wait_cycles_core(60);
+    expect_status();
+
     // core reset of minimum length in mid-traffic, packets offered throughout
     wait_cycles_core(80);
     core_reset(30.0);
@@ -1775,6 +1851,190 @@ module isu_tb;
     expect_status();
   endtask
 
+  // ------------------------------------------------------------------
+  // Legality sweep
+  // ------------------------------------------------------------------
+
+  // A packet from the registers named at the ten source positions. Positions
+  // whose used bit is 0 still name their register, and so do operations whose
+  // valid bit is 0. The ignored source c of the ALU and PERM operations names
+  // the spare register with its use bit set.
+  function automatic packet_t sources_packet(int registers [OPERANDS], logic [OPERANDS-1:0] used,
+                                             logic [SLOTS-1:0] valid, int spare);
+    packet_t value;
+    value = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      int base;
+      op_t operation;
+      base = ops::operand_index(slot, 0);
+      if (slot < SLOT_ALU) begin
+        operation = ops::make_op(1'b0, spare, {used[base + 2], used[base + 1], used[base]}, registers[base],
+                                 registers[base + 1], registers[base + 2], $urandom);
+      end else begin
+        operation = ops::make_op(1'b0, spare, {1'b1, used[base + 1], used[base]}, registers[base],
+                                 registers[base + 1], spare, $urandom);
+      end
+      operation[OP_VALID] = valid[slot];
+      value = ops::with_op(value, slot, operation);
+    end
+    return value;
+  endfunction
+
+  function automatic int slot_of_position(int position);
+    return position < 6 ? position / 3 : 2 + (position - 6) / 2;
+  endfunction
+
+  // the 120 triples of source positions, in order
+  int triple [120][3];
+
+  function automatic void list_triples();
+    int index;
+    index = 0;
+    for (int first = 0; first < OPERANDS; first++) begin
+      for (int second = first + 1; second < OPERANDS; second++) begin
+        for (int third = second + 1; third < OPERANDS; third++) begin
+          triple[index][0] = first;
+          triple[index][1] = second;
+          triple[index][2] = third;
+          index++;
+        end
+      end
+    end
+  endfunction
+
+  // Triple NUMBER names three registers of one bank (illegal), or the first
+  // register twice and the second once, at the triple's position KIND (legal).
+  // The legal packet names the third register of the bank in its unused
+  // positions and in the operations that are not valid.
+  function automatic packet_t triple_packet(int number, int kind, bit illegal);
+    int registers [OPERANDS];
+    logic [OPERANDS-1:0] used;
+    logic [SLOTS-1:0] valid;
+    int bank;
+    int first;
+    int second;
+    int third;
+    bank = number % BANKS;
+    first = BANKS * (number % 16) + bank;
+    second = BANKS * ((number + 5) % 16) + bank;
+    third = BANKS * ((number + 11) % 16) + bank;
+    valid = '0;
+    for (int which = 0; which < 3; which++) begin
+      valid |= 4'(1) << slot_of_position(triple[number][which]);
+    end
+    used = '0;
+    for (int position = 0; position < OPERANDS; position++) begin
+      registers[position] = illegal ? first : third;
+      if (!valid[slot_of_position(position)]) begin
+        used |= OPERANDS'(1) << position;
+      end
+    end
+    for (int which = 0; which < 3; which++) begin
+      int position;
+      position = triple[number][which];
+      used |= OPERANDS'(1) << position;
+      if (illegal) begin
+        registers[position] = which == 0 ? first : (which == 1 ? second : third);
+      end else begin
+        registers[position] = which == kind ? second : first;
+      end
+    end
+    return sources_packet(registers, used, valid, third);
+  endfunction
+
+  // Pair NUMBER (six slot pairs times four banks) has both slots of the pair
+  // write one bank (illegal), or a legal near miss: KIND 0 clears the write bit
+  // of the higher slot, 1 its valid bit, 2 the write bit of the lower slot, and
+  // 3 moves the higher slot's write to the fourth bank. The other two slots
+  // write the next two banks.
+  function automatic packet_t write_packet(int number, int kind, bit illegal);
+    int pair_low [6] = '{0, 0, 0, 1, 1, 2};
+    int pair_high [6] = '{1, 2, 3, 2, 3, 3};
+    packet_t value;
+    int low;
+    int high;
+    int bank;
+    int other;
+    low = pair_low[number % 6];
+    high = pair_high[number % 6];
+    bank = number / 6;
+    other = 1;
+    value = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      op_t operation;
+      int dest;
+      bit write;
+      write = 1'b1;
+      if (slot == low) begin
+        dest = BANKS * (number % 16) + bank;
+        write = illegal || kind != 2;
+      end else if (slot == high) begin
+        dest = number % 2 == 0 ? BANKS * (number % 16) + bank : BANKS * ((number + 7) % 16) + bank;
+        write = illegal || kind != 0;
+        if (!illegal && kind == 3) begin
+          dest = BANKS * ((number + 3) % 16) + (bank + 3) % BANKS;
+        end
+      end else begin
+        dest = BANKS * ((number + 9) % 16) + (bank + other) % BANKS;
+        other++;
+      end
+      operation = ops::make_op(write, dest, 3'b000, 0, 0, 0, $urandom);
+      if (!illegal && kind == 1 && slot == high) begin
+        operation[OP_VALID] = 1'b0;
+      end
+      value = ops::with_op(value, slot, operation);
+    end
+    return value;
+  endfunction
+
+  // Legal near misses first, which must leave PKT_ERR clear, then every
+  // illegal triple and pair, each followed by a legal packet.
+  task automatic run_legality();
+    reset_all();
+    init_registers();
+    list_triples();
+
+    hold = 1'b1;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      for (int step = 0; step < 120; step++) begin
+        int number;
+        number = (step + 30 * thread) % 120;
+        for (int kind = 0; kind < 3; kind++) begin
+          add_packet(thread, 0, triple_packet(number, kind, 1'b0));
+        end
+      end
+      for (int step = 0; step < 24; step++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          add_packet(thread, 0, write_packet((step + 6 * thread) % 24, kind, 1'b0));
+        end
+      end
+    end
+    start_programs();
+    wait_drained();
+    expect_status();
+
+    hold = 1'b1;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      for (int step = 0; step < 120; step++) begin
+        int number;
+        number = (step + 30 * thread) % 120;
+        add_packet(thread, 0, triple_packet(number, 0, 1'b1));
+        add_packet(thread, 0, triple_packet(number, step % 3, 1'b0));
+      end
+      for (int step = 0; step < 24; step++) begin
+        add_packet(thread, 0, write_packet((step + 6 * thread) % 24, 0, 1'b1));
+        add_packet(thread, 0, write_packet((step + 6 * thread) % 24, step % 4, 1'b0));
+      end
+    end
+    start_programs();
+    wait_drained();
+    if (!pkt_err_expected) begin
+      fail("no illegal packet was taken");
+    end
+    expect_status();
+    clear_errors();
+  endtask
+
   task automatic run_xcheck();
     reset_all();
     expect_status();
@@ -1824,6 +2084,7 @@ module isu_tb;
       "errors": run_errors();
       "bist": run_bist();
       "bist_fail": run_bist_fail();
+      "legality": run_legality();
       "xcheck": run_xcheck();
       default: fail({"unknown test ", test_name});
     endcase

@@ -1,0 +1,279 @@
+Jinzhou-ISU verification
+========================
+
+Jinzhou-ISU is verified at its ports against *Jinzhou-ISU interface*. The
+self-checking top-level testbench (``tb/isu_tb.sv``) drives the four packet
+ports, plays the four execution slots and the ring's controller, and checks
+every output in every core cycle. The sign-off command runs it in Verilator
+on the RTL and on the netlists, and the four-state simulator runs the same
+runs from unknown start values.
+
+Testbench
+---------
+
+The bench carries its own model of the issue logic: the queues, the pending
+and forwarded registers and the merger in pointer order. It steps the model
+once per core cycle and checks ``pkt<t>_ready`` and the slot control of the
+east edge against it. A shadow of every register of every thread is updated
+in program order as operations leave on the east edge, and every operand
+that names a known register is compared with it. The slots answer every
+operation that writes four cycles later with its tag and a result that mixes
+the operands and the function code (the reference model's slot function), so
+a wrong operand also spoils every later reader of the result.
+
+Two directed cases, ``latency`` and ``merge``, come from the Python reference
+model, which writes the expected outputs of every cycle into
+``tests/cases``. The bench compares each cycle of those traces, with the
+operands folded to 64 bits.
+
+Every run makes the following checks in every cycle, besides its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Check
+     - Interface section
+   * - ``pkt<t>_ready`` equals the model's (queue, ``THREAD_EN``, running),
+       and is low in reset and in BIST mode
+     - Queues
+   * - Slot valid, write, function and tag equal the bundle that the model
+       issued four cycles before
+     - Operations of a bundle on the east edge
+   * - Each used operand equals the shadow. Unused operands, idle slots and
+       operands from the second edge of a core reset on are zero
+     - Register values
+   * - A ready head issues within four cycles
+     - Merging
+   * - No control output is unknown once a reset has acted, and
+       ``mbist_done`` and ``mbist_pass`` are low outside BIST mode
+     - Resets and start-up, Memory BIST
+   * - ``ring_in_ready`` is low while the core sends, and both ring control
+       outputs are low in ring reset
+     - Register ring, Resets and start-up
+   * - ``pkt<t>_ready`` rises within 10 ring cycles of the release of
+       ``rst_n``
+     - Resets and start-up
+
+The RTL adds its own assertions: ``mbist_mode`` changes only in reset, the
+merger grants only ready heads and always the ready head at its one-hot
+pointer, and a queue pops only a valid head. Each run ends with a STATUS
+read against the sticky bits that the bench expects.
+
+Runs
+----
+
+The bench has twelve runs, listed in the design files of both levels. The
+``xcheck`` run is used by the four-state check alone. Review cases are those
+of *Design review*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 22 8 12
+
+   * - Run
+     - Stimulus
+     - Interface section
+     - Review
+     - Figure printed
+   * - workload
+     - 500 one-operation packets per thread that fill every slot in every
+       cycle without a bank conflict, MAC source c forwarded from six to
+       eight packets back. Gives the power activity
+     - Merging, Write-back
+     - R2
+     - ``gops`` 3.932 (at least 3.9)
+   * - latency
+     - Model trace: a packet alone, then a reader of its result
+     - Pending registers, Operations of a bundle on the east edge
+     - R1
+     - ``issue_latency`` 5, ``forward_latency`` 2
+   * - contention
+     - Model trace of the merging example, two threads on MAC0 (50 of 100
+       grants each), three on the ALU (33 of 99 each), random heads on all
+       four
+     - Merging, Where requests meet
+     - R3
+     -
+   * - random (seeds 1 and 2)
+     - 400 random legal packets per thread, sources from recent results and
+       repeated registers, random gaps
+     - Register values, Pending registers, Merging
+     - S1
+     -
+   * - resets
+     - STATUS read with ``rst_n`` falling between its second and third byte,
+       core reset of 30 ns in mid-traffic, a long core reset with a ring read
+       and a CTRL write, ring resets of 20 ns with an access at once, both
+       resets at random offsets, ring reset in mid-request and while the core
+       answers
+     - Resets and start-up, Register map, Where requests meet
+     - R4, S2, S3
+     -
+   * - handshake
+     - CTRL transfer with a core or a ring reset stepped over 40 offsets of
+       3.37 ns. ``pkt<t>_ready`` may only show the old or the new
+       ``THREAD_EN``
+     - Resets and start-up
+     - R4, S2
+     -
+   * - ring
+     - Every address of the map, write responses, hop forwarding, passed
+       responses, stray and cut messages, ``THREAD_EN`` stopping a port,
+       ``mbist_start`` outside BIST mode
+     - Register ring, Register map, Queues
+     - S3
+     -
+   * - errors
+     - Illegal packets among legal ones, write-back with a wrong tag, a
+       missing and an unasked result, two results in one bank, ERR_CLEAR
+     - Write-back, Register map
+     - S1
+     -
+   * - bist
+     - Two March runs with packets offered and write-back noise, a start
+       during a run, then every register of every thread read through both
+       macros of its bank against the March background
+     - Memory BIST, Register values
+     - R5
+     - ``mbist_cycles`` 1286 (at most 1,400)
+   * - bist_fail
+     - One stuck bit (lane 1, macro 5) in two runs, then a bit stuck at 0 in
+       all 64 macros on an even bit of an even word and on an odd bit of an
+       odd word
+     - Memory BIST, Register map
+     - R5
+     - ``mbist_cycles``
+   * - legality
+     - See below
+     - Packets and operations
+     - S1
+     -
+
+The ``legality`` run sweeps the legality rule on all four threads. For each
+of the 120 triples of the ten source positions it sends a packet whose three
+sources name three registers of one bank, which must be dropped, and three
+legal near misses that name two registers of the bank, one of them twice.
+The near misses name a third register of the bank in every unused source
+position, in every field of the operations that are not valid and in the
+ignored source c of the ALU and PERM operations. For each of the six pairs
+of write positions and each bank it sends a packet whose pair writes the
+bank, which must be dropped, and four near misses: either write bit cleared,
+the higher operation not valid, or its write moved to another bank. The near
+misses go first and must leave ``PKT_ERR`` clear. The illegal packets follow,
+each behind a legal one.
+
+All twelve runs take 4.2 s together in Verilator (limit 40 s).
+
+Four-state check
+----------------
+
+``make four-state`` runs ``xcheck`` in the four-state simulator with the kit's
+cell models for the cells that the RTL instantiates: both resets from X,
+register initialisation, random traffic, then a core and a ring reset. It
+passes when no control output is unknown once a reset has acted. The other
+eleven runs also pass in the four-state simulator, from the file list that
+``make four-state`` writes.
+
+Scan shift check
+----------------
+
+``make scan-shift`` shifts a pattern through every chain of the final
+netlists: the lane's routed netlist alone, and the top's with that netlist in
+all eight lanes. The chain order comes from the chain lists of the stitching
+steps. The netlists run with the kit's cell models and the macro model, with
+``test_mode`` and ``scan_en`` at 1, both resets inactive and both clocks at
+100 MHz in phase. Each chain gets a random bit in every cycle, for the
+longest chain plus 64 cycles.
+
+Every scan element drives the next one from QN (an SDFH flop, or a DFFASRHQN
+behind an AND-OR scan multiplexer), so every stage inverts. A chain of *L*
+flops must therefore return on ``scan_out`` the bit that entered *L* cycles
+before, inverted when *L* is odd, in every cycle from cycle *L* on. After the
+last cycle, the QN of the flop at position *k* must show the bit that entered
+*k* cycles before the end, inverted when *k* is odd, so a chain that visits
+the right flops in another order also fails. A chain list that doesn't
+match its length, a missing chain, an unknown bit or a simulation that
+doesn't finish fail the check.
+
+======= ====== ====== ============ ======
+Level   Chains Flops  Shift cycles Result
+======= ====== ====== ============ ======
+Lane    15     1,856  188          pass
+Top     142    17,640 192          pass
+======= ====== ====== ============ ======
+
+The check was seen to fail on two bad copies of the lane netlist. With the
+scan inputs of the flops at positions 40 and 42 of chain 3 swapped, it
+reports ``chain 3: listed 124 flops, shifts in 122 cycles; 50 flops out of
+place``. With the flops at positions 40 and 41 exchanged through three
+connections, ``scan_out`` is unchanged and it reports ``2 flops out of
+place``.
+
+Mutants and coverage
+--------------------
+
+The sign-off command's mutants check draws 30 mutants over all modules and
+20 in control logic. With the runs above it gives the following.
+
+========================= ======== ========== =========================
+Draw                      Caught   Required   Replaced, proved equivalent
+========================= ======== ========== =========================
+All modules               28 of 30 26         3
+Control logic             18 of 20 14         1
+========================= ======== ========== =========================
+
+Line and branch coverage of the RTL are both 100% (required 90%).
+
+Four mutants survive. None of them changes an output under the inputs and
+clocks that the interface document allows, so no test can show them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Why no test shows it
+   * - ``!acknowledge_seen`` stuck at 1 in the configuration handshake's
+       ``send_ready``
+     - The ring side may load the next word one ring cycle earlier, while the
+       core's acknowledge is still high. The core takes a word within three
+       core cycles of the request's rise, and the sender runs ten times
+       slower, so the word is always complete when it is taken. Only the
+       delay of a CTRL write gets shorter, and the interface document bounds
+       it from above alone.
+   * - ``macro_read_enable`` stuck at 1 in one collar
+     - The macro reads in every cycle. The crossbar uses read data only in
+       the cycle after a real read and the collar compares only after a BIST
+       read, so the extra data is never used, including the X that the macro
+       model returns for a word written at the same edge.
+   * - ``settle != 0`` stuck at 1 in the logic of the BIST controller's write
+       value
+     - A start then keeps the March write value instead of clearing it. The
+       value is 0 after every complete run and after reset. A run ends early
+       only through a core reset, which clears it, or through ``mbist_mode``
+       falling outside reset, which is not allowed.
+   * - ``source_used`` of MAC0 b and ALU a stuck at 1 in a queue's register
+       pair test
+     - This pair bit then ignores whether the two sources are used. In the
+       triple test it always meets another pair bit that checks both, and
+       the second-register flag it can set on an unused source is ignored by
+       the merger and the dispatch, which count used sources only. The
+       mutant is equivalent, but its proof did not finish in the time that
+       the check allows.
+
+What is not covered
+-------------------
+
+* Clock ratios other than the specified 983.04 MHz and 100 MHz. The
+  configuration and status handshakes rely on the ring clock being the
+  slower one.
+* Scan capture and test patterns. The scan shift check covers shifting only.
+* A write at the edge where ``rst_n`` falls, whose word the interface
+  document leaves undefined, and register values after power-up.
+* Macro faults other than one stuck bit at a time, which the macro model
+  injects on reads.
+* Delays. Every simulation is zero-delay, and the macro model stands in for
+  the kit's register file, so timing rests on the sign-off timing checks.
+* The bench on netlists is run by the sign-off command's gate-level check,
+  which was not run with these runs.
