@@ -3,7 +3,7 @@
 // Stuck-at fault of one bit of one macro, set by a testbench
 package fakeregfile_fault;
 
-  // substring of the faulty macro's instance path, empty for none
+  // pieces of the faulty macro's instance path, with * between them; empty for none
   string stuck_instance = "";
   int stuck_word = 0;
   int stuck_bit = 0;
@@ -28,22 +28,50 @@ module fakeregfile_64x64 (
   // fault match on the instance path
   string path;
 
+  // A netlist names the macro with an escaped identifier, so the backslash
+  // and the closing space are dropped before matching.
   initial begin
-    path = $sformatf("%m");
-  end
-
-  function automatic bit path_contains(input string pattern);
-    int length;
-    length = pattern.len();
-    if (length == 0) begin
-      return 1'b0;
-    end
-    for (int start = 0; start + length <= path.len(); start++) begin
-      if (path.substr(start, start + length - 1) == pattern) begin
-        return 1'b1;
+    string raw;
+    raw = $sformatf("%m");
+    path = "";
+    for (int index = 0; index < raw.len(); index++) begin
+      if (raw[index] != "\\" && raw[index] != " ") begin
+        path = {path, raw.substr(index, index)};
       end
     end
-    return 1'b0;
+  end
+
+  // The pattern's pieces between '*' must appear in the path in order, so that
+  // "u_lane1.*g_macro[5]." also matches a netlist that prefixes its names.
+  function automatic bit path_contains(input string pattern);
+    int position;
+    int piece_start;
+    string piece;
+    if (pattern.len() == 0) begin
+      return 1'b0;
+    end
+    position = 0;
+    piece_start = 0;
+    for (int index = 0; index <= pattern.len(); index++) begin
+      if (index == pattern.len() || pattern[index] == "*") begin
+        piece = pattern.substr(piece_start, index - 1);
+        if (piece.len() > 0) begin
+          bit found;
+          found = 1'b0;
+          for (int start = position; start + piece.len() <= path.len(); start++) begin
+            if (!found && path.substr(start, start + piece.len() - 1) == piece) begin
+              found = 1'b1;
+              position = start + piece.len();
+            end
+          end
+          if (!found) begin
+            return 1'b0;
+          end
+        end
+        piece_start = index + 1;
+      end
+    end
+    return 1'b1;
   endfunction
 
   function automatic logic [63:0] with_fault(input logic [63:0] word, input logic [5:0] address);

@@ -773,20 +773,25 @@ module isu_tb;
 
   always @(posedge clk) begin
     bit in_reset;
+    bit reset_seen;
     east_t expected_east;
 
+    // From a random start with rst_n low since time 0 there is no falling edge,
+    // so the reset acts only at the first clock edge: outputs sampled at that
+    // edge are judged from the next one on.
     in_reset = rst_n !== 1'b1 || rst_fell;
+    reset_seen = core_reset_acted || rst_fell;
     rst_fell = 1'b0;
     if (in_reset) begin
       core_reset_acted = 1'b1;
     end
 
     // no unknown control output once the reset has acted
-    if (core_reset_acted && $isunknown({pkt_ready, slot_valid, slot_write, mbist_done, mbist_pass})) begin
+    if (reset_seen && $isunknown({pkt_ready, slot_valid, slot_write, mbist_done, mbist_pass})) begin
       fail($sformatf("unknown control output: ready %b valid %b write %b mbist %b%b", pkt_ready, slot_valid,
                      slot_write, mbist_done, mbist_pass));
     end
-    if (core_reset_acted && !mbist_mode && (mbist_done !== 1'b0 || mbist_pass !== 1'b0)) begin
+    if (reset_seen && !mbist_mode && (mbist_done !== 1'b0 || mbist_pass !== 1'b0)) begin
       fail("mbist_done or mbist_pass high outside BIST mode");
     end
 
@@ -794,7 +799,7 @@ module isu_tb;
     bundle = '0;
     issued = '0;
     if (in_reset || mbist_mode) begin
-      if (pkt_ready !== '0) begin
+      if (reset_seen && pkt_ready !== '0) begin
         fail($sformatf("pkt_ready %b in reset or BIST mode", pkt_ready));
       end
       if (in_reset) begin
@@ -837,7 +842,7 @@ module isu_tb;
     was_in_reset = in_reset;
 
     // slot control against the model, then operands against the shadow
-    if ({slot_valid, slot_write, slot_func[0], slot_func[1], slot_func[2], slot_func[3], slot_tag[0], slot_tag[1],
+    if (reset_seen && {slot_valid, slot_write, slot_func[0], slot_func[1], slot_func[2], slot_func[3], slot_tag[0], slot_tag[1],
          slot_tag[2], slot_tag[3]} !== {expected_east.valid, expected_east.write,
                                         expected_east.func[10:0], expected_east.func[21:11],
                                         expected_east.func[32:22], expected_east.func[43:33],
@@ -854,7 +859,9 @@ module isu_tb;
     if (case_active) begin
       check_case_cycle();
     end
-    check_east();
+    if (reset_seen) begin
+      check_east();
+    end
     if (reset_edges < 2) begin
       reset_edges++;
     end
@@ -882,19 +889,21 @@ module isu_tb;
 
   always @(posedge ring_clk) begin
     bit in_ring_reset;
+    bit ring_reset_seen;
     in_ring_reset = ring_rst_n !== 1'b1 || ring_rst_fell;
+    ring_reset_seen = ring_reset_acted || ring_rst_fell;
     ring_rst_fell = 1'b0;
     if (in_ring_reset) begin
       ring_reset_acted = 1'b1;
       ring_received = 0;
-      if (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0) begin
+      if (ring_reset_seen && (ring_in_ready !== 1'b0 || ring_out_valid !== 1'b0)) begin
         fail($sformatf("ring reset: ring_in_ready %b ring_out_valid %b", ring_in_ready, ring_out_valid));
       end
     end
     if (ring_reset_acted && $isunknown({ring_in_ready, ring_out_valid, ring_out_first})) begin
       fail("unknown ring control output");
     end
-    if (ring_out_valid === 1'b1 && ring_in_ready === 1'b1) begin
+    if (ring_reset_seen && ring_out_valid === 1'b1 && ring_in_ready === 1'b1) begin
       fail("ring_in_ready is high while the core sends");
     end
     if (ring_in_valid === 1'b1 && ring_in_ready === 1'b1) begin
@@ -1481,7 +1490,7 @@ module isu_tb;
     int macro;
     lane = seed % LANES;
     macro = (3 * seed + 2) % MACROS;
-    fakeregfile_fault::stuck_instance = $sformatf("u_lane%0d.g_macro[%0d].", lane, macro);
+    fakeregfile_fault::stuck_instance = $sformatf("u_lane%0d.*g_macro[%0d].", lane, macro);
     fakeregfile_fault::stuck_word = 37;
     fakeregfile_fault::stuck_bit = 21;
     fakeregfile_fault::stuck_value = 1'b1;
