@@ -16,9 +16,14 @@ ci-function:
 ci-top-early: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/isu.toml -j $(CI_CORES) --early $(TOP_NETLIST) --out $(BUILD_DIR)/signoff/ci-isu-early
 
-ci: model-check four-state ci-function ci-lane lane-early ci-top-early
+CI_STEPS := model-check four-state ci-function ci-lane lane-early ci-top-early
 
-.PHONY: model-check bench ci-function ci-top-early ci
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+.PHONY: model-check bench ci-function ci-top-early ci ci-steps
 
 four-state:
 	scripts/four_state_reset.sh $(call run_simulation,build/tb/four_state/files.f,isu_tb,1)
