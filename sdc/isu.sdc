@@ -31,6 +31,11 @@ create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
+# Clock slew
+# Every pin of both trees is held to 60 ps at each corner, the figure that the
+# registers' clock pins must meet at the typical corner.
+set_max_transition 60 -clock_path [all_clocks]
+
 # Test pins per mode
 switch $mode {
   func {
@@ -107,14 +112,16 @@ set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # BIST status, north
-# mbist_done and mbist_pass change once at the end of a run and are read by
-# the tester afterwards, so they have no budget against a clock. We bound
-# them by one core period.
-set_max_delay $core_period -to [get_ports {mbist_done mbist_pass}]
+# mbist_done and mbist_pass leave registers beside the north strip.
+set bist_outputs [get_ports {mbist_done mbist_pass}]
+set_output_delay {*}$core_outside -max 500 $bist_outputs
+set_output_delay {*}$core_outside -min 0 $bist_outputs
 
 # Scan ports, north
-# Chains 0 to 41 shift on clk and chain 42 on ring_clk.
-set ring_chain 42
+# Every chain but the last shifts on clk: the lanes' chains first, then the
+# top's own. The last chain holds the ring_clk flops.
+set scan_chains [llength [get_ports {scan_in[*]}]]
+set ring_chain [expr {$scan_chains - 1}]
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < $ring_chain} {incr chain} {
@@ -139,7 +146,7 @@ if {$mode eq "shift"} {
   # the chains and the ring.
   set_false_path -from [concat $packet_inputs $writeback_inputs]
   # Functional outputs only toggle with the shifted data, so nothing is timed to them.
-  set_false_path -to [concat [get_ports pkt*_ready] $east_outputs]
+  set_false_path -to [concat [get_ports pkt*_ready] $east_outputs $bist_outputs]
 } else {
   # Scan ports carry data only in shift mode, where they are timed. In the
   # other modes scan_en is low or free and the chains' ends are unused.

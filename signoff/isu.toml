@@ -3,13 +3,17 @@ include = ["signoff/isu.limits.toml", "signoff/isu_bumps.toml"]
 design = "designs/isu.json"
 patience = 4
 
+# A partial run may name another build of the top, as -D top=build/next/isu, or
+# an earlier stage's DEF, as -D final=3_3_resize.
 [vars]
 lane = "build/isu_lane"
+top = "build/isu"
+final = "final"
 
 [files]
-synth = "build/isu/synth/isu.v"
-def = "build/isu/final.def"
-gds = "build/isu/final.gds"
+synth = "$top/synth/isu.v"
+def = "$top/$final.def"
+gds = "$top/final.gds"
 
 [[mode]]
 name = "func"
@@ -23,10 +27,32 @@ sdc = ["sdc/isu.sdc"]
 name = "shift"
 sdc = ["sdc/isu.sdc"]
 
-# The lane partition, hardened once and placed eight times
+# Packet bits that the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["pkt*_data[103]", "pkt*_data[104]", "pkt*_data[105]", "pkt*_data[106]", "pkt*_data[107]", "pkt*_data[108]", "pkt*_data[117]", "pkt*_data[143]", "pkt*_data[144]", "pkt*_data[145]", "pkt*_data[146]", "pkt*_data[147]", "pkt*_data[148]", "pkt*_data[157]"]
+reason = "the use-c bit and the source c field of the ALU and permute operations (bits 37 and 28:23 of operations 2 and 3) are ignored by the interface"
+
+# Budgets of the plan for ports that the specification leaves open
+# The scan ports shift at 100 MHz, so the tester gets 2 ns on each side. The
+# other modes keep the same delays on ports that carry nothing there.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "bist", "shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# BIST result, from registers beside the north strip
+[[timing.port]]
+name = ["mbist_done", "mbist_pass"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.5]
+
+# The lane partition, hardened once and placed eight times. Its LEF is the
+# top's copy, whose obstructions leave the edge pins open.
 [[macro]]
 name = "isu_lane"
-lef = "$lane/isu_lane.lef"
+lef = "$top/lane/isu_lane.lef"
 gds = "$lane/isu_lane.gds"
 lib = { slow = "$lane/isu_lane_slow.lib", typical = "$lane/isu_lane_typical.lib", fast = "$lane/isu_lane_fast.lib" }
 
@@ -70,12 +96,6 @@ scheme = "other"
 from = ["scan_in"]
 modes = ["func", "bist"]
 reason = "the scan inputs carry data only in shift mode, where they are timed against their chain's clock"
-
-[[crossing]]
-scheme = "other"
-from = ["pkt*_valid", "pkt*_data", "wb_*_valid", "wb_*_tag", "wb_*_data"]
-modes = ["shift"]
-reason = "the functional inputs are idle during scan shift, which times only the chains and the ring"
 
 [[inserted]]
 hold = { scan_en = 0 }

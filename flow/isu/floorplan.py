@@ -20,6 +20,18 @@ EAST_STRIP = 4.0
 NORTH_STRIP_MIN = 5.4
 TOP_DENSITY = 0.5
 
+# M7 strap pairs: the first sits in the middle of the west column and the last
+# in the middle of the east strip, whose short rows have no other way up. Of the
+# pitches near 10.8 um the nearest is taken that keeps every pair 1 um clear of
+# the lanes' west and east edges, because a pair over an edge blocks the
+# router's way to the lanes' M4 and M6 pins there. M7 is also the only layer on
+# which the top crosses the lanes, and at 5.4 um the dispatch and write-back
+# wires that run the full height lost 60 ps to lower layers.
+M7_WIDTH = 0.544
+M7_SPACING = 0.48
+M7_TARGET_PITCH = 10.8
+M7_EDGE_CLEARANCE = 1.0
+
 
 def lef_size(path, macro):
     text = open(path).read()
@@ -66,6 +78,19 @@ def derive(lane_width, lane_height, top_cell_area):
         west = round(west + SITE_WIDTH, 3)
     east_x = west + lane_width
 
+    pair = 2 * M7_WIDTH + M7_SPACING
+    first = west / 2
+    last = (east_x + width) / 2
+    nearest = round((last - first) / M7_TARGET_PITCH)
+    for step in (0, 1, -1, 2, -2, 3, -3):
+        intervals = nearest + step
+        pitch = (last - first) / intervals
+        centres = [first + strap * pitch for strap in range(intervals + 1)]
+        if all(abs(centre - edge) >= pair / 2 + M7_EDGE_CLEARANCE for centre in centres for edge in (west, east_x)):
+            break
+    else:
+        raise SystemExit(f"no M7 pitch near {M7_TARGET_PITCH} um keeps clear of the lanes' edges")
+
     return {
         "die": [0.0, 0.0, round(width, 3), round(height, 3)],
         "lane_size": [lane_width, lane_height],
@@ -78,6 +103,8 @@ def derive(lane_width, lane_height, top_cell_area):
                            round(east_x, 3), round(lane_y[LANES // 2], 3)],
         "channels": [[round(west, 3), round(lane_y[lane] + lane_height, 3), round(east_x, 3), round(lane_y[lane + 1], 3)]
                      for lane in range(LANES - 1) if lane != LANES // 2 - 1],
+        "m7": {"width": M7_WIDTH, "spacing": M7_SPACING, "pitch": round(pitch, 4), "first": round(first, 4),
+               "centres": [round(centre, 4) for centre in centres]},
         "top_cell_area": top_cell_area,
         "top_density": round(top_cell_area / area, 3),
     }
@@ -88,6 +115,8 @@ def write_tcl(plan, path):
     lines.append(f"set die_area {{{' '.join(f'{v:g}' for v in plan['die'])}}}")
     for key in ("west_column", "east_strip", "north_strip", "middle_channel"):
         lines.append(f"set {key} {{{' '.join(f'{v:g}' for v in plan[key])}}}")
+    for key in ("width", "spacing", "pitch", "first"):
+        lines.append(f"set m7_{key} {plan['m7'][key]:g}")
     lines.append("set channels {" + " ".join("{" + " ".join(f"{v:g}" for v in box) + "}" for box in plan["channels"]) + "}")
     lines.append("set lane_origins {" + " ".join(f"{{{lane['name']} {lane['x']:g} {lane['y']:g} {lane['orientation']}}}"
                                                  for lane in plan["lanes"]) + "}")

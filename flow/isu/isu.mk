@@ -1,4 +1,4 @@
-# Top level: synthesis with the lanes as hardened blocks, floorplan, power grid and placement
+# Top level: synthesis with the lanes as hardened blocks, then layout to GDS
 
 TOP_BUILD := $(BUILD_DIR)/isu
 TOP_DESIGN := designs/isu.json
@@ -6,9 +6,15 @@ TOP_SDC := sdc/isu.sdc
 # The lane is a hardened block at the top, so its own module is left out of the top's synthesis.
 TOP_RTL := $(filter-out rtl/isu_lane.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))'))
 
-# lane views from the lane flow
-TOP_LANE_LEF := $(LANE_BUILD)/isu_lane.lef
-TOP_LANE_LIB := $(LANE_BUILD)/isu_lane_slow.lib
+# Lane views
+# The top works from its own copy of the lane's routed views, taken by
+# `make top-lane-views`, so that a lane run in progress never changes a top
+# stage halfway. The copy of the LEF has the lane's edge pins cut out of its
+# obstructions, and sign-off reads that copy too.
+TOP_LANE := $(TOP_BUILD)/lane
+TOP_LANE_LEF := $(TOP_LANE)/isu_lane.lef
+TOP_LANE_LIB := $(TOP_LANE)/isu_lane_slow.lib
+TOP_LANE_FAST_LIB := $(TOP_LANE)/isu_lane_fast.lib
 
 # synthesis
 TOP_SYNTH := $(TOP_BUILD)/synth
@@ -19,18 +25,95 @@ TOP_OUTLINE := $(TOP_BUILD)/outline
 TOP_PINS := $(TOP_BUILD)/pins.tcl
 TOP_TAP_DISTANCE := 25
 
+# scan: the top's chains follow the lanes' 120, clk first and ring_clk last
+TOP_SCAN_FIRST_PORT := 120
+TOP_SCAN_CLOCKS := clk ring_clk
+TOP_SCAN_CHAINS := 21 1
+TOP_SCAN_MAX_LENGTH := 400
+TOP_SCAN_NO_END := *.meta*
+
 # placement
 TOP_PORT_BUFFER := BUFx2_ASAP7_75t_L
 TOP_PLACE_DENSITY := 0.55
 TOP_LAYERS := M2-M7
 TOP_CLOCK_LAYERS := M4-M7
 
-TOP_ENV = DESIGN_TOP=isu DESIGN_SDC=$(TOP_SDC) SIGNOFF_MODE=flow \
-  EXTRA_LEFS="$(TOP_LANE_LEF)" EXTRA_LIBS="$(wildcard $(TOP_LANE_LIB))" \
-  ISU_OUTLINE=$(TOP_OUTLINE).tcl ISU_PINS=$(TOP_PINS) ISU_TAP_DISTANCE=$(TOP_TAP_DISTANCE) \
-  ISU_PORT_BUFFER=$(TOP_PORT_BUFFER) ISU_PLACE_DENSITY=$(TOP_PLACE_DENSITY) ISU_LAYERS=$(TOP_LAYERS) ISU_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS)
+# clock tree
+TOP_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+TOP_CLOCK_ROOT := BUFx16f_ASAP7_75t_L
+TOP_CLOCK_WIRE_LAYER := M5
+TOP_CLOCK_MAX_SKEW := 30
+TOP_CLOCK_MAX_SLEW := 45
+TOP_CLOCK_CLUSTER := 20
+TOP_HOLD_MARGIN := 10
+# Every port of the top is timed from the mean arrival of its registers, about
+# 450 ps down the tree, so the derates leave the west and east inputs short of
+# hold by up to 50 ps. Their hold buffers come to more than the repair's
+# default cap of a fifth of the cells.
+TOP_HOLD_BUFFER_PCT := 60
 
-$(shell mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports)
+# routing and fill
+TOP_ROUTE_ITERATIONS := 64
+TOP_ROUTE_SEED := 1
+TOP_FILLERS := $(foreach vt,L SL R,DECAPx10_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+
+# Every top stage times the slow and fast corners together: setup is repaired at the
+# slow one and hold at both.
+TOP_ENV = DESIGN_TOP=isu DESIGN_SDC=$(TOP_SDC) SIGNOFF_MODE=flow CORNERS="slow fast" \
+  EXTRA_LEFS="$(TOP_LANE_LEF)" EXTRA_SLOW_LIBS="$(TOP_LANE_LIB)" EXTRA_FAST_LIBS="$(TOP_LANE_FAST_LIB)" \
+  CLOCK_WIRE_LAYER=$(TOP_CLOCK_WIRE_LAYER) \
+  ISU_OUTLINE=$(TOP_OUTLINE).tcl ISU_PINS=$(TOP_PINS) ISU_TAP_DISTANCE=$(TOP_TAP_DISTANCE) \
+  ISU_SCAN_FIRST_PORT=$(TOP_SCAN_FIRST_PORT) ISU_SCAN_CLOCKS="$(TOP_SCAN_CLOCKS)" \
+  ISU_SCAN_CHAINS="$(TOP_SCAN_CHAINS)" ISU_SCAN_MAX_LENGTH=$(TOP_SCAN_MAX_LENGTH) ISU_SCAN_NO_END="$(TOP_SCAN_NO_END)" \
+  ISU_PORT_BUFFER=$(TOP_PORT_BUFFER) ISU_PLACE_DENSITY=$(TOP_PLACE_DENSITY) ISU_LAYERS=$(TOP_LAYERS) \
+  ISU_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ISU_CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" ISU_CLOCK_ROOT=$(TOP_CLOCK_ROOT) \
+  ISU_CLOCK_MAX_SKEW=$(TOP_CLOCK_MAX_SKEW) \
+  ISU_CLOCK_MAX_SLEW=$(TOP_CLOCK_MAX_SLEW) ISU_CLOCK_CLUSTER=$(TOP_CLOCK_CLUSTER) ISU_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ISU_HOLD_BUFFER_PCT=$(TOP_HOLD_BUFFER_PCT) \
+  ISU_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) ISU_ROUTE_SEED=$(TOP_ROUTE_SEED) ISU_FILLERS="$(TOP_FILLERS)"
+
+# The layout tool runs on 8 threads at the top, pinned so that runs repeat.
+TOP_THREADS := 8
+$(TOP_BUILD)/%.stamp: THREADS = $(TOP_THREADS)
+
+$(shell mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/vars $(TOP_LANE))
+
+# The stages' settings go to a file that changes only with them, so that an edit
+# elsewhere in this file reruns no stage.
+TOP_VARS := $(TOP_BUILD)/vars/stages.vars
+$(file >$(TOP_VARS).tmp,$(TOP_ENV) $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE_CELLS) $(TOP_THREADS))
+$(shell cmp -s $(TOP_VARS).tmp $(TOP_VARS) || mv $(TOP_VARS).tmp $(TOP_VARS); rm -f $(TOP_VARS).tmp)
+
+# lane views
+# The top's tree is balanced to the clock latency of the lanes' port registers, which
+# the port budgets count from, rather than to the latest register in a lane that the
+# views give. The copies of the slow and fast views carry that latency instead.
+TOP_LANE_INSERTION := $(TOP_LANE)/insertion.txt
+# The lanes' registers are clocked 25 ps after the top's at the slow corner. The
+# write-back valid and tags fan out from the middle channel to lanes 0 and 7 and
+# arrive late, while the write-back data, which enters each lane beside its own
+# pins, has hold margin to give.
+TOP_LANE_LATE := 25
+.PHONY: top-lane-views
+top-lane-views:
+	test -f $(LANE_BUILD)/isu_lane_typical.lib || { echo "no $(LANE_BUILD)/isu_lane_typical.lib"; exit 1; }
+	cmp -s $(LANE_BUILD)/isu_lane_typical.lib $(TOP_LANE)/isu_lane_typical.lib || \
+	  cp $(LANE_BUILD)/isu_lane_typical.lib $(TOP_LANE)/isu_lane_typical.lib
+	python3 flow/isu/lane_abstract.py --lef $(LANE_BUILD)/isu_lane.lef --output $(TOP_LANE_LEF).new
+	cmp -s $(TOP_LANE_LEF).new $(TOP_LANE_LEF) || mv $(TOP_LANE_LEF).new $(TOP_LANE_LEF)
+	rm -f $(TOP_LANE_LEF).new
+	test -f $(LANE_SIGNOFF)/layout/final.v || { echo "no $(LANE_SIGNOFF)/layout/final.v"; exit 1; }
+	cmp -s $(LANE_SIGNOFF)/layout/final.v $(TOP_LANE_NETLIST) || cp $(LANE_SIGNOFF)/layout/final.v $(TOP_LANE_NETLIST)
+	$(LANE_ENV) BLOCK_VIEW=1 CORNERS="slow fast" STAGE_IN=$(LANE_BUILD)/$(LANE_FINAL) INSERTION_OUT=$(TOP_LANE_INSERTION) \
+	  $(call run_pnr,flow/isu/lane_insertion.tcl,$(TOP_BUILD)/logs/lane_insertion.log)
+	$(call check_pnr_log,$(TOP_BUILD)/logs/lane_insertion.log)
+	for corner in slow fast; do \
+	  python3 flow/isu/lane_views.py --lib $(LANE_BUILD)/isu_lane_$$corner.lib --insertion $(TOP_LANE_INSERTION) \
+	    --corner $$corner --late $(TOP_LANE_LATE) --output $(TOP_LANE)/isu_lane_$$corner.lib.new || exit 1; \
+	  cmp -s $(TOP_LANE)/isu_lane_$$corner.lib.new $(TOP_LANE)/isu_lane_$$corner.lib || \
+	    mv $(TOP_LANE)/isu_lane_$$corner.lib.new $(TOP_LANE)/isu_lane_$$corner.lib; \
+	  rm -f $(TOP_LANE)/isu_lane_$$corner.lib.new; \
+	done
 
 # synthesis, with the lane's timing view standing for its RTL
 $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_DESIGN) $(TOP_LANE_LIB)
@@ -46,17 +129,18 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_DESIGN) $(TOP_LANE_L
 $(TOP_OUTLINE).tcl: flow/isu/floorplan.py $(TOP_LANE_LEF) $(TOP_NETLIST)
 	python3 flow/isu/floorplan.py --lane-lef $(TOP_LANE_LEF) --stats $(TOP_SYNTH)/stats.json \
 	  --json $(TOP_OUTLINE).json --tcl $@
-$(TOP_PINS): flow/isu/pins.py $(TOP_OUTLINE).tcl $(TOP_LANE_LEF)
-	python3 flow/isu/pins.py --outline $(TOP_OUTLINE).json --lane-lef $(TOP_LANE_LEF) --tcl $@
+$(TOP_PINS): flow/isu/pins.py $(TOP_OUTLINE).tcl $(TOP_LANE_LEF) rtl/isu_pkg.sv
+	python3 flow/isu/pins.py --outline $(TOP_OUTLINE).json --lane-lef $(TOP_LANE_LEF) --package rtl/isu_pkg.sv --tcl $@
 
-# A layout stage: name, script, input (netlist or the stage before) and other inputs.
+# A layout stage: name, script, input (netlist or the stage before), other inputs,
+# and the files besides its database and DEF that it writes.
 define top_stage
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).stamp ;
-$(TOP_BUILD)/$(1).stamp: $(2) $(3) $(4) flow/common/stage.tcl $(TOP_SDC) flow/isu/isu.mk
+$(TOP_BUILD)/$(1).stamp: $(2) $(3) $(4) flow/common/stage.tcl $(TOP_SDC) $(TOP_VARS)
 	$(TOP_ENV) STAGE_IN=$(patsubst %.odb,%,$(3)) STAGE_OUT=$(TOP_BUILD)/$(1) \
 	  $$(call run_pnr,$(2),$(TOP_BUILD)/logs/$(1).log)
 	$$(call check_pnr_log,$(TOP_BUILD)/logs/$(1).log)
-	for suffix in odb def; do \
+	for suffix in odb def $(5); do \
 	  cmp -s $(TOP_BUILD)/$(1).$$$$suffix.new $(TOP_BUILD)/$(1).$$$$suffix || \
 	    mv $(TOP_BUILD)/$(1).$$$$suffix.new $(TOP_BUILD)/$(1).$$$$suffix; \
 	  rm -f $(TOP_BUILD)/$(1).$$$$suffix.new; \
@@ -65,19 +149,125 @@ $(TOP_BUILD)/$(1).stamp: $(2) $(3) $(4) flow/common/stage.tcl $(TOP_SDC) flow/is
 endef
 
 $(eval $(call top_stage,2_1_floorplan,flow/isu/floorplan.tcl,$(TOP_NETLIST),$(TOP_OUTLINE).tcl $(TOP_PINS) $(TOP_LANE_LEF)))
-$(eval $(call top_stage,2_2_pdn,flow/isu/pdn.tcl,$(TOP_BUILD)/2_1_floorplan.odb))
-$(eval $(call top_stage,3_1_global,flow/isu/global_place.tcl,$(TOP_BUILD)/2_2_pdn.odb))
-$(eval $(call top_stage,3_2_resize,flow/isu/resize.tcl,$(TOP_BUILD)/3_1_global.odb))
+$(eval $(call top_stage,2_2_scan_swap,flow/isu_lane/scan_swap.tcl,$(TOP_BUILD)/2_1_floorplan.odb))
+$(eval $(call top_stage,2_3_pdn,flow/isu/pdn.tcl,$(TOP_BUILD)/2_2_scan_swap.odb))
+$(eval $(call top_stage,3_1_global,flow/isu/global_place.tcl,$(TOP_BUILD)/2_3_pdn.odb))
+$(eval $(call top_stage,3_2_scan,flow/isu/scan_stitch.tcl,$(TOP_BUILD)/3_1_global.odb,,chains v equiv.v))
+$(eval $(call top_stage,3_3_resize,flow/isu/resize.tcl,$(TOP_BUILD)/3_2_scan.odb,$(TOP_LANE_FAST_LIB)))
+$(eval $(call top_stage,4_1_cts,flow/isu/clock_tree.tcl,$(TOP_BUILD)/3_3_resize.odb))
+$(eval $(call top_stage,4_2_repair,flow/isu/tree_repair.tcl,$(TOP_BUILD)/4_1_cts.odb))
+$(eval $(call top_stage,5_1_global_route,flow/isu/global_route.tcl,$(TOP_BUILD)/4_2_repair.odb))
+$(eval $(call top_stage,5_2_route,flow/isu/detail_route.tcl,$(TOP_BUILD)/5_1_global_route.odb))
+$(eval $(call top_stage,5_3_fill,flow/isu/fill.tcl,$(TOP_BUILD)/5_2_route.odb,,v))
+
+# The ECO round repairs the last timing misses on the extracted wires of the
+# filled database and routes the nets it touched again. The final views come
+# from it.
+TOP_FINAL_STAGE ?= 6_1_eco
+$(eval $(call top_stage,6_1_eco,flow/isu/eco.tcl,$(TOP_BUILD)/5_3_fill.odb,,v))
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/$(TOP_FINAL_STAGE).odb
+	cp $(TOP_BUILD)/$(TOP_FINAL_STAGE).def $@
+	cp $(TOP_BUILD)/$(TOP_FINAL_STAGE).v $(TOP_BUILD)/final.v
+
+# GDS: the top's own cells and wires, with the lanes' GDS merged in. The register-file
+# macro has no layout in the kit and stays an empty cell inside each lane.
+TOP_LANE_GDS := $(LANE_BUILD)/isu_lane.gds
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/common/stream_gds.py $(TOP_LANE_GDS)
+	klayout -zz -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) $(abspath $(TOP_LANE_LEF))" \
+	  -rd def_file=$(TOP_BUILD)/final.def -rd cells="$(CELL_GDS) $(TOP_LANE_GDS)" -rd top=isu \
+	  -rd allow_empty=$(MACRO_NAME) -rd output=$@.new -r flow/common/stream_gds.py \
+	  > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	mv $@.new $@
 
 # targets
-.PHONY: top-synth top-floorplan top-place top-early
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-gds top-early top-timing
 top-synth: $(TOP_NETLIST)
-top-floorplan: $(TOP_BUILD)/2_2_pdn.odb
-top-place: $(TOP_BUILD)/3_2_resize.odb
+top-floorplan: $(TOP_BUILD)/2_3_pdn.odb
+top-place: $(TOP_BUILD)/3_3_resize.odb
+top-cts: $(TOP_BUILD)/4_2_repair.odb
+top-route: $(TOP_BUILD)/$(TOP_FINAL_STAGE).odb
+top-gds: $(TOP_BUILD)/final.gds
 
-top-early: $(TOP_BUILD)/3_1_global.odb
-	signoff run signoff/isu.toml --early $(TOP_BUILD)/3_1_global.def --out $(TOP_BUILD)/signoff_early
+top-early: $(TOP_BUILD)/3_3_resize.odb
+	signoff run signoff/isu.toml --early $(TOP_BUILD)/3_3_resize.def --out $(TOP_BUILD)/signoff_early
+
+# Timing of a stage at both corners, one session for each mode: ideal clocks and
+# estimated wires up to placement, the built tree after it, and wires extracted
+# once routed.
+TOP_MODES := func bist shift
+top_tree_built = $(if $(filter 4_% 5_% 6_%,$(1)),1,0)
+top_parasitics = $(if $(filter 5_2% 5_3% 6_%,$(1)),extracted,$(if $(filter 5_1%,$(1)),global_route,placement))
+$(TOP_BUILD)/reports/%.timing: $(TOP_BUILD)/%.odb flow/isu/report_timing.tcl $(TOP_SDC)
+	rm -f $@
+	for mode in $(TOP_MODES); do \
+	  $(TOP_ENV) SIGNOFF_MODE=$$mode STAGE_IN=$(TOP_BUILD)/$* ISU_TREE_BUILT=$(call top_tree_built,$*) \
+	    ISU_PARASITICS=$(call top_parasitics,$*) \
+	    $(call run_pnr,flow/isu/report_timing.tcl,$(TOP_BUILD)/logs/$*.timing.$$mode.log) || exit 1; \
+	  $(call check_pnr_log,$(TOP_BUILD)/logs/$*.timing.$$mode.log) || exit 1; \
+	  grep '^timing:' $(TOP_BUILD)/logs/$*.timing.$$mode.log >> $@; \
+	done
+	cat $@
+top-timing: $(TOP_BUILD)/reports/$(TOP_FINAL_STAGE).timing
 
 # Bumps of the core above, as sign-off's feed points on this grid
-signoff/isu_bumps.toml: flow/isu/bumps.py $(TOP_BUILD)/2_2_pdn.odb
-	python3 flow/isu/bumps.py --def $(TOP_BUILD)/2_2_pdn.def --toml $@
+signoff/isu_bumps.toml: flow/isu/bumps.py $(TOP_BUILD)/2_3_pdn.odb
+	python3 flow/isu/bumps.py --def $(TOP_BUILD)/2_3_pdn.def --toml $@
+
+# Sign-off outputs that the top's own checks read
+TOP_SIGNOFF := $(BUILD_DIR)/signoff/isu
+LANE_SIGNOFF := $(BUILD_DIR)/signoff/isu_lane
+
+# Flat timing: the top's and every lane's routed netlist with their extracted
+# parasitics, each mode at the slow and fast corners in a session of its own.
+# The lane's netlist is the one its sign-off run wrote from its final layout,
+# kept beside the top's copy of its views.
+TOP_LANE_NETLIST := $(TOP_LANE)/isu_lane.v
+FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+FLAT_LANE_NETLIST ?= $(TOP_LANE_NETLIST)
+FLAT_TOP_SPEF ?= $(TOP_BUILD)/$(TOP_FINAL_STAGE).spef
+FLAT_LANE_SPEF_slow ?= $(LANE_BUILD)/isu_lane_slow.spef
+FLAT_LANE_SPEF_fast ?= $(LANE_BUILD)/isu_lane_fast.spef
+FLAT_BUILD := $(TOP_BUILD)/flat
+.PHONY: flat-timing
+flat-timing:
+	mkdir -p $(FLAT_BUILD) && rm -f $(FLAT_BUILD)/*.txt
+	status=0; for mode in $(TOP_MODES); do for corner in slow fast; do \
+	  case $$corner in slow) libs="$(SLOW_LIBS)"; lane_spef=$(FLAT_LANE_SPEF_slow);; \
+	    fast) libs="$(FAST_LIBS)"; lane_spef=$(FLAT_LANE_SPEF_fast);; esac; \
+	  SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
+	    FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_SPEF=$$lane_spef \
+	    FLAT_OUT=$(FLAT_BUILD)/$$mode.$$corner.txt \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$$mode.$$corner.log 2>&1 || status=1; \
+	  grep '^flat_timing:' $(FLAT_BUILD)/$$mode.$$corner.log | tail -2; \
+	done; done; exit $$status
+
+# Own checks of the routed top: channels, SLVT share, east pin order, scan chains
+# of both levels, the drop of both levels on each rail, and clock slew
+TOP_CHECK_DEF := $(TOP_BUILD)/final.def
+.PHONY: top-checks
+top-checks: $(TOP_BUILD)/final.def
+	status=0; \
+	python3 scripts/check_top.py channels --def $(TOP_CHECK_DEF) --lef $(TOP_LANE_LEF) || status=1; \
+	python3 scripts/check_top.py slvt --def $(TOP_CHECK_DEF) --slvt-max $(SLVT_MAX_PCT) || status=1; \
+	python3 scripts/check_top.py east-pins --def $(TOP_CHECK_DEF) --lef $(TOP_LANE_LEF) --east-order $(LANE_EAST_PINS) || status=1; \
+	python3 scripts/check_top_scan.py --top $(TOP_BUILD)/final.v --lane $(FLAT_LANE_NETLIST) \
+	  --lane-chains $(LANE_SCAN_CHAINS) --max-length $(TOP_SCAN_MAX_LENGTH) --no-end '$(TOP_SCAN_NO_END)' || status=1; \
+	python3 scripts/check_top.py ir --top-report $(TOP_SIGNOFF)/report.json --lane-report $(LANE_SIGNOFF)/report.json || status=1; \
+	for mode in $(TOP_MODES); do for corner in slow fast; do \
+	  case $$corner in slow) libs="$(SLOW_LIBS) $(TOP_LANE_LIB)";; fast) libs="$(FAST_LIBS) $(TOP_LANE_FAST_LIB)";; esac; \
+	  SIGNOFF_MODE=$$mode SLEW_CORNER=$$corner SLEW_LIBS="$$libs" SLEW_NETLIST=$(FLAT_TOP_NETLIST) \
+	    SLEW_SPEF=$(FLAT_TOP_SPEF) SLEW_OUT=$(TOP_BUILD)/reports/clock_slew.$$mode.$$corner.txt \
+	    sta -no_init -no_splash -exit scripts/clock_slew.tcl > $(TOP_BUILD)/logs/clock_slew.$$mode.$$corner.log 2>&1 || status=1; \
+	  grep '^clock_slew:' $(TOP_BUILD)/logs/clock_slew.$$mode.$$corner.log | tail -2; \
+	done; done; exit $$status
+
+# Picture of the routed top for the documents, the lanes drawn as their abstracts
+TOP_PICTURE_WIDTH := 300
+doc/isu_layout.png: $(TOP_BUILD)/final.def flow/common/picture.tcl
+	PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) \
+	  MACRO_LEF="$(MACRO_LEF) $(TOP_LANE_LEF)" QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/common/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1 \
+	  || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
+top-picture: doc/isu_layout.png
+.PHONY: top-picture

@@ -7,12 +7,23 @@ import re
 LANE_BITS = 64
 THREADS = 4
 SLOTS = ["mac0", "mac1", "alu", "perm"]
-SCAN_CHAINS = 43
 
 # Routing tracks of the top, as the platform makes them: offset and pitch
 TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048), "M6": (0.016, 0.064)}
 WIDTH = {"M4": 0.024, "M5": 0.024, "M6": 0.032}
 PIN_DEPTH = 0.2
+NORTH_CLEARANCE = 0.5
+
+
+def package_value(path, name):
+    """An integer localparam of the package, given as a number or a product of earlier ones."""
+    values = {}
+    for key, expression in re.findall(r"localparam\s+int\s+(\w+)\s*=\s*([^;]+);", open(path).read()):
+        words = re.findall(r"\w+", expression)
+        values[key] = eval(expression, {}, {word: values[word] for word in words if word in values})
+    if name not in values:
+        raise SystemExit(f"{path}: no localparam {name}")
+    return values[name]
 
 
 def lane_pins(path):
@@ -49,6 +60,28 @@ def spread(names, start, end, layers):
     return placed
 
 
+def spread_clear(names, start, end, layer, blocked):
+    """Even spacing over the parts of [start, end] that no blocked interval covers."""
+    free, position = [], start
+    for low, high in sorted(blocked):
+        if low > position:
+            free.append((position, min(low, end)))
+        position = max(position, high)
+    if position < end:
+        free.append((position, end))
+    length = sum(high - low for low, high in free)
+    step = length / len(names)
+    placed = []
+    for index, name in enumerate(names):
+        offset = (index + 0.5) * step
+        for low, high in free:
+            if offset <= high - low:
+                placed.append((name, layer, on_track(layer, low + offset)))
+                break
+            offset -= high - low
+    return placed
+
+
 def bus(name, width):
     return [f"{name}[{bit}]" for bit in range(width)]
 
@@ -57,8 +90,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--outline", required=True)
     parser.add_argument("--lane-lef", required=True)
+    parser.add_argument("--package", required=True, help="the RTL package, for the number of scan chains")
     parser.add_argument("--tcl", required=True)
     args = parser.parse_args()
+    scan_chains = package_value(args.package, "SCAN_CHAINS")
 
     plan = json.load(open(args.outline))
     width, height = plan["die"][2], plan["die"][3]
@@ -105,9 +140,14 @@ def main():
     north = ["clk", "rst_n", "test_mode", "scan_en", "mbist_mode", "mbist_start", "mbist_done", "mbist_pass",
              "ring_clk", "ring_rst_n", "ring_in_valid", "ring_in_first"] + bus("ring_in_data", 8)
     north += ["ring_in_ready", "ring_out_valid", "ring_out_first"] + bus("ring_out_data", 8) + ["ring_out_ready"]
-    for chain in range(SCAN_CHAINS):
+    for chain in range(scan_chains):
         north += [f"scan_in[{chain}]", f"scan_out[{chain}]"]
-    for name, layer, x in spread(north, 1.0, width - 1.0, ["M5"]):
+    # The supply vias under each M7 pair reach up to the top row, so the pins keep
+    # clear of the pairs.
+    m7 = plan["m7"]
+    half = m7["width"] + m7["spacing"] / 2 + NORTH_CLEARANCE
+    blocked = [(centre - half, centre + half) for centre in m7["centres"]]
+    for name, layer, x in spread_clear(north, 1.0, width - 1.0, "M5", blocked):
         vertical(name, layer, x, height - PIN_DEPTH / 2)
 
     open(args.tcl, "w").write("\n".join(commands) + "\n")
