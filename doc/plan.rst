@@ -422,6 +422,85 @@ synchroniser on ``mbist_start`` and the pipeline to the collars the run takes
 about 1,290 cycles against the limit of 15,000. Each collar compares read data
 with the pattern and keeps a sticky fail bit, which the ring reads.
 
+Floorplan
+---------
+
+The outline is three times as tall as it is wide, and the lanes' east pins
+set its height. We derive it in this order from the first full layout (the
+scripts that do it are ``flow/isu_lane/floorplan.tcl`` and
+``flow/isu/floorplan.py``).
+
+1. A lane holds 1,692 um2 of synthesised cells and 1,873 um2 of macros. The
+   routed cells came to 1.40 times the synthesised area (scan multiplexers,
+   about 2,000 hold buffers on the port registers and the macro inputs,
+   port buffers and repair), so we size for 1.45 times. At 52% utilisation
+   of that routed content the core needs 8,320 um2.
+2. A lane's east edge carries 932 pins: 896 operand and write-back data pins
+   and the 36 write-back valid and tag pins. On every second track of M4
+   (48 nm pitch) and M6 (64 nm pitch), less the M6 tracks under the supply
+   straps, and filled to 90%, they need 61.0 um, more than the 57.7 um that
+   the area would give at an aspect of 2.5. The lane core is therefore 228
+   rows (61.56 um) tall, and the lane is 137.322 x 62.640 um. The pins lie
+   at about 15 per micron.
+3. Eight lanes, six 3.024 um channels, the 11.856 um middle channel between
+   ``u_lane3`` and ``u_lane4`` and a 5.9 um north strip make 537.03 um. The
+   die is 179.01 x 537.03 um. The lanes stand at x = 37.42 um, which leaves a
+   37.4 um west column and a 4.27 um east strip.
+
+======================== ====================== ===========================================
+Region                   Size (um)              Contents
+======================== ====================== ===========================================
+Die                      179.01 x 537.03        3:1
+Lane                     137.322 x 62.640       eight, all R0, ``u_lane0`` at the south
+Channels                 3.024                  six, between neighbouring lanes
+Middle channel           11.856                 slot control eastward, write-back tags,
+                                                the east registers
+West column              37.4 wide              packet ports and queues, scoreboards and
+                                                merger, the dispatch trunk, clock trunk,
+                                                ring and BIST controller at the north end
+East strip               4.27 wide              a buffer for every east port, the tag
+                                                fan-out, taps in every row
+North strip              5.9 tall               ring, clock, scan and BIST ports
+======================== ====================== ===========================================
+
+The west column is wider than the plan's estimate of 18 um because the
+lanes came out narrower (137 um against 156 um) while the pins fix their
+height, so the 3:1 outline leaves it more room than the top's cells need.
+Inside a lane the eight macros stand in two staggered rows in the west 55%
+of the core, port 0 of each bank against the south edge and port 1 against
+the north edge, 9.85 um apart, each mirrored so that its pins face east. An
+earlier spread over 4 to 66% of the width overflowed 29 tracks beside the
+eastmost macros (``runs/isu_lane_first_placement.rst``).
+
+Lane port budgets
+~~~~~~~~~~~~~~~~~
+
+A lane's budgets follow from where its ports are driven in the top.
+
+====================================== ========== =================================================
+Lane ports                             Budget     Reason
+====================================== ========== =================================================
+``ctl_*``, ``mbist_*``, ``rst_n``      600 ps in  the dispatch logic after the bundle register, or
+                                                  the BIST broadcast, then up to 270 um of the
+                                                  west column
+``mbist_fail*``                        600 ps out to the status register at the north end
+``wb_*_data*``                         600 ps in  the top's 550 ps and one east-strip buffer
+``wb_*_valid``, ``wb_*_tag*``          800 ps in  the top's 550 ps and the fan-out from the
+                                                  middle channel along the east strip, up to
+                                                  270 um, to the lanes at both ends
+``opnd_*``                             520 ps out the top's 460 ps, one east-strip buffer and wire
+scan ports in ``shift``                2 ns
+====================================== ========== =================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit 3250551, which moved the lane's write-back valid and
+tag pins straight into flops ("Lane: write-back valid and tag pins straight
+into flops", the last change under ``rtl/``). It was taken through both
+levels' layouts and the lane's whole sign-off run after that. A later RTL
+change needs a reason from a report, a review or a failing test.
+
 Sizes
 -----
 
