@@ -63,7 +63,8 @@ the bench run, assertion or layout run that covers each case.
      - Medium
      - ``mbist_mode`` changes only in reset, the ports behave as in reset
        while it is high, and BIST is left through a core reset.
-     - Bench run ``bist`` (ports quiet throughout), RTL assertion on
+     - Bench run ``bist`` (ports quiet throughout, then every register read
+       back after leaving BIST through a reset), bench assertion on
        ``mbist_mode`` changing outside reset
    * - R6
      - Two macros stacked in a 58 um lane blocked M1 to M4 over its height.
@@ -72,6 +73,7 @@ the bench run, assertion or layout run that covers each case.
      - Two staggered rows of macros, one of each bank in each half, at
        different x positions.
      - The lane's global route with no overflow and its congestion map
+       (``runs/isu_lane_route.rst``)
    * - R7
      - 64 macros and the clock gave 1.3 to 1.8 W/mm2. The kit's notes record
        2.7% of drop at 1.6 W/mm2 with one feed point per bump, above a top
@@ -80,6 +82,7 @@ the bench run, assertion or layout run that covers each case.
      - 0.7% in a lane and 2.3% in the top, bumps modelled as the straps under
        each pad, an M8 and M9 mesh sized from a power map.
      - Sign-off's ir check at both levels and the project's sum of the two
+       (``make top-checks``)
    * - R8
      - Lanes sized at 52% of synthesised cells ended at 54 to 59% once scan
        flops, hold buffers and routing growth were counted.
@@ -102,8 +105,9 @@ the bench run, assertion or layout run that covers each case.
        compiler rule, the legality check, the merger's count, the dispatch's
        port assignment and the reference model. An illegal packet is dropped
        at the port and sets ``PKT_ERR``, so no packet can hang its thread.
-     - Bench runs ``random`` (repeated registers in several sources) and
-       ``errors`` (illegal packets)
+     - Bench runs ``random`` (repeated registers in several sources),
+       ``errors`` and ``legality`` (every triple of source positions and
+       every pair of writes, with legal near misses)
    * - S2
      - A ring reset just before the core loaded its copy changed the ring's
        registers under the core's capture, which could take a mix of old and
