@@ -46,3 +46,18 @@ scan-shift:
 	exit $$status
 
 .PHONY: scan-shift
+
+# Every level from the sources to GDS, the sign-off command on each, and the
+# project's own checks. It runs outside CI and takes about two hours.
+SIGNOFF_CORES ?= 8
+
+signoff:
+	$(MAKE) lane-route lane-views lane-gds lane-checks lane-pictures
+	$(SIGNOFF) run signoff/isu_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/isu_lane
+	$(MAKE) top-lane-views top-route top-gds top-timing top-picture
+	$(SIGNOFF) run signoff/isu.toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/isu
+	status=0; for step in top-checks flat-timing scan-shift four-state; do \
+	  $(MAKE) $$step || status=1; \
+	done; exit $$status
+
+.PHONY: signoff
