@@ -13,7 +13,11 @@ bench:
 ci-function:
 	$(SIGNOFF) run signoff/isu.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/ci-isu
 
-ci-top-early: $(TOP_NETLIST)
+# The early run of the top needs only its netlist, synthesised against the
+# routed lane's own slow view.
+ci-top-early:
+	$(MAKE) lane-views
+	$(MAKE) TOP_LANE_LIB=$(LANE_BUILD)/isu_lane_slow.lib TOP_LANE_LEF=$(LANE_BUILD)/isu_lane.lef $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/isu.toml -j $(CI_CORES) --early $(TOP_NETLIST) --out $(BUILD_DIR)/signoff/ci-isu-early
 
 CI_STEPS := model-check four-state ci-function ci-lane lane-early ci-top-early
