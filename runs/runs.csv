@@ -14,3 +14,4 @@ lane-route-3,isu_lane,6_1_fill,70.5,0.0,7.9,0,0,2265,isu_lane_route.rst
 lane-route-4,isu_lane,6_1_fill,66.5,0.0,8.8,0,0,2287,isu_lane_route.rst
 top-route-5,isu,6_1_eco,-58.4,-1184.4,10.2,,0,6074,isu_route.rst
 lane-signoff-5,isu_lane,6_1_fill,24.2,0.0,6.3,0,0,2249,isu_lane_signoff.rst
+top-signoff-6,isu,6_1_eco,14.0,0.0,10.4,0,0,5787,isu_final.rst

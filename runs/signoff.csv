@@ -1,4 +1,21 @@
 name,figure,value
+isu,bench_forward_latency,2
+isu,bench_gops,3.932
+isu,bench_issue_latency,5
+isu,bench_mbist_cycles,1286
+isu,cell_area_um2,5786.92
+isu,core_area_um2,96133.7
+isu,die_area_um2,96133.7
+isu,excepted_endpoints,11606
+isu,exceptions,19
+isu,hold_slack_ns,0.010394
+isu,max_delays_ns,11.0173
+isu,period_ns,1.01725
+isu,power_mw,530.734
+isu,setup_slack_ns,0.01403
+isu,synth_cells,20116
+isu,timed_endpoints,33648
+isu,wire_length_um,478863
 isu_lane,bench_forward_latency,2
 isu_lane,bench_gops,3.932
 isu_lane,bench_issue_latency,5
