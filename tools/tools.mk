@@ -26,6 +26,11 @@ run_equivalence = python3 tools/equiv_job.py --folder $(1) --top $(2) --clock $(
 # simulation: file list, top, seed
 run_simulation = $(SIM) sim -f $(1) --top $(2) --seed $(3)
 
+# simulation of netlists with the kit's cell models: file list, top, seed, threads.
+# Specify paths and timing checks are off, so the netlist runs from X at zero delay like
+# the RTL.
+run_netlist_simulation = $(SIM) sim -nospecify --threads $(4) --build-threads $(4) -f $(1) --top $(2) --seed $(3)
+
 # Warnings after which a run of the layout tool is not trusted: a constraint that names
 # nothing, and a cell whose Liberty has no layout view.
 check_pnr_log = python3 tools/check_log.py $(1)
