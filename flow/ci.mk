@@ -60,7 +60,7 @@ signoff:
 	$(SIGNOFF) run signoff/isu_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/isu_lane
 	$(MAKE) top-lane-views top-route top-gds top-timing top-picture
 	$(SIGNOFF) run signoff/isu.toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/isu
-	status=0; for step in top-checks flat-timing scan-shift four-state; do \
+	status=0; for step in top-checks flat-timing scan-shift four-state bist-gate; do \
 	  $(MAKE) $$step || status=1; \
 	done; exit $$status
 

@@ -1,0 +1,17 @@
+# Memory BIST on the final netlists of both levels together: the top's with its
+# eight lanes' routed netlist, a passing run and one with a stuck bit in lane 7
+
+BIST_GATE_BUILD = $(BUILD_DIR)/bist-gate
+BIST_TOP_NETLIST ?= $(BUILD_DIR)/isu/final.v
+BIST_LANE_NETLIST ?= $(BUILD_DIR)/signoff/isu_lane/layout/final.v
+BIST_GATE_THREADS ?= 2
+
+# mbist_cycles of the RTL run
+BIST_RTL_CYCLES := 1286
+
+bist-gate:
+	python3 scripts/bist_gate.py --top-netlist $(BIST_TOP_NETLIST) --lane-netlist $(BIST_LANE_NETLIST) \
+	  --work $(BIST_GATE_BUILD) --cycles $(BIST_RTL_CYCLES) \
+	  -- $(call run_netlist_simulation,$(BIST_GATE_BUILD)/files.f,isu_tb,1,$(BIST_GATE_THREADS))
+
+.PHONY: bist-gate
