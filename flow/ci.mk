@@ -1,4 +1,4 @@
-# Checks of every landing: model, bench and mutants, the lane through global
+# Checks of every landing: model, bench with coverage and mutants, the lane through global
 # placement with its equivalence proof, and early sign-off of both levels
 
 CI_CORES ?= 8
@@ -11,7 +11,7 @@ bench:
 	$(SIGNOFF) run signoff/isu.toml -j $(CI_CORES) --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
 
 ci-function:
-	$(SIGNOFF) run signoff/isu.toml -j $(CI_CORES) --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/ci-isu
+	$(SIGNOFF) run signoff/isu.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-isu
 
 # The early run of the top needs only its netlist, synthesised against the
 # routed lane's own slow view.
