@@ -65,7 +65,11 @@ switch $mode {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A block view for the chip is written without the drivers, which would add their delay to
+# every arc of the view.
+if {![info exists ::env(BLOCK_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 10 [get_ports {ring_in_ready ring_out_valid ring_out_first ring_out_data*}]
 
