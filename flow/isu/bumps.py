@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Supply bumps of the core above Jinzhou-ISU, as sign-off feed points on the M9 straps under each pad."""
 import argparse
+import json
+import math
 import re
 
 # VDD and VSS bumps alternate on a square grid, so bumps of one rail are
@@ -39,6 +41,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="a DEF with the power grid")
     parser.add_argument("--toml", required=True)
+    parser.add_argument("--outline", help="the floorplan's outline.json; a bump column then stands over the lanes' middle")
     args = parser.parse_args()
 
     die, straps = die_and_straps(args.def_file)
@@ -46,13 +49,20 @@ def main():
     columns = max(1, round(width / BUMP_PITCH))
     rows = max(1, round(height / BUMP_PITCH))
     pitch_x, pitch_y = width / columns, height / rows
+    first = die[0] + pitch_x / 2
+    if args.outline:
+        # Sign-off draws each lane's current from the middle of its M6 pins, so a
+        # column of bumps stands over the lanes' middle.
+        plan = json.load(open(args.outline))
+        middle = plan["lanes"][0]["x"] + plan["lane_size"][0] / 2
+        first = middle - math.floor((middle - die[0]) / pitch_x) * pitch_x
+    column_x = [first + column * pitch_x for column in range(columns)]
 
     points = {"VDD": [], "VSS": []}
     bumps = {"VDD": 0, "VSS": 0}
     for row in range(rows):
-        for column in range(columns):
+        for column, x in enumerate(column_x):
             net = "VDD" if (row + column) % 2 == 0 else "VSS"
-            x = die[0] + (column + 0.5) * pitch_x
             y = die[1] + (row + 0.5) * pitch_y
             under = [strap for strap in straps[net] if abs(strap[0] - x) <= (PAD_SIZE - strap[1]) / 2]
             if not under:

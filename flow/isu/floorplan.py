@@ -20,17 +20,20 @@ EAST_STRIP = 4.0
 NORTH_STRIP_MIN = 5.4
 TOP_DENSITY = 0.5
 
-# M7 strap pairs: the first sits in the middle of the west column and the last
-# in the middle of the east strip, whose short rows have no other way up. Of the
-# pitches near 10.8 um the nearest is taken that keeps every pair 1 um clear of
-# the lanes' west and east edges, because a pair over an edge blocks the
-# router's way to the lanes' M4 and M6 pins there. M7 is also the only layer on
-# which the top crosses the lanes, and at 5.4 um the dispatch and write-back
-# wires that run the full height lost 60 ps to lower layers.
+# M7 strap pairs: one sits over the lanes' middle, where sign-off draws each
+# lane's current from its M6 pins, and the others follow at one pitch into the
+# west column, as near its west edge as the pitch allows. A pair of its own
+# sits in the middle of the east strip, whose short rows have no other way up.
+# Of the pitches near 10.8 um the nearest is taken that keeps every pair 2.5 um
+# clear of the lanes' west and east edges: a pair over an edge blocks the
+# router's way to the lanes' M4 and M6 pins there, and at 1.9 um its via
+# stacks still left a short on M6 beside the west pins. M7 is also the only
+# layer on which the top crosses the lanes, and at 5.4 um the dispatch and
+# write-back wires that run the full height lost 60 ps to lower layers.
 M7_WIDTH = 0.544
 M7_SPACING = 0.48
 M7_TARGET_PITCH = 10.8
-M7_EDGE_CLEARANCE = 1.0
+M7_EDGE_CLEARANCE = 2.5
 
 
 def lef_size(path, macro):
@@ -51,6 +54,24 @@ def up(value, grid):
 def down(value, grid):
     return math.floor(round(value / grid, 6)) * grid
 
+
+def m7_centres(lane_centre, west, east_x, width, pair):
+    """Pair centres at one pitch from the west column across the lanes, with a pair over
+    the lanes' middle, and one more pair in the middle of the east strip."""
+    clearance = pair / 2 + M7_EDGE_CLEARANCE
+    best = None
+    for step in range(-300, 301):
+        pitch = round(M7_TARGET_PITCH + step * 0.001, 3)
+        west_steps = math.floor((lane_centre - pair / 2) / pitch)
+        east_steps = math.floor((east_x - clearance - lane_centre) / pitch)
+        centres = [round(lane_centre + strap * pitch, 3) for strap in range(-west_steps, east_steps + 1)]
+        if any(abs(centre - edge) < clearance for centre in centres for edge in (west, east_x)):
+            continue
+        if best is None or abs(pitch - M7_TARGET_PITCH) < abs(best[1] - best[0] - M7_TARGET_PITCH):
+            best = centres
+    if best is None:
+        raise SystemExit(f"no M7 pitch near {M7_TARGET_PITCH} um puts a pair over the lanes' middle clear of their edges")
+    return best, round((east_x + width) / 2, 3)
 
 def derive(lane_width, lane_height, top_cell_area):
     # Lane stack, south to north, with the wide channel in the middle
@@ -79,17 +100,8 @@ def derive(lane_width, lane_height, top_cell_area):
     east_x = west + lane_width
 
     pair = 2 * M7_WIDTH + M7_SPACING
-    first = west / 2
-    last = (east_x + width) / 2
-    nearest = round((last - first) / M7_TARGET_PITCH)
-    for step in (0, 1, -1, 2, -2, 3, -3):
-        intervals = nearest + step
-        pitch = (last - first) / intervals
-        centres = [first + strap * pitch for strap in range(intervals + 1)]
-        if all(abs(centre - edge) >= pair / 2 + M7_EDGE_CLEARANCE for centre in centres for edge in (west, east_x)):
-            break
-    else:
-        raise SystemExit(f"no M7 pitch near {M7_TARGET_PITCH} um keeps clear of the lanes' edges")
+    centres, east_centre = m7_centres(west + lane_width / 2, west, east_x, width, pair)
+    pitch = round(centres[1] - centres[0], 3)
 
     return {
         "die": [0.0, 0.0, round(width, 3), round(height, 3)],
@@ -103,8 +115,9 @@ def derive(lane_width, lane_height, top_cell_area):
                            round(east_x, 3), round(lane_y[LANES // 2], 3)],
         "channels": [[round(west, 3), round(lane_y[lane] + lane_height, 3), round(east_x, 3), round(lane_y[lane + 1], 3)]
                      for lane in range(LANES - 1) if lane != LANES // 2 - 1],
-        "m7": {"width": M7_WIDTH, "spacing": M7_SPACING, "pitch": round(pitch, 4), "first": round(first, 4),
-               "centres": [round(centre, 4) for centre in centres]},
+        "m7": {"width": M7_WIDTH, "spacing": M7_SPACING, "pitch": pitch, "first": centres[0], "count": len(centres),
+               "east": east_centre, "middle": round(west + lane_width / 2, 3),
+               "singles": [round(west + lane_width / 2 + sign * 1.5 * (M7_WIDTH + M7_SPACING), 3) for sign in (-1, 1)], "centres": centres + [east_centre]},
         "top_cell_area": top_cell_area,
         "top_density": round(top_cell_area / area, 3),
     }
@@ -115,7 +128,7 @@ def write_tcl(plan, path):
     lines.append(f"set die_area {{{' '.join(f'{v:g}' for v in plan['die'])}}}")
     for key in ("west_column", "east_strip", "north_strip", "middle_channel"):
         lines.append(f"set {key} {{{' '.join(f'{v:g}' for v in plan[key])}}}")
-    for key in ("width", "spacing", "pitch", "first"):
+    for key in ("width", "spacing", "pitch", "first", "count", "east", "middle"):
         lines.append(f"set m7_{key} {plan['m7'][key]:g}")
     lines.append("set channels {" + " ".join("{" + " ".join(f"{v:g}" for v in box) + "}" for box in plan["channels"]) + "}")
     lines.append("set lane_origins {" + " ".join(f"{{{lane['name']} {lane['x']:g} {lane['y']:g} {lane['orientation']}}}"

@@ -212,7 +212,7 @@ top-timing: $(TOP_BUILD)/reports/$(TOP_FINAL_STAGE).timing
 
 # Bumps of the core above, as sign-off's feed points on this grid
 signoff/isu_bumps.toml: flow/isu/bumps.py $(TOP_BUILD)/2_3_pdn.odb
-	python3 flow/isu/bumps.py --def $(TOP_BUILD)/2_3_pdn.def --toml $@
+	python3 flow/isu/bumps.py --def $(TOP_BUILD)/2_3_pdn.def --outline $(TOP_OUTLINE).json --toml $@
 
 # Sign-off outputs that the top's own checks read
 TOP_SIGNOFF := $(BUILD_DIR)/signoff/isu

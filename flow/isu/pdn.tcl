@@ -15,10 +15,21 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 
-# M7 pairs at the positions that the floorplan derived, clear of the lanes' edges
-set pair [expr {2 * $m7_width + $m7_spacing}]
+# M7 pairs at the positions that the floorplan derived, clear of the lanes' edges,
+# and one in the east strip. The offset places the VDD strap's centre line.
+set half_pair [expr {($m7_width + $m7_spacing) / 2.0}]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
-  -offset [expr {$m7_first - $pair / 2.0}] -starts_with POWER
+  -offset [expr {$m7_first - $half_pair}] -number_of_straps $m7_count -starts_with POWER
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
+  -offset [expr {$m7_east - $half_pair}] -number_of_straps 1 -starts_with POWER
+
+# Sign-off draws each lane's current from the middle of its M6 pins, so the pair
+# there gets a second strap of each net beside it, VSS to the west and VDD to
+# the east.
+add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -nets VSS \
+  -offset [expr {$m7_middle - 3 * $half_pair}] -number_of_straps 1
+add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -nets VDD \
+  -offset [expr {$m7_middle + 3 * $half_pair}] -number_of_straps 1
 
 # The M8 and M9 mesh covers two thirds of the die with straps of the layers' widest
 # 2 um at the spacing that long wires need, since the lanes' macros draw over

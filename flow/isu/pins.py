@@ -147,6 +147,8 @@ def main():
     m7 = plan["m7"]
     half = m7["width"] + m7["spacing"] / 2 + NORTH_CLEARANCE
     blocked = [(centre - half, centre + half) for centre in m7["centres"]]
+    single = m7["width"] / 2 + NORTH_CLEARANCE
+    blocked += [(centre - single, centre + single) for centre in m7.get("singles", [])]
     for name, layer, x in spread_clear(north, 1.0, width - 1.0, "M5", blocked):
         vertical(name, layer, x, height - PIN_DEPTH / 2)
 
