@@ -86,3 +86,14 @@ max = 7
 [[goal]]
 figure = "bench_forward_latency"
 max = 3
+
+# outline at RTL freeze: the east pins set the height, three times the width
+[[goal]]
+figure = "die_area_um2"
+max = 96140
+
+[[goal]]
+figure = "aspect"
+value = "die_height_um / die_width_um"
+min = 2.98
+max = 3.02

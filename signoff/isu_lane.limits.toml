@@ -30,3 +30,8 @@ uncertainty_ns = [0.008, 0.030]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 52% utilisation of the routed content, height set by the east pins
+[[goal]]
+figure = "die_area_um2"
+max = 8610
