@@ -262,12 +262,13 @@ top-checks: $(TOP_BUILD)/final.def
 	  grep '^clock_slew:' $(TOP_BUILD)/logs/clock_slew.$$mode.$$corner.log | tail -2; \
 	done; done; exit $$status
 
-# Picture of the routed top for the documents, the lanes drawn as their abstracts
-TOP_PICTURE_WIDTH := 300
-doc/isu_layout.png: $(TOP_BUILD)/final.def flow/common/picture.tcl
-	PICTURE_DEF=$(TOP_BUILD)/final.def PICTURE_PNG=$@ PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) \
-	  MACRO_LEF="$(MACRO_LEF) $(TOP_LANE_LEF)" QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init flow/common/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1 \
+# Picture of the routed top for the documents, each lane drawn from the lane's own routed DEF
+TOP_PICTURE_WIDTH := 360
+doc/isu_layout.png: $(TOP_BUILD)/final.def $(LANE_BUILD)/$(LANE_FINAL).odb flow/common/picture_layout.py
+	klayout -zz -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) $(TOP_LANE_LEF)" -rd def_file=$(TOP_BUILD)/final.def \
+	  -rd blocks=isu_lane=$(LANE_BUILD)/$(LANE_FINAL).def -rd macros=$(MACRO_NAME) \
+	  -rd hidden="$(TAP_CELL) $(TOP_FILLERS) $(LANE_FILL_CELLS)" -rd width=$(TOP_PICTURE_WIDTH) -rd output=$@ \
+	  -r flow/common/picture_layout.py > $(TOP_BUILD)/logs/picture.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
 top-picture: doc/isu_layout.png
 .PHONY: top-picture

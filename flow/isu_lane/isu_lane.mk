@@ -211,12 +211,15 @@ $(LANE_GDS): $(LANE_BUILD)/$(LANE_FINAL).odb flow/common/stream_gds.py
 	  > $(LANE_BUILD)/logs/gds.log 2>&1 || { tail -20 $(LANE_BUILD)/logs/gds.log; exit 1; }
 	mv $@.new $@
 
-# Pictures of the routed lane, and of the congestion of its global route from the guides
+# Pictures of the routed lane, and of the congestion of its global route from the guides.
+# The layout picture has the congestion map beside it at the same scale.
 LANE_PICTURES := runs/isu_lane_layout.png runs/isu_lane_congestion.png
-LANE_PICTURE_WIDTH := 640
-runs/isu_lane_layout.png: $(LANE_BUILD)/$(LANE_FINAL).odb flow/common/picture.tcl
-	PICTURE_DEF=$(LANE_BUILD)/$(LANE_FINAL).def PICTURE_PNG=$@ PICTURE_WIDTH=$(LANE_PICTURE_WIDTH) \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/common/picture.tcl > $(LANE_BUILD)/logs/picture_layout.log 2>&1
+LANE_PICTURE_WIDTH := 2400
+runs/isu_lane_layout.png: $(LANE_BUILD)/$(LANE_FINAL).odb runs/isu_lane_congestion.png flow/common/picture_layout.py
+	klayout -zz -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)" -rd def_file=$(LANE_BUILD)/$(LANE_FINAL).def \
+	  -rd macros=$(MACRO_NAME) -rd hidden="$(TAP_CELL) $(LANE_FILL_CELLS)" -rd beside=runs/isu_lane_congestion.png \
+	  -rd width=$(LANE_PICTURE_WIDTH) -rd output=$@ -r flow/common/picture_layout.py \
+	  > $(LANE_BUILD)/logs/picture_layout.log 2>&1 || { tail -20 $(LANE_BUILD)/logs/picture_layout.log; exit 1; }
 runs/isu_lane_congestion.png: $(LANE_BUILD)/5_1_grt.odb flow/common/congestion_map.py
 	python3 flow/common/congestion_map.py --def $(LANE_BUILD)/5_1_grt.def --guides $(LANE_BUILD)/5_1_grt.guide \
 	  --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) $(MACRO_LEF) --layers $(LANE_LAYERS) --output $@
