@@ -110,6 +110,8 @@ def main():
     parser.add_argument("--other-chain", type=int, nargs="*", default=[],
                         help="chain lengths of the other level")
     parser.add_argument("--stage", default="placed", help="name of the stage, for the report")
+    parser.add_argument("--band", type=float,
+                        help="utilisation must lie within this many points of the target, below as well as above")
     args = parser.parse_args()
 
     layout = read_def(args.def_path)
@@ -142,7 +144,10 @@ def main():
     target = float(settings["LANE_UTILISATION"])
     print(f"{args.stage} utilisation {100 * utilisation:.1f}% of a {core_x1 - core_x0:.2f} x {core_y1 - core_y0:.2f} um core"
           f" (target {100 * target:.0f}% of the routed content)")
-    if utilisation > target + 0.01:
+    if args.band is not None:
+        if abs(utilisation - target) > args.band / 100:
+            fault(f"utilisation: {100 * utilisation:.1f}% is outside {100 * target:.0f}% +/- {args.band:g} points")
+    elif utilisation > target + 0.01:
         fault(f"utilisation: {100 * utilisation:.1f}% is over the {100 * target:.0f}% target")
 
     # macros: orientation, staggered rows, apart in x, and free of cells in their halo

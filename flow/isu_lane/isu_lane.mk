@@ -228,6 +228,8 @@ runs/isu_lane_congestion.png: $(LANE_BUILD)/5_1_grt.odb flow/common/congestion_m
 # chains, the abstract's pins, and the macros' functional setup slack at the slow corner.
 LANE_TOP_CHAIN := 128
 LANE_MACRO_SLACK_MIN := 50
+# The routed lane holds the specification's utilisation within two points either way.
+LANE_UTILISATION_BAND := 2
 LANE_CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --chains $(LANE_BUILD)/3_2_scan.chains \
   --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --east-pins $(LANE_EAST_PINS) --settings flow/isu_lane/isu_lane.mk \
   --macro $(MACRO_NAME) --slvt-max $(SLVT_MAX_PCT) --other-chain $(LANE_TOP_CHAIN)
@@ -235,7 +237,7 @@ LANE_SCAN_CHAINS := $(shell sed -n 's/.*localparam int LANE_SCAN_CHAINS = \([0-9
 
 lane-checks: $(LANE_BUILD)/$(LANE_FINAL).odb $(LANE_BUILD)/isu_lane.lef
 	$(LANE_CHECK_FLOORPLAN) --stage placed --def $(LANE_BUILD)/3_4_detail.def
-	$(LANE_CHECK_FLOORPLAN) --stage routed --def $(LANE_BUILD)/$(LANE_FINAL).def
+	$(LANE_CHECK_FLOORPLAN) --stage routed --band $(LANE_UTILISATION_BAND) --def $(LANE_BUILD)/$(LANE_FINAL).def
 	python3 scripts/check_lane_scan.py --def $(LANE_BUILD)/$(LANE_FINAL).def --lef $(CELL_LEFS) $(MACRO_LEF) \
 	  --chains $(LANE_SCAN_CHAINS) --max-length $(LANE_SCAN_MAX_LENGTH) --other-chain $(LANE_TOP_CHAIN)
 	python3 scripts/check_abstract.py --lef $(LANE_BUILD)/isu_lane.lef --east-pins $(LANE_EAST_PINS)
