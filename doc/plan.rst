@@ -472,25 +472,136 @@ the north edge, 9.85 um apart, each mirrored so that its pins face east. An
 earlier spread over 4 to 66% of the width overflowed 29 tracks beside the
 eastmost macros (``runs/isu_lane_first_placement.rst``).
 
+Power grid
+~~~~~~~~~~
+
+A lane has M1 rails, M5 and M6 straps and its supply pins on twelve M6
+straps of each rail across its width. The top adds M7 pairs (0.544 um
+straps, 0.48 um apart), which meet the lanes' M6 pins through V6 cuts at
+80 nm, and an M8 and M9 mesh of 2 um straps at 6 um, with the block's pins on
+M9. Sign-off's drop analysis sees a lane through its abstract and draws the
+whole lane's current (91 mA a rail) from the middle of each M6 pin, so the
+grid feeds the lanes' centre line (x = 106.083 um):
+
+* one M7 pair stands over the centre line, 0.512 um each side of it, with a
+  second strap of each rail 1.536 um away on the other side;
+* the other pairs follow at 10.8 um into the west column, as near its edge as
+  the pitch allows, each 2.5 um clear of the lanes' edges, and one pair
+  stands in the middle of the east strip;
+* the bumps of the core above stand on a 35.8 um grid, VDD and VSS
+  alternating, with one column over the lanes' centre line.
+
+The 3% static drop is shared as 0.7% inside a lane and 2.3% in the top
+(``runs/isu_ir.rst``).
+
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
 
-A lane's budgets follow from where its ports are driven in the top.
+A lane's budgets follow from where its ports are driven in the top. The latest
+arrival is the budget that the top leaves the lane. The earliest arrival is
+what the top can deliver at the lane's pin at the earliest, so the lane's hold
+repair pads only what can really come early.
 
-====================================== ========== =================================================
-Lane ports                             Budget     Reason
-====================================== ========== =================================================
-``ctl_*``, ``mbist_*``, ``rst_n``      600 ps in  the dispatch logic after the bundle register, or
-                                                  the BIST broadcast, then up to 270 um of the
-                                                  west column
-``mbist_fail*``                        600 ps out to the status register at the north end
-``wb_*_data*``                         600 ps in  the top's 550 ps and one east-strip buffer
-``wb_*_valid``, ``wb_*_tag*``          800 ps in  the top's 550 ps and the fan-out from the
-                                                  middle channel along the east strip, up to
-                                                  270 um, to the lanes at both ends
-``opnd_*``                             520 ps out the top's 460 ps, one east-strip buffer and wire
-scan ports in ``shift``                2 ns
-====================================== ========== =================================================
+====================================== ========== ========== =================================================
+Lane ports                             Latest     Earliest   Reason
+====================================== ========== ========== =================================================
+``ctl_sel*``                           600 ps in  -2 ps      the dispatch logic after the bundle register,
+                                                             then up to 270 um of the west column. Lane 3
+                                                             sits beside the bundle register
+``ctl_rd_*``, ``mbist_*``, ``rst_n``   600 ps in  25 ps      the dispatch logic, the BIST broadcast or the
+                                                             reset synchroniser, then the west column
+``mbist_fail*``                        600 ps out            to the status register at the north end
+``wb_*_data*``                         600 ps in  3 ps       the top's 550 ps and one east-strip buffer
+``wb_*_valid``, ``wb_*_tag*``          800 ps in  15 ps      the top's 550 ps and the fan-out from the
+                                                             middle channel along the east strip, up to
+                                                             270 um, to the lanes at both ends
+``opnd_*``                             520 ps out            the top's 460 ps, one east-strip buffer and wire
+``scan_in*``                           2 ns in    17 ps      the top's scan ports, ``shift`` only
+``test_mode``, ``scan_en``                        0 ps       held by case analysis in every mode
+====================================== ========== ========== =================================================
+
+Both figures count from the lane's own mean register clock arrival, as the
+lane's constraints do. We measured the earliest arrival in flat timing of the
+signed-off top with the routed lane (the top's sign-off netlist and
+extraction, the lane's routed netlist and extraction, ``make flat-timing``),
+in ``func``, ``bist`` and ``shift`` at SS and FF. It is taken at the first
+cell behind each lane pin, from that lane's mean register arrival. Each
+earliest budget is the smallest arrival over all eight lanes and both
+corners, less 5 ps, rounded down to a whole picosecond. The top gives its
+test pins no delay and holds them by case analysis in every sign-off mode, so
+they keep the mean.
+
+========================== ========= ========= ========================================
+Pin group                  SS        FF        Earliest pin
+========================== ========= ========= ========================================
+``ctl_sel*``               +28.6     +3.2      ``u_lane3/ctl_sel[34]``
+``ctl_rd_*``, ``mbist_*``, +55.4     +30.6     ``u_lane5/mbist_addr[3]``
+``rst_n``
+``wb_*_data*``             +8.1      +8.4      ``u_lane4/wb_mac0_data[38]``
+``wb_*_valid``,            +30.2     +20.3     ``u_lane4/wb_mac1_tag[5]``
+``wb_*_tag*``
+``scan_in*``               +46.5     +22.6     ``u_lane7/scan_in[4]``
+========================== ========= ========= ========================================
+
+The lanes nearest the middle channel bind, and the end lanes see their inputs
+far later. One lane layout serves all eight, so the earliest lane sets each
+budget. These are the earliest arrivals at FF by lane (ps):
+
+================================== ====== ====== ====== ====== ====== ====== ====== ======
+Pin group                          0      1      2      3      4      5      6      7
+================================== ====== ====== ====== ====== ====== ====== ====== ======
+``ctl_*``, ``mbist_*``, ``rst_n``  +96.0  +66.9  +46.1  +3.2   +43.8  +30.6  +50.9  +87.6
+``wb_*_data*``                     +18.2  +18.9  +14.4  +17.2  +8.4   +16.1  +21.1  +28.5
+valids and tags                    +87.2  +55.4  +22.0  +24.0  +20.3  +43.4  +69.6  +91.1
+``scan_in*``                       +167.7 +177.3 +161.6 +155.7 +111.5 +83.1  +80.2  +22.6
+================================== ====== ====== ====== ====== ====== ====== ====== ======
+
+With these budgets the lane's hold buffers fell from 1,986 to 1,714, most of
+them on the control inputs (151 to 45) and on the write-back valids and tags
+(61 to 14), and the lane's own setup slack at SS rose from +22.8 ps to
++50.0 ps. Its hold slack at FF stayed at +6.0 ps (+6.5 ps before).
+
+On the top rebuilt with this lane, every group still arrives at or after its
+budget at FF. At SS the write-back data of lane 4 comes 1.7 ps before the
+lane's mean, 4.7 ps earlier than its budget. Flat hold there is still met
+(+25.5 ps at SS), since the top's hold repair pads to what the lane's view
+really needs, which can lie below the budget.
+
+On the final top (``runs/isu_closure.rst``) the write-back data reach
+``u_lane4`` 6.0 ps before the lane's mean clock at FF and 9.6 ps before it at
+SS, below the 3 ps that the lane was repaired for, because the top's own hold
+repair pads only to what the lane's view asks. The lane's 10 ps hold margin
+covers the difference, and flat hold passes at +8.7 ps, but the figure in the
+table no longer bounds that group from below. The other groups stay above
+their figures.
+
+Lane clock latency in the top's tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's clock tree treats each lane's ``clk`` pin as a sink with an
+insertion delay, which it takes from the top's own copies of the lane's SS and
+FF timing views. ``make top-lane-views`` times the routed lane alone, in one
+session for each corner, and takes the mean clock latency of the registers on
+its port paths (the capturing registers of ``wb_*`` and ``ctl_*`` and the
+launching registers of ``opnd_*``), each midway between early and late as the
+port budgets take it. For the current lane that is 182.5 ps at SS and 109.5 ps
+at FF. It writes that latency, plus 20 ps at SS scaled by the insertion at FF,
+into the clock tree path tables of the ``clk`` pin in the copies, and the tree
+step balances each lane's pin plus that latency against the top's registers.
+
+The extra 20 ps is there because the lanes' pins already sit at the least
+latency the trunk can reach them with, down from the clock port at the north
+edge, and the tree builder then brings the top's registers up to the lanes
+only to within its skew limit. With the latency alone, the top's registers came
+out 19 ps before the lanes' at SS, and since the lanes hold five in six of all
+registers, flat timing's mean (which the port budgets count from) follows the
+lanes. The views-based sign-off counts from the top's registers alone, so the
+two means differ by as much. With the extra latency the top's registers came
+out within 3 ps of the lanes' (417.3 ps against a flat mean of 415.1 ps at SS,
+255.3 ps against 254.3 ps at FF). The tree step prints each lane's pin arrival
+against the top's mean at both corners (``lane clock:`` lines in its log), and
+flat timing prints each lane's pin and register mean and the top's register
+mean, and checks every port register against the mean.
 
 RTL freeze
 ----------

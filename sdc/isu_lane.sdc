@@ -71,7 +71,13 @@ set outside [at_mean_arrival clk]
 # Both then cross up to about 270 um of the west column to reach the lane.
 set west_inputs [get_ports {ctl_* mbist_active mbist_clear mbist_write mbist_read mbist_addr* mbist_data* rst_n}]
 set_input_delay {*}$outside -max 600 $west_inputs
-set_input_delay {*}$outside -min 0 $west_inputs
+
+# Earliest arrivals
+# Each -min is the top's earliest arrival at the pin group, timed flat over all eight lanes at
+# SS and FF, less 5 ps (Jinzhou-ISU plan, section Lane port budgets). The lane's own hold
+# repair then pads only what the top can really deliver early.
+set_input_delay {*}$outside -min -2 [get_ports ctl_sel*]
+set_input_delay {*}$outside -min 25 [get_ports {ctl_rd_* mbist_active mbist_clear mbist_write mbist_read mbist_addr* mbist_data* rst_n}]
 
 # BIST fail bits, west, to the top's status register at the north end
 set_output_delay {*}$outside -max 600 [get_ports mbist_fail*]
@@ -79,12 +85,12 @@ set_output_delay {*}$outside -min 0 [get_ports mbist_fail*]
 
 # write-back data, east: the top's 550 ps plus one east-strip buffer
 set_input_delay {*}$outside -max 600 [get_ports wb_*_data*]
-set_input_delay {*}$outside -min 0 [get_ports wb_*_data*]
+set_input_delay {*}$outside -min 3 [get_ports wb_*_data*]
 
 # write-back valids and tags, east: fanned out from the middle channel along
 # the east strip, up to 270 um to the lanes at either end of the stack
 set_input_delay {*}$outside -max 800 [get_ports {wb_*_valid wb_*_tag*}]
-set_input_delay {*}$outside -min 0 [get_ports {wb_*_valid wb_*_tag*}]
+set_input_delay {*}$outside -min 15 [get_ports {wb_*_valid wb_*_tag*}]
 
 # operands, east: the top's 460 ps plus one buffer and its wire
 set_output_delay {*}$outside -max 520 [get_ports opnd_*]
@@ -97,11 +103,13 @@ if {$lane_mode eq "shift"} {
   set scan_budget 600
 }
 set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$outside -min 17 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # test pins, timed only where the flow leaves them free
+# The top holds them by case analysis in every sign-off mode and gives its own test ports no
+# delay, so no earliest arrival is known and -min stays at the mean.
 if {$lane_mode eq "flow"} {
   set_input_delay {*}$outside -max 600 [get_ports {test_mode scan_en}]
   set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]

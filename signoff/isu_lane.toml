@@ -23,10 +23,18 @@ sdc = ["sdc/isu_lane.sdc"]
 name = "shift"
 sdc = ["sdc/isu_lane.sdc"]
 
+# Each input's earliest arrival is the top's, timed flat over all eight lanes, less 5 ps
+# (the plan's lane port budgets).
+
+# operand selects, west, from the dispatch logic beside u_lane3
+[[timing.port]]
+name = ["ctl_sel*"]
+input_ns = [-0.002, 0.600]
+
 # read control, BIST operation and the top's synchronised reset, west
 [[timing.port]]
-name = ["ctl_*", "mbist_active", "mbist_clear", "mbist_write", "mbist_read", "mbist_addr*", "mbist_data*", "rst_n"]
-input_ns = [0.0, 0.600]
+name = ["ctl_rd_*", "mbist_active", "mbist_clear", "mbist_write", "mbist_read", "mbist_addr*", "mbist_data*", "rst_n"]
+input_ns = [0.025, 0.600]
 
 [[timing.port]]
 name = ["mbist_fail*"]
@@ -35,12 +43,12 @@ output_ns = [0.0, 0.600]
 # write-back data, east
 [[timing.port]]
 name = ["wb_*_data*"]
-input_ns = [0.0, 0.600]
+input_ns = [0.003, 0.600]
 
 # write-back valids and tags, east, from the middle channel along the east strip
 [[timing.port]]
 name = ["wb_*_valid", "wb_*_tag*"]
-input_ns = [0.0, 0.800]
+input_ns = [0.015, 0.800]
 
 # operands, east
 [[timing.port]]
@@ -51,7 +59,7 @@ output_ns = [0.0, 0.520]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.0, 2.0]
+input_ns = [0.017, 2.0]
 
 [[timing.port]]
 name = ["scan_out*"]
@@ -61,7 +69,7 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.600]
+input_ns = [0.017, 0.600]
 
 [[timing.port]]
 name = ["scan_out*"]

@@ -8,9 +8,15 @@ estimate_parasitics -placement
 
 set_cts_config -buf_list $::env(ISU_CLOCK_BUFFERS) -root_buf $::env(ISU_CLOCK_ROOT)
 
-# The lanes' views carry their own insertion delay, which the tree takes into
-# account when it balances their clock pins against the top's registers.
+# The lanes' views carry the clock latency of their port registers, measured in the
+# routed lane at each corner, and the tree balances each lane's clock pin plus that
+# latency against the top's registers.
 build_clock_tree $::env(ISU_CLOCK_MAX_SKEW) $::env(ISU_CLOCK_MAX_SLEW) $::env(ISU_CLOCK_CLUSTER)
+
+# Long trunk nets route slower than their estimate: a 194 um net that fed three branches
+# of the lanes reached 84 ps at its far end against the 60 ps limit, while the 120 um nets
+# above it stayed under. Nets longer than that are buffered once the tree stands.
+repair_clock_nets -max_wire_length 150
 detailed_placement
 check_placement
 
@@ -20,5 +26,22 @@ report_clock_skew
 report_clock_skew -hold
 report_worst_slack -max
 report_worst_slack -min
+
+# Lane clock pins
+# Each lane's clock pin, midway between early and late, against the top's mean register
+# arrival at each corner. The difference is the latency that the lane's view must carry.
+set ::clock_tree_built 1
+foreach corner $::env(CORNERS) {
+  set mean [mean_clock_arrival clk $corner]
+  foreach lane [lsort -dictionary [lmap cell [get_cells -filter "ref_name == isu_lane" *] {get_full_name $cell}]] {
+    with_output_to_variable arrival {report_arrival -scene $corner [get_pins $lane/clk]}
+    if {![regexp {\(clk \^\) r ([-\d.]+):([-\d.]+)} $arrival -> early late]} {
+      error "clock_tree: no rising clk arrival at $lane/clk"
+    }
+    set pin [expr {($early + $late) / 2}]
+    puts [format "lane clock: %s %s, clock pin %.1f ps, top registers %.1f ps, %.1f ps between" \
+      $corner $lane $pin $mean [expr {$mean - $pin}]]
+  }
+}
 
 save_stage

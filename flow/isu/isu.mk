@@ -87,13 +87,18 @@ $(shell cmp -s $(TOP_VARS).tmp $(TOP_VARS) || mv $(TOP_VARS).tmp $(TOP_VARS); rm
 # lane views
 # The top's tree is balanced to the clock latency of the lanes' port registers, which
 # the port budgets count from, rather than to the latest register in a lane that the
-# views give. The copies of the slow and fast views carry that latency instead.
+# views give. The copies of the slow and fast views carry that latency instead, each
+# measured in a session of its own corner.
 TOP_LANE_INSERTION := $(TOP_LANE)/insertion.txt
-# The lanes' registers are clocked 25 ps after the top's at the slow corner. The
-# write-back valid and tags fan out from the middle channel to lanes 0 and 7 and
-# arrive late, while the write-back data, which enters each lane beside its own
-# pins, has hold margin to give.
-TOP_LANE_LATE := 25
+# The lanes' registers are to be clocked with the top's. The lanes hold five in six of
+# all registers, so flat timing's mean, which the port budgets count from, follows them,
+# and a top clocked early sees its own port registers early by as much. The lanes' clock
+# pins sit at the least latency that the tree reaches them with, and the tree builder
+# brings the top's registers up to the lanes only to within its skew limit: with the
+# latency alone, the top's registers came out 19 ps before the lanes' at SS. The views
+# carry 20 ps more, which put the two within 3 ps of each other. At 30 ps the top's
+# global route overflowed in the east strip.
+TOP_LANE_EXTRA_LATENCY := 20
 .PHONY: top-lane-views
 top-lane-views:
 	test -f $(LANE_BUILD)/isu_lane_typical.lib || { echo "no $(LANE_BUILD)/isu_lane_typical.lib"; exit 1; }
@@ -104,12 +109,18 @@ top-lane-views:
 	rm -f $(TOP_LANE_LEF).new
 	test -f $(LANE_SIGNOFF)/layout/final.v || { echo "no $(LANE_SIGNOFF)/layout/final.v"; exit 1; }
 	cmp -s $(LANE_SIGNOFF)/layout/final.v $(TOP_LANE_NETLIST) || cp $(LANE_SIGNOFF)/layout/final.v $(TOP_LANE_NETLIST)
-	$(LANE_ENV) BLOCK_VIEW=1 CORNERS="slow fast" STAGE_IN=$(LANE_BUILD)/$(LANE_FINAL) INSERTION_OUT=$(TOP_LANE_INSERTION) \
-	  $(call run_pnr,flow/isu/lane_insertion.tcl,$(TOP_BUILD)/logs/lane_insertion.log)
-	$(call check_pnr_log,$(TOP_BUILD)/logs/lane_insertion.log)
+	for corner in slow fast; do \
+	  $(LANE_ENV) BLOCK_VIEW=1 CORNERS=$$corner STAGE_IN=$(LANE_BUILD)/$(LANE_FINAL) \
+	    INSERTION_OUT=$(TOP_LANE)/insertion_$$corner.txt \
+	    $(call run_pnr,flow/isu/lane_insertion.tcl,$(TOP_BUILD)/logs/lane_insertion_$$corner.log); \
+	  $(call check_pnr_log,$(TOP_BUILD)/logs/lane_insertion_$$corner.log) || exit 1; \
+	done
+	cat $(TOP_LANE)/insertion_slow.txt $(TOP_LANE)/insertion_fast.txt > $(TOP_LANE_INSERTION).new
+	cmp -s $(TOP_LANE_INSERTION).new $(TOP_LANE_INSERTION) || mv $(TOP_LANE_INSERTION).new $(TOP_LANE_INSERTION)
+	rm -f $(TOP_LANE_INSERTION).new
 	for corner in slow fast; do \
 	  python3 flow/isu/lane_views.py --lib $(LANE_BUILD)/isu_lane_$$corner.lib --insertion $(TOP_LANE_INSERTION) \
-	    --corner $$corner --late $(TOP_LANE_LATE) --output $(TOP_LANE)/isu_lane_$$corner.lib.new || exit 1; \
+	    --corner $$corner --extra $(TOP_LANE_EXTRA_LATENCY) --output $(TOP_LANE)/isu_lane_$$corner.lib.new || exit 1; \
 	  cmp -s $(TOP_LANE)/isu_lane_$$corner.lib.new $(TOP_LANE)/isu_lane_$$corner.lib || \
 	    mv $(TOP_LANE)/isu_lane_$$corner.lib.new $(TOP_LANE)/isu_lane_$$corner.lib; \
 	  rm -f $(TOP_LANE)/isu_lane_$$corner.lib.new; \
@@ -229,6 +240,10 @@ FLAT_TOP_SPEF ?= $(TOP_BUILD)/$(TOP_FINAL_STAGE).spef
 FLAT_LANE_SPEF_slow ?= $(LANE_BUILD)/isu_lane_slow.spef
 FLAT_LANE_SPEF_fast ?= $(LANE_BUILD)/isu_lane_fast.spef
 FLAT_BUILD := $(TOP_BUILD)/flat
+# Registers on the top's port paths, the lanes' included, must be clocked within 5% of the
+# functional period of the mean arrival that the port budgets count from. The tree is the
+# same in every mode, so shift is held to the same figure.
+FLAT_PORT_SKEW := 50.9
 .PHONY: flat-timing
 flat-timing:
 	mkdir -p $(FLAT_BUILD) && rm -f $(FLAT_BUILD)/*.txt
@@ -237,9 +252,9 @@ flat-timing:
 	    fast) libs="$(FAST_LIBS)"; lane_spef=$(FLAT_LANE_SPEF_fast);; esac; \
 	  SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	    FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_SPEF=$$lane_spef \
-	    FLAT_OUT=$(FLAT_BUILD)/$$mode.$$corner.txt \
+	    FLAT_PORT_SKEW=$(FLAT_PORT_SKEW) FLAT_OUT=$(FLAT_BUILD)/$$mode.$$corner.txt \
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$$mode.$$corner.log 2>&1 || status=1; \
-	  grep '^flat_timing:' $(FLAT_BUILD)/$$mode.$$corner.log | tail -2; \
+	  grep -E '^flat_timing: (mode|port register skew|FAIL|PASS|no |[A-Z_]+ is not)' $(FLAT_BUILD)/$$mode.$$corner.log; \
 	done; done; exit $$status
 
 # Own checks of the routed top: channels, SLVT share, east pin order, scan chains

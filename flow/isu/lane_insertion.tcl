@@ -1,40 +1,52 @@
-# Clock latency inside the routed lane, at the registers of its ports
+# Clock latency inside the routed lane at the registers of its ports, one corner a session
 
 source flow/common/stage.tcl
 load_stage 1
+
+# With both corners loaded, a latency taken at the fast corner can carry the slow
+# corner's delays, as the block views do.
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+  error "lane_insertion: one corner a session, not $corner"
+}
+
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(INSERTION_OUT).spef
 read_spef $::env(INSERTION_OUT).spef
 
-# Latency of the capturing register of a path from an input, or of the launching
-# register of a path to an output, as the path report gives it
-proc register_latency {report side} {
-  set latencies {}
-  foreach line [split $report "\n"] {
-    if {[regexp {^\s*([-\d.]+)\s+[-\d.]+\s+clock network delay \(propagated\)} $line -> latency]} {
-      lappend latencies $latency
-    }
+# Capturing registers of the write-back and control inputs, launching registers of the operands
+set pins {}
+foreach end [find_timing_paths -from [get_ports {wb_* ctl_*}] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $end endpoint_clock_pin]
+  if {$pin ne ""} {
+    dict set pins [get_full_name $pin] $pin
   }
-  return [lindex $latencies [expr {$side eq "from" ? 1 : 0}]]
+}
+set capturing [dict size $pins]
+foreach end [find_timing_paths -to [get_ports opnd_*] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set register [get_cells -of_objects [get_property $end startpoint]]
+  foreach pin [get_pins -of_objects $register -filter "is_register_clock == 1"] {
+    dict set pins [get_full_name $pin] $pin
+  }
+}
+if {!$capturing || $capturing == [dict size $pins]} {
+  error "lane_insertion: registers missing on one side of the ports at the $corner corner"
 }
 
-set output [open $::env(INSERTION_OUT) w]
-foreach corner {slow fast} {
-  set latencies {}
-  foreach {side pattern} {to opnd_* from wb_* from ctl_*} {
-    foreach port [get_ports $pattern] {
-      with_output_to_variable report {report_checks -corner $corner -path_delay max -$side $port}
-      set latency [register_latency $report $side]
-      if {$latency ne ""} {
-        lappend latencies $latency
-      }
-    }
+# Each register's latency is taken midway between early and late, as the port budgets
+# take the mean arrival.
+set latencies {}
+dict for {name pin} $pins {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $early] || ![string is double -strict $late] || abs($late) > 1e6} {
+    error "lane_insertion: no clock arrival at $name"
   }
-  if {![llength $latencies]} {
-    error "lane_insertion: no register paths at the ports at the $corner corner"
-  }
-  set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-  puts $output [format "%s %.2f %d" $corner $mean [llength $latencies]]
-  puts [format "lane_insertion: %s corner, %d port registers, mean clock latency %.1f ps" $corner [llength $latencies] $mean]
+  lappend latencies [expr {($early + $late) / 2.0}]
 }
+set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+set output [open $::env(INSERTION_OUT) w]
+puts $output [format "%s %.2f %d" $corner $mean [llength $latencies]]
 close $output
+puts [format "lane_insertion: %s corner, %d port registers, mean clock latency %.1f ps, from %.1f to %.1f ps" \
+  $corner [llength $latencies] $mean [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]

@@ -9,8 +9,8 @@ def main():
     parser.add_argument("--lib", required=True, help="the lane's view of one corner")
     parser.add_argument("--insertion", required=True, help="measured latencies, one 'corner ps count' a line")
     parser.add_argument("--corner", required=True)
-    parser.add_argument("--late", type=float, default=0.0,
-                        help="ps by which the lanes' port registers are to lag the top's at the slow corner")
+    parser.add_argument("--extra", type=float, default=0.0,
+                        help="ps of latency added to the measured one at the slow corner")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -20,8 +20,8 @@ def main():
         measured[corner] = float(latency)
     if args.corner not in measured:
         raise SystemExit(f"{args.insertion}: no latency for the {args.corner} corner")
-    # The lag scales with the tree from corner to corner, as the insertion does.
-    target = measured[args.corner] - args.late * measured[args.corner] / measured["slow"]
+    # The extra latency scales with the tree from corner to corner, as the insertion does.
+    target = measured[args.corner] + args.extra * measured[args.corner] / measured["slow"]
 
     # The view gives the latency of the lane's earliest and latest registers, and the
     # tree builder would balance the top's registers to the latest. Each table of both

@@ -10,11 +10,13 @@ LANE_SYNTH := $(LANE_BUILD)/synth
 LANE_NETLIST := $(LANE_SYNTH)/isu_lane.v
 
 # floorplan
-# The core holds its synthesised cells grown by 45%, and the macros, at 52%. The first
-# routed lane grew its cells by 40% (port buffers, about 2,200 hold buffers on the port
-# registers and macro inputs, the clock tree and repair), which the planned third missed.
+# The core holds its synthesised cells grown by 36%, and the macros, at 52%. The routed
+# lane grew its cells, taps included, by 35.7% (scan, port buffers, about 1,700 hold
+# buffers on the port registers and macro inputs, the clock tree and repair) once its
+# input budgets took the top's earliest arrivals; before that it took about 2,000 hold
+# buffers and grew by 40%.
 LANE_UTILISATION := 0.52
-LANE_GROWTH := 1.45
+LANE_GROWTH := 1.40
 LANE_ASPECT := 2.5
 LANE_MARGIN_X := 1.08
 LANE_MARGIN_Y := 0.54
