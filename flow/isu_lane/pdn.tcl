@@ -28,4 +28,27 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
+# Landings on the macros' supply bars
+# pdngen stretches the M4 of the wide power via over a bar's whole height of 96 nm, an even
+# multiple of the 24 nm minimum width, which rule M4.W.3 forbids. Such vias keep one row of
+# cuts and no M4 beyond it, like the grid's other M4 to M5 vias, under their generated names.
+set m4_width [[[ord::get_db_tech] findLayer M4] getWidth]
+foreach via [[block] getVias] {
+  if {![$via hasParams]} {
+    continue
+  }
+  set params [$via getViaParams]
+  if {[[$params getBottomLayer] getName] ne "M4"} {
+    continue
+  }
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] eq "M4" && [$box getDY] % (2 * $m4_width) == 0} {
+      $params setNumCutRows 1
+      $params setYBottomEnclosure 0
+      $via setViaParams $params
+      break
+    }
+  }
+}
+
 save_stage
