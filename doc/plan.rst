@@ -431,31 +431,33 @@ scripts that do it are ``flow/isu_lane/floorplan.tcl`` and
 ``flow/isu/floorplan.py``).
 
 1. A lane holds 1,692 um2 of synthesised cells and 1,873 um2 of macros. The
-   routed cells came to 1.40 times the synthesised area (scan multiplexers,
-   about 2,000 hold buffers on the port registers and the macro inputs,
-   port buffers and repair), so we size for 1.45 times. At 52% utilisation
-   of that routed content the core needs 8,320 um2.
+   routed cells, taps included, came to 1.36 times the synthesised area
+   (scan multiplexers, about 1,800 hold buffers on the port registers and
+   the macro inputs, port buffers and repair). Sized for exactly that, the
+   lane left 15 router violations beside the macros, so we size for 1.40
+   times. At 52% utilisation of that routed content the core needs
+   8,158 um2, and the routed lane comes to 51.4%.
 2. A lane's east edge carries 932 pins: 896 operand and write-back data pins
    and the 36 write-back valid and tag pins. On every second track of M4
    (48 nm pitch) and M6 (64 nm pitch), less the M6 tracks under the supply
    straps, and filled to 90%, they need 61.0 um, more than the 57.7 um that
    the area would give at an aspect of 2.5. The lane core is therefore 228
-   rows (61.56 um) tall, and the lane is 137.322 x 62.640 um. The pins lie
+   rows (61.56 um) tall, and the lane is 134.676 x 62.640 um. The pins lie
    at about 15 per micron.
 3. Eight lanes, six 3.024 um channels, the 11.856 um middle channel between
    ``u_lane3`` and ``u_lane4`` and a 5.9 um north strip make 537.03 um. The
-   die is 179.01 x 537.03 um. The lanes stand at x = 37.42 um, which leaves a
-   37.4 um west column and a 4.27 um east strip.
+   die is 179.01 x 537.03 um. The lanes stand at x = 40.07 um, which leaves a
+   40.1 um west column and a 4.27 um east strip.
 
 ======================== ====================== ===========================================
 Region                   Size (um)              Contents
 ======================== ====================== ===========================================
 Die                      179.01 x 537.03        3:1
-Lane                     137.322 x 62.640       eight, all R0, ``u_lane0`` at the south
+Lane                     134.676 x 62.640       eight, all R0, ``u_lane0`` at the south
 Channels                 3.024                  six, between neighbouring lanes
 Middle channel           11.856                 slot control eastward, write-back tags,
                                                 the east registers
-West column              37.4 wide              packet ports and queues, scoreboards and
+West column              40.1 wide              packet ports and queues, scoreboards and
                                                 merger, the dispatch trunk, clock trunk,
                                                 ring and BIST controller at the north end
 East strip               4.27 wide              a buffer for every east port, the tag
@@ -464,7 +466,7 @@ North strip              5.9 tall               ring, clock, scan and BIST ports
 ======================== ====================== ===========================================
 
 The west column is wider than the plan's estimate of 18 um because the
-lanes came out narrower (137 um against 156 um) while the pins fix their
+lanes came out narrower (135 um against 156 um) while the pins fix their
 height, so the 3:1 outline leaves it more room than the top's cells need.
 Inside a lane the eight macros stand in two staggered rows in the west 55%
 of the core, port 0 of each bank against the south edge and port 1 against
@@ -481,11 +483,11 @@ straps, 0.48 um apart), which meet the lanes' M6 pins through V6 cuts at
 80 nm, and an M8 and M9 mesh of 2 um straps at 6 um, with the block's pins on
 M9. Sign-off's drop analysis sees a lane through its abstract and draws the
 whole lane's current (91 mA a rail) from the middle of each M6 pin, so the
-grid feeds the lanes' centre line (x = 106.083 um):
+grid feeds the lanes' centre line (x = 107.406 um):
 
 * one M7 pair stands over the centre line, 0.512 um each side of it, with a
   second strap of each rail 1.536 um away on the other side;
-* the other pairs follow at 10.8 um into the west column, as near its edge as
+* the other pairs follow at a pitch near 10.8 um (10.675 um) into the west column, as near its edge as
   the pitch allows, each 2.5 um clear of the lanes' edges, and one pair
   stands in the middle of the east strip;
 * the bumps of the core above stand on a 35.8 um grid, VDD and VSS

@@ -56,11 +56,12 @@ scan-shift:
 SIGNOFF_CORES ?= 8
 
 signoff:
-	$(MAKE) lane-route lane-views lane-gds lane-checks lane-pictures
-	$(SIGNOFF) run signoff/isu_lane.toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/isu_lane
-	$(MAKE) top-lane-views top-route top-gds top-timing top-picture
-	$(SIGNOFF) run signoff/isu.toml -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/isu
-	status=0; for step in top-checks flat-timing scan-shift four-state bist-gate; do \
+	status=0; \
+	$(MAKE) lane-route lane-views lane-gds lane-checks lane-pictures || status=1; \
+	$(SIGNOFF) run signoff/isu_lane.toml -j $(SIGNOFF_CORES) --record --out $(BUILD_DIR)/signoff/isu_lane || status=1; \
+	$(MAKE) top-lane-views top-route top-gds top-timing top-picture || exit 1; \
+	$(SIGNOFF) run signoff/isu.toml -j $(SIGNOFF_CORES) --record --out $(BUILD_DIR)/signoff/isu || status=1; \
+	for step in top-checks flat-timing scan-shift four-state bist-gate; do \
 	  $(MAKE) $$step || status=1; \
 	done; exit $$status
 
