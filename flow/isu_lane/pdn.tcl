@@ -29,9 +29,10 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 # Landings on the macros' supply bars
-# pdngen stretches the M4 of the wide power via over a bar's whole height of 96 nm, an even
-# multiple of the 24 nm minimum width, which rule M4.W.3 forbids. Such vias keep one row of
-# cuts and no M4 beyond it, like the grid's other M4 to M5 vias, under their generated names.
+# pdngen stretches the M4 of the wide power via over a bar's whole 96 nm height, an even
+# multiple of the 24 nm minimum width that rule M4.W.3 forbids, and the macro's empty cell
+# in the GDS leaves that landing standing alone. Such vias keep one row of cuts and no M4
+# beyond it, like the grid's other M4 to M5 vias, and keep their generated names.
 set m4_width [[[ord::get_db_tech] findLayer M4] getWidth]
 foreach via [[block] getVias] {
   if {![$via hasParams]} {
