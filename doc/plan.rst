@@ -558,21 +558,17 @@ valids and tags                    +87.2  +55.4  +22.0  +24.0  +20.3  +43.4  +69
 ``scan_in*``                       +167.7 +177.3 +161.6 +155.7 +111.5 +83.1  +80.2  +22.6
 ================================== ====== ====== ====== ====== ====== ====== ====== ======
 
-With these budgets the lane's hold buffers fell from 1,986 to 1,714, most of
-them on the control inputs (151 to 45) and on the write-back valids and tags
+With these budgets the lane's hold buffers fell from 1,986 to 1,714 on the
+lane's old core, and to 1,794 on the resized final lane, most of them on the
+control inputs (151 to 45) and on the write-back valids and tags
 (61 to 14), and the lane's own setup slack at SS rose from +22.8 ps to
 +50.0 ps. Its hold slack at FF stayed at +6.0 ps (+6.5 ps before).
-
-On the top rebuilt with this lane, every group still arrives at or after its
-budget at FF. At SS the write-back data of lane 4 comes 1.7 ps before the
-lane's mean, 4.7 ps earlier than its budget. Flat hold there is still met
-(+25.5 ps at SS), since the top's hold repair pads to what the lane's view
-really needs, which can lie below the budget.
 
 On the final top (``runs/isu_closure.rst``) the write-back data reach
 ``u_lane4`` 6.0 ps before the lane's mean clock at FF and 9.6 ps before it at
 SS, below the 3 ps that the lane was repaired for, because the top's own hold
-repair pads only to what the lane's view asks. The lane's 10 ps hold margin
+repair pads only to what the lane's view asks. Budgets measured again on that
+top would chase the result of their own repair, so we keep them. The lane's 10 ps hold margin
 covers the difference, and flat hold passes at +8.7 ps, but the figure in the
 table no longer bounds that group from below. The other groups stay above
 their figures.

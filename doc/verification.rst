@@ -210,6 +210,23 @@ place``. With the flops at positions 40 and 41 exchanged through three
 connections, ``scan_out`` is unchanged and it reports ``2 flops out of
 place``.
 
+BIST on the final netlists
+--------------------------
+
+The sign-off command's gate-level check runs one level's final netlist with
+the other level as RTL, so the BIST path, which crosses the lane boundary
+twice, never runs there with both routed netlists together. ``make
+bist-gate`` runs the bench's two BIST runs on the top's final netlist with
+the lane's routed netlist in all eight lanes, from X at zero delay, with
+``scan_en`` and ``test_mode`` at 0. The passing run (``+test=bist``) must
+give ``mbist_pass`` high and 1,286 cycles, as on the RTL, and read 00 from
+every lane's fail register over the ring. The faulty run (``+test=bist_fail
++seed=7``) sticks bit 21 of word 37 of macro 7 in ``u_lane7``, and must give
+``mbist_pass`` low and read 80 from lane 7 and 00 from the others. The
+record is ``runs/isu_bist_gate.rst``. The check failed as it should on a
+lane netlist with the ``mbist_fail[7]`` buffer driven from 0, and on one
+with a write-data bit of two macros tied low.
+
 Mutants and coverage
 --------------------
 
@@ -275,5 +292,7 @@ What is not covered
   injects on reads.
 * Delays. Every simulation is zero-delay, and the macro model stands in for
   the kit's register file, so timing rests on the sign-off timing checks.
-* The bench on netlists is run by the sign-off command's gate-level check,
-  which was not run with these runs.
+* The bench's other runs on both routed netlists together. The sign-off
+  command's gate-level check runs every bench run on each level's final
+  netlist with the other level as RTL, and ``make bist-gate`` runs the BIST
+  runs on both.
