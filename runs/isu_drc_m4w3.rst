@@ -134,3 +134,7 @@ The top was not routed again against the fixed lane, and its sign-off has not
 run on the merged GDS. ACTIVE.LUP.1 was not run on either level, the top ran
 no rule outside M4 and M5, and the flow's deck was not run in its own deep
 mode to the end. Of the lane's sign-off only ``ir`` ran on the fixed lane.
+
+The lane and the top were then built again with the fix from a clean
+checkout, and both whole sign-off runs passed ``drc`` (``lane-signoff-8``,
+``top-signoff-8``, ``runs/isu_closure.rst``).

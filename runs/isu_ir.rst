@@ -75,6 +75,15 @@ The top's own cells read up to 2.4% in the first row, at the die's west edge
 west column. With the lane's 0.44% the last row sums to 2.36% and 2.48%
 against the specification's 3%.
 
+The lane was then resized (``runs/isu_closure.rst``), which moved the
+centre line to x = 107.406 um and the pitch to 10.675 um. The whole sign-off
+of the final layout (``top-signoff-8``) reads::
+
+  drop/VDD 1.9686 % (at most 2.3), 13.8 mV at u_lane0 (107.406, 31.137)
+  drop/VSS 1.9229 % (at most 2.3), 13.5 mV at u_lane7 (107.406, 499.233)
+
+and with the lane's 0.47% and 0.45% the two levels sum to 2.44% and 2.37%.
+
 What the analysis leaves out
 ----------------------------
 

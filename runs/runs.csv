@@ -15,3 +15,6 @@ lane-route-4,isu_lane,6_1_fill,66.5,0.0,8.8,0,0,2287,isu_lane_route.rst
 top-route-5,isu,6_1_eco,-58.4,-1184.4,10.2,,0,6074,isu_route.rst
 lane-signoff-5,isu_lane,6_1_fill,24.2,0.0,6.3,0,0,2249,isu_lane_signoff.rst
 top-signoff-6,isu,6_1_eco,14.0,0.0,10.4,0,0,5787,isu_final.rst
+top-ir-AB,isu,6_1_eco,4.3,0.0,10.6,,1,,isu_ir.rst
+lane-signoff-8,isu_lane,6_1_fill,38.5,0.0,8.7,0,0,2251,isu_closure.rst
+top-signoff-8,isu,6_1_eco,12.7,0.0,11.3,0,0,5751,isu_closure.rst
