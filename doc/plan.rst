@@ -562,16 +562,20 @@ With these budgets the lane's hold buffers fell from 1,986 to 1,714 on the
 lane's old core, and to 1,794 on the resized final lane, most of them on the
 control inputs (151 to 45) and on the write-back valids and tags
 (61 to 14), and the lane's own setup slack at SS rose from +22.8 ps to
-+50.0 ps. Its hold slack at FF stayed at +6.0 ps (+6.5 ps before).
++50.0 ps on the old core. The resized final lane signs off at +38.5 ps
+setup and +8.7 ps hold (``lane-signoff-8``).
 
 On the final top (``runs/isu_closure.rst``) the write-back data reach
 ``u_lane4`` 6.0 ps before the lane's mean clock at FF and 9.6 ps before it at
-SS, below the 3 ps that the lane was repaired for, because the top's own hold
-repair pads only to what the lane's view asks. Budgets measured again on that
-top would chase the result of their own repair, so we keep them. The lane's 10 ps hold margin
-covers the difference, and flat hold passes at +8.7 ps, but the figure in the
-table no longer bounds that group from below. The other groups stay above
-their figures.
+SS, below the 3 ps that the lane was repaired for, and three valid and tag
+pins reach ``u_lane3`` at +12.9 ps at FF, below their 15 ps. The top's own
+hold repair pads only to what the lane's view asks, and budgets measured
+again on that top would chase the result of their own repair, so we keep
+them. At SS the data come 12.6 ps before their budget, more than the lane's
+10 ps hold margin, but hold at SS has far more slack, and flat hold over both
+levels passes at +21.9 ps at SS and +8.7 ps at FF. The table's figures for
+these two groups no longer bound them from below, and flat timing is the
+check that covers them.
 
 Lane clock latency in the top's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -582,7 +586,7 @@ FF timing views. ``make top-lane-views`` times the routed lane alone, in one
 session for each corner, and takes the mean clock latency of the registers on
 its port paths (the capturing registers of ``wb_*`` and ``ctl_*`` and the
 launching registers of ``opnd_*``), each midway between early and late as the
-port budgets take it. For the current lane that is 182.5 ps at SS and 109.5 ps
+port budgets take it. For the final lane that is 165.4 ps at SS and 103.6 ps
 at FF. It writes that latency, plus 20 ps at SS scaled by the insertion at FF,
 into the clock tree path tables of the ``clk`` pin in the copies, and the tree
 step balances each lane's pin plus that latency against the top's registers.
@@ -594,9 +598,13 @@ only to within its skew limit. With the latency alone, the top's registers came
 out 19 ps before the lanes' at SS, and since the lanes hold five in six of all
 registers, flat timing's mean (which the port budgets count from) follows the
 lanes. The views-based sign-off counts from the top's registers alone, so the
-two means differ by as much. With the extra latency the top's registers came
-out within 3 ps of the lanes' (417.3 ps against a flat mean of 415.1 ps at SS,
-255.3 ps against 254.3 ps at FF). The tree step prints each lane's pin arrival
+two means differ by as much. With the extra latency the top's registers come
+out 9.4 ps after the flat mean at SS in the final layout (429.3 ps against
+419.9 ps) and with it at FF (265.3 ps against 265.4 ps), and the worst port
+register lies 21.5 ps from the mean (``make flat-timing``). Sign-off's own
+mean for the top, with the lanes as views, reads 445.5 ps at SS, 16 ps later
+than flat timing reads the same registers; we have not found why the two
+analyses differ there. The tree step prints each lane's pin arrival
 against the top's mean at both corners (``lane clock:`` lines in its log), and
 flat timing prints each lane's pin and register mean and the top's register
 mean, and checks every port register against the mean.
