@@ -199,8 +199,8 @@ doesn't finish fail the check.
 ======= ====== ====== ============ ======
 Level   Chains Flops  Shift cycles Result
 ======= ====== ====== ============ ======
-Lane    15     1,856  188          pass
-Top     142    17,640 192          pass
+Lane    15     1,848  188          pass
+Top     142    17,576 192          pass
 ======= ====== ====== ============ ======
 
 The check was seen to fail on two bad copies of the lane netlist. With the
