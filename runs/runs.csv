@@ -18,3 +18,4 @@ top-signoff-6,isu,6_1_eco,14.0,0.0,10.4,0,0,5787,isu_final.rst
 top-ir-AB,isu,6_1_eco,4.3,0.0,10.6,,1,,isu_ir.rst
 lane-signoff-8,isu_lane,6_1_fill,38.5,0.0,8.7,0,0,2251,isu_closure.rst
 top-signoff-8,isu,6_1_eco,12.7,0.0,11.3,0,0,5751,isu_closure.rst
+release-1.0,isu,6_1_eco,12.7,0.0,11.3,0,0,5751,isu_release.rst
