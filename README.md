@@ -59,8 +59,8 @@ are recorded in `runs/isu_release.rst`.
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | top sign-off |
 | Coverage, lines and branches | 90% | 100%, 100% | both sign-offs |
 
-Placed cells are the placement check's count, which includes taps, fill and
-decap cells. The history of each figure, with the run that changed it, is in
+Placed cells are the placement check's count (`placed_cells`) in each level's
+sign-off run. The history of each figure, with the run that changed it, is in
 `runs/runs.csv` and the records beside it; `runs/isu_closure.rst` covers the
 last round.
 
