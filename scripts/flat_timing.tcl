@@ -3,10 +3,12 @@
 # Run by sta from the project's root. The environment names the mode (SIGNOFF_MODE), the corner
 # (FLAT_CORNER), the libraries (FLAT_LIBS), the netlists (FLAT_TOP_NETLIST, FLAT_LANE_NETLIST),
 # the parasitics (FLAT_TOP_SPEF, FLAT_LANE_SPEF), the limit on port register skew in ps
-# (FLAT_PORT_SKEW) and the file for the figures (FLAT_OUT).
+# (FLAT_PORT_SKEW), the lane's constraints as its sign-off read them in this mode and corner
+# (FLAT_LANE_SDC), the lane pins that the top leaves untimed in this mode (FLAT_UNTIMED) and the
+# file for the figures (FLAT_OUT).
 
 foreach name {SIGNOFF_MODE FLAT_CORNER FLAT_LIBS FLAT_TOP_NETLIST FLAT_LANE_NETLIST FLAT_TOP_SPEF FLAT_LANE_SPEF
-  FLAT_PORT_SKEW FLAT_OUT} {
+  FLAT_PORT_SKEW FLAT_LANE_SDC FLAT_UNTIMED FLAT_OUT} {
   if {![info exists ::env($name)]} {
     puts "flat_timing: $name is not set"
     exit 1
@@ -241,78 +243,194 @@ foreach lane [lsort -dictionary [dict keys $level_arrivals]] {
     $lane $clock_pin $mean $low $high]
 }
 
-# Lane input arrivals
-# The earliest arrival at each lane input, taken at the cells behind it, from the lane's own
-# mean register arrival, as the lane's constraints count their -min input delays.
-set groups {
-  west {ctl_* mbist_* rst_n}
-  data {wb_*_data*}
-  tags {wb_*_valid wb_*_tag*}
-  scan {scan_in*}
-  test {test_mode scan_en}
+# Lane budgets
+# The top must keep each lane's own port budgets, as the lane's sign-off read them in this mode
+# and corner: every input delivered no earlier than its -min and no later than its -max input
+# delay, and every output taken no later than its -max and held no longer than its -min output
+# delay allows. Each delay counts from the clock at the lane's reference register, early for a
+# launch at an input and for a capture at an output's setup, late otherwise, as static timing
+# takes them.
+set budget_file $::env(FLAT_LANE_SDC)
+set untimed_allowed $::env(FLAT_UNTIMED)
+if {![file exists $budget_file]} {
+  puts "flat_timing: no $budget_file"
+  exit 1
 }
-set inputs_file [open [file rootname $::env(FLAT_OUT)].lane_inputs.txt w]
-puts $inputs_file "# scripts/flat_timing.tcl, mode $mode, corner $corner: lane pin group earliest_ps from_lane_mean_ps"
-set earliest {}
-foreach lane [lsort -dictionary [dict keys $lane_means]] {
-  foreach pin [get_pins $lane/*] {
-    if {[get_property $pin direction] ne "input"} {
-      continue
-    }
-    set port [get_property $pin lib_pin_name]
-    set group ""
-    foreach {name patterns} $groups {
-      foreach pattern $patterns {
-        if {[string match $pattern $port]} {
-          set group $name
-        }
-      }
-    }
-    if {$group eq ""} {
-      continue
-    }
-    set first ""
-    foreach load [inner_loads $lane $pin] {
-      foreach edge {rise fall} {
-        set arrival [get_property $load arrival_min_$edge]
-        if {[string is double -strict $arrival] && abs($arrival) < 1e6 && ($first eq "" || $arrival < $first)} {
-          set first $arrival
-        }
-      }
-    }
-    if {$first eq ""} {
-      continue
-    }
-    set offset [expr {$first - [dict get $lane_means $lane]}]
-    puts $inputs_file [format "%s %s %s %.1f %+.1f" $lane $port $group $first $offset]
-    foreach key [list "$group all" "$group $lane"] {
-      if {![dict exists $earliest $key] || $offset < [lindex [dict get $earliest $key] 0]} {
-        dict set earliest $key [list $offset "$lane/$port"]
-      }
-    }
-  }
-}
-close $inputs_file
-foreach {group patterns} $groups {
-  if {![dict exists $earliest "$group all"]} {
-    puts "flat_timing: lane inputs $group: no timed arrival"
+set budgets {}
+set reference ""
+set channel [open $budget_file]
+while {[gets $channel line] >= 0} {
+  if {![string match "set_*put_delay *" $line]} {
     continue
   }
-  set by_lane {}
-  foreach lane [lsort -dictionary [dict keys $lane_means]] {
-    if {[dict exists $earliest "$group $lane"]} {
-      lappend by_lane [format "%s %+.1f" [string range $lane 2 end] [lindex [dict get $earliest "$group $lane"] 0]]
+  if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{clk\}\] -(min|max) -add_delay -reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(\S+)\}\]$} \
+    $line -> direction value bound pin port]} {
+    puts "flat_timing: unread budget in $budget_file: $line"
+    exit 1
+  }
+  if {$reference ne "" && $pin ne $reference} {
+    puts "flat_timing: budgets in $budget_file count from $reference and $pin"
+    exit 1
+  }
+  set reference $pin
+  dict set budgets $port direction $direction
+  dict set budgets $port $bound [expr {$value * 1000.0}]
+}
+close $channel
+if {![dict size $budgets]} {
+  puts "flat_timing: no budget in $budget_file"
+  exit 1
+}
+
+proc edge_values {pin property} {
+  set values {}
+  foreach edge {rise fall} {
+    set value [get_property $pin ${property}_$edge]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      lappend values $value
     }
   }
-  puts [format "flat_timing: lane inputs %s: earliest %+.1f ps at %s; %s" $group \
-    {*}[dict get $earliest "$group all"] [join $by_lane ", "]]
+  return $values
+}
+
+proc lane_driver {lane pin} {
+  set pins [$pin connected_pin_iterator]
+  set driver ""
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {[$other is_leaf] && [$other is_driver] && [string match "$lane/*" [get_full_name $other]]} {
+      set driver $other
+    }
+  }
+  $pins finish
+  return $driver
+}
+
+set period [get_property [get_clocks clk] period]
+set setup_margin 30.0
+set hold_margin 8.0
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pins [get_full_name $pin] $pin
+}
+set budget_rows {}
+set budget_misses 0
+set untimed {}
+set constant 0
+set untimed_idle 0
+set checked_pins 0
+set worst {}
+foreach lane [lsort -dictionary [lmap cell $lanes {get_full_name $cell}]] {
+  if {![dict exists $clock_pins $lane/$reference]} {
+    puts "flat_timing: no reference register $lane/$reference"
+    exit 1
+  }
+  set reference_pin [dict get $clock_pins $lane/$reference]
+  set reference_early [get_property $reference_pin arrival_min_rise]
+  set reference_late [get_property $reference_pin arrival_max_rise]
+  dict for {port entry} $budgets {
+    set pin [get_pins -quiet $lane/$port]
+    if {$pin eq ""} {
+      puts "flat_timing: no pin $lane/$port"
+      exit 1
+    }
+    set direction [dict get $entry direction]
+    if {$direction eq "input"} {
+      set early {}
+      set late {}
+      foreach load [inner_loads $lane $pin] {
+        lappend early {*}[edge_values $load arrival_min]
+        lappend late {*}[edge_values $load arrival_max]
+      }
+    } else {
+      # The top's share of an output, from the required times at the lane's driver
+      set driver [lane_driver $lane $pin]
+      set early {}
+      set late {}
+      if {$driver ne ""} {
+        foreach edge {rise fall} {
+          set arrival [get_property $driver arrival_max_$edge]
+          set slack [get_property $driver slack_max_$edge]
+          if {[string is double -strict $arrival] && [string is double -strict $slack] && abs($slack) < 1e6} {
+            lappend late [expr {$reference_early + $period - $setup_margin - ($arrival + $slack)}]
+          }
+          set arrival [get_property $driver arrival_min_$edge]
+          set slack [get_property $driver slack_min_$edge]
+          if {[string is double -strict $arrival] && [string is double -strict $slack] && abs($slack) < 1e6} {
+            lappend early [expr {$reference_late + $hold_margin - ($arrival - $slack)}]
+          }
+        }
+      }
+    }
+    if {![llength $early] || ![llength $late]} {
+      set values {}
+      foreach inner [concat [inner_loads $lane $pin] [lane_driver $lane $pin]] {
+        lappend values [sta::pin_sim_logic_value $inner]
+      }
+      if {[llength $values] && [llength [lsearch -all -not -regexp $values {^[01]$}]] == 0} {
+        incr constant
+        continue
+      }
+      set allowed 0
+      foreach pattern $untimed_allowed {
+        if {[string match $pattern $port]} {
+          set allowed 1
+        }
+      }
+      if {$allowed} {
+        incr untimed_idle
+      } else {
+        lappend untimed "$lane/$port"
+      }
+      continue
+    }
+    incr checked_pins
+    if {$direction eq "input"} {
+      set earliest [expr {[tcl::mathfunc::min {*}$early] - $reference_early}]
+      set latest [expr {[tcl::mathfunc::max {*}$late] - $reference_late}]
+    } else {
+      set earliest [tcl::mathfunc::min {*}$early]
+      set latest [tcl::mathfunc::max {*}$late]
+    }
+    set low [dict get $entry min]
+    set high [dict get $entry max]
+    set miss [expr {$earliest < $low - 0.05 || $latest > $high + 0.05}]
+    incr budget_misses $miss
+    lappend budget_rows [format "%s %s %s %.1f %.1f %.1f %.1f %s" $lane $port $direction $earliest $low $latest $high \
+      [expr {$miss ? "MISS" : "ok"}]]
+    regsub {\[\d+\]$} $port {} group
+    foreach {key value gap} [list "$group min" $earliest [expr {$earliest - $low}] "$group max" $latest [expr {$high - $latest}]] {
+      if {![dict exists $worst $key] || $gap < [lindex [dict get $worst $key] 0]} {
+        dict set worst $key [list $gap $value "$lane/$port"]
+      }
+    }
+  }
+}
+set rows_file [open [file rootname $::env(FLAT_OUT)].lane_budgets.txt w]
+puts $rows_file "# scripts/flat_timing.tcl, mode $mode, corner $corner: lane port direction earliest_ps min_ps latest_ps max_ps"
+puts $rows_file "# inputs: arrival from the clock at [lindex $reference 0]; outputs: the top's share of the cycle"
+foreach row $budget_rows {
+  puts $rows_file $row
+}
+close $rows_file
+foreach key [lsort -dictionary [dict keys $worst]] {
+  lassign [dict get $worst $key] gap value where
+  lassign $key group bound
+  puts [format "flat_timing: lane budget %s %s: %+.1f ps at %s, %s %.1f ps" $group $bound $value $where \
+    [expr {$gap < -0.05 ? "short by" : "margin"}] [expr {abs($gap)}]]
+}
+puts [format "flat_timing: lane budgets: %d pins of %d lanes checked, %d missed, %d held constant, %d idle in this mode, %d untimed" \
+  $checked_pins [llength $lanes] $budget_misses $constant $untimed_idle [llength $untimed]]
+foreach name [lrange $untimed 0 9] {
+  puts "flat_timing: untimed lane pin $name"
 }
 
 set result [open $::env(FLAT_OUT) w]
 puts $result "# scripts/flat_timing.tcl"
-puts $result [format "%s %s setup %.1f tns %.1f hold %.1f skew %.1f" $mode $corner $setup $tns $hold $worst_offset]
+puts $result [format "%s %s setup %.1f tns %.1f hold %.1f skew %.1f budget_misses %d" $mode $corner $setup $tns $hold \
+  $worst_offset $budget_misses]
 close $result
-if {$setup < 0 || $hold < 0 || $over} {
+if {$setup < 0 || $hold < 0 || $over || $budget_misses || [llength $untimed]} {
   puts "flat_timing: FAIL"
   exit 1
 }

@@ -244,17 +244,43 @@ FLAT_BUILD := $(TOP_BUILD)/flat
 # functional period of the mean arrival that the port budgets count from. The tree is the
 # same in every mode, so shift is held to the same figure.
 FLAT_PORT_SKEW := 50.9
+
+# Each lane's budgets are read from its sign-off's constraints of the same mode and corner.
+# Lane pins that the top's constraints leave untimed in a mode: the scan ports outside shift,
+# and in shift the write-back and operand ports, whose paths the top declares false there,
+# and the reset, which the test mode takes straight from the asynchronous reset port.
+FLAT_LANE_TIMING ?= $(LANE_SIGNOFF)/timing
+flat_rc_slow := SS
+flat_rc_fast := FF
+FLAT_UNTIMED_func := scan_in* scan_out*
+FLAT_UNTIMED_bist := scan_in* scan_out*
+FLAT_UNTIMED_shift := wb_* opnd_* rst_n
+
+# The kit's clock gates pass no rising edge once test_mode holds them open, which leaves
+# every gated register untimed in shift. Static timing reads copies without that condition.
+FLAT_LIB_DIR := $(FLAT_BUILD)/lib
+mended_libs = $(foreach lib,$(1),$(if $(findstring _SEQ_,$(lib)),$(FLAT_LIB_DIR)/$(notdir $(lib)),$(lib)))
+FLAT_MENDED := $(filter $(FLAT_LIB_DIR)/%,$(call mended_libs,$(SLOW_LIBS) $(FAST_LIBS)))
+$(FLAT_MENDED): $(FLAT_LIB_DIR)/%: scripts/mend_clock_gate_lib.py
+	mkdir -p $(@D)
+	python3 scripts/mend_clock_gate_lib.py --lib $(LIB_DIR)/$* --output $@.new
+	mv $@.new $@
+
 .PHONY: flat-timing
-flat-timing:
+flat-timing: $(FLAT_MENDED)
 	mkdir -p $(FLAT_BUILD) && rm -f $(FLAT_BUILD)/*.txt
 	status=0; for mode in $(TOP_MODES); do for corner in slow fast; do \
-	  case $$corner in slow) libs="$(SLOW_LIBS)"; lane_spef=$(FLAT_LANE_SPEF_slow);; \
-	    fast) libs="$(FAST_LIBS)"; lane_spef=$(FLAT_LANE_SPEF_fast);; esac; \
+	  case $$corner in slow) libs="$(call mended_libs,$(SLOW_LIBS))"; lane_spef=$(FLAT_LANE_SPEF_slow); rc=SS;; \
+	    fast) libs="$(call mended_libs,$(FAST_LIBS))"; lane_spef=$(FLAT_LANE_SPEF_fast); rc=FF;; esac; \
+	  case $$mode in func) untimed="$(FLAT_UNTIMED_func)";; bist) untimed="$(FLAT_UNTIMED_bist)";; \
+	    shift) untimed="$(FLAT_UNTIMED_shift)";; esac; \
 	  SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
 	    FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_SPEF=$$lane_spef \
-	    FLAT_PORT_SKEW=$(FLAT_PORT_SKEW) FLAT_OUT=$(FLAT_BUILD)/$$mode.$$corner.txt \
+	    FLAT_PORT_SKEW=$(FLAT_PORT_SKEW) FLAT_LANE_SDC=$(FLAT_LANE_TIMING)/$$mode/$$rc/effective.sdc \
+	    FLAT_UNTIMED="$$untimed" FLAT_OUT=$(FLAT_BUILD)/$$mode.$$corner.txt \
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$$mode.$$corner.log 2>&1 || status=1; \
-	  grep -E '^flat_timing: (mode|port register skew|FAIL|PASS|no |[A-Z_]+ is not)' $(FLAT_BUILD)/$$mode.$$corner.log; \
+	  grep -E '^flat_timing: (mode|port register skew|lane budgets|FAIL|PASS|no |unread|untimed|[A-Z_]+ is not)' \
+	    $(FLAT_BUILD)/$$mode.$$corner.log; \
 	done; done; exit $$status
 
 # Own checks of the routed top: channels, SLVT share, east pin order, scan chains
