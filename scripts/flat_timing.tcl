@@ -228,7 +228,8 @@ proc inner_loads {lane pin} {
   return $loads
 }
 set arrivals [dict get $level_arrivals top]
-puts [format "flat_timing: top clk registers %.1f ps" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+puts [format "flat_timing: top clk registers %.1f ps, %d registers" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] \
+  [llength $arrivals]]
 set lane_means {}
 foreach lane [lsort -dictionary [dict keys $level_arrivals]] {
   if {$lane eq "top"} {

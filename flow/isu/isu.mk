@@ -229,16 +229,20 @@ signoff/isu_bumps.toml: flow/isu/bumps.py $(TOP_BUILD)/2_3_pdn.odb
 TOP_SIGNOFF := $(BUILD_DIR)/signoff/isu
 LANE_SIGNOFF := $(BUILD_DIR)/signoff/isu_lane
 
-# Flat timing: the top's and every lane's routed netlist with their extracted
-# parasitics, each mode at the slow and fast corners in a session of its own.
-# The lane's netlist is the one its sign-off run wrote from its final layout,
-# kept beside the top's copy of its views.
+# Flat timing: the top's and every lane's routed netlist with sign-off's own
+# extraction of each layout, each mode at the slow and fast corners in a session
+# of its own. The lane's netlist is the one its sign-off run wrote from its final
+# layout, kept beside the top's copy of its views.
+# The layout tool's own extraction is not used here. Sign-off's gives the top's
+# clock trunk 10% more capacitance and its leaf nets 12% less, so the flow's SPEF
+# put the top's registers 16.3 ps (SS) and 12.5 ps (FF) earlier than sign-off
+# reads them. FLAT_TOP_SIGNOFF and FLAT_LANE_SIGNOFF may name the folder of a
+# partial run (--only parasitics) of the same layout.
 TOP_LANE_NETLIST := $(TOP_LANE)/isu_lane.v
-FLAT_TOP_NETLIST ?= $(TOP_BUILD)/final.v
+FLAT_TOP_SIGNOFF ?= $(TOP_SIGNOFF)
+FLAT_LANE_SIGNOFF ?= $(LANE_SIGNOFF)
+FLAT_TOP_NETLIST ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
 FLAT_LANE_NETLIST ?= $(TOP_LANE_NETLIST)
-FLAT_TOP_SPEF ?= $(TOP_BUILD)/$(TOP_FINAL_STAGE).spef
-FLAT_LANE_SPEF_slow ?= $(LANE_BUILD)/isu_lane_slow.spef
-FLAT_LANE_SPEF_fast ?= $(LANE_BUILD)/isu_lane_fast.spef
 FLAT_BUILD := $(TOP_BUILD)/flat
 # Registers on the top's port paths, the lanes' included, must be clocked within 5% of the
 # functional period of the mean arrival that the port budgets count from. The tree is the
@@ -249,7 +253,7 @@ FLAT_PORT_SKEW := 50.9
 # Lane pins that the top's constraints leave untimed in a mode: the scan ports outside shift,
 # and in shift the write-back and operand ports, whose paths the top declares false there,
 # and the reset, which the test mode takes straight from the asynchronous reset port.
-FLAT_LANE_TIMING ?= $(LANE_SIGNOFF)/timing
+FLAT_LANE_TIMING ?= $(FLAT_LANE_SIGNOFF)/timing
 flat_rc_slow := SS
 flat_rc_fast := FF
 FLAT_UNTIMED_func := scan_in* scan_out*
@@ -268,18 +272,23 @@ $(FLAT_MENDED): $(FLAT_LIB_DIR)/%: scripts/mend_clock_gate_lib.py
 
 .PHONY: flat-timing
 flat-timing: $(FLAT_MENDED)
+	cmp -s $(TOP_BUILD)/final.def $(FLAT_TOP_SIGNOFF)/layout/final.def || { echo "flat-timing:" \
+	  "$(FLAT_TOP_SIGNOFF) did not extract $(TOP_BUILD)/final.def; run the top's sign-off first" >&2; exit 1; }
+	cmp -s $(FLAT_LANE_NETLIST) $(FLAT_LANE_SIGNOFF)/layout/final.v || { echo "flat-timing:" \
+	  "$(FLAT_LANE_SIGNOFF) did not extract the lane of $(FLAT_LANE_NETLIST); run the lane's sign-off first" >&2; exit 1; }
 	mkdir -p $(FLAT_BUILD) && rm -f $(FLAT_BUILD)/*.txt
 	status=0; for mode in $(TOP_MODES); do for corner in slow fast; do \
-	  case $$corner in slow) libs="$(call mended_libs,$(SLOW_LIBS))"; lane_spef=$(FLAT_LANE_SPEF_slow); rc=SS;; \
-	    fast) libs="$(call mended_libs,$(FAST_LIBS))"; lane_spef=$(FLAT_LANE_SPEF_fast); rc=FF;; esac; \
+	  case $$corner in slow) libs="$(call mended_libs,$(SLOW_LIBS))"; rc=SS;; \
+	    fast) libs="$(call mended_libs,$(FAST_LIBS))"; rc=FF;; esac; \
 	  case $$mode in func) untimed="$(FLAT_UNTIMED_func)";; bist) untimed="$(FLAT_UNTIMED_bist)";; \
 	    shift) untimed="$(FLAT_UNTIMED_shift)";; esac; \
 	  SIGNOFF_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$$libs" FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) \
-	    FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_LANE_SPEF=$$lane_spef \
+	    FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$$rc.spef \
+	    FLAT_LANE_SPEF=$(FLAT_LANE_SIGNOFF)/parasitics/$$rc.spef \
 	    FLAT_PORT_SKEW=$(FLAT_PORT_SKEW) FLAT_LANE_SDC=$(FLAT_LANE_TIMING)/$$mode/$$rc/effective.sdc \
 	    FLAT_UNTIMED="$$untimed" FLAT_OUT=$(FLAT_BUILD)/$$mode.$$corner.txt \
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$$mode.$$corner.log 2>&1 || status=1; \
-	  grep -E '^flat_timing: (mode|port register skew|lane budgets|FAIL|PASS|no |unread|untimed|[A-Z_]+ is not)' \
+	  grep -E '^flat_timing: (mode|clk mean|top clk|port register skew|lane budgets|FAIL|PASS|no |unread|untimed|[A-Z_]+ is not)' \
 	    $(FLAT_BUILD)/$$mode.$$corner.log; \
 	done; done; exit $$status
 
@@ -287,7 +296,7 @@ flat-timing: $(FLAT_MENDED)
 # of both levels, the drop of both levels on each rail, and clock slew
 TOP_CHECK_DEF := $(TOP_BUILD)/final.def
 .PHONY: top-checks
-top-checks: $(TOP_BUILD)/final.def
+top-checks: $(TOP_BUILD)/final.def $(FLAT_MENDED)
 	status=0; \
 	python3 scripts/check_top.py channels --def $(TOP_CHECK_DEF) --lef $(TOP_LANE_LEF) || status=1; \
 	python3 scripts/check_top.py slvt --def $(TOP_CHECK_DEF) --slvt-max $(SLVT_MAX_PCT) || status=1; \
@@ -296,9 +305,10 @@ top-checks: $(TOP_BUILD)/final.def
 	  --lane-chains $(LANE_SCAN_CHAINS) --max-length $(TOP_SCAN_MAX_LENGTH) --no-end '$(TOP_SCAN_NO_END)' || status=1; \
 	python3 scripts/check_top.py ir --top-report $(TOP_SIGNOFF)/report.json --lane-report $(LANE_SIGNOFF)/report.json || status=1; \
 	for mode in $(TOP_MODES); do for corner in slow fast; do \
-	  case $$corner in slow) libs="$(SLOW_LIBS) $(TOP_LANE_LIB)";; fast) libs="$(FAST_LIBS) $(TOP_LANE_FAST_LIB)";; esac; \
+	  case $$corner in slow) libs="$(call mended_libs,$(SLOW_LIBS)) $(TOP_LANE_LIB)"; rc=SS;; \
+	    fast) libs="$(call mended_libs,$(FAST_LIBS)) $(TOP_LANE_FAST_LIB)"; rc=FF;; esac; \
 	  SIGNOFF_MODE=$$mode SLEW_CORNER=$$corner SLEW_LIBS="$$libs" SLEW_NETLIST=$(FLAT_TOP_NETLIST) \
-	    SLEW_SPEF=$(FLAT_TOP_SPEF) SLEW_OUT=$(TOP_BUILD)/reports/clock_slew.$$mode.$$corner.txt \
+	    SLEW_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$$rc.spef SLEW_OUT=$(TOP_BUILD)/reports/clock_slew.$$mode.$$corner.txt \
 	    sta -no_init -no_splash -exit scripts/clock_slew.tcl > $(TOP_BUILD)/logs/clock_slew.$$mode.$$corner.log 2>&1 || status=1; \
 	  grep '^clock_slew:' $(TOP_BUILD)/logs/clock_slew.$$mode.$$corner.log | tail -2; \
 	done; done; exit $$status
