@@ -66,45 +66,57 @@ if {![info exists ::env(BLOCK_VIEW)]} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Latest and earliest arrivals
+# Each -max is the latest arrival that the top delivers at the pin group, timed flat over
+# all eight lanes in every mode at SS and FF, plus 25 to 45 ps, since two layouts of the top
+# differed by up to 40 ps. Each -min is the top's earliest
+# arrival less 5 ps (Jinzhou-ISU plan, section Lane port budgets). The lane's own repairs then
+# work to what the top really delivers.
+
 # Read control and BIST, west. The control leaves the top's dispatch logic after its bundle
 # register, and the BIST operation leaves the controller at the north end of the west column.
 # Both then cross up to about 270 um of the west column to reach the lane.
-set west_inputs [get_ports {ctl_* mbist_active mbist_clear mbist_write mbist_read mbist_addr* mbist_data* rst_n}]
-set_input_delay {*}$outside -max 600 $west_inputs
-
-# Earliest arrivals
-# Each -min is the top's earliest arrival at the pin group, timed flat over all eight lanes at
-# SS and FF, less 5 ps (Jinzhou-ISU plan, section Lane port budgets). The lane's own hold
-# repair then pads only what the top can really deliver early.
+set_input_delay {*}$outside -max 810 [get_ports ctl_sel*]
 set_input_delay {*}$outside -min -2 [get_ports ctl_sel*]
-set_input_delay {*}$outside -min 25 [get_ports {ctl_rd_* mbist_active mbist_clear mbist_write mbist_read mbist_addr* mbist_data* rst_n}]
+set_input_delay {*}$outside -max 850 [get_ports ctl_rd_*]
+set_input_delay {*}$outside -min 25 [get_ports ctl_rd_*]
+set bist_inputs [get_ports {mbist_active mbist_clear mbist_write mbist_read mbist_addr* mbist_data*}]
+set_input_delay {*}$outside -max 760 $bist_inputs
+set_input_delay {*}$outside -min 25 $bist_inputs
+set_input_delay {*}$outside -max 660 [get_ports rst_n]
+set_input_delay {*}$outside -min 25 [get_ports rst_n]
 
 # BIST fail bits, west, to the top's status register at the north end
-set_output_delay {*}$outside -max 600 [get_ports mbist_fail*]
+set_output_delay {*}$outside -max 680 [get_ports mbist_fail*]
 set_output_delay {*}$outside -min 0 [get_ports mbist_fail*]
 
-# write-back data, east: the top's 550 ps plus one east-strip buffer
-set_input_delay {*}$outside -max 600 [get_ports wb_*_data*]
+# write-back data, east: the top's 550 ps plus its port buffer and the east strip
+set_input_delay {*}$outside -max 740 [get_ports wb_*_data*]
 set_input_delay {*}$outside -min 3 [get_ports wb_*_data*]
 
 # write-back valids and tags, east: fanned out from the middle channel along
 # the east strip, up to 270 um to the lanes at either end of the stack
-set_input_delay {*}$outside -max 800 [get_ports {wb_*_valid wb_*_tag*}]
+set_input_delay {*}$outside -max 820 [get_ports wb_*_valid]
+set_input_delay {*}$outside -max 850 [get_ports wb_*_tag*]
 set_input_delay {*}$outside -min 15 [get_ports {wb_*_valid wb_*_tag*}]
 
 # operands, east: the top's 460 ps plus one buffer and its wire
-set_output_delay {*}$outside -max 520 [get_ports opnd_*]
+set_output_delay {*}$outside -max 540 [get_ports opnd_*]
 set_output_delay {*}$outside -min 0 [get_ports opnd_*]
 
 # scan ports, west
+# In shift the top's scan ports drive and take the lanes' chains straight, so the top's
+# 2 ns outside and its wire down the west column both come out of the lane's cycle.
 if {$lane_mode eq "shift"} {
-  set scan_budget 2000
+  set scan_in_budget 2840
+  set scan_out_budget 2800
 } else {
-  set scan_budget 600
+  set scan_in_budget 600
+  set scan_out_budget 600
 }
-set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$outside -max $scan_in_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 17 [get_ports scan_in*]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # test pins, timed only where the flow leaves them free

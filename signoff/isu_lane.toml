@@ -23,48 +23,63 @@ sdc = ["sdc/isu_lane.sdc"]
 name = "shift"
 sdc = ["sdc/isu_lane.sdc"]
 
-# Each input's earliest arrival is the top's, timed flat over all eight lanes, less 5 ps
-# (the plan's lane port budgets).
+# Each input's latest arrival is the top's, timed flat over all eight lanes, plus 25 to 45 ps, and
+# its earliest the top's less 5 ps (the plan's lane port budgets).
 
 # operand selects, west, from the dispatch logic beside u_lane3
 [[timing.port]]
 name = ["ctl_sel*"]
-input_ns = [-0.002, 0.600]
+input_ns = [-0.002, 0.810]
 
-# read control, BIST operation and the top's synchronised reset, west
+# read control, west
 [[timing.port]]
-name = ["ctl_rd_*", "mbist_active", "mbist_clear", "mbist_write", "mbist_read", "mbist_addr*", "mbist_data*", "rst_n"]
-input_ns = [0.025, 0.600]
+name = ["ctl_rd_*"]
+input_ns = [0.025, 0.850]
+
+# BIST operation, west, from the controller at the north end
+[[timing.port]]
+name = ["mbist_active", "mbist_clear", "mbist_write", "mbist_read", "mbist_addr*", "mbist_data*"]
+input_ns = [0.025, 0.760]
+
+# the top's synchronised reset, west
+[[timing.port]]
+name = ["rst_n"]
+input_ns = [0.025, 0.660]
 
 [[timing.port]]
 name = ["mbist_fail*"]
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.680]
 
 # write-back data, east
 [[timing.port]]
 name = ["wb_*_data*"]
-input_ns = [0.003, 0.600]
+input_ns = [0.003, 0.740]
 
 # write-back valids and tags, east, from the middle channel along the east strip
 [[timing.port]]
-name = ["wb_*_valid", "wb_*_tag*"]
-input_ns = [0.015, 0.800]
+name = ["wb_*_valid"]
+input_ns = [0.015, 0.820]
+
+[[timing.port]]
+name = ["wb_*_tag*"]
+input_ns = [0.015, 0.850]
 
 # operands, east
 [[timing.port]]
 name = ["opnd_*"]
-output_ns = [0.0, 0.520]
+output_ns = [0.0, 0.540]
 
-# scan ports, west: slow in shift, and like the west control in the other modes
+# scan ports, west: in shift the top's scan ports and its west column, and like the west
+# control in the other modes
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.017, 2.0]
+input_ns = [0.017, 2.840]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 2.800]
 
 [[timing.port]]
 name = ["scan_in*"]
