@@ -110,6 +110,8 @@ def main():
     parser.add_argument("--other-chain", type=int, nargs="*", default=[],
                         help="chain lengths of the other level")
     parser.add_argument("--stage", default="placed", help="name of the stage, for the report")
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="names of spare cells, whose flops stay off the chains")
     parser.add_argument("--band", type=float,
                         help="utilisation must lie within this many points of the target, below as well as above")
     args = parser.parse_args()
@@ -257,7 +259,8 @@ def main():
     if every_length and (max(every_length) - min(every_length)) > 0.1 * max(every_length):
         fault(f"scan: chains of {min(every_length)} to {max(every_length)} flops, with the other level's,"
               f" are not within 10%")
-    flops = {name for name, part in layout["components"].items() if re.match(r"(SDF|DFF|ASYNC)", part["master"])}
+    flops = {name for name, part in layout["components"].items()
+             if re.match(r"(SDF|DFF|ASYNC)", part["master"]) and not name.startswith(args.spare_prefix)}
     stitched = [name for chain in chains for name in chain]
     if len(stitched) != len(set(stitched)):
         fault("scan: a flop stands on two chains")

@@ -55,6 +55,8 @@ def main():
     parser.add_argument("--other-chain", type=int, nargs="*", default=[],
                         help="chain lengths of the other level")
     parser.add_argument("--clock", default="clk", help="port that must clock every flop of the chains")
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="names of spare cells, whose flops stay off the chains")
     args = parser.parse_args()
 
     directions = read_lef_directions(args.lef)
@@ -164,7 +166,7 @@ def main():
                    if re.fullmatch(r"scan_in\[(\d+)\]", pin) and int(pin[8:-1]) >= args.chains)
     if extra:
         fault(f"scan: {len(extra)} scan inputs beyond the {args.chains} chains")
-    flops = {name for name in masters if is_flop(name)}
+    flops = {name for name in masters if is_flop(name) and not name.startswith(args.spare_prefix)}
     on_chains = sum(lengths)
     if on_chains != len(flops):
         fault(f"scan: {on_chains} flops on chains, {len(flops)} in the layout")

@@ -121,6 +121,8 @@ def main():
     parser.add_argument("--max-length", type=int, default=400)
     parser.add_argument("--balance", type=float, default=10.0, help="percent of the longest chain")
     parser.add_argument("--no-end", default="*.meta*", help="flops that may not end a chain")
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="names of spare cells, whose flops stay off the chains")
     args = parser.parse_args()
     faults = []
 
@@ -189,11 +191,13 @@ def main():
         if spread > args.balance:
             faults.append(f"chain lengths spread {spread:.1f}%, over {args.balance}%")
     # Every flop on a chain
-    top_flops = sum(1 for master, _ in top.cells.values() if master.startswith(("SDF", "DFF")))
+    top_flops = sum(1 for name, (master, _) in top.cells.items()
+                    if master.startswith(("SDF", "DFF")) and not name.startswith(args.spare_prefix))
     top_chained = sum(length for port, length, _ in lengths if plan[port][0] == "top")
     if top_chained != top_flops:
         faults.append(f"{top_flops - top_chained} of the top's {top_flops} flops are on no chain")
-    lane_flops = sum(1 for master, _ in lane.cells.values() if master.startswith(("SDF", "DFF")))
+    lane_flops = sum(1 for name, (master, _) in lane.cells.items()
+                     if master.startswith(("SDF", "DFF")) and not name.startswith(args.spare_prefix))
     if sum(lane_lengths.values()) != lane_flops:
         faults.append(f"{lane_flops - sum(lane_lengths.values())} of the lane's {lane_flops} flops are on no chain")
 

@@ -54,3 +54,24 @@ export DONT_USE_CELLS
 # SLVT share limit, percent of cells
 SLVT_MAX_PCT := 35
 export SLVT_MAX_PCT
+
+# Spare cells for metal-only ECOs
+# Each cluster holds the mix below, inputs tied low and outputs open. The kit has no 2:1
+# multiplexer cell, so AO22x1, the cell of the scan multiplexers, stands for one, with a
+# spare inverter for its select. The kit's Liberty sets no load limit on its tie cells, so
+# a tie feeds at most 8 inputs, as the ties that synthesis placed here do.
+SPARE_PREFIX := spare_
+SPARE_CELLS := $(addsuffix _ASAP7_75t_L,INVx2 INVx2 BUFx2 BUFx4 NAND2x1 NAND2x1 NOR2x1 NOR2x1 AOI21x1 OAI21x1 \
+  AO22x1 SDFHx1)
+SPARE_TIE_CELL := TIELOx1_ASAP7_75t_L
+SPARE_TIE_FANOUT := 8
+# widest row of a cluster, um
+SPARE_ROW_WIDTH := 3.0
+# Spare gates per level, percent of its other logic cells, and the route distance (um)
+# from any point of its logic area to the nearest cluster
+SPARE_SHARE := 1 2
+SPARE_DISTANCE := 25
+SPARE_SETTINGS := SPARE_PREFIX SPARE_CELLS SPARE_TIE_CELL SPARE_TIE_FANOUT SPARE_ROW_WIDTH
+export $(SPARE_SETTINGS)
+SPARE_CHECK = python3 scripts/check_spares.py --prefix $(SPARE_PREFIX) --cells $(SPARE_CELLS) \
+  --tie-cell $(SPARE_TIE_CELL) --tie-fanout $(SPARE_TIE_FANOUT) --share $(SPARE_SHARE) --distance $(SPARE_DISTANCE)

@@ -32,6 +32,13 @@ TOP_SCAN_CHAINS := 21 1
 TOP_SCAN_MAX_LENGTH := 400
 TOP_SCAN_NO_END := *.meta*
 
+# Spare clusters on grids, columns by rows, over the west column (w00 on) and the east
+# strip (e00 on, without the flop): 44 clusters of 12 gates and 22 of 11 are 1.4% of the
+# top's logic cells, and every point of both lies within 22 um of a grid point.
+TOP_SPARE_WEST := 2 22
+TOP_SPARE_EAST := 1 22
+TOP_SPARE_NO_FLOP := e*
+
 # placement
 TOP_PORT_BUFFER := BUFx2_ASAP7_75t_L
 TOP_PLACE_DENSITY := 0.55
@@ -66,6 +73,7 @@ TOP_ENV = DESIGN_TOP=isu DESIGN_SDC=$(TOP_SDC) SIGNOFF_MODE=flow CORNERS="slow f
   ISU_OUTLINE=$(TOP_OUTLINE).tcl ISU_PINS=$(TOP_PINS) ISU_TAP_DISTANCE=$(TOP_TAP_DISTANCE) \
   ISU_SCAN_FIRST_PORT=$(TOP_SCAN_FIRST_PORT) ISU_SCAN_CLOCKS="$(TOP_SCAN_CLOCKS)" \
   ISU_SCAN_CHAINS="$(TOP_SCAN_CHAINS)" ISU_SCAN_MAX_LENGTH=$(TOP_SCAN_MAX_LENGTH) ISU_SCAN_NO_END="$(TOP_SCAN_NO_END)" \
+  ISU_SPARE_WEST="$(TOP_SPARE_WEST)" ISU_SPARE_EAST="$(TOP_SPARE_EAST)" \
   ISU_PORT_BUFFER=$(TOP_PORT_BUFFER) ISU_PLACE_DENSITY=$(TOP_PLACE_DENSITY) ISU_LAYERS=$(TOP_LAYERS) \
   ISU_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ISU_CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" ISU_CLOCK_ROOT=$(TOP_CLOCK_ROOT) \
   ISU_CLOCK_MAX_SKEW=$(TOP_CLOCK_MAX_SKEW) \
@@ -81,7 +89,8 @@ $(shell mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/vars $(TOP_
 # The stages' settings go to a file that changes only with them, so that an edit
 # elsewhere in this file reruns no stage.
 TOP_VARS := $(TOP_BUILD)/vars/stages.vars
-$(file >$(TOP_VARS).tmp,$(TOP_ENV) $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE_CELLS) $(TOP_THREADS))
+$(file >$(TOP_VARS).tmp,$(TOP_ENV) $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE_CELLS) $(TOP_THREADS) \
+  $(foreach name,$(SPARE_SETTINGS),$(name)=$($(name))))
 $(shell cmp -s $(TOP_VARS).tmp $(TOP_VARS) || mv $(TOP_VARS).tmp $(TOP_VARS); rm -f $(TOP_VARS).tmp)
 
 # lane views
@@ -163,7 +172,7 @@ $(eval $(call top_stage,2_1_floorplan,flow/isu/floorplan.tcl,$(TOP_NETLIST),$(TO
 $(eval $(call top_stage,2_2_scan_swap,flow/isu_lane/scan_swap.tcl,$(TOP_BUILD)/2_1_floorplan.odb))
 $(eval $(call top_stage,2_3_pdn,flow/isu/pdn.tcl,$(TOP_BUILD)/2_2_scan_swap.odb))
 $(eval $(call top_stage,3_1_global,flow/isu/global_place.tcl,$(TOP_BUILD)/2_3_pdn.odb))
-$(eval $(call top_stage,3_2_scan,flow/isu/scan_stitch.tcl,$(TOP_BUILD)/3_1_global.odb,,chains v equiv.v))
+$(eval $(call top_stage,3_2_scan,flow/isu/scan_stitch.tcl,$(TOP_BUILD)/3_1_global.odb,flow/common/spares.tcl,chains v equiv.v))
 $(eval $(call top_stage,3_3_resize,flow/isu/resize.tcl,$(TOP_BUILD)/3_2_scan.odb,$(TOP_LANE_FAST_LIB)))
 $(eval $(call top_stage,4_1_cts,flow/isu/clock_tree.tcl,$(TOP_BUILD)/3_3_resize.odb))
 $(eval $(call top_stage,4_2_repair,flow/isu/tree_repair.tcl,$(TOP_BUILD)/4_1_cts.odb))
@@ -258,7 +267,7 @@ flat-timing:
 	done; done; exit $$status
 
 # Own checks of the routed top: channels, SLVT share, east pin order, scan chains
-# of both levels, the drop of both levels on each rail, and clock slew
+# of both levels, the spare cells, the drop of both levels on each rail, and clock slew
 TOP_CHECK_DEF := $(TOP_BUILD)/final.def
 .PHONY: top-checks
 top-checks: $(TOP_BUILD)/final.def
@@ -267,7 +276,11 @@ top-checks: $(TOP_BUILD)/final.def
 	python3 scripts/check_top.py slvt --def $(TOP_CHECK_DEF) --slvt-max $(SLVT_MAX_PCT) || status=1; \
 	python3 scripts/check_top.py east-pins --def $(TOP_CHECK_DEF) --lef $(TOP_LANE_LEF) --east-order $(LANE_EAST_PINS) || status=1; \
 	python3 scripts/check_top_scan.py --top $(TOP_BUILD)/final.v --lane $(FLAT_LANE_NETLIST) \
-	  --lane-chains $(LANE_SCAN_CHAINS) --max-length $(TOP_SCAN_MAX_LENGTH) --no-end '$(TOP_SCAN_NO_END)' || status=1; \
+	  --lane-chains $(LANE_SCAN_CHAINS) --max-length $(TOP_SCAN_MAX_LENGTH) --no-end '$(TOP_SCAN_NO_END)' \
+	  --spare-prefix $(SPARE_PREFIX) || status=1; \
+	$(SPARE_CHECK) --def $(TOP_CHECK_DEF) --lef $(CELL_LEFS) $(MACRO_LEF) $(TOP_LANE_LEF) \
+	  --chains $(TOP_BUILD)/3_2_scan.chains --no-flop '$(TOP_SPARE_NO_FLOP)' --outline $(TOP_OUTLINE).json \
+	  --region west_column --region east_strip || status=1; \
 	python3 scripts/check_top.py ir --top-report $(TOP_SIGNOFF)/report.json --lane-report $(LANE_SIGNOFF)/report.json || status=1; \
 	for mode in $(TOP_MODES); do for corner in slow fast; do \
 	  case $$corner in slow) libs="$(SLOW_LIBS) $(TOP_LANE_LIB)";; fast) libs="$(FAST_LIBS) $(TOP_LANE_FAST_LIB)";; esac; \

@@ -135,10 +135,18 @@ foreach clock $::env(ISU_SCAN_CLOCKS) chains $::env(ISU_SCAN_CHAINS) {
       [lsort -real -decreasing -index 2 [lrange $band $half end]]]
 
     # The first stage of a synchroniser may feed only its second stage, so no
-    # chain ends on one: it changes places with the flop before it.
-    set last [[lindex $order end 0] getName]
-    if {[string match $::env(ISU_SCAN_NO_END) $last]} {
-      set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+    # chain ends on one: the last flop that is none changes places with the end.
+    # Two such stages can stand last together (the core reset's and the BIST
+    # start's, which lie side by side).
+    set last [expr {[llength $order] - 1}]
+    set swap $last
+    while {$swap >= 0 && [string match $::env(ISU_SCAN_NO_END) [[lindex $order $swap 0] getName]]} {
+      incr swap -1
+    }
+    if {$swap >= 0 && $swap != $last} {
+      set end [lindex $order $last]
+      lset order $last [lindex $order $swap]
+      lset order $swap $end
     }
 
     set previous [port_side_net [$block findBTerm "scan_in\[$port\]"]]
@@ -196,6 +204,17 @@ close $chain_file
 if {$port != [llength [lsearch -all -glob [lmap bterm [$block getBTerms] {$bterm getName}] {scan_in\[*\]}]]} {
   error "scan_stitch: chains end at port $port, not at the last scan port"
 }
+
+# Spare cells
+# They come after the chains, so no chain takes a spare flop. The east strip has no
+# register and no clock branch, so its clusters hold gates alone: a flop there would pull
+# a branch of the tree 135 um east of the west column's, along a strip that the east
+# port buffers already fill to 61%.
+source flow/common/spares.tcl
+source $::env(ISU_OUTLINE)
+set clock_net [[$block findBTerm clk] getNet]
+place_spares [spare_grid $west_column $::env(ISU_SPARE_WEST)] w $clock_net 1
+place_spares [spare_grid $east_strip $::env(ISU_SPARE_EAST)] e $clock_net 0
 
 save_stage
 

@@ -45,6 +45,11 @@ LANE_M6_STRAP := 0.288 0.096 5.4 0.513
 LANE_SCAN_MAX_LENGTH := 400
 LANE_SCAN_NO_END :=
 
+# Spare clusters on a grid over the core, columns by rows: 21 clusters of 12 gates are
+# 1.5% of the lane's logic cells, and the grid's pitch of 18.9 x 20.5 um leaves every
+# point within 20 um of a grid point before the clusters step around the macros.
+LANE_SPARE_GRID := 7 3
+
 # placement
 LANE_PLACE_DENSITY := 0.62
 LANE_LAYERS := M2-M6
@@ -76,7 +81,7 @@ LANE_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL 
 export LANE_UTILISATION LANE_GROWTH LANE_ASPECT LANE_MARGIN_X LANE_MARGIN_Y LANE_MACROS \
   LANE_MACRO_PATTERN LANE_MACRO_WEST LANE_MACRO_EAST LANE_MACRO_HALO LANE_TAP_DISTANCE \
   LANE_TAP_REACH LANE_EAST_PINS LANE_PIN_FILL LANE_M5_STRAP LANE_M6_STRAP LANE_SCAN_MAX_LENGTH \
-  LANE_SCAN_NO_END LANE_PLACE_DENSITY LANE_LAYERS LANE_CLOCK_LAYERS LANE_CTS_MAX_SKEW \
+  LANE_SCAN_NO_END LANE_SPARE_GRID LANE_PLACE_DENSITY LANE_LAYERS LANE_CLOCK_LAYERS LANE_CTS_MAX_SKEW \
   LANE_CTS_MAX_SLEW LANE_CTS_CLUSTER_SIZE LANE_MACRO_CLOCK_BUFFER LANE_MACRO_CLOCK_OFFSET LANE_SETUP_MARGIN LANE_HOLD_MARGIN LANE_ROUTE_ITERATIONS \
   LANE_ROUTE_SEED LANE_FILL_CELLS
 
@@ -97,7 +102,7 @@ LANE_VARS_2_1_floorplan := LANE_UTILISATION LANE_GROWTH LANE_ASPECT LANE_MARGIN_
 LANE_VARS_2_2_scan_swap :=
 LANE_VARS_2_3_pdn := LANE_M5_STRAP LANE_M6_STRAP LANE_MACRO_HALO
 LANE_VARS_3_1_global := LANE_PLACE_DENSITY LANE_LAYERS LANE_CLOCK_LAYERS
-LANE_VARS_3_2_scan := LANE_SCAN_MAX_LENGTH LANE_SCAN_NO_END
+LANE_VARS_3_2_scan := LANE_SCAN_MAX_LENGTH LANE_SCAN_NO_END LANE_SPARE_GRID $(SPARE_SETTINGS)
 LANE_VARS_3_3_resize := LANE_PLACE_DENSITY LANE_LAYERS LANE_CLOCK_LAYERS
 LANE_VARS_3_4_detail :=
 LANE_VARS_4_1_cts := LANE_LAYERS LANE_CLOCK_LAYERS LANE_CLOCK_WIRE_LAYER LANE_CTS_MAX_SKEW LANE_CTS_MAX_SLEW \
@@ -150,7 +155,7 @@ $(eval $(call lane_stage,2_1_floorplan,flow/isu_lane/floorplan.tcl,$(LANE_NETLIS
 $(eval $(call lane_stage,2_2_scan_swap,flow/isu_lane/scan_swap.tcl,$(LANE_BUILD)/2_1_floorplan.odb))
 $(eval $(call lane_stage,2_3_pdn,flow/isu_lane/pdn.tcl,$(LANE_BUILD)/2_2_scan_swap.odb))
 $(eval $(call lane_stage,3_1_global,flow/isu_lane/global_place.tcl,$(LANE_BUILD)/2_3_pdn.odb))
-$(eval $(call lane_stage,3_2_scan,flow/isu_lane/scan_stitch.tcl,$(LANE_BUILD)/3_1_global.odb,,chains v equiv.v))
+$(eval $(call lane_stage,3_2_scan,flow/isu_lane/scan_stitch.tcl,$(LANE_BUILD)/3_1_global.odb,flow/common/spares.tcl,chains v equiv.v))
 $(eval $(call lane_stage,3_3_resize,flow/isu_lane/resize.tcl,$(LANE_BUILD)/3_2_scan.odb))
 $(eval $(call lane_stage,3_4_detail,flow/isu_lane/detail_place.tcl,$(LANE_BUILD)/3_3_resize.odb))
 $(eval $(call lane_stage,4_1_cts,flow/isu_lane/cts.tcl,$(LANE_BUILD)/3_4_detail.odb,tools/pnr_hooks.tcl))
@@ -227,21 +232,24 @@ runs/isu_lane_congestion.png: $(LANE_BUILD)/5_1_grt.odb flow/common/congestion_m
 	  --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) $(MACRO_LEF) --layers $(LANE_LAYERS) --output $@
 
 # Own checks of the routed lane: floorplan and scan targets placed and routed, the traced
-# chains, the abstract's pins, and the macros' functional setup slack at the slow corner.
+# chains, the spare cells, the abstract's pins, and the macros' functional setup slack at
+# the slow corner.
 LANE_TOP_CHAIN := 128
 LANE_MACRO_SLACK_MIN := 50
 # The routed lane holds the specification's utilisation within two points either way.
 LANE_UTILISATION_BAND := 2
 LANE_CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --chains $(LANE_BUILD)/3_2_scan.chains \
   --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --east-pins $(LANE_EAST_PINS) --settings flow/isu_lane/isu_lane.mk \
-  --macro $(MACRO_NAME) --slvt-max $(SLVT_MAX_PCT) --other-chain $(LANE_TOP_CHAIN)
+  --macro $(MACRO_NAME) --slvt-max $(SLVT_MAX_PCT) --other-chain $(LANE_TOP_CHAIN) --spare-prefix $(SPARE_PREFIX)
 LANE_SCAN_CHAINS := $(shell sed -n 's/.*localparam int LANE_SCAN_CHAINS = \([0-9]*\);.*/\1/p' rtl/isu_pkg.sv)
 
 lane-checks: $(LANE_BUILD)/$(LANE_FINAL).odb $(LANE_BUILD)/isu_lane.lef
 	$(LANE_CHECK_FLOORPLAN) --stage placed --def $(LANE_BUILD)/3_4_detail.def
 	$(LANE_CHECK_FLOORPLAN) --stage routed --band $(LANE_UTILISATION_BAND) --def $(LANE_BUILD)/$(LANE_FINAL).def
 	python3 scripts/check_lane_scan.py --def $(LANE_BUILD)/$(LANE_FINAL).def --lef $(CELL_LEFS) $(MACRO_LEF) \
-	  --chains $(LANE_SCAN_CHAINS) --max-length $(LANE_SCAN_MAX_LENGTH) --other-chain $(LANE_TOP_CHAIN)
+	  --chains $(LANE_SCAN_CHAINS) --max-length $(LANE_SCAN_MAX_LENGTH) --other-chain $(LANE_TOP_CHAIN) \
+	  --spare-prefix $(SPARE_PREFIX)
+	$(SPARE_CHECK) --def $(LANE_BUILD)/$(LANE_FINAL).def --lef $(CELL_LEFS) $(MACRO_LEF) --chains $(LANE_BUILD)/3_2_scan.chains
 	python3 scripts/check_abstract.py --lef $(LANE_BUILD)/isu_lane.lef --east-pins $(LANE_EAST_PINS)
 	$(LANE_ENV) SIGNOFF_MODE=func CORNERS=slow STAGE_IN=$(LANE_BUILD)/$(LANE_FINAL) MACRO_SLACK_MIN=$(LANE_MACRO_SLACK_MIN) \
 	  CHECK_SPEF=$(LANE_BUILD)/check_slow.spef $(call run_pnr,scripts/check_macro_slack.tcl,$(LANE_BUILD)/logs/macro_slack.log)

@@ -89,6 +89,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Spare cells
+# They come after the chains, so no chain takes a spare flop, and before the netlists, so
+# the proof against the RTL sees them.
+source flow/common/spares.tcl
+set core [$block getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {microns $value}]
+place_spares [spare_grid $core_box $::env(LANE_SPARE_GRID)] c [[$block findBTerm clk] getNet] 1
+
 save_stage
 
 # Netlists: the stitched one, and a copy without the scan outputs for the proof against

@@ -43,6 +43,33 @@ def def_pins(path):
     return [int(value) / scale for value in die.groups()], pins
 
 
+def def_components(path):
+    """Placed instances of a DEF, in um: name -> master, status, lower-left corner and orientation."""
+    try:
+        text = open(path, encoding="utf-8").read()
+    except OSError as error:
+        fail(str(error))
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not (units and section):
+        fail(f"{path} has no units or COMPONENTS section")
+    scale = int(units.group(1))
+    components = {}
+    for statement in section.group(1).split(";"):
+        words = statement.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        components[words[1].replace("\\", "")] = {
+            "master": words[2],
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "orient": place.group(4) if place else None,
+        }
+    return components
+
+
 def lef_macro(text, name):
     """The body of a LEF macro, and its size."""
     macro = re.search(rf"^MACRO {re.escape(name)}\s*$(.*?)^END {re.escape(name)}\s*$", text, re.M | re.S)
