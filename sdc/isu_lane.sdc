@@ -67,24 +67,24 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Latest and earliest arrivals
-# Each -max is the latest arrival that the top delivers at the pin group, timed flat over
-# all eight lanes in every mode at SS and FF, plus 25 to 45 ps, since two layouts of the top
-# differed by up to 40 ps. Each -min is the top's earliest
-# arrival less 5 ps (Jinzhou-ISU plan, section Lane port budgets). The lane's own repairs then
-# work to what the top really delivers.
+# Each budget comes from the arrivals that two layouts of the top delivered at the pin group,
+# timed flat over all eight lanes in every mode at SS and FF, which differed by up to 40 ps:
+# -max is the latest plus 25 to 45 ps, and -min the earliest less 10 to 15 ps (Jinzhou-ISU
+# plan, section Lane port budgets). One lane layout must hold the whole window, so a -min
+# below what the top delivers costs hold buffers that then squeeze the setup of the same path.
 
 # Read control and BIST, west. The control leaves the top's dispatch logic after its bundle
 # register, and the BIST operation leaves the controller at the north end of the west column.
 # Both then cross up to about 270 um of the west column to reach the lane.
 set_input_delay {*}$outside -max 810 [get_ports ctl_sel*]
-set_input_delay {*}$outside -min -2 [get_ports ctl_sel*]
+set_input_delay {*}$outside -min 45 [get_ports ctl_sel*]
 set_input_delay {*}$outside -max 850 [get_ports ctl_rd_*]
-set_input_delay {*}$outside -min 25 [get_ports ctl_rd_*]
+set_input_delay {*}$outside -min 60 [get_ports ctl_rd_*]
 set bist_inputs [get_ports {mbist_active mbist_clear mbist_write mbist_read mbist_addr* mbist_data*}]
 set_input_delay {*}$outside -max 760 $bist_inputs
-set_input_delay {*}$outside -min 25 $bist_inputs
+set_input_delay {*}$outside -min 40 $bist_inputs
 set_input_delay {*}$outside -max 660 [get_ports rst_n]
-set_input_delay {*}$outside -min 25 [get_ports rst_n]
+set_input_delay {*}$outside -min 60 [get_ports rst_n]
 
 # BIST fail bits, west, to the top's status register at the north end
 set_output_delay {*}$outside -max 680 [get_ports mbist_fail*]
@@ -92,13 +92,13 @@ set_output_delay {*}$outside -min 0 [get_ports mbist_fail*]
 
 # write-back data, east: the top's 550 ps plus its port buffer and the east strip
 set_input_delay {*}$outside -max 740 [get_ports wb_*_data*]
-set_input_delay {*}$outside -min 3 [get_ports wb_*_data*]
+set_input_delay {*}$outside -min -5 [get_ports wb_*_data*]
 
 # write-back valids and tags, east: fanned out from the middle channel along
 # the east strip, up to 270 um to the lanes at either end of the stack
 set_input_delay {*}$outside -max 820 [get_ports wb_*_valid]
 set_input_delay {*}$outside -max 850 [get_ports wb_*_tag*]
-set_input_delay {*}$outside -min 15 [get_ports {wb_*_valid wb_*_tag*}]
+set_input_delay {*}$outside -min 20 [get_ports {wb_*_valid wb_*_tag*}]
 
 # operands, east: the top's 460 ps plus one buffer and its wire
 set_output_delay {*}$outside -max 540 [get_ports opnd_*]

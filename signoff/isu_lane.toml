@@ -24,27 +24,27 @@ name = "shift"
 sdc = ["sdc/isu_lane.sdc"]
 
 # Each input's latest arrival is the top's, timed flat over all eight lanes, plus 25 to 45 ps, and
-# its earliest the top's less 5 ps (the plan's lane port budgets).
+# its earliest the top's less 10 to 15 ps (the plan's lane port budgets).
 
 # operand selects, west, from the dispatch logic beside u_lane3
 [[timing.port]]
 name = ["ctl_sel*"]
-input_ns = [-0.002, 0.810]
+input_ns = [0.045, 0.810]
 
 # read control, west
 [[timing.port]]
 name = ["ctl_rd_*"]
-input_ns = [0.025, 0.850]
+input_ns = [0.060, 0.850]
 
 # BIST operation, west, from the controller at the north end
 [[timing.port]]
 name = ["mbist_active", "mbist_clear", "mbist_write", "mbist_read", "mbist_addr*", "mbist_data*"]
-input_ns = [0.025, 0.760]
+input_ns = [0.040, 0.760]
 
 # the top's synchronised reset, west
 [[timing.port]]
 name = ["rst_n"]
-input_ns = [0.025, 0.660]
+input_ns = [0.060, 0.660]
 
 [[timing.port]]
 name = ["mbist_fail*"]
@@ -53,16 +53,16 @@ output_ns = [0.0, 0.680]
 # write-back data, east
 [[timing.port]]
 name = ["wb_*_data*"]
-input_ns = [0.003, 0.740]
+input_ns = [-0.005, 0.740]
 
 # write-back valids and tags, east, from the middle channel along the east strip
 [[timing.port]]
 name = ["wb_*_valid"]
-input_ns = [0.015, 0.820]
+input_ns = [0.020, 0.820]
 
 [[timing.port]]
 name = ["wb_*_tag*"]
-input_ns = [0.015, 0.850]
+input_ns = [0.020, 0.850]
 
 # operands, east
 [[timing.port]]
