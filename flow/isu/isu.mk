@@ -119,8 +119,11 @@ top-lane-views:
 	test -f $(LANE_SIGNOFF)/layout/final.v || { echo "no $(LANE_SIGNOFF)/layout/final.v"; exit 1; }
 	cmp -s $(LANE_SIGNOFF)/layout/final.v $(TOP_LANE_NETLIST) || cp $(LANE_SIGNOFF)/layout/final.v $(TOP_LANE_NETLIST)
 	for corner in slow fast; do \
+	  case $$corner in slow) rc=SS;; fast) rc=FF;; esac; budgets=$(LANE_SIGNOFF)/timing/func/$$rc/effective.sdc; \
+	  reference=$$(sed -n 's/.*-reference_pin \[get_pins {\([^}]*\)}\].*/\1/p' $$budgets | sort -u); \
+	  test -n "$$reference" || { echo "top-lane-views: no reference pin in $$budgets"; exit 1; }; \
 	  $(LANE_ENV) BLOCK_VIEW=1 CORNERS=$$corner STAGE_IN=$(LANE_BUILD)/$(LANE_FINAL) \
-	    INSERTION_OUT=$(TOP_LANE)/insertion_$$corner.txt \
+	    LANE_REFERENCE="$$reference" INSERTION_OUT=$(TOP_LANE)/insertion_$$corner.txt \
 	    $(call run_pnr,flow/isu/lane_insertion.tcl,$(TOP_BUILD)/logs/lane_insertion_$$corner.log); \
 	  $(call check_pnr_log,$(TOP_BUILD)/logs/lane_insertion_$$corner.log) || exit 1; \
 	done
@@ -129,7 +132,9 @@ top-lane-views:
 	rm -f $(TOP_LANE_INSERTION).new
 	for corner in slow fast; do \
 	  python3 flow/isu/lane_views.py --lib $(LANE_BUILD)/isu_lane_$$corner.lib --insertion $(TOP_LANE_INSERTION) \
-	    --corner $$corner --extra $(TOP_LANE_EXTRA_LATENCY) --output $(TOP_LANE)/isu_lane_$$corner.lib.new || exit 1; \
+	    --corner $$corner --extra $(TOP_LANE_EXTRA_LATENCY) \
+	    --budgets $(LANE_SIGNOFF)/timing/func/$$([ $$corner = slow ] && echo SS || echo FF)/effective.sdc \
+	    --output $(TOP_LANE)/isu_lane_$$corner.lib.new || exit 1; \
 	  cmp -s $(TOP_LANE)/isu_lane_$$corner.lib.new $(TOP_LANE)/isu_lane_$$corner.lib || \
 	    mv $(TOP_LANE)/isu_lane_$$corner.lib.new $(TOP_LANE)/isu_lane_$$corner.lib; \
 	  rm -f $(TOP_LANE)/isu_lane_$$corner.lib.new; \

@@ -45,8 +45,23 @@ dict for {name pin} $pins {
   lappend latencies [expr {($early + $late) / 2.0}]
 }
 set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
+
+# Early and late latency of the register that the lane's budgets count from
+set reference ""
+foreach pin [all_registers -clock_pins] {
+  if {[get_full_name $pin] eq $::env(LANE_REFERENCE)} {
+    set reference $pin
+  }
+}
+if {$reference eq ""} {
+  error "lane_insertion: no register clock pin $::env(LANE_REFERENCE)"
+}
+set reference_early [get_property $reference arrival_min_rise]
+set reference_late [get_property $reference arrival_max_rise]
+
 set output [open $::env(INSERTION_OUT) w]
-puts $output [format "%s %.2f %d" $corner $mean [llength $latencies]]
+puts $output [format "%s %.2f %d %.2f %.2f" $corner $mean [llength $latencies] $reference_early $reference_late]
 close $output
-puts [format "lane_insertion: %s corner, %d port registers, mean clock latency %.1f ps, from %.1f to %.1f ps" \
-  $corner [llength $latencies] $mean [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
+puts [format "lane_insertion: %s corner, %d port registers, mean clock latency %.1f ps, from %.1f to %.1f ps; reference %.1f to %.1f ps" \
+  $corner [llength $latencies] $mean [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies] \
+  $reference_early $reference_late]
