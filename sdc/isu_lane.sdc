@@ -67,18 +67,19 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Latest and earliest arrivals
-# Each budget comes from the arrivals that two layouts of the top delivered at the pin group,
-# timed flat over all eight lanes in every mode at SS and FF, which differed by up to 40 ps:
-# -max is the latest plus 25 to 45 ps, and -min the earliest less 10 to 15 ps (Jinzhou-ISU
-# plan, section Lane port budgets). One lane layout must hold the whole window, so a -min
+# Each budget comes from the arrivals that three layouts of the top delivered at the pin
+# group, timed flat over all eight lanes in every mode at SS and FF, which differed by up to
+# 40 ps: -max is the latest plus 10 to 45 ps, as the lane's setup allows, and -min the
+# earliest less 10 to 15 ps (Jinzhou-ISU plan, section Lane port budgets). The top's copies
+# of the lane's views hold it to each -max. One lane layout must hold the whole window, so a -min
 # below what the top delivers costs hold buffers that then squeeze the setup of the same path.
 
 # Read control and BIST, west. The control leaves the top's dispatch logic after its bundle
 # register, and the BIST operation leaves the controller at the north end of the west column.
 # Both then cross up to about 270 um of the west column to reach the lane.
-set_input_delay {*}$outside -max 810 [get_ports ctl_sel*]
+set_input_delay {*}$outside -max 850 [get_ports ctl_sel*]
 set_input_delay {*}$outside -min 45 [get_ports ctl_sel*]
-set_input_delay {*}$outside -max 850 [get_ports ctl_rd_*]
+set_input_delay {*}$outside -max 870 [get_ports ctl_rd_*]
 set_input_delay {*}$outside -min 60 [get_ports ctl_rd_*]
 set bist_inputs [get_ports {mbist_active mbist_clear mbist_write mbist_read mbist_addr* mbist_data*}]
 set_input_delay {*}$outside -max 760 $bist_inputs
@@ -101,7 +102,7 @@ set_input_delay {*}$outside -max 850 [get_ports wb_*_tag*]
 set_input_delay {*}$outside -min 20 [get_ports {wb_*_valid wb_*_tag*}]
 
 # operands, east: the top's 460 ps plus one buffer and its wire
-set_output_delay {*}$outside -max 540 [get_ports opnd_*]
+set_output_delay {*}$outside -max 560 [get_ports opnd_*]
 set_output_delay {*}$outside -min 0 [get_ports opnd_*]
 
 # scan ports, west

@@ -23,18 +23,18 @@ sdc = ["sdc/isu_lane.sdc"]
 name = "shift"
 sdc = ["sdc/isu_lane.sdc"]
 
-# Each input's latest arrival is the top's, timed flat over all eight lanes, plus 25 to 45 ps, and
+# Each input's latest arrival is the top's, timed flat over all eight lanes, plus 10 to 45 ps, and
 # its earliest the top's less 10 to 15 ps (the plan's lane port budgets).
 
 # operand selects, west, from the dispatch logic beside u_lane3
 [[timing.port]]
 name = ["ctl_sel*"]
-input_ns = [0.045, 0.810]
+input_ns = [0.045, 0.850]
 
 # read control, west
 [[timing.port]]
 name = ["ctl_rd_*"]
-input_ns = [0.060, 0.850]
+input_ns = [0.060, 0.870]
 
 # BIST operation, west, from the controller at the north end
 [[timing.port]]
@@ -67,7 +67,7 @@ input_ns = [0.020, 0.850]
 # operands, east
 [[timing.port]]
 name = ["opnd_*"]
-output_ns = [0.0, 0.540]
+output_ns = [0.0, 0.560]
 
 # scan ports, west: in shift the top's scan ports and its west column, and like the west
 # control in the other modes
