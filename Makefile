@@ -6,6 +6,7 @@ include flow/isu_lane/isu_lane.mk
 -include flow/isu/isu.mk
 include flow/handoff.mk
 include flow/bist_gate.mk
+include flow/drc_deck.mk
 include flow/ci.mk
 
 .DEFAULT_GOAL := ci
