@@ -13,9 +13,9 @@ needed to place, supply, clock, constrain and test them. What the ports do
 is in *Jinzhou-ISU interface*, and how the block is built in *Jinzhou-ISU
 plan*.
 
-Figures come from the top's sign-off run ``top-signoff-8`` and the lane's run
-``lane-signoff-8``, both SIGNOFF PASS, made by one ``make signoff`` on a clean
-checkout of commit 45c80e3, unless their row names another run. Rows that
+Figures come from the top's sign-off run ``top-signoff-9`` and the lane's run
+``lane-signoff-9``, both SIGNOFF PASS, made by one ``make signoff`` on a clean
+checkout of commit fa22c70 (release 1.1), unless their row names another run. Rows that
 name a make target come from the same build, which ran those targets after
 the two sign-off runs.
 
@@ -68,13 +68,13 @@ buffers and a 5.9 um north strip for the test and ring ports.
 ======================================= ==================== ==============================
 Figure                                  Value                Run
 ======================================= ==================== ==============================
-Die                                     179.01 x 537.03 um   ``top-signoff-8``
-Die area, aspect (height / width)       96,133.7 um2, 3.00   ``top-signoff-8``
-Lane                                    134.676 x 62.640 um  ``lane-signoff-8``
+Die                                     179.01 x 537.03 um   ``top-signoff-9``
+Die area, aspect (height / width)       96,133.7 um2, 3.00   ``top-signoff-9``
+Lane                                    134.676 x 62.640 um  ``lane-signoff-9``
 Channels, and between lanes 3 and 4     3.024, 11.856 um     ``make top-checks``
-Top signal layers                       M2 to M7             ``top-signoff-8`` routing
-Lane signal layers                      M2 to M6             ``lane-signoff-8`` routing
-Supply mesh                             M8 and M9, pins M9   ``top-signoff-8`` grid
+Top signal layers                       M2 to M7             ``top-signoff-9`` routing
+Lane signal layers                      M2 to M6             ``lane-signoff-9`` routing
+Supply mesh                             M8 and M9, pins M9   ``top-signoff-9`` grid
 ======================================= ==================== ==============================
 
 No signal is routed above M7. M8 and M9 carry the supply mesh over the whole
@@ -93,7 +93,7 @@ North       ``scan_in[i]``, ``scan_out[i]`` in pairs           M5     x = 17.1 t
 South       none
 =========== ================================================== ====== =========================
 
-Positions are those of the layout of ``top-signoff-8``. Pins alternate
+Positions are those of the layout of ``top-signoff-9``. Pins alternate
 between M4 and M6, starting on M4, and the north pins keep 0.5 um clear of
 the M7 supply pairs.
 
@@ -165,11 +165,11 @@ is the chip's share.
 ========================== ======== ======================== =============================
 Static drop                Limit    VDD, VSS                 Run
 ========================== ======== ======================== =============================
-Lane, from its M6 pins     0.7%     0.468%, 0.448%           ``lane-signoff-8``
-                                    (3.27, 3.14 mV)
-Top, from the bumps        2.3%     1.969%, 1.923%           ``top-signoff-8``
+Lane, from its M6 pins     0.7%     0.467%, 0.447%           ``lane-signoff-9``
+                                    (3.27, 3.13 mV)
+Top, from the bumps        2.3%     1.975%, 1.929%           ``top-signoff-9``
                                     (13.8, 13.5 mV)
-Both levels                3%       2.436%, 2.371%           ``make top-checks``, sum of the
+Both levels                3%       2.442%, 2.376%           ``make top-checks``, sum of the
                                                              two runs
 Bumps, package, chip grid  chip     not modelled here
 ========================== ======== ======================== =============================
@@ -182,13 +182,13 @@ in lane coordinates, on both rails.
 =================================== =============== ====================
 Power, bench run ``workload``       Value           Run
 =================================== =============== ====================
-Block, mode func, TT                530.7 mW        ``top-signoff-8``
-Eight lanes                         511.9 mW        ``top-signoff-8``
-One lane                            63.99 mW        ``lane-signoff-8``
-Register files, one lane            55.9 mW         ``lane-signoff-8``
-Top's cells                         18.8 mW         ``top-signoff-8``
-Density                             5.5 W/mm2       ``top-signoff-8``
-24 blocks                           12.7 W          from the block figure
+Block, mode func, TT                532.3 mW        ``top-signoff-9``
+Eight lanes                         513.5 mW        ``top-signoff-9``
+One lane                            64.19 mW        ``lane-signoff-9``
+Register files, one lane            55.9 mW         ``lane-signoff-9``
+Top's cells                         18.8 mW         ``top-signoff-9``
+Density                             5.5 W/mm2       ``top-signoff-9``
+24 blocks                           12.8 W          from the block figure
 =================================== =============== ====================
 
 The workload fills all four slots in each cycle (3.932 G operations/s), the
@@ -203,20 +203,22 @@ Clocks
 constraints carry 30 ps of setup and 8 ps of hold uncertainty on both
 clocks, 5% derates and a 60 ps limit on clock slew.
 The insertion delay below is the mean register clock arrival from the clock
-pin, as the sign-off run measures it for the port budgets with the lanes by
-their timing views.
+pin, the reference that the port budgets count from. Sign-off measures it
+with the lanes by their timing views, and flat timing over both levels reads
+the same figure for the same registers, since both now time sign-off's own
+extraction (``runs/isu_clock_reference.rst``).
 
 ================================================= ======= ======= ======= ======================
 Figure (ps)                                       SS      TT      FF      Run
 ================================================= ======= ======= ======= ======================
-``clk``, mean register arrival                    445.5   338.7   277.8   ``top-signoff-8``
-``clk``, port registers off the mean (limit 50.9) 11.1    9.8     9.4     ``top-signoff-8``
-``clk``, mean arrival in flat timing              419.9           265.4   ``make flat-timing``
-``clk``, port registers of both levels off the    21.5            13.6    ``make flat-timing``
-flat mean (limit 50.9)
-``ring_clk``, mean register arrival               122.5   92.6    76.0    ``top-signoff-8``
-Slew on the top's clock pins (limit 60)           54.4    31.8    43.4    ``make top-checks``,
-                                                                          TT ``top-signoff-8``
+``clk``, mean register arrival                    425.5   322.5   264.9   ``top-signoff-9``
+``clk``, the same registers in flat timing        425.5           264.9   ``make flat-timing``
+``clk``, port registers off the mean (limit 50.9) 7.6     7.9     9.5     ``top-signoff-9``
+``clk``, port registers of both levels off the    16.3            15.7    ``make flat-timing``
+mean of both levels (limit 50.9)
+``ring_clk``, mean register arrival               126.6   96.4    79.6    ``top-signoff-9``
+Slew on the registers' clock pins (limit 60)              27.0            ``top-signoff-9``
+Slew on every clock pin of the top (own limit 60) 66.2            57.4    ``make top-checks``
 ================================================= ======= ======= ======= ======================
 
 The port budgets count from the block's mean register clock arrival, not
@@ -224,22 +226,26 @@ from the ``clk`` pin. The chip's tree should therefore treat the ``clk`` pin
 of each block as a sink with the insertion delay above, at SS and at FF, and
 balance it so that this mean lines up with the clock at the registers that
 drive the packet ports and at the execution slots' registers. Any skew left
-between them comes out of the outside's share of the budgets.
+between them comes out of the outside's share of the budgets. The figures
+hold for this build only: the top's mean arrival at SS moved by up to 44 ps
+between layouts that differed only in a scan chain's order or in the spare
+cells, so a new layout needs its own figures.
 
 Inside the block the top's tree takes each lane's ``clk`` pin as a sink with
-the lane's mean latency at its port registers plus 20 ps (165.4 ps plus 20 ps
-at SS and 103.6 ps plus 12.5 ps at FF in this build), so that the top's
+the lane's mean latency at its port registers plus 20 ps (177.6 ps plus 20 ps
+at SS and 108.9 ps plus 12.3 ps at FF in this build), so that the top's
 registers are clocked with the lanes' (*Jinzhou-ISU plan*, section Lane clock
-latency in the top's tree). Flat timing over both levels, which counts the
-budgets from the mean over all registers, puts that mean 25.6 ps before the
-sign-off figure at SS and 12.4 ps before it at FF. Sign-off averages the
-top's own registers, and flat timing puts those at 429.3 ps at SS and
-265.3 ps at FF. So 16.2 and 12.5 ps of the gap lie between the two analyses of
-the same registers, and 9.4 ps at SS between the top's registers and the
-lanes'. The cause of the analyses' difference was not traced. Flat timing meets
-setup and hold with every port register of both levels within 21.5 ps of its
-mean. The chip's tree should take the sign-off figures of the table, which
-the hand-off constraints count from.
+latency in the top's tree). Flat timing puts the mean over both levels'
+registers at 422.0 ps at SS and 265.3 ps at FF, 3.5 ps before the top's own
+registers at SS and with them at FF.
+
+Four buffer inputs on the top's clock trunk reach 60.9 to 66.2 ps of slew at
+SS with sign-off's extraction (``clkbuf_leaf_1_clk/A`` is the worst), over
+the 60 ps that the constraints set on every clock pin at every corner.
+Sign-off's own check of the registers' clock pins at TT passes at 27.0 ps. The
+layout tool's own extraction, which the tree was built against, gives the
+trunk about 10% less capacitance and read 54.4 ps on release 1.0. This is an
+open item of the block.
 
 ``ring_clk`` has no phase relation to ``clk``. It clocks only the ring node
 and the ring side of two handshakes, which cross through two-stage
@@ -279,12 +285,12 @@ Ports                                      Clock        Outside    What the outs
 ``test_mode``, ``scan_en``, ``mbist_mode`` none         static     constant in each mode, see `Scan`_
 ========================================== ============ ========== ======================================
 
-With these budgets ``top-signoff-8`` meets setup by 12.7 ps at SS, on
-``pkt2_data[110]`` into the queue of thread 2, and hold by 11.3 ps at FF, on
-``pkt2_data[118]``. The worst output has 233.5 ps to spare. The ring ports
-meet their 4 ns budgets with 5.6 ns to spare (the worst paths of ``shift`` at
-SS, which carry the same ring budgets), so the link between two neighbours
-leaves most of the ring period to wire and ``ring_clk`` skew. The lanes have
+With these budgets ``top-signoff-9`` meets setup by 4.6 ps at SS, on a path
+inside the top from a queue's read pointer to the bundle register, and hold
+by 6.5 ps at FF, on ``pkt0_data[133]`` into the queue of thread 0. The worst
+output has 239.9 ps to spare. The ring ports meet their 4 ns budgets in every
+mode, which leave the other 6 ns of the ring period to the wire and the
+``ring_clk`` skew between two neighbours. The lanes have
 budgets of their own inside the block (*Jinzhou-ISU plan*, section Lane port
 budgets), which the chip does not see.
 
@@ -385,7 +391,7 @@ interface*, section Memory BIST). A run goes as follows.
    for at least three ``clk`` cycles each. Its rising edge clears the fail
    bits, ``mbist_done`` and ``mbist_pass``.
 #. Wait for ``mbist_done``. The run takes 1,286 cycles from the rising edge
-   of ``mbist_start`` (bench run ``bist`` in ``top-signoff-8``), 1.31 us at
+   of ``mbist_start`` (bench run ``bist`` in ``top-signoff-9``), 1.31 us at
    983.04 MHz. The interface bounds it by 1,400 cycles and the specification
    by 15,000.
 #. ``mbist_pass`` is 1 with ``mbist_done`` when no macro failed.
@@ -410,30 +416,140 @@ stuck at 1, ``mbist_pass`` stayed 0 and register 0x0F read 0x80, and with a
 bit stuck in every macro all eight registers read 0xFF (*Memory BIST on the
 final netlists of both levels*).
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only ECOs, so that a fix found after
+the base layers are frozen needs new masks for the wires and vias alone. They
+stand in clusters spread over the logic area of each level. Every cluster is
+placed, powered and fixed in the GDS, its inputs are tied low and its outputs
+are open, so it does nothing until an ECO wires it in.
+
+Synthesis does not see the spares. The layout flow creates them in its scan
+step, right after the chains are stitched, so no chain holds a spare flop, and
+before the netlists for the equivalence proof are written, so the proof
+carries them as logic that reaches no output. They keep their cells and places
+through repair, the clock tree, routing and fill.
+
+A cluster holds the cells below, all of the LVT flavour that the design uses.
+The kit has no 2:1 multiplexer cell, so ``AO22x1`` stands for one: with
+``A1`` and ``B1`` as the data inputs, the select on ``B2`` and its complement
+on ``A2`` from a spare inverter, ``Y`` is the selected input.
+
+======================= ===== ======================================================
+Cell                    Count Use
+======================= ===== ======================================================
+``INVx2_ASAP7_75t_L``   2     inverter, or the select complement of the multiplexer
+``BUFx2_ASAP7_75t_L``   1     buffer
+``BUFx4_ASAP7_75t_L``   1     buffer for a longer wire or a larger load
+``NAND2x1_ASAP7_75t_L`` 2     two-input NAND
+``NOR2x1_ASAP7_75t_L``  2     two-input NOR
+``AOI21x1_ASAP7_75t_L`` 1     AND-OR-invert
+``OAI21x1_ASAP7_75t_L`` 1     OR-AND-invert
+``AO22x1_ASAP7_75t_L``  1     2:1 multiplexer
+``SDFHx1_ASAP7_75t_L``  1     scan flop, rising edge, output ``QN`` only
+``TIELOx1_ASAP7_75t_L`` 4     ties, at most 8 inputs each
+======================= ===== ======================================================
+
+The east strip of the top has no register and no clock branch, so its
+clusters hold no flop and three ties. The kit's Liberty sets no load limit on
+the tie cells, so a tie feeds at most 8 inputs, as the ties that synthesis
+placed in the design do.
+
+Where they are
+~~~~~~~~~~~~~~
+
+Each level's clusters stand on a grid over its logic area, and a cluster that
+falls on a macro moves to the nearest rows that hold it. Every point of that
+area lies within 25 um of route (the sum of the x and y distances) of a
+cluster's middle. An ECO wire of that length adds about 4.3 fF and 2 ps at SS
+with the platform's wire values.
+
+============== ======================== ======== ======= ======= =============== ===============
+Level          Area                     Clusters Gates   Flops   Share of logic  Farthest point
+                                                                 cells
+============== ======================== ======== ======= ======= =============== ===============
+``isu_lane``   core, 7 x 3 grid         21       252     21      1.48%           21.7 um
+``isu``        west column, 2 x 22 grid 44       528     44      1.45% (both)    22.3 um
+``isu``        east strip, 1 x 22 grid  22       242     0                       14.3 um
+============== ======================== ======== ======= ======= =============== ===============
+
+The spares of one lane appear in all eight, so the whole block holds 3,700
+spare cells and ties. The figures come from release 1.1 as ``make
+lane-checks`` and ``make top-checks`` report them. The
+positions of every spare and tie, by cluster, are in
+``views/isu_lane_spares.csv`` (lane coordinates) and ``views/isu_spares.csv``,
+which ``make spares-views`` writes from the final DEFs. The hand-off writes
+them again from the signed-off layouts and stops if they differ.
+
+Names
+~~~~~
+
+Every spare is named ``spare_<cluster>_<kind>_<n>``, such as
+``spare_c04_nand2_1``, the second NAND of cluster ``c04``. Lane clusters are
+``c00`` to ``c20``, from the south-west corner east and then north. The top's
+are ``w00`` to ``w43`` in the west column and ``e00`` to ``e21`` in the east
+strip, both from the south and west before east. The ties of a cluster are
+``spare_<cluster>_tielo_<n>`` and drive the nets ``spare_<cluster>_low_<n>``.
+Seen from the top, a lane's spares are named through its instance, as
+``u_lane3/spare_c10_sdfh_0``.
+
+Connecting a spare
+~~~~~~~~~~~~~~~~~~
+
+#. Pick the nearest cluster that still has the cell from the view of the
+   level, and check in the netlist that the cell's output is still open.
+#. Clear the ``dont_touch`` that the layout gave the cell and its tie net.
+   Flops carry none, because the tree builder cannot connect a flop that
+   has it.
+#. Take each input that the change uses off its ``spare_<cluster>_low_<n>``
+   net and connect it to the functional net, and connect the output to its
+   loads. Inputs that the change does not use stay tied.
+#. For a flop, connect ``D`` and take the result from ``QN``, which is
+   inverted. ``CLK`` is already a sink of the clock tree of ``clk``, and
+   ``SE`` and ``SI`` stay tied low, so the flop stays out of the chains and
+   their balance. A flop that must be scanned is stitched by hand into the
+   shortest chain, and the chain files of the hand-off change with it.
+#. Route the touched nets again (``global_route -start_incremental``,
+   ``odb::dbWire_destroy`` on each net whose pins changed, ``global_route
+   -end_incremental``, ``detailed_route``), extract, and run sign-off on the
+   changed level. Cells, fill and supply connections stay as they are.
+
+The spare flops count in each level's mean register clock arrival, which the
+port budgets count from: 21 flops in a lane and 44 in the top, against about
+1,850 and 2,800 registers. Placing the clusters moved the lane's tree, whose port registers
+came out about 10 ps later at SS than without spares, and the top's hold
+repair answered the lane's new views; the hold buffers of both levels are
+in ``runs/isu_lane_budgets.rst``.
+
 What was checked
 ----------------
 
-The top's sign-off run ``top-signoff-8`` passed all 29 of its checks that
+The top's sign-off run ``top-signoff-9`` passed all 29 of its checks that
 apply: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
 structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
 corners, parasitics, slack, clocks, electrical, sdc, constrained,
-exceptions, levels and goals. The lane's run ``lane-signoff-8`` passed all 28
-of its checks that apply. The project's own checks in the same build pass
-on the channels, the SLVT share (18.2%), the east pin order, the 142 scan
-chains, the drop of both levels, clock slew, flat timing, scan shift, the
-four-state reset check and BIST on the final netlists.
+exceptions, levels and goals. The lane's run ``lane-signoff-9`` passed all 28
+of its checks that apply, and both release runs passed with the release
+bars. The project's own checks in the same build pass on the channels, the
+SLVT share (22.6%), the east pin order, the 142 scan chains, the spare cells
+of both levels, the drop of both levels, flat timing with the lanes' budgets
+at every pin, scan shift, the four-state reset check and BIST on the final
+netlists. The own clock-slew check fails at SS (section Clocks).
 
 ======================================== ===================== ====================
 Result                                   Value                 Run
 ======================================== ===================== ====================
-Setup at SS, top with lane views         +12.7 ps              ``top-signoff-8``
-Hold at FF, top with lane views          +11.3 ps              ``top-signoff-8``
-Setup at SS, lane                        +38.5 ps              ``lane-signoff-8``
-Hold at FF, lane                         +8.7 ps               ``lane-signoff-8``
-Setup at SS, flat over both levels       +11.2 ps              ``make flat-timing``
-Hold at FF, flat over both levels        +8.7 ps               ``make flat-timing``
-Throughput, bench ``workload``           3.932 G op/s          ``top-signoff-8``
-Packet to operands, bench ``latency``    5 cycles              ``top-signoff-8``
+Setup at SS, top with lane views         +4.6 ps               ``top-signoff-9``
+Hold at FF, top with lane views          +6.5 ps               ``top-signoff-9``
+Setup at SS, lane                        +14.8 ps              ``lane-signoff-9``
+Hold at FF, lane                         +7.2 ps               ``lane-signoff-9``
+Setup at SS, flat over both levels       +4.6 ps               ``make flat-timing``
+Hold at FF, flat over both levels        +6.6 ps               ``make flat-timing``
+Lane budgets, every pin of eight lanes   0 missed, 6.2 ps      ``make flat-timing``
+                                         least margin
+Throughput, bench ``workload``           3.932 G op/s          ``top-signoff-9``
+Packet to operands, bench ``latency``    5 cycles              ``top-signoff-9``
 ======================================== ===================== ====================
 
 What was not checked
@@ -442,11 +558,10 @@ What was not checked
 * LVS traces the GDS's metal and vias to the cells' pins, because the kit
   has no LVS deck, and extracts no devices. At the top the lanes are traced
   to their pins only.
-* DRC runs on a sample of windows, 195 of the top's 972 and 36 of the lane's
-  98. The kit has no antenna rules. Outside sign-off the flow's own DRC deck
-  ran whole only on the lane, and only its M4 and M5 rules on the merged top,
-  both on the layouts of that diagnosis rather than those of these runs
-  (*Top DRC: M4.W.3 on the macros' supply vias*, section Runs).
+* Sign-off's DRC runs on a sample of windows, 195 of the top's 972 and 36 of
+  the lane's 98. The kit has no antenna rules. The flow's own DRC deck ran
+  whole on the lane of this release, but on the merged top only in part
+  (``runs/isu_drc_deck.rst``).
 * Only static drop was checked. Dynamic drop and current density were not.
 * The register-file macros have a typical Liberty view only, so their
   timing takes a 10% derate and is an estimate. They have no layout.
@@ -454,7 +569,9 @@ What was not checked
   alone.
 * Scan capture and test patterns, macro faults other than one stuck bit,
   and clock frequencies other than 983.04 and 100 MHz are not covered.
-* Four mutants survive (28 of 30 and 18 of 20 caught in ``top-signoff-8``),
+* No ECO was tried on the spare cells. Their ties, open outputs, clocks and
+  reach are checked, and the equivalence proof of each level carries them.
+* Four mutants survive (28 of 30 and 18 of 20 caught in ``top-signoff-9``),
   none of which changes an output under the inputs and clocks that the
   interface allows (*Jinzhou-ISU verification*, section Mutants and
   coverage).
@@ -464,29 +581,16 @@ Open items
 
 Both sign-off runs pass, and the list of known failures that sign-off may
 carry is empty. ``make handoff`` was run after that ``make signoff`` in the
-same clean checkout and built every view from its layouts in 6 minutes.
+same clean checkout and built and checked every view, the spare cells'
+positions included, from its layouts.
 
-One weakness stays inside the block. The lane's hold repair pads its
-write-back inputs only for arrivals no earlier than the lane's budgets, 3 ps
-after the lane's mean clock for the data and 15 ps for the valids and tags
-(*Jinzhou-ISU plan*, section Lane port budgets). In the final top some of
-those inputs come earlier, because the top's own hold repair pads only to
-what the lane's view asks.
+One project check fails. Four buffer inputs on the top's clock trunk reach
+up to 66.2 ps of slew at SS with sign-off's extraction, over the 60 ps that
+the constraints set on every clock pin (section Clocks). The registers' clock
+pins meet the limit at every corner. A tree built with a tighter slew aim, or
+with stronger trunk buffers, should clear it.
 
-============================ ========== ================================ ====== ======= =====================
-Lane inputs                  Corner     Earliest arrival                 Pins   Budget  Run
-                                                                         below
-============================ ========== ================================ ====== ======= =====================
-Write-back data              SS         -9.6 ps, ``u_lane4``,            55     +3 ps   ``make flat-timing``
-                                        ``wb_mac0_data[26]``
-Write-back data              FF         -6.0 ps, same pin                85     +3 ps   ``make flat-timing``
-Write-back valids and tags   FF         +12.9 ps, ``u_lane3``,           3      +15 ps  ``make flat-timing``
-                                        ``wb_mac0_tag[4]``
-============================ ========== ================================ ====== ======= =====================
-
-At FF, where hold is tightest, the data come 9.0 ps and the tags 2.1 ps before
-their figures, inside the lane's 10 ps hold margin, and flat hold passes at
-+21.9 ps at SS and +8.7 ps at FF. The lane's constraints no longer bound these
-inputs from below, though. A change to the east strip, the top's hold repair
-or the lane must therefore be judged in flat timing and not against the lane's
-budgets.
+The lanes' budgets are kept by the top at every pin in every mode and corner
+(*Jinzhou-ISU plan*, section Lane port budgets). The write-back data keep the
+least margin, 6.2 ps at FF, so a change to the east strip or to the top's
+hold repair must be judged with ``make flat-timing``, which checks them.

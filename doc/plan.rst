@@ -499,83 +499,57 @@ The 3% static drop is shared as 0.7% inside a lane and 2.3% in the top
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
 
-A lane's budgets follow from where its ports are driven in the top. The latest
-arrival is the budget that the top leaves the lane. The earliest arrival is
-what the top can deliver at the lane's pin at the earliest, so the lane's hold
-repair pads only what can really come early.
+A lane is closed once on its own budgets and placed eight times, so its
+budgets are the contract between the lane and the top. The latest arrival is
+the share of the cycle that the top takes before the pin, and the earliest
+arrival is the soonest the top may deliver after the clock edge, which the
+lane's hold repair pads for. Both count from the clock at the lane's
+reference register, the register nearest the lane's mean clock arrival:
+static timing takes that clock early for a -min and late for a -max.
 
-====================================== ========== ========== =================================================
-Lane ports                             Latest     Earliest   Reason
-====================================== ========== ========== =================================================
-``ctl_sel*``                           600 ps in  -2 ps      the dispatch logic after the bundle register,
-                                                             then up to 270 um of the west column. Lane 3
-                                                             sits beside the bundle register
-``ctl_rd_*``, ``mbist_*``, ``rst_n``   600 ps in  25 ps      the dispatch logic, the BIST broadcast or the
-                                                             reset synchroniser, then the west column
-``mbist_fail*``                        600 ps out            to the status register at the north end
-``wb_*_data*``                         600 ps in  3 ps       the top's 550 ps and one east-strip buffer
-``wb_*_valid``, ``wb_*_tag*``          800 ps in  15 ps      the top's 550 ps and the fan-out from the
-                                                             middle channel along the east strip, up to
-                                                             270 um, to the lanes at both ends
-``opnd_*``                             520 ps out            the top's 460 ps, one east-strip buffer and wire
-``scan_in*``                           2 ns in    17 ps      the top's scan ports, ``shift`` only
-``test_mode``, ``scan_en``                        0 ps       held by case analysis in every mode
-====================================== ========== ========== =================================================
+We took each budget from what the top really delivers. Three layouts of the
+top (release 1.0 and two built against lanes with new budgets) were timed
+flat over all eight lanes in every mode at SS and FF, and they differed by up
+to 40 ps at a pin group. Each latest budget is the latest of them plus 10 to
+45 ps, as far as the lane's own setup allows, and each earliest budget the
+earliest less 10 to 15 ps. One lane
+layout must hold the whole window from the earliest lane to the latest, so an
+earliest budget below what any lane sees costs hold buffers that squeeze the
+setup of the same path.
 
-Both figures count from the lane's own mean register clock arrival, as the
-lane's constraints do. We measured the earliest arrival in flat timing of the
-signed-off top with the routed lane (the top's sign-off netlist and
-extraction, the lane's routed netlist and extraction, ``make flat-timing``),
-in ``func``, ``bist`` and ``shift`` at SS and FF. It is taken at the first
-cell behind each lane pin, from that lane's mean register arrival. Each
-earliest budget is the smallest arrival over all eight lanes and both
-corners, less 5 ps, rounded down to a whole picosecond. The top gives its
-test pins no delay and holds them by case analysis in every sign-off mode, so
-they keep the mean.
+====================================== ========= ========= ==========================================
+Lane ports                             Latest    Earliest  Driven from
+====================================== ========= ========= ==========================================
+``ctl_sel*``                           850 in    45        the dispatch logic after the bundle
+                                                           register, then up to 270 um of the west
+                                                           column
+``ctl_rd_*``                           870 in    60        the dispatch logic and the west column
+``mbist_*`` inputs                     760 in    40        the BIST controller at the north end
+``rst_n``                              660 in    60        the core reset synchroniser
+``mbist_fail*``                        680 out   0         to the status register at the north end
+``wb_*_data*``                         740 in    -5        the top's 550 ps, its port buffer and the
+                                                           east strip
+``wb_*_valid``                         820 in    20        the fan-out from the middle channel along
+                                                           the east strip, up to 270 um
+``wb_*_tag*``                          850 in    20        as the valids
+``opnd_*``                             560 out   0         the top's 460 ps, one east-strip buffer
+                                                           and its wire
+``scan_in*``, ``shift``                2840 in   17        the top's scan ports, 2 ns outside, and
+                                                           the west column
+``scan_out*``, ``shift``               2800 out  0         as the scan inputs
+``test_mode``, ``scan_en``                       0         held by case analysis in every mode
+====================================== ========= ========= ==========================================
 
-========================== ========= ========= ========================================
-Pin group                  SS        FF        Earliest pin
-========================== ========= ========= ========================================
-``ctl_sel*``               +28.6     +3.2      ``u_lane3/ctl_sel[34]``
-``ctl_rd_*``, ``mbist_*``, +55.4     +30.6     ``u_lane5/mbist_addr[3]``
-``rst_n``
-``wb_*_data*``             +8.1      +8.4      ``u_lane4/wb_mac0_data[38]``
-``wb_*_valid``,            +30.2     +20.3     ``u_lane4/wb_mac1_tag[5]``
-``wb_*_tag*``
-``scan_in*``               +46.5     +22.6     ``u_lane7/scan_in[4]``
-========================== ========= ========= ========================================
-
-The lanes nearest the middle channel bind, and the end lanes see their inputs
-far later. One lane layout serves all eight, so the earliest lane sets each
-budget. These are the earliest arrivals at FF by lane (ps):
-
-================================== ====== ====== ====== ====== ====== ====== ====== ======
-Pin group                          0      1      2      3      4      5      6      7
-================================== ====== ====== ====== ====== ====== ====== ====== ======
-``ctl_*``, ``mbist_*``, ``rst_n``  +96.0  +66.9  +46.1  +3.2   +43.8  +30.6  +50.9  +87.6
-``wb_*_data*``                     +18.2  +18.9  +14.4  +17.2  +8.4   +16.1  +21.1  +28.5
-valids and tags                    +87.2  +55.4  +22.0  +24.0  +20.3  +43.4  +69.6  +91.1
-``scan_in*``                       +167.7 +177.3 +161.6 +155.7 +111.5 +83.1  +80.2  +22.6
-================================== ====== ====== ====== ====== ====== ====== ====== ======
-
-With these budgets the lane's hold buffers fell from 1,986 to 1,714 on the
-lane's old core, and to 1,794 on the resized final lane, most of them on the
-control inputs (151 to 45) and on the write-back valids and tags
-(61 to 14), and the lane's own setup slack at SS rose from +22.8 ps to
-+50.0 ps on the old core. The resized final lane signs off at +38.5 ps
-setup and +8.7 ps hold (``lane-signoff-8``).
-
-On the final top (``runs/isu_closure.rst``) the write-back data reach
-``u_lane4`` 6.0 ps before the lane's mean clock at FF and 9.6 ps before it at
-SS, below the 3 ps that the lane was repaired for, and three valid and tag
-pins reach ``u_lane3`` at +12.9 ps at FF, below their 15 ps. The top's own
-hold repair pads only to what the lane's view asks, and budgets measured
-again on that top would chase the result of their own repair, so we keep
-them. At SS the data come 12.6 ps before their budget, more than the lane's
-10 ps hold margin, but hold at SS has far more slack, and flat hold over both
-levels passes at +21.9 ps at SS and +8.7 ps at FF. The table's figures for
-these two groups no longer bound them from below, and flat timing is the
-check that covers them.
+Budgets are in ps. The top keeps them in two ways. Its copies of the lane's
+timing views hold every setup arc at a budgeted pin to at least the latest
+budget (the period less the setup uncertainty, the late latency of the
+reference register and the budget), so the top's own repair delivers no later
+than the budget. The earliest budgets are not built into the views, because
+the lane pads its own hold 10 ps beyond them and a view raised to the budget
+would only add hold buffers at the top. They hold by their margin below what
+the top delivers, which the check below confirms. ``make flat-timing`` checks every pin of all eight lanes in
+``func``, ``bist`` and ``shift`` at SS and FF against the budgets as the
+lane's sign-off read them (``runs/isu_lane_budgets.rst``).
 
 Lane clock latency in the top's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -586,28 +560,30 @@ FF timing views. ``make top-lane-views`` times the routed lane alone, in one
 session for each corner, and takes the mean clock latency of the registers on
 its port paths (the capturing registers of ``wb_*`` and ``ctl_*`` and the
 launching registers of ``opnd_*``), each midway between early and late as the
-port budgets take it. For the final lane that is 165.4 ps at SS and 103.6 ps
-at FF. It writes that latency, plus 20 ps at SS scaled by the insertion at FF,
-into the clock tree path tables of the ``clk`` pin in the copies, and the tree
-step balances each lane's pin plus that latency against the top's registers.
+port budgets take it. For the lane of release 1.1 that is 177.6 ps at SS and
+108.9 ps at FF. It writes that latency, plus 20 ps at SS scaled by the
+insertion at FF, into the clock tree path tables of the ``clk`` pin in the
+copies, and the tree step balances each lane's pin plus that latency against
+the top's registers. The same session takes the early and late latency of
+the lane's reference register, which the copies' setup arcs use for the
+lane's budgets (section Lane port budgets).
 
 The extra 20 ps is there because the lanes' pins already sit at the least
 latency the trunk can reach them with, down from the clock port at the north
 edge, and the tree builder then brings the top's registers up to the lanes
 only to within its skew limit. With the latency alone, the top's registers came
 out 19 ps before the lanes' at SS, and since the lanes hold five in six of all
-registers, flat timing's mean (which the port budgets count from) follows the
-lanes. The views-based sign-off counts from the top's registers alone, so the
-two means differ by as much. With the extra latency the top's registers come
-out 9.4 ps after the flat mean at SS in the final layout (429.3 ps against
-419.9 ps) and with it at FF (265.3 ps against 265.4 ps), and the worst port
-register lies 21.5 ps from the mean (``make flat-timing``). Sign-off's own
-mean for the top, with the lanes as views, reads 445.5 ps at SS, 16 ps later
-than flat timing reads the same registers; we have not found why the two
-analyses differ there. The tree step prints each lane's pin arrival
-against the top's mean at both corners (``lane clock:`` lines in its log), and
-flat timing prints each lane's pin and register mean and the top's register
-mean, and checks every port register against the mean.
+registers, the mean over both levels follows the lanes. Sign-off counts the
+budgets from the top's registers alone, so the two means differ by as much.
+In release 1.1 the top's registers come out 3.5 ps after the mean of both
+levels at SS (425.5 ps against 422.0 ps) and 0.4 ps before it at FF, and the
+worst port register of both levels lies 16.3 ps from that mean (``make
+flat-timing``). Sign-off and flat timing read the same 425.5 ps for the top's
+registers, because flat timing reads sign-off's extraction
+(``runs/isu_clock_reference.rst``). The tree step prints each lane's pin
+arrival against the top's mean at both corners (``lane clock:`` lines in its
+log), and flat timing prints each lane's pin and register mean and the top's
+register mean, and checks every port register against the mean.
 
 RTL freeze
 ----------

@@ -1,10 +1,23 @@
-Jinzhou-ISU release 1.0
-=======================
+Jinzhou-ISU releases
+====================
 
-Release 1.0 is the issue unit and vector register file of one DSP core,
-built in ASAP7 at 983.04 MHz from the RTL frozen at commit 3250551, with
-both levels laid out and signed off from commit 45c80e3. The chip team
-takes the views that ``make handoff`` builds from that layout.
+Jinzhou-ISU is the issue unit and vector register file of one DSP core,
+built in ASAP7 at 983.04 MHz from the RTL frozen at commit 3250551. Each
+release is one layout of both levels, signed off and handed off from a clean
+checkout of its commit. The chip team takes the views that ``make handoff``
+builds from that layout.
+
+================ ========= ===================================================== ==============================
+Release          Commit    What changed                                          Record
+================ ========= ===================================================== ==============================
+1.0              45c80e3   both levels signed off, hand-off views                ``runs/isu_release.rst``
+1.1              fa22c70   the lanes' budgets kept by the top and checked at     ``runs/isu_release_1_1.rst``
+                           every pin, one clock reference for the port budgets,
+                           spare cells in both levels
+================ ========= ===================================================== ==============================
+
+An earlier release is built again from its own commit with the same
+commands. Its records stay in ``runs/``.
 
 Contents
 --------
@@ -21,6 +34,8 @@ Abstracts and timing      LEF of both levels, Liberty at SS, TT and FF
 Netlists and parasitics   routed netlists and SPEF of both levels
 East pin order            ``views/isu_east_pins.csv``
 Test port map             ``views/isu_test_ports.rst``
+Spare cells               ``views/isu_lane_spares.csv``, ``views/isu_spares.csv``
+                          (from release 1.1)
 Documents                 interface, plan, design review, verification and
                           integration notes
 ========================= =====================================================
@@ -28,26 +43,30 @@ Documents                 interface, plan, design review, verification and
 Results
 -------
 
-================================== ================== =====================================
-Figure                             Target             Release 1.0
-================================== ================== =====================================
-Sign-off, lane and top             SIGNOFF PASS       PASS, PASS (release bars as well)
-Setup at SS, flat over both levels 0 ps               +11.2 ps
-Hold at FF, flat                   0 ps               +8.7 ps
-Port registers off the mean clock  at most 50.9 ps    21.5 ps
-Throughput                         3.9 G op/s         3.932 G op/s
-Packet to operands                 7 cycles           5 cycles
-Static drop, both levels           3% per rail        2.44% VDD, 2.37% VSS
-Memory BIST                        15,000 cycles      1,286 cycles
-Scan                               400 flops a chain  142 chains of 123 to 128 flops
-Die                                96,140 um2, 3:1    179.01 x 537.03 um
-Power, bench workload at TT                           531 mW
-Cells, placed                      about 167,000      186,931
-================================== ================== =====================================
+================================== ================== ===================== =====================
+Figure                             Target             Release 1.0           Release 1.1
+================================== ================== ===================== =====================
+Sign-off, lane and top             SIGNOFF PASS       PASS, PASS            PASS, PASS
+Release runs, lane and top         SIGNOFF PASS       PASS, PASS            PASS, see the record
+Setup at SS, flat over both levels 0 ps               +11.2 ps              +4.6 ps
+Hold at FF, flat                   0 ps               +8.7 ps               +6.6 ps
+Port registers off the mean clock  at most 50.9 ps    21.5 ps               16.3 ps
+Lanes' budgets at every lane pin   kept               not checked           kept (6.2 ps least)
+Clock slew, every clock pin, SS    60 ps (own check)  54.4 ps (layout        66.2 ps, 4 pins over
+                                                      tool's extraction)
+Throughput                         3.9 G op/s         3.932 G op/s          3.932 G op/s
+Packet to operands                 7 cycles           5 cycles              5 cycles
+Static drop, both levels           3% per rail        2.44% VDD, 2.37% VSS  2.44% VDD, 2.38% VSS
+Memory BIST                        15,000 cycles      1,286 cycles          1,286 cycles
+Scan                               400 flops a chain  142 chains of 123 to  142 chains of 123 to
+                                                      128 flops             128 flops
+Die                                96,140 um2, 3:1    179.01 x 537.03 um    179.01 x 537.03 um
+Power, bench workload at TT                           531 mW                532 mW
+Cells, placed                      about 167,000      186,931               192,848 (3,700 spare)
+================================== ================== ===================== =====================
 
-The figures come from one ``make signoff`` on a clean checkout (runs
-``lane-signoff-8`` and ``top-signoff-8``) and the release runs that
-followed it (``runs/isu_release.rst``).
+The figures of each release come from its ``make signoff`` on a clean
+checkout and the release runs that followed it.
 
 Known limits
 ------------
@@ -57,17 +76,21 @@ Known limits
   them, and they have a typical Liberty view only, which timing derates by
   10%.
 * The GDS was checked by the sign-off command's DRC on a sample of windows
-  (195 of the top's 972, 36 of the lane's 98), and by the flow's own deck
-  whole on the lane and for its M4 and M5 rules on the top. LVS traces metal
-  to the cells' pins and extracts no devices.
+  (195 of the top's 972, 36 of the lane's 98). The flow's own deck ran whole
+  on the lane of release 1.1 and on part of the merged top
+  (``runs/isu_drc_deck.rst``). LVS traces metal to the cells' pins and
+  extracts no devices.
+* Release 1.1: four buffer inputs on the top's clock trunk reach up to
+  66.2 ps of slew at SS against the 60 ps that the constraints set on every
+  clock pin. The registers' clock pins meet the limit.
 * The static drop assumes the bumps of the core above on a 35.8 um grid with
   one column over the lanes' centre line (*Jinzhou-ISU integration notes*,
   section Power). Dynamic drop and current density were not checked.
-* The lanes' budgets for the earliest write-back data and tags (3 and 15 ps
-  after their mean clock) do not bound the final top's arrivals, which come
-  up to 9.6 ps before it and at 12.9 ps. Flat hold over both levels covers
-  them (*Jinzhou-ISU plan*, section Lane port budgets).
+* Release 1.0 only: the lanes' budgets were not checked against the top, and
+  the top delivered some inputs up to 219 ps after the lane's latest budget
+  (*Lane budgets kept by the top*, section Release 1.0 fails it).
 * Scan shift is verified, scan capture is not, and no test patterns exist.
 * Every simulation runs without delays, at the specified clock pair only.
+* No ECO has been made with the spare cells.
 * Four mutants survive that no test at the specified clocks can show
   (*Jinzhou-ISU verification*, section Mutants and coverage).

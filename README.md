@@ -19,61 +19,73 @@ congestion map of its global route is in `runs/isu_lane_layout.png`.
 
 ## Status
 
-Both levels are signed off: one `make signoff` on a clean checkout of
-commit 45c80e3 gave SIGNOFF PASS on `isu_lane` (run `lane-signoff-8`, 28
-checks) and on `isu` (run `top-signoff-8`, 29 checks), and every project
-check that it runs passed (flat timing in every mode and corner, port-register
-skew, scan shift, four-state reset, floorplan and scan, IR sum, clock slew,
-east pin order, utilisation, BIST on the final netlists). `signoff/pending` is
-empty. The RTL is frozen at commit 3250551. Later commits change documents,
-records and one comment in the lane's grid script, and no file that the flow
-reads otherwise. The release runs with the sign-off command's release bars
-are recorded in `runs/isu_release.rst`.
+Release 1.1 is built from commit fa22c70: one `make signoff` on a clean
+checkout gave SIGNOFF PASS on `isu_lane` (run `lane-signoff-9`, 28 checks) and
+on `isu` (run `top-signoff-9`, 29 checks). The release run of the lane with the
+sign-off command's release bars passed (29 checks); the top's is recorded in
+`runs/isu_release_1_1.rst`.
+Every project check that `make signoff` runs passed but one: the project's own
+clock-slew check, which since this release reads sign-off's extraction, finds
+four buffer inputs on the top's clock trunk at 60.9 to 66.2 ps at SS against
+its 60 ps limit (sign-off's own check, at the registers' clock pins at
+typical, reads 27.0 ps). That miss is open, and `make signoff` therefore
+ends in an error. `signoff/pending` is empty. The RTL is frozen at commit
+3250551. Release 1.0 (commit 45c80e3) is recorded in `runs/isu_release.rst`.
+
+Release 1.1 adds three things to release 1.0. Flat timing checks every pin of
+all eight lanes against the lane's own budgets, and the top keeps them
+(`runs/isu_lane_budgets.rst`). Flat timing reads sign-off's extraction, so
+the port budgets' clock reference is one figure (`runs/isu_clock_reference.rst`).
+Both levels carry spare cells for metal-only ECOs (`views/`,
+`doc/integration.rst`).
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, lane | 1017.25 ps | +38.5 ps | lane sign-off |
-| Core clock, setup at SS, top with lane views | 1017.25 ps | +12.7 ps | top sign-off |
-| Core clock, flat over both levels, every mode | 1017.25 ps | +11.2 ps (func and bist at SS) | `make flat-timing` |
-| Hold at FF, lane, top, flat | >= 0 | +8.7, +11.3, +8.7 ps | the same runs |
-| Port registers against the mean clock, both levels | <= 50.9 ps | 21.5 ps at SS, 13.6 ps at FF | `make flat-timing` |
+| Core clock, setup at SS, 5% OCV, lane | 1017.25 ps | +14.8 ps | lane sign-off |
+| Core clock, setup at SS, top with lane views | 1017.25 ps | +4.6 ps | top sign-off |
+| Core clock, flat over both levels, every mode | 1017.25 ps | +4.6 ps (func and bist at SS) | `make flat-timing` |
+| Hold at FF, lane, top, flat | >= 0 | +7.2, +6.5, +6.6 ps | the same runs |
+| Port registers against the mean clock, both levels | <= 50.9 ps | 16.3 ps at SS, 15.7 ps at FF | `make flat-timing` |
+| Lane budgets at every lane pin, every mode | kept | 0 of 8,472 pins missed; least margin 6.2 ps | `make flat-timing` |
 | Throughput | >= 3.9 G op/s | 3.932 G op/s | bench `workload` |
 | Packet to operands | <= 7 cycles | 5 | bench `latency` |
 | Write-back to dependent operand | <= 3 cycles | 2 | bench `latency` |
 | Merge decision | 1 cycle | 1 (queue heads to bundle register) | RTL, `doc/plan.rst` |
-| Macro functional paths, setup | >= 50 ps | +244.3 ps in, +247.2 ps out | `make lane-checks` |
+| Macro functional paths, setup | >= 50 ps | +223.2 ps in, +241.9 ps out | `make lane-checks` |
 | Memory BIST, all 64 macros | <= 15,000 cycles | 1,286, also on both final netlists | bench `bist`, `make bist-gate` |
 | Scan chains | <= 400 flops, within 10% | 142 chains of 123 to 128 (3.9%) | `make top-checks`, `make scan-shift` |
-| SLVT share | <= 35% | lane 0.5%, top 18.2% | `make lane-checks`, `make top-checks` |
-| Lane utilisation | 52% +/- 2 | 51.4% routed (49.2% placed) | `make lane-checks` |
+| SLVT share | <= 35% | lane 0.6%, top 22.6% | `make lane-checks`, `make top-checks` |
+| Lane utilisation | 52% +/- 2 | 52.0% routed (49.6% placed) | `make lane-checks` |
 | Outline, top | <= 96,140 um2, height 2.98 to 3.02 x width | 179.01 x 537.03 um (96,134 um2, 3.00) | top sign-off |
 | Outline, lane | <= 8,610 um2 | 134.676 x 62.640 um (8,436 um2) | lane sign-off |
 | Channels between partitions | <= 12 um | 3.02 and 11.86 um | `make top-checks` |
 | Static IR drop, lane share | <= 0.7% | 0.47% VDD, 0.45% VSS | lane sign-off |
-| Static IR drop, top share | <= 2.3% | 1.97% VDD, 1.92% VSS | top sign-off |
-| Static IR drop, both levels | <= 3% | 2.44% VDD, 2.37% VSS | `make top-checks` |
-| DRC, both levels | no class beyond a stock block's | pass, no M4.W.3 marker | both sign-offs |
-| Cells, lane | 38,000 | estimate about 12,000; synthesised 11,966; placed 16,715 | lane sign-off |
-| Cells, top alone | 30,000 | estimate about 19,600 and port buffers; synthesised 20,186; placed 53,211 | top sign-off |
-| Cells, whole design (eight lanes and the top) | about 167,000 | placed 186,931 (115,754 logic cells) | both sign-offs |
+| Static IR drop, top share | <= 2.3% | 1.97% VDD, 1.93% VSS | top sign-off |
+| Static IR drop, both levels | <= 3% | 2.44% VDD, 2.38% VSS | `make top-checks` |
+| Clock slew, registers' clock pins at TT | <= 60 ps | 27.0 ps | top sign-off |
+| Clock slew, every clock pin at SS and FF (own check) | <= 60 ps | 66.2 ps at SS, 4 pins over: open | `make top-checks` |
+| DRC, both levels | no class beyond a stock block's | pass | both sign-offs |
+| Cells, lane | 38,000 | estimate about 12,000; synthesised 11,961; placed 17,338, of them 336 spare cells | lane sign-off |
+| Cells, top alone | 30,000 | estimate about 19,600 and port buffers; synthesised 20,166; placed 54,144, of them 1,012 spare cells | top sign-off |
+| Cells, whole design (eight lanes and the top) | about 167,000 | placed 192,848, of them 3,700 spare cells (115,694 logic cells) | both sign-offs |
+| Spare cells, share of logic cells | 1% to 2% | lane 1.48%, top 1.45% | `make lane-checks`, `make top-checks` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | top sign-off |
 | Coverage, lines and branches | 90% | 100%, 100% | both sign-offs |
 
 Placed cells are the placement check's count (`placed_cells`) in each level's
-sign-off run. The history of each figure, with the run that changed it, is in
-`runs/runs.csv` and the records beside it; `runs/isu_closure.rst` covers the
-last round.
+sign-off run, spare cells and their ties included. Logic cells are sign-off's
+`logic_cells`, eight lanes and the top. The history of each figure, with the
+run that changed it, is in `runs/runs.csv` and the records beside it.
 
-Open items: none in `signoff/pending`. Weaknesses that the sign-off does not
-judge stay listed: the final top delivers some write-back data up to 9.6 ps
-before the lanes' mean clock, below the 3 ps that the lane's hold repair
-assumed, and three write-back tag pins 2 ps before their 15 ps, which flat
-hold over both levels covers (`doc/plan.rst`, Lane port budgets); the top's
-mean clock arrival reads 16 ps later in sign-off than in flat timing, for a
-reason not yet found; DRC runs on a sample of windows, and the flow's own deck ran whole
-on the lane but only its M4 and M5 rules on the top; dynamic drop and
-current density are not checked; four mutants survive that no test at the
-specified clocks can show (`doc/verification.rst`).
+Open items: none in `signoff/pending`. The own clock-slew check fails as
+above. Weaknesses that the sign-off does not judge stay listed: the flow's
+own DRC deck ran whole on the lane, but on the merged top only in part
+(`runs/isu_drc_deck.rst`), and sign-off's DRC checks a sample of windows;
+dynamic drop and current density are not checked; four mutants survive that
+no test at the specified clocks can show (`doc/verification.rst`). The
+spare cells moved the trees of both levels, and the top's tree varied by up
+to 44 ps in mean arrival between near-identical layouts, so the clock
+figures of the integration notes hold for this build only.
 
 ## Documents
 
@@ -84,8 +96,8 @@ specified clocks can show (`doc/verification.rst`).
 | [doc/design_review.rst](doc/design_review.rst) | The review's failing cases, their fixes and the run that covers each |
 | [doc/verification.rst](doc/verification.rst) | The test plan: bench runs, checks, mutants, coverage, scan shift, BIST on the netlists |
 | [doc/integration.rst](doc/integration.rst) | For the chip team: outline, power, clocks, budgets, resets, ring, scan and BIST |
-| [doc/release.rst](doc/release.rst) | What release 1.0 contains and its known limits |
-| [views/](views/) | The east pin order and the test port map, generated from the signed-off layouts |
+| [doc/release.rst](doc/release.rst) | Every release with its commit, what it contains and its known limits |
+| [views/](views/) | The east pin order, the test port map and the spare cells' positions, generated from the signed-off layouts |
 | [runs/](runs/) | The run table (`runs.csv`), a record of each run that decided something, pictures |
 | [tools/README.rst](tools/README.rst) | The installed tools, their versions and which tool runs each step |
 
@@ -99,16 +111,21 @@ It runs the reference model's cases, the four-state reset check, the bench
 with coverage and mutants (sign-off's `lock`, `design`, `bench`, `coverage`
 and `mutants` checks), the lane from synthesis through global placement with
 its floorplan and scan check and an equivalence proof against the RTL, and
-sign-off's early run on both levels. It took 14 minutes in a fresh clone on this 15-core machine, with a sign-off run beside it.
+sign-off's early run on both levels. It took 12 minutes in a fresh clone of
+release 1.1 on this 15-core machine, with a sign-off run beside it.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on each and records their figures, then runs the project's
-own checks: flat timing with the port-register skew, the floorplan, scan, IR
-sum, clock-slew and pin-order checks, scan shift, the four-state reset check
-and BIST on the final netlists. It runs outside CI and took 85 minutes on this machine.
+own checks: flat timing with the port-register skew and the lanes' budgets,
+the floorplan, scan, spare-cell, IR sum, clock-slew and pin-order checks, scan shift, the four-state reset check
+and BIST on the final netlists. It runs outside CI and took 83 minutes on this
+machine for release 1.1. `make drc-deck` runs the flow's whole DRC deck on the
+merged top in windows, a diagnosis outside sign-off that takes about 13 CPU
+hours (`runs/isu_drc_deck.rst`).
 `make handoff` then builds the chip team's views into `build/handoff/`: GDS,
 LEF abstracts, Liberty at SS, TT and FF, routed netlists, SPEF, one
-stand-alone SDC per mode, the east pin order and the test port map.
+stand-alone SDC per mode, the east pin order, the test port map and the spare
+cells' positions.
 
 The project needs these installed tools: the sign-off command `signoff`
 (the project's sign-off: only its SIGNOFF PASS signs a level off), the
