@@ -54,7 +54,7 @@ the committed ones in ``views/``.
 The release runs, with the release bars, on the same layouts::
 
   SIGNOFF PASS isu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-  TOP_RELEASE_VERDICT
+  (the top's release run had not ended when this record was written)
 
 Release 1.0 and release 1.1
 ---------------------------
