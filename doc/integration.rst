@@ -206,7 +206,7 @@ The insertion delay below is the mean register clock arrival from the clock
 pin, the reference that the port budgets count from. Sign-off measures it
 with the lanes by their timing views, and flat timing over both levels reads
 the same figure for the same registers, since both now time sign-off's own
-extraction (``runs/isu_clock_reference.rst``).
+extraction (*Top: one clock reference for the port budgets*).
 
 ================================================= ======= ======= ======= ======================
 Figure (ps)                                       SS      TT      FF      Run
@@ -520,7 +520,7 @@ port budgets count from: 21 flops in a lane and 44 in the top, against about
 1,850 and 2,800 registers. Placing the clusters moved the lane's tree, whose port registers
 came out about 10 ps later at SS than without spares, and the top's hold
 repair answered the lane's new views; the hold buffers of both levels are
-in ``runs/isu_lane_budgets.rst``.
+in *Lane budgets kept by the top*.
 
 What was checked
 ----------------
@@ -559,9 +559,11 @@ What was not checked
   has no LVS deck, and extracts no devices. At the top the lanes are traced
   to their pins only.
 * Sign-off's DRC runs on a sample of windows, 195 of the top's 972 and 36 of
-  the lane's 98. The kit has no antenna rules. The flow's own DRC deck ran
-  whole on the lane of this release, but on the merged top only in part
-  (``runs/isu_drc_deck.rst``).
+  the lane's 98. The kit has no antenna rules. The flow's whole DRC deck ran
+  on the lane of this release and on the merged top of release 1.0, but only
+  on 11 of 152 windows of this release's merged top; every marker it found
+  lies in a rule that stock blocks break (*Top DRC: the flow's whole deck on
+  the merged GDS*).
 * Only static drop was checked. Dynamic drop and current density were not.
 * The register-file macros have a typical Liberty view only, so their
   timing takes a 10% derate and is an estimate. They have no layout.

@@ -549,7 +549,7 @@ the lane pads its own hold 10 ps beyond them and a view raised to the budget
 would only add hold buffers at the top. They hold by their margin below what
 the top delivers, which the check below confirms. ``make flat-timing`` checks every pin of all eight lanes in
 ``func``, ``bist`` and ``shift`` at SS and FF against the budgets as the
-lane's sign-off read them (``runs/isu_lane_budgets.rst``).
+lane's sign-off read them (*Lane budgets kept by the top*).
 
 Lane clock latency in the top's tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -580,7 +580,7 @@ levels at SS (425.5 ps against 422.0 ps) and 0.4 ps before it at FF, and the
 worst port register of both levels lies 16.3 ps from that mean (``make
 flat-timing``). Sign-off and flat timing read the same 425.5 ps for the top's
 registers, because flat timing reads sign-off's extraction
-(``runs/isu_clock_reference.rst``). The tree step prints each lane's pin
+(*Top: one clock reference for the port budgets*). The tree step prints each lane's pin
 arrival against the top's mean at both corners (``lane clock:`` lines in its
 log), and flat timing prints each lane's pin and register mean and the top's
 register mean, and checks every port register against the mean.

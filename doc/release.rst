@@ -10,8 +10,8 @@ builds from that layout.
 ================ ========= ===================================================== ==============================
 Release          Commit    What changed                                          Record
 ================ ========= ===================================================== ==============================
-1.0              45c80e3   both levels signed off, hand-off views                ``runs/isu_release.rst``
-1.1              fa22c70   the lanes' budgets kept by the top and checked at     ``runs/isu_release_1_1.rst``
+1.0              45c80e3   both levels signed off, hand-off views                *Release 1.0*
+1.1              fa22c70   the lanes' budgets kept by the top and checked at     *Release 1.1*
                            every pin, one clock reference for the port budgets,
                            spare cells in both levels
 ================ ========= ===================================================== ==============================
@@ -76,10 +76,13 @@ Known limits
   them, and they have a typical Liberty view only, which timing derates by
   10%.
 * The GDS was checked by the sign-off command's DRC on a sample of windows
-  (195 of the top's 972, 36 of the lane's 98). The flow's own deck ran whole
-  on the lane of release 1.1 and on part of the merged top
-  (``runs/isu_drc_deck.rst``). LVS traces metal to the cells' pins and
-  extracts no devices.
+  (195 of the top's 972, 36 of the lane's 98). The flow's whole deck ran on
+  the merged top of release 1.0, on the lane of release 1.1 and on 11 of the
+  152 windows of release 1.1's merged top; every marker lies in a rule that
+  stock blocks break (*Top DRC: the flow's whole deck on the merged GDS*).
+  The merge of the lanes' GDS draws the shapes of 78 shared cells twice, with
+  the same geometry. LVS traces metal to the cells' pins and extracts no
+  devices.
 * Release 1.1: four buffer inputs on the top's clock trunk reach up to
   66.2 ps of slew at SS against the 60 ps that the constraints set on every
   clock pin. The registers' clock pins meet the limit.

@@ -22,4 +22,11 @@ drc-deck:
 drc-deck-counts:
 	$(PYTHON_EXE) scripts/drc_deck.py merge --work $(DRC_DECK_WORK)
 
-.PHONY: drc-deck drc-deck-counts
+# Where the markers lie, by level and by the cells, wires and vias that they touch
+DRC_DECK_TOP_DEF ?= $(TOP_BUILD)/final.def
+DRC_DECK_LANE_DEF ?= $(LANE_BUILD)/$(LANE_FINAL).def
+
+drc-deck-where:
+	$(PYTHON_EXE) scripts/drc_where.py --work $(DRC_DECK_WORK) --top-def $(DRC_DECK_TOP_DEF) --lane-def $(DRC_DECK_LANE_DEF)
+
+.PHONY: drc-deck drc-deck-counts drc-deck-where

@@ -1,115 +1,303 @@
-The flow's whole DRC deck on the merged top
-===========================================
+Top DRC: the flow's whole deck on the merged GDS
+================================================
 
-Sign-off's ``drc`` check runs the flow's KLayout deck on a sample of 10 um
-windows (195 of the top's 972) and judges every rule that stock blocks do
-not break. This diagnosis runs every rule of the same deck, the latch-up rule
-``ACTIVE.LUP.1`` and the deck's optional off-grid section included, over the
-whole merged GDS, and counts each rule's markers. It replaces neither
-sign-off run.
+Sign-off runs the flow's KLayout deck on a sample of 10 um windows (195 of
+the die's 972 in the release run), and the record "Top DRC: M4.W.3 on the
+macros' supply vias" ran the deck whole on the lane but only its M4 and M5
+rules on the top. Here every rule of the deck ran on the whole merged
+top of release 1.0, the latch-up rule ACTIVE.LUP.1 included. Every marker
+lies in a rule that sign-off counts as one that stock blocks break too, and
+ACTIVE.LUP.1 has none. Two of the project's own scripts add markers that a
+change would remove, both tried on copies: the top grid's M2 to M7 stacks
+(all of M5.W.2) and the merge of the lanes' GDS, which draws shapes twice.
+
+The layout is ``isu`` in the release GDS (SHA-256 d2f6ec11...), copied to
+``build/input/isu_final.gds``. The deck is
+``$FLOW_HOME/platforms/asap7/drc/asap7.lydrc`` (SHA-256 dc78ccd8...).
 
 Method
 ------
 
-``make drc-deck`` (``scripts/drc_deck.py``) writes run-time copies of the
-installed deck into the build folder and runs them in parts: the layout is
-cut into windows of about 36 um, each window reads every shape within a
-border of the rules' reach (3 um for the ordinary rules, 32 um for the
-latch-up rule, which grows devices by 30 um to find a tap, 1 um for the grid
-section), and each marker is kept only by the window that holds it, so a
-marker on a window line counts once. The merge lists every rule of the deck
-with its count and marks a rule whose windows did not all finish as not run.
-It was seen to fail on a missing GDS and on a part stopped by its time limit.
-``scripts/drc_where.py`` then sorts a sample of each rule's markers by level
-and by the shapes they touch, from the routed DEFs.
+``scripts/drc_deck.py`` writes run-time copies of the installed deck into
+the work folder, one for each rule group, and runs each copy on a grid of
+windows, each window as a KLayout process of its own on one thread. The
+copies drop the deck's ``deep``, ``tiles``, ``tile_borders`` and
+``threads`` lines and run flat. The groups are:
+
+========== ========================================= ========= =========== =======
+Group      Checks                                    Windows   Window (um)  Border
+========== ========================================= ========= =========== =======
+rules      264 checks under 257 names                5 x 14    35.8 x 38.4 3 um
+latchup    the two ACTIVE.LUP.1 checks               2 x 6     89.5 x 89.5 32 um
+grid       the grid section, 70 names                5 x 14    35.8 x 38.4 1 um
+========== ========================================= ========= =========== =======
+
+The installed deck switches its grid section off (``OFFGRID = false``), and
+sign-off does not run it either. It runs here as a group of its own with the
+switch on, and its counts are listed apart.
+
+A window reads every shape that touches its core grown by the border, and
+reads it whole, so no cut edge makes a marker. The border covers the widest
+reach of the group's rules (M8.W.5 and M9.W.5 shrink by 2 um; the latch-up
+rule grows devices by 30 um). A marker belongs to the one window whose core
+holds the centre of its bounding box, so a marker on a window's edge counts
+once. Markers that two windows report alike would be dropped, and markers
+longer than the border are counted, since two windows could see them
+differently. There were none of either. On a 30 um square cut from
+``u_lane2``, the rules group gave 12,862 markers read whole and 12,864 in
+16 windows; the difference is two 17.9 um gate edges on the square's own cut
+edge, each split in two.
+
+Three points of the copies differ from a plain flat run of the deck, and
+each was checked:
+
+* The GDS carries net names as shape properties. The deck's own input
+  leaves them out, and a window that kept them would not merge shapes of
+  different nets (a via's pad and the wire under it). The windows drop them.
+* In flat mode the deck's own input keeps shapes in their cells, and a
+  selection of drawn shapes then loses most of its markers: on the same
+  square, V5.M6.AUX.2 found 9 vias against 2,495 read flat. So every part,
+  even one over the whole layout (``--mode flat``), reads the layout flat.
+* ACTIVE.LUP.1 grows every device by 30 um and merges the result. KLayout's
+  single merge of those polygons had not finished one 90 um window after 25
+  minutes (69,297 grown devices). The copy merges them in groups of
+  neighbours first, which gives the same polygons. On a copy of the GDS with
+  every tap cell removed, the installed checks and the copy gave the same two
+  markers on each of two windows (19 and 126 s against 12 and 21 s).
+
+A window can only add latch-up markers against a run over the whole die, as
+a device group cut by its border may lose its tap; with none found, the
+whole die has none either.
+
+A part that ends without the deck's last line, or with a report that lacks
+any of its group's rules, counts as not run, and every rule of its group is
+then listed as ``NOT RUN`` with the markers found so far. The script was seen
+to fail both ways: with a missing GDS it stops with status 2, and with a
+6 s limit on a latch-up window it lists ``ACTIVE.LUP.1 NOT RUN (0 so far)``
+and exits with status 1.
 
 Runs
 ----
 
-================================ ============= ============== ========================
-Layout                           Parts         CPU time       Result
-================================ ============= ============== ========================
-Merged top of release 1.0        152 of 152    13.5 h, 4 to   every rule ran
-(45c80e3)                                      5 at a time
-Lane of release 1.1 (fa22c70),   3 of 3, flat  0.7 h          every rule ran
-whole
-Merged top of release 1.1        11 of 152     1.1 h          not finished
-================================ ============= ============== ========================
+::
 
-The merged top of release 1.1 did not finish on this machine: at 13.5 CPU
-hours it needs about three hours on the four to five cores that the release's
-own sign-off runs left free, and those runs came first. Its lane ran whole,
-and the 11 windows that finished lie in the top's west column and east strip;
-every rule that fired there fired on release 1.0 too. The release 1.0 counts
-below are therefore the whole-top figures of this diagnosis.
+  make drc-deck DRC_DECK_GDS=build/input/isu_final.gds DRC_DECK_BACKGROUND=1
+  make drc-deck-counts
+  make drc-deck-where DRC_DECK_TOP_DEF=... DRC_DECK_LANE_DEF=...
 
-Counts
-------
+The first make runs the parts in the background, and a second call runs
+only the missing ones. The counts are in ``build/drc_deck/isu/counts.txt``
+and every marker in ``markers.txt``. ``make drc-deck-where``, given the
+release DEFs of the top and the lane, sorts up to 2,000 markers of each rule
+by level and by what they touch into ``where.txt``: kit cells, fill, decap
+and tap cells, the grid's wires (by their supply net names) and vias (by
+their generated names), and the router's wires and vias.
 
-=================== ============ ============= ======== =================================================
-Rule                Top, 1.0     Lane, 1.1     Stock    Where the markers lie
-=================== ============ ============= ======== =================================================
-GATE.ACTIVE.S.4     5            0             yes      inside kit cells (``AO211x2`` in the top)
-GATE.S.1            187          33            yes      inside kit cells
-LIG.LISD.S.7        18,172       2,540         yes      inside ``TIEHIx1`` and other kit cells
-LIG.S.4-5           14,558       1,602         yes      inside kit cells and at their abutment
-LIG.SDT.S.8         2,918        262           yes      inside kit cells
-M1.S.2              16,891       1,888         yes      inside kit cells (scan flops, M1 pins)
-V0.S.1              7,613        915           yes      inside kit cells
-V1.S.4              5,836        524           yes      vias onto the kit cells' pins
-M4.S.3              346          42            yes      the supply grids' M4 vias
-M4.S.4              218          32            yes      the supply grids' M4 vias
-M4.S.5              32,934       2,622         yes      the supply grids' M4 vias and wires
-M5.S.5              11,362       1,038         yes      the supply grids' M5 wires
-M5.W.2              9,626        0             yes      the top's M5 supply straps and their vias
-V2.M3.AUX.2         294,294      28,364        yes      via arrays of both supply grids under wide straps
-V4.M5.AUX.2         51,266       392           yes      via arrays of both supply grids
-V5.M6.AUX.2         397,860      23,031        yes      via arrays of both supply grids
-V6.M7.AUX.2         123,830      0             yes      the top's M6 to M7 via arrays
-V7.M8.AUX.2         563,850      0             yes      the top's M7 to M8 via arrays
-M4.AUX.1 (grid)     1,778,886    168,174       no       supply wires and vias off the deck's M4 and M6
-                                                        grids (the deck labels its M6 check M4.AUX.1)
-M5.AUX.1 (grid)     838,562      75,868        no       supply wires and vias off the deck's M5 and M7
-                                                        grids (the M7 check is labelled M5.AUX.1)
-=================== ============ ============= ======== =================================================
+All 152 parts finished, with 5 parts at a time on one thread each. They took
+13.5 CPU hours in KLayout: the rules windows 4 to 20 minutes each (the lanes'
+east half and the east strip are the slowest, with V1's enclosure checks at
+a minute each), the latch-up windows 1 to 2 minutes and the grid windows
+under one. The first rules window took 5 minutes, which had put the whole run
+at 80 minutes; the parts took 3.1 hours of wall time, where 5 parts
+throughout would take 2.7. The run was resumed twice, once to go from 4
+parts at a time to 5 and once after the runner was stopped from outside. 13
+rules windows had finished under an earlier revision of the script with the
+same deck copy and windows, and were kept. The merge takes 3 minutes.
 
-No other rule of the 328 fired, the latch-up rule included. "Stock" says
-whether the rule is one that stock blocks break and sign-off counts apart.
-The two grid rules come from the deck's optional off-grid section, which
-sign-off's run does not enable.
+Results
+-------
+
+From ``counts.txt``::
+
+  # parts finished: 152 of 152, 13.50 CPU hours in klayout
+  # rules run: 328, not run: 0
+  # markers owned by another window: 841234, same marker in two windows: 0, longer than their border: 0
+  rule                         group            status     markers  windows
+  ACTIVE.LUP.1                 latchup          ran              0  12/12
+  V7.M8.AUX.2                  rules            ran         563850  70/70
+
+The rules with markers, and the latch-up rule, with the markers inside each
+lane's outline (top shapes over the lane included) and outside the lanes.
+Every other rule ran and found none.
+
+=============== ======= ================ =========== ===== ======================================================
+Rule            Markers Each lane        Rest of top Stock Cause
+=============== ======= ================ =========== ===== ======================================================
+V7.M8.AUX.2     563,850 50,960 to 51,450 154,602     yes   the top's grid: every cut of its 3,222 M7 to M8 arrays
+V5.M6.AUX.2     397,860 41,542           65,524      yes   the deck: every V5 shape, the router's and the grids'
+V2.M3.AUX.2     294,294 28,364           67,382      yes   both grids: the stacks on the M2 rails
+V6.M7.AUX.2     123,830 7,056            67,382      yes   the top's grid: every cut of its M6 to M7 arrays
+V4.M5.AUX.2     51,266  392              48,130      yes   both grids: the stacks' M4 to M5 arrays
+M4.S.5          32,934  2,930            9,494       yes   the router's M4 wires and vias (99%)
+LIG.LISD.S.7    18,172  2,208            508         yes   kit cells' own layout (TIEHIx1 and others)
+M1.S.2          16,891  1,858            2,027       yes   kit cells' own layout (SDFHx1 and others)
+LIG.S.4-5       14,558  1,579            1,926       yes   kit cells' own layout
+M5.S.5          11,362  1,130            2,322       yes   the router's M5 wires and vias
+M5.W.2          9,626   0                9,626       yes   the top's grid: the M5 of every M2 to M7 stack
+V0.S.1          7,613   832              957         yes   kit cells' own layout (DFFASRHQNx1 and others)
+V1.S.4          5,836   524              1,644       yes   kit cells' own layout
+LIG.SDT.S.8     2,918   262              822         yes   kit cells' own layout
+M4.S.3          346     37               50          yes   the grids' stacks (68%), the router's vias beside them
+M4.S.4          218     23               34          yes   the same
+GATE.S.1        187     0                187         yes   abutment of kit cells in the top's rows
+GATE.ACTIVE.S.4 5       0                5           yes   a kit cell's own layout (AO211x2_ASAP7_75t_SL)
+ACTIVE.LUP.1    0       0                0           no    none
+=============== ======= ================ =========== ===== ======================================================
+
+The 1,551,766 markers lie in the same 18 rules as sign-off's 326,406 in its
+sample, so no window outside the sample breaks a rule beyond the stock set.
+The lanes' own markers are the same in all eight, and none lies on the
+macros' empty cells. The merge of the lanes' GDS into the top changes no
+shape, but it draws many twice, which doubles part of V5.M6.AUX.2 (see
+Causes).
+
+The grid section, off in the installed deck:
+
+=================================================== =========== ==============================================
+Rule                                                Markers     Cause
+=================================================== =========== ==============================================
+M4.AUX.1 (the deck reports M6 under this name too)  1,778,886   vias and wires of both grids and the router
+M5.AUX.1 (and M7)                                   838,562     the same
+GRID: vertexes on layer lig not on grid of 0.001    7,172       kit cells' own layout
+GRID: vertexes on layer gate not on grid of 0.001   5,380       kit cells' own layout
+=================================================== =========== ==============================================
+
+The track grids that this section assumes (24 nm on M4 and M5, 32 nm on M6
+and M7) are not the technology LEF's, so every flow block breaks it. The two
+1 nm grid rules flag vertices of the kit's cells that lie on the GDS's
+0.25 nm grid.
 
 Causes
 ------
 
-Every marker falls in one of three classes, and none lies on a signal wire
-that the router drew:
+The grid markers come from the project's own scripts. V7.M8.AUX.2,
+V6.M7.AUX.2, V4.M5.AUX.2 and M5.W.2 are all the top's
+(``flow/isu/pdn.tcl``): the ``{M7 M8}`` connections put 25 x 7 cuts under
+each crossing of a 0.544 um M7 strap and a 2 um M8 strap, and the
+``{M2 M7}`` stacks and the lanes' ``{M6 M7}`` connections put 7 cuts across
+each M7 strap. The deck's AUX.2 rules want each cut exactly as wide as the
+metal above it, as a self-aligned via on a minimum-width wire is; no array
+under a strap wider than one cut can meet that, so only straps of one cut's
+width at each crossing would clear them. V2.M3.AUX.2 and the grid share of
+M4.S.3 and M4.S.4 come from the stacks on the M2 rails, the lane's up to its
+M5 straps (``flow/isu_lane/pdn.tcl``, ``{M2 M5}``) and the top's up to M7.
+At lane (1.56, 20.26), for example, the M4 end of a ``VIA34_1_4_58_52`` and
+a ``via4_5_216_32_1_1_250_58`` lies within 40 nm, tip to tip, of an M4 on the
+next track. No fix is proposed for these: sign-off counts them as stock.
 
-* Inside the kit's own cells or at their abutment (``GATE``, ``LIG``,
-  ``M1``, ``V0``, ``V1``). These are the cells as the kit draws them, so the
-  project has no fix short of not using the cell.
-* On the supply grids of both levels: the via arrays that pdngen draws under
-  wide straps break the self-aligned via rules ``V*.M*.AUX.2``, and the grid
-  vias and straps break the M4 and M5 spacing rules that the technology LEF
-  does not give the tools. The top's M5 straps in the west column break the
-  width rule ``M5.W.2``.
-* Off the deck's special routing grids: the supply straps and vias of both
-  levels stand at pdngen's offsets and pitches, which the deck's optional
-  24 nm (M4, M5) and 32 nm (M6, M7) edge grids do not contain.
+V5.M6.AUX.2 flags every V5 shape of the layout. The deck looks for the via's
+sides among M6's vertical edges, while M6 runs horizontally in ASAP7, so even
+a router via on a minimum-width M6 wire fails. M4.S.5 and M5.S.5 are the
+router's: the technology LEF does not give it these parallel-run rules. The
+cell rules are the kit cells' own layout. GATE.S.1 lies at 17 spots in the top's
+rows in the channels between the lanes, north of ``u_lane7`` and in the east
+strip, 11 markers along one gate each. At (39.555, 334.53), between
+``u_lane4`` and ``u_lane5``, that gate is a FILLER_ASAP7_75t_L's beside a
+BUFx2_ASAP7_75t_L.
 
-The grid-related classes are the project's own in the sense that its grid
-scripts choose widths, pitches and offsets (``flow/isu_lane/pdn.tcl``,
-``flow/isu/pdn.tcl``). No marker was fixed in release 1.1: each fix moves the
-supply grid, which needs a new layout, drop analysis and sign-off of both
-levels. The fixes that the classes point to are M5 supply straps of a width
-that ``M5.W.2`` allows at the top, strap offsets and pitches on the deck's
-grids, and via arrays of the width of the strap above (as the single-row fix
-of M4.W.3 did, *Top DRC: M4.W.3 on the macros' supply vias*).
+M5.W.2 has a fix. The top's ``add_pdn_connect -grid top -layers {M2 M7}
+-cut_pitch 0.08`` puts 7 cuts at 80 nm across the 0.544 um M7 strap on every
+level of the stack, so the M4 to M5 via ``VIA45_1_7_80_80`` and the 54 nm M5
+fill that pdngen adds beside the single V5 are 0.504 um wide, over M5's
+0.480 um. There is one marker in each of the 9,626 stacks. On a copy of the
+top's DEF, the via was given 6 cuts (0.424 um of M5) and the 9,626 fills
+were cut to the same width. Streamed with ``flow/common/stream_gds.py`` and
+the arguments of ``make top-gds`` (the unchanged DEF streamed that way gives
+the release GDS byte for byte but for its dates), the deck on two windows
+with 80 stacks (``rules.2_1`` and ``rules.2_12``) gave:
 
-What was not checked
---------------------
+================ ======== ========
+Rule             Release  Fixed
+================ ======== ========
+M5.W.2           80       0
+V4.M5.AUX.2      529      449
+every other rule same     same
+================ ======== ========
 
-The merged top of release 1.1 ran in 11 of its 152 windows only. The lane's
-``V5.M6.AUX.2`` count (23,031) is far above the 5 of the earlier diagnosis
-of the release 1.0 lane, which ran the deck in another mode; the two runs
-were not compared marker by marker. No marker's cause was checked against a
-stock block of the platform.
+The proposed change is ``-max_columns 6`` on that ``add_pdn_connect``. It
+also takes the stacks' V2, V3 and V6 to six cuts, so the top's grid and its
+``ir`` check must be run again; pdngen itself was not run with it here.
+
+The merge of the lanes' GDS draws shapes twice. ``flow/common/stream_gds.py``
+reads the lane's GDS into the layout that already holds the top's kit cells
+and the technology's vias, and KLayout adds the lane's copies of those cells
+to the ones there. So 78 cells, the 73 kit cells that both levels use and
+VIA12 to VIA56, hold every shape twice in the release GDS (INVx8_ASAP7_75t_SL
+has 8 M1 shapes in place of 4). The shapes are identical, so no width or
+spacing changes, but V5.M6.AUX.2 reports each of the router's V5 cuts twice;
+without the copies it would be about 222,600. If the two levels ever drew a
+cell of one name differently, the merge would lay both drawings over each
+other without a word.
+
+A copy of the script in the build folder reads the merged GDS files with
+KLayout's ``cell_conflict_resolution`` set to ``OverwriteCell``. Its GDS of
+the release DEF has the same merged shapes in every cell and layer as the
+release GDS, one copy of each shape, and 117.6 MB against 118.2. On the same
+two windows V5.M6.AUX.2 fell from 9,458 to 5,497, and every other rule was
+unchanged. The proposed change is that read option in
+``flow/common/stream_gds.py``, with a check that fails when a cell that the
+lane's GDS replaces had other shapes.
+
+Release 1.1
+-----------
+
+The same script ran the deck on the layouts of release 1.1 (commit fa22c70):
+
+================================ ============= ============== ========================
+Layout                           Parts         CPU time       Result
+================================ ============= ============== ========================
+Lane, whole, flat                3 of 3        0.7 h          every rule ran
+Merged top                       11 of 152     1.1 h          not finished
+================================ ============= ============== ========================
+
+The merged top of release 1.1 did not finish on this machine. It needs the
+same 13.5 CPU hours as release 1.0's, about three hours on the cores that
+the release's own sign-off runs left free, and those runs came first. The
+11 windows that finished lie in the top's west column and east strip, and
+every rule that fired there also fired on release 1.0's top. The lane of
+release 1.1 fired the same rules as the lanes of release 1.0 did inside the
+merged top, none of them beyond the stock set, with ACTIVE.LUP.1 at 0:
+
+=============== ============== ===============
+Rule            Lane, 1.1      Lane in the top
+                               of 1.0
+=============== ============== ===============
+V5.M6.AUX.2     23,031         41,542
+V2.M3.AUX.2     28,364         28,364
+M4.S.5          2,622          2,930
+LIG.LISD.S.7    2,540          2,208
+M1.S.2          1,888          1,858
+LIG.S.4-5       1,602          1,579
+M5.S.5          1,038          1,130
+V0.S.1          915            832
+V1.S.4          524            524
+V4.M5.AUX.2     392            392
+LIG.SDT.S.8     262            262
+M4.S.3          42             37
+GATE.S.1        33             0
+M4.S.4          32             23
+M4.AUX.1 (grid) 168,174
+M5.AUX.1 (grid) 75,868
+=============== ============== ===============
+
+The lane alone has no cells doubled by the merge, which fits its
+V5.M6.AUX.2 count at about half of the count inside the merged top. Its 33
+GATE.S.1 markers were not traced; inside the merged top of release 1.0 that
+rule fired only outside the lanes' outlines. The lane of release 1.1 also
+holds the spare cells and a new layout, and the other differences of the
+cell and router rules were not traced either. No marker was fixed in release 1.1: the two fixes proposed above
+change the top's grid and the GDS merge, so they need a new layout, drop
+analysis and sign-off of both levels.
+
+What was not run or checked
+---------------------------
+
+Every rule ran; none is listed as not run. The latch-up rule ran with its
+merge in pieces and in windows, as described above, and was not run whole
+on the die. Markers count as the deck reports them, so the doubled router
+cuts count twice in V5.M6.AUX.2; the other rules' whole-die counts were not
+taken again on a merged GDS without the copies. The lane's GDS was not run alone here. The lane's own
+counts in the M4.W.3 record are low for selections of drawn shapes (5 for
+V5.M6.AUX.2 against 41,542 here) for the reason given under Method; the
+cell rules agree with it (262 LIG.SDT.S.8, 832 V0.S.1, 524 V1.S.4). The fix for M5.W.2 was tried only as a DEF edit on two windows.
+Sign-off's own ``drc`` check was not run.

@@ -33,7 +33,7 @@ top-checks``, so ``make signoff`` ended in an error (exit 2)::
 
 Since this release the check reads sign-off's extraction, which gives the
 top's clock trunk about 10% more capacitance than the layout tool's
-extraction that the tree was built against (``runs/isu_clock_reference.rst``).
+extraction that the tree was built against (*Top: one clock reference for the port budgets*).
 On release 1.0 it read 54.4 ps with the layout tool's extraction. The four
 pins are inputs of trunk and leaf buffers, not registers' clock pins, which
 sign-off holds to 60 ps at TT and finds at 27.0 ps. FF passes at 57.4 ps.
@@ -83,6 +83,6 @@ Power, bench workload at TT                 531 mW                     532 mW
 What is not covered by these verdicts is listed in the release note and the
 integration notes: the own clock-slew miss above, DRC on a sample of windows
 with the flow's whole deck on the lane and part of the merged top
-(``runs/isu_drc_deck.rst``), no dynamic drop or current density, a
+(*Top DRC: the flow's whole deck on the merged GDS*), no dynamic drop or current density, a
 typical-only view of the register-file macro, no scan capture patterns, no
 ECO tried on the spares, and four surviving mutants.

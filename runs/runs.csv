@@ -21,3 +21,4 @@ top-signoff-8,isu,6_1_eco,12.7,0.0,11.3,0,0,5751,isu_closure.rst
 release-1.0,isu,6_1_eco,12.7,0.0,11.3,0,0,5751,isu_release.rst
 lane-signoff-9,isu_lane,6_1_fill,14.8,0.0,7.2,0,0,2299,isu_release_1_1.rst
 top-signoff-9,isu,6_1_eco,4.6,0.0,6.5,0,0,5836,isu_release_1_1.rst
+top-drc-deck-1,isu,6_1_eco,,,,,0,,isu_drc_deck.rst

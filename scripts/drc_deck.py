@@ -407,7 +407,10 @@ def run_part(work, plan, part, minutes):
         elif not paths["lyrdb"].is_file():
             outcome = "no report written"
         else:
-            made = {rule_key(name, description) for name, description in categories(paths["lyrdb"]).items()}
+            try:
+                made = {rule_key(name, description) for name, description in categories(paths["lyrdb"]).items()}
+            except ElementTree.ParseError as error:
+                made, outcome = set(group["rules"]), f"report unreadable ({error})"
             missing = set(group["rules"]) - made
             if missing:
                 outcome = f"report lacks rules {' '.join(sorted(missing)[:5])}"
@@ -451,8 +454,9 @@ def run(args):
     waiting = [part for part in chosen if args.again or (part_state(work, plan, part) or {}).get("status") != "done"]
     print(f"drc_deck: {len(chosen) - len(waiting)} of {len(chosen)} parts done already, {len(waiting)} to run "
           f"on {args.jobs} jobs", flush=True)
-    # the latch-up windows are the longest, so they start first
-    waiting.sort(key=lambda part: part["group"] != "latchup")
+    # longest groups first, so that the short windows fill in at the end
+    order = {"latchup": 1, "grid": 2}
+    waiting.sort(key=lambda part: order.get(part["group"], 0))
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         list(pool.map(lambda part: run_part(work, plan, part, args.part_minutes), waiting))
     lock.unlink(missing_ok=True)

@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Where the markers of scripts/drc_deck.py lie: the level, and the cells and wires whose shapes they touch."""
+"""Where the markers of scripts/drc_deck.py lie: the level, and the cells and wires whose shapes they touch.
+
+Wires of the supply nets (by the net names that the GDS carries) count as the grid."""
 import argparse
 import collections
 import json
@@ -18,6 +20,8 @@ CUTS = {f"V{n}": (layer, 0) for n, layer in zip(range(10), (18, 21, 25, 35, 45, 
 LAYERS.update(METALS)
 LAYERS.update(CUTS)
 FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+# The router draws the technology's own vias; the grid's vias are generated, with their sizes in the name.
+ROUTER_VIA = re.compile(r"^VIA_VIA\d\d$")
 
 
 def rule_layers(rule):
@@ -34,38 +38,6 @@ def read_markers(path):
         *name, x0, y0, x1, y1 = line.split()
         markers[" ".join(name)].append(db.DBox(float(x0), float(y0), float(x1), float(y1)))
     return markers
-
-
-class Grid:
-    """The supply grid of a DEF, its special wires and their vias, for look-ups in the DEF's coordinates."""
-
-    def __init__(self, def_file, lefs):
-        options = db.LoadLayoutOptions()
-        config = options.lefdef_config
-        config.lef_files = lefs
-        config.read_lef_with_def = False
-        config.produce_routing = False
-        config.produce_special_routing = True
-        config.produce_via_geometry = True
-        for name in ("produce_pins", "produce_obstructions", "produce_blockages", "produce_cell_outlines",
-                     "produce_placement_blockages", "produce_regions", "produce_lef_pins", "produce_labels",
-                     "produce_lef_labels", "produce_pin_names", "produce_net_names", "produce_inst_names"):
-            if hasattr(config, name):
-                setattr(config, name, False)
-        self.layout = db.Layout()
-        self.layout.read(def_file, options)
-        self.top = self.layout.top_cell()
-        self.layers = {}
-        for index in self.layout.layer_indexes():
-            name = self.layout.get_info(index).name
-            if name in METALS or name in CUTS:
-                self.layers[name] = index
-
-    def touches(self, name, box):
-        if name not in self.layers:
-            return False
-        search = box.to_itype(self.layout.dbu)
-        return not db.RecursiveShapeIterator(self.layout, self.top, self.layers[name], search, False).at_end()
 
 
 def placements(def_file, pattern):
@@ -88,7 +60,7 @@ def main():
     parser.add_argument("--lane-cell", default="isu_lane")
     parser.add_argument("--macro-cell", default="fakeregfile_64x64")
     parser.add_argument("--macro-size", default="8.36,28.0", help="the macro's width and height in um")
-    parser.add_argument("--lefs", nargs="+", required=True, help="technology, cell and macro LEFs")
+    parser.add_argument("--supplies", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--sample", type=int, default=2000, help="markers looked at for each rule, spread evenly")
     parser.add_argument("--output", help="default: WORK/where.txt")
     args = parser.parse_args()
@@ -111,7 +83,6 @@ def main():
         if master == args.macro_cell:
             macro_boxes.append((name, db.DBox(x, y, x + (height if orientation in ("E", "W", "FE", "FW") else width),
                                             y + (width if orientation in ("E", "W", "FE", "FW") else height))))
-    top_grid, lane_grid = Grid(args.top_def, args.lefs), Grid(args.lane_def, args.lefs)
     lane_instances = {}
     for instance in top.each_inst():
         if instance.cell_index == lane_cell.cell_index():
@@ -142,14 +113,11 @@ def main():
                     if in_lane:
                         level = next((lane for lane, at in lane_instances.items() if at == path[0].inst().dcplx_trans),
                                      "lane")
-                    if leaf in (plan["top"], args.lane_cell) or leaf.startswith("VIA_"):
-                        # wires and vias belong to the grid where the DEF's special wiring has them
-                        shape = shapes.shape().dbbox().transformed(shapes.dtrans())
-                        grid = lane_grid if in_lane else top_grid
-                        local = shape.transformed(lane_instances[level].inverted()) if in_lane else shape
-                        local = local.enlarged(db.DVector(-0.001, -0.001))
-                        kind = "via" if leaf.startswith("VIA_") else "wire"
-                        owners.add(f"{where} {'grid ' if grid.touches(name, local) else 'router '}{kind} {name}")
+                    if leaf in (plan["top"], args.lane_cell):
+                        net = dict(layout.properties(shapes.shape().prop_id) or []).get(1, "")
+                        owners.add(f"{where} {'grid' if net in args.supplies else 'router'} wire {name}")
+                    elif leaf.startswith("VIA_"):
+                        owners.add(f"{where} {'router' if ROUTER_VIA.match(leaf) else 'grid'} via {name}")
                     else:
                         owners.add(f"{where} {'fill/decap/tap' if FILL.match(leaf) else 'cell'} {name}")
                         cells.add((leaf, str(shapes.dtrans())))

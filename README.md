@@ -79,8 +79,12 @@ run that changed it, is in `runs/runs.csv` and the records beside it.
 
 Open items: none in `signoff/pending`. The own clock-slew check fails as
 above. Weaknesses that the sign-off does not judge stay listed: the flow's
-own DRC deck ran whole on the lane, but on the merged top only in part
-(`runs/isu_drc_deck.rst`), and sign-off's DRC checks a sample of windows;
+whole DRC deck ran on the merged top of release 1.0 and on the lane of
+release 1.1, but finished only 11 of 152 windows of release 1.1's merged top
+(`runs/isu_drc_deck.rst`); every marker it found lies in rules that stock
+blocks break, and two causes of the project's own (the top grid's M5 width
+and shapes drawn twice by the GDS merge) have a proposed fix that is not
+made; sign-off's DRC checks a sample of windows;
 dynamic drop and current density are not checked; four mutants survive that
 no test at the specified clocks can show (`doc/verification.rst`). The
 spare cells moved the trees of both levels, and the top's tree varied by up
