@@ -47,7 +47,7 @@ Results
 Figure                             Target             Release 1.0           Release 1.1
 ================================== ================== ===================== =====================
 Sign-off, lane and top             SIGNOFF PASS       PASS, PASS            PASS, PASS
-Release runs, lane and top         SIGNOFF PASS       PASS, PASS            PASS, see the record
+Release runs, lane and top         SIGNOFF PASS       PASS, PASS            PASS, PASS
 Setup at SS, flat over both levels 0 ps               +11.2 ps              +4.6 ps
 Hold at FF, flat                   0 ps               +8.7 ps               +6.6 ps
 Port registers off the mean clock  at most 50.9 ps    21.5 ps               16.3 ps

@@ -51,10 +51,14 @@ budgets, ``make scan-shift``, ``make four-state`` and ``make bist-gate``.
 map and the two spare-cell views it wrote from the signed-off layouts equal
 the committed ones in ``views/``.
 
-The release runs, with the release bars, on the same layouts::
+The release runs, with the release bars, on the same layouts (11 and
+33 minutes)::
 
   SIGNOFF PASS isu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-  (the top's release run had not ended when this record was written)
+  SIGNOFF PASS isu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Their ``record`` check found every figure equal to the one that ``make
+signoff`` recorded in ``runs/signoff.csv``.
 
 Release 1.0 and release 1.1
 ---------------------------
@@ -63,6 +67,7 @@ Release 1.0 and release 1.1
 Figure                                      Release 1.0 (45c80e3)      Release 1.1 (fa22c70)
 =========================================== ========================== ==========================
 Verdict, lane and top                       PASS, PASS                 PASS, PASS
+Release runs, lane and top                  PASS, PASS                 PASS, PASS
 Setup at SS, top with lane views, lane      +12.7, +38.5 ps            +4.6, +14.8 ps
 Hold at FF, top with lane views, lane       +11.3, +8.7 ps             +6.5, +7.2 ps
 Flat setup at SS, flat hold at FF           +11.2, +8.7 ps             +4.6, +6.6 ps

@@ -21,9 +21,9 @@ congestion map of its global route is in `runs/isu_lane_layout.png`.
 
 Release 1.1 is built from commit fa22c70: one `make signoff` on a clean
 checkout gave SIGNOFF PASS on `isu_lane` (run `lane-signoff-9`, 28 checks) and
-on `isu` (run `top-signoff-9`, 29 checks). The release run of the lane with the
-sign-off command's release bars passed (29 checks); the top's is recorded in
-`runs/isu_release_1_1.rst`.
+on `isu` (run `top-signoff-9`, 29 checks), and then the release runs with the
+sign-off command's release bars passed on both levels (29 and 30 checks,
+`runs/isu_release_1_1.rst`).
 Every project check that `make signoff` runs passed but one: the project's own
 clock-slew check, which since this release reads sign-off's extraction, finds
 four buffer inputs on the top's clock trunk at 60.9 to 66.2 ps at SS against
