@@ -89,7 +89,10 @@ dynamic drop and current density are not checked; four mutants survive that
 no test at the specified clocks can show (`doc/verification.rst`). The
 spare cells moved the trees of both levels, and the top's tree varied by up
 to 44 ps in mean arrival between near-identical layouts, so the clock
-figures of the integration notes hold for this build only.
+figures of the integration notes hold for this build only. The hold buffers
+and clock trees of release 1.1 are measured by the group they pad in
+`runs/isu_hold_measure.rst`, the start of the next release's area and power
+recovery.
 
 ## Documents
 
