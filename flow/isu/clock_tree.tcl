@@ -11,12 +11,16 @@ set_cts_config -buf_list $::env(ISU_CLOCK_BUFFERS) -root_buf $::env(ISU_CLOCK_RO
 # The lanes' views carry the clock latency of their port registers, measured in the
 # routed lane at each corner, and the tree balances each lane's clock pin plus that
 # latency against the top's registers.
-build_clock_tree $::env(ISU_CLOCK_MAX_SKEW) $::env(ISU_CLOCK_MAX_SLEW) $::env(ISU_CLOCK_CLUSTER)
+# The slew aim holds at the registers only, so each wire of the tree is bounded too.
+build_clock_tree $::env(ISU_CLOCK_MAX_SKEW) $::env(ISU_CLOCK_MAX_SLEW) $::env(ISU_CLOCK_CLUSTER) \
+  $::env(ISU_CLOCK_WIRE_MAX)
 
 # Long trunk nets route slower than their estimate: a 194 um net that fed three branches
-# of the lanes reached 84 ps at its far end against the 60 ps limit, while the 120 um nets
-# above it stayed under. Nets longer than that are buffered once the tree stands.
-repair_clock_nets -max_wire_length 150
+# of the lanes reached 84 ps at its far end against the 60 ps limit. In release 1.1 the
+# west column's vertical trunk nets of 106 to 168 um, each a BUFx12f into three or four
+# more, reached 60.9 to 66.2 ps at the slow corner on sign-off's extraction. Nets longer
+# than the bound are buffered once the tree stands.
+repair_clock_nets -max_wire_length $::env(ISU_CLOCK_WIRE_MAX)
 detailed_placement
 check_placement
 

@@ -52,6 +52,9 @@ TOP_CLOCK_WIRE_LAYER := M5
 TOP_CLOCK_MAX_SKEW := 30
 TOP_CLOCK_MAX_SLEW := 45
 TOP_CLOCK_CLUSTER := 20
+# Longest wire between two cells of the tree, in um: the 106 um trunk net of release 1.1
+# came to 60.9 ps at the slow corner, so 80 um leaves about a quarter in hand.
+TOP_CLOCK_WIRE_MAX := 80
 TOP_HOLD_MARGIN := 10
 # Every port of the top is timed from the mean arrival of its registers, about
 # 450 ps down the tree, so the derates leave the west and east inputs short of
@@ -77,7 +80,7 @@ TOP_ENV = DESIGN_TOP=isu DESIGN_SDC=$(TOP_SDC) SIGNOFF_MODE=flow CORNERS="slow f
   ISU_PORT_BUFFER=$(TOP_PORT_BUFFER) ISU_PLACE_DENSITY=$(TOP_PLACE_DENSITY) ISU_LAYERS=$(TOP_LAYERS) \
   ISU_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ISU_CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" ISU_CLOCK_ROOT=$(TOP_CLOCK_ROOT) \
   ISU_CLOCK_MAX_SKEW=$(TOP_CLOCK_MAX_SKEW) \
-  ISU_CLOCK_MAX_SLEW=$(TOP_CLOCK_MAX_SLEW) ISU_CLOCK_CLUSTER=$(TOP_CLOCK_CLUSTER) ISU_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ISU_HOLD_BUFFER_PCT=$(TOP_HOLD_BUFFER_PCT) \
+  ISU_CLOCK_MAX_SLEW=$(TOP_CLOCK_MAX_SLEW) ISU_CLOCK_CLUSTER=$(TOP_CLOCK_CLUSTER) ISU_CLOCK_WIRE_MAX=$(TOP_CLOCK_WIRE_MAX) ISU_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ISU_HOLD_BUFFER_PCT=$(TOP_HOLD_BUFFER_PCT) \
   ISU_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) ISU_ROUTE_SEED=$(TOP_ROUTE_SEED) ISU_FILLERS="$(TOP_FILLERS)"
 
 # The layout tool runs on 8 threads at the top, pinned so that runs repeat.
@@ -161,7 +164,7 @@ $(TOP_PINS): flow/isu/pins.py $(TOP_OUTLINE).tcl $(TOP_LANE_LEF) rtl/isu_pkg.sv
 # and the files besides its database and DEF that it writes.
 define top_stage
 $(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).stamp ;
-$(TOP_BUILD)/$(1).stamp: $(2) $(3) $(4) flow/common/stage.tcl $(TOP_SDC) $(TOP_VARS)
+$(TOP_BUILD)/$(1).stamp: $(2) $(3) $(4) flow/common/stage.tcl tools/pnr_hooks.tcl $(TOP_SDC) $(TOP_VARS)
 	$(TOP_ENV) STAGE_IN=$(patsubst %.odb,%,$(3)) STAGE_OUT=$(TOP_BUILD)/$(1) \
 	  $$(call run_pnr,$(2),$(TOP_BUILD)/logs/$(1).log)
 	$$(call check_pnr_log,$(TOP_BUILD)/logs/$(1).log)

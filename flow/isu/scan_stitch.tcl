@@ -60,6 +60,27 @@ proc port_side_net {port} {
   return $out
 }
 
+# The clock gate ahead of a clock pin, or an empty name where none is
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 20} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -103,7 +124,8 @@ foreach inst [$block getInsts] {
   }
   set clock [clock_source [$inst findITerm CLK]]
   lassign [$inst getLocation] x y
-  dict lappend elements $clock [list $inst $scan_in_pin [microns $x] [microns $y]]
+  set gate [clock_gate_of [$inst findITerm CLK]]
+  dict lappend elements $clock [list $inst $scan_in_pin [microns $x] [microns $y] $gate]
 }
 foreach clock [dict keys $elements] {
   if {$clock ni $::env(ISU_SCAN_CLOCKS)} {
@@ -125,14 +147,25 @@ foreach clock $::env(ISU_SCAN_CLOCKS) chains $::env(ISU_SCAN_CHAINS) {
       error "scan_stitch: $clock chain $chain would hold $length flops"
     }
 
-    # A band of flops from the south, east through its lower half and back west
-    # through its upper half
+    # A band of flops from the south. Within it the flops behind each clock gate
+    # follow each other, east through their lower half and back west through their
+    # upper half, so that neighbours in the chain share their clock's path down to the
+    # gate and mostly a leaf of the tree. Mixed, the threads' queues, whose gates part
+    # near the root, kept 11.7 ps of common clock path and their scan inputs took
+    # 2,536 hold buffers in release 1.1.
     set band [lrange $flops $start [expr {$start + $length - 1}]]
     incr start $length
-    set half [expr {$length / 2}]
-    set order [concat \
-      [lsort -real -increasing -index 2 [lrange $band 0 [expr {$half - 1}]]] \
-      [lsort -real -decreasing -index 2 [lrange $band $half end]]]
+    set groups [dict create]
+    foreach element $band {
+      dict lappend groups [lindex $element 4] $element
+    }
+    set order {}
+    foreach gate [lsort [dict keys $groups]] {
+      set members [lsort -real -index 3 [dict get $groups $gate]]
+      set half [expr {[llength $members] / 2}]
+      lappend order {*}[lsort -real -increasing -index 2 [lrange $members 0 [expr {$half - 1}]]] \
+        {*}[lsort -real -decreasing -index 2 [lrange $members $half end]]
+    }
 
     # The first stage of a synchroniser may feed only its second stage, so no
     # chain ends on one: the last flop that is none changes places with the end.

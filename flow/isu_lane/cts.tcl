@@ -68,8 +68,25 @@ if {![llength $leaves]} {
   error "cts: no ungated leaf buffer of the register tree found"
 }
 
+# The net that drives a clock net's buffer, or the net itself where a port or a gate
+# drives it.
+proc clock_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      if {[string match {BUF*} [[$driver getMaster] getName]]} {
+        return [[$driver findITerm A] getNet]
+      }
+    }
+  }
+  return $net
+}
+
 # Each macro gets a leaf buffer of its own beside its clock pins, fed from the level that
-# feeds the nearest register leaf, so it is clocked with the registers around it.
+# feeds the nearest register leaf, or LANE_MACRO_CLOCK_LEVELS_UP levels above it, so
+# that it is clocked with the registers around it. In release 1.1 a weak buffer put the
+# macros' clock pins 29 ps after the registers' at the fast corner and 61 ps at the slow
+# one, and their inputs took 634 hold buffers.
 set buffer_master [[$block getDb] findMaster $::env(LANE_MACRO_CLOCK_BUFFER)]
 set macros [lsort -unique [lmap iterm $macro_pins {$iterm getInst}]]
 foreach macro $macros {
@@ -85,6 +102,9 @@ foreach macro $macros {
       set best $feed
       set best_distance $distance
     }
+  }
+  for {set level 0} {$level < $::env(LANE_MACRO_CLOCK_LEVELS_UP)} {incr level} {
+    set best [clock_parent $best]
   }
   set index [lsearch $macros $macro]
   set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]

@@ -13,7 +13,7 @@ report_worst_slack -min -digits 1
 
 repair_design
 repair_timing -setup -setup_margin $::env(LANE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(LANE_HOLD_MARGIN) -setup_margin $::env(LANE_SETUP_MARGIN)
+repair_hold -hold_margin $::env(LANE_HOLD_MARGIN) -setup_margin $::env(LANE_SETUP_MARGIN)
 
 # The repairs moved and added cells, so they are legalised and their nets routed again.
 global_route -start_incremental

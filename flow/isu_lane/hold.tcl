@@ -6,7 +6,7 @@ set_routing_layers -signal $::env(LANE_LAYERS) -clock $::env(LANE_CLOCK_LAYERS)
 estimate_parasitics -placement
 
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin $::env(LANE_HOLD_MARGIN) -setup_margin $::env(LANE_SETUP_MARGIN)
+repair_hold -hold_margin $::env(LANE_HOLD_MARGIN) -setup_margin $::env(LANE_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 global_connect

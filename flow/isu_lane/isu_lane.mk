@@ -63,8 +63,15 @@ LANE_CLOCK_WIRE_LAYER := M5
 LANE_CTS_MAX_SKEW := 40
 LANE_CTS_MAX_SLEW := 50
 LANE_CTS_CLUSTER_SIZE := 20
-LANE_MACRO_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
+# Each macro's own clock buffer drives its two clock pins, 50 fF with their wire: a
+# BUFx4 took 70 ps at the fast corner there and gave 79 ps of slew, and the macros'
+# clock pins came 29 ps after the registers' at FF (release 1.1).
+LANE_MACRO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
 LANE_MACRO_CLOCK_OFFSET := 3.0
+# Levels above the nearest register leaf's feed that each macro's buffer takes its clock
+# from. With the BUFx12f, one level up clocked the macros ahead of the registers, and the
+# lane took 1,176 hold buffers against 1,060 from the feed itself.
+LANE_MACRO_CLOCK_LEVELS_UP := 0
 
 # Repair, at the slow and fast corners together. The hold margin covers the few ps that
 # hold inside a block reads worse in flat timing with the top.
@@ -82,7 +89,7 @@ export LANE_UTILISATION LANE_GROWTH LANE_ASPECT LANE_MARGIN_X LANE_MARGIN_Y LANE
   LANE_MACRO_PATTERN LANE_MACRO_WEST LANE_MACRO_EAST LANE_MACRO_HALO LANE_TAP_DISTANCE \
   LANE_TAP_REACH LANE_EAST_PINS LANE_PIN_FILL LANE_M5_STRAP LANE_M6_STRAP LANE_SCAN_MAX_LENGTH \
   LANE_SCAN_NO_END LANE_SPARE_GRID LANE_PLACE_DENSITY LANE_LAYERS LANE_CLOCK_LAYERS LANE_CTS_MAX_SKEW \
-  LANE_CTS_MAX_SLEW LANE_CTS_CLUSTER_SIZE LANE_MACRO_CLOCK_BUFFER LANE_MACRO_CLOCK_OFFSET LANE_SETUP_MARGIN LANE_HOLD_MARGIN LANE_ROUTE_ITERATIONS \
+  LANE_CTS_MAX_SLEW LANE_CTS_CLUSTER_SIZE LANE_MACRO_CLOCK_BUFFER LANE_MACRO_CLOCK_OFFSET LANE_MACRO_CLOCK_LEVELS_UP LANE_SETUP_MARGIN LANE_HOLD_MARGIN LANE_ROUTE_ITERATIONS \
   LANE_ROUTE_SEED LANE_FILL_CELLS
 
 # Layout runs take 8 threads, synthesis the machine's default, so that both repeat exactly.
@@ -106,7 +113,7 @@ LANE_VARS_3_2_scan := LANE_SCAN_MAX_LENGTH LANE_SCAN_NO_END LANE_SPARE_GRID $(SP
 LANE_VARS_3_3_resize := LANE_PLACE_DENSITY LANE_LAYERS LANE_CLOCK_LAYERS
 LANE_VARS_3_4_detail :=
 LANE_VARS_4_1_cts := LANE_LAYERS LANE_CLOCK_LAYERS LANE_CLOCK_WIRE_LAYER LANE_CTS_MAX_SKEW LANE_CTS_MAX_SLEW \
-  LANE_CTS_CLUSTER_SIZE LANE_MACRO_CLOCK_BUFFER LANE_MACRO_CLOCK_OFFSET LANE_SETUP_MARGIN LANE_REPAIR_CORNERS
+  LANE_CTS_CLUSTER_SIZE LANE_MACRO_CLOCK_BUFFER LANE_MACRO_CLOCK_OFFSET LANE_MACRO_CLOCK_LEVELS_UP LANE_SETUP_MARGIN LANE_REPAIR_CORNERS
 LANE_VARS_4_2_hold := LANE_CLOCK_WIRE_LAYER LANE_SETUP_MARGIN LANE_HOLD_MARGIN LANE_REPAIR_CORNERS
 LANE_VARS_5_1_grt := LANE_LAYERS LANE_CLOCK_LAYERS LANE_CLOCK_WIRE_LAYER LANE_SETUP_MARGIN LANE_HOLD_MARGIN \
   LANE_REPAIR_CORNERS
@@ -139,7 +146,7 @@ $(LANE_NETLIST): $(LANE_RTL) $(LANE_SDC) tools/synth.tcl $(LANE_DESIGN)
 # and the files besides its database and DEF that it writes.
 define lane_stage
 $(LANE_BUILD)/$(1).odb: $(LANE_BUILD)/$(1).stamp ;
-$(LANE_BUILD)/$(1).stamp: $(2) $(3) $(4) flow/common/stage.tcl $(LANE_SDC) $(LANE_BUILD)/vars/$(1).vars
+$(LANE_BUILD)/$(1).stamp: $(2) $(3) $(4) flow/common/stage.tcl tools/pnr_hooks.tcl $(LANE_SDC) $(LANE_BUILD)/vars/$(1).vars
 	$(LANE_ENV) $(if $(LANE_CORNERS_$(1)),CORNERS="$(LANE_CORNERS_$(1))") \
 	  STAGE_IN=$(patsubst %.odb,%,$(3)) STAGE_OUT=$(LANE_BUILD)/$(1) $$(call run_pnr,$(2),$(LANE_BUILD)/logs/$(1).log)
 	$$(call check_pnr_log,$(LANE_BUILD)/logs/$(1).log)
@@ -158,7 +165,7 @@ $(eval $(call lane_stage,3_1_global,flow/isu_lane/global_place.tcl,$(LANE_BUILD)
 $(eval $(call lane_stage,3_2_scan,flow/isu_lane/scan_stitch.tcl,$(LANE_BUILD)/3_1_global.odb,flow/common/spares.tcl,chains v equiv.v))
 $(eval $(call lane_stage,3_3_resize,flow/isu_lane/resize.tcl,$(LANE_BUILD)/3_2_scan.odb))
 $(eval $(call lane_stage,3_4_detail,flow/isu_lane/detail_place.tcl,$(LANE_BUILD)/3_3_resize.odb))
-$(eval $(call lane_stage,4_1_cts,flow/isu_lane/cts.tcl,$(LANE_BUILD)/3_4_detail.odb,tools/pnr_hooks.tcl))
+$(eval $(call lane_stage,4_1_cts,flow/isu_lane/cts.tcl,$(LANE_BUILD)/3_4_detail.odb))
 $(eval $(call lane_stage,4_2_hold,flow/isu_lane/hold.tcl,$(LANE_BUILD)/4_1_cts.odb))
 $(eval $(call lane_stage,5_1_grt,flow/isu_lane/global_route.tcl,$(LANE_BUILD)/4_2_hold.odb,,congestion.rpt guide))
 $(eval $(call lane_stage,5_2_route,flow/isu_lane/detail_route.tcl,$(LANE_BUILD)/5_1_grt.odb,,drc.rpt))
