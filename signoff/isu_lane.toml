@@ -4,7 +4,7 @@ design = "designs/isu_lane.json"
 
 [files]
 synth = "build/isu_lane/synth/isu_lane.v"
-def = "build/isu_lane/6_1_fill.def"
+def = "build/isu_lane/6_2_eco.def"
 gds = "build/isu_lane/isu_lane.gds"
 
 [[macro]]

@@ -73,11 +73,16 @@ LANE_MACRO_CLOCK_OFFSET := 3.0
 # lane took 1,176 hold buffers against 1,060 from the feed itself.
 LANE_MACRO_CLOCK_LEVELS_UP := 0
 
-# Repair, at the slow and fast corners together. The hold margin covers the few ps that
-# hold inside a block reads worse in flat timing with the top.
+# Repair, at the slow and fast corners together. The last repair is the ECO on the
+# layout tool's extraction, which sign-off read lower at the ends near the margin by
+# 2.5 ps at the 99th percentile and 2.9 ps at worst in the lane, 1.1 and 4.0 ps at the
+# top (scripts/hold_spread.py, *Hold recovery for release 1.2*): so 5 ps. The global
+# route's estimate is about even with sign-off in the median (0.3 ps), so the stages
+# before routing aim at 5 ps too; it read up to 11.1 ps high at the macros' inputs,
+# which the ECO then mends.
 LANE_REPAIR_CORNERS := slow fast
 LANE_SETUP_MARGIN := 20
-LANE_HOLD_MARGIN := 10
+LANE_HOLD_MARGIN := 5
 
 # routing and fill
 LANE_ROUTE_ITERATIONS := 64
@@ -102,7 +107,7 @@ LANE_ENV := DESIGN_TOP=isu_lane DESIGN_SDC=$(LANE_SDC) SIGNOFF_MODE=flow CLOCK_W
 # Each stage's settings go to a file that changes only with them, so a stage reruns when
 # its own settings, scripts or input database change, and not otherwise.
 LANE_STAGES := 2_1_floorplan 2_2_scan_swap 2_3_pdn 3_1_global 3_2_scan 3_3_resize 3_4_detail \
-  4_1_cts 4_2_hold 5_1_grt 5_2_route 6_1_fill
+  4_1_cts 4_2_hold 5_1_grt 5_2_route 6_1_fill 6_2_eco
 LANE_VARS_2_1_floorplan := LANE_UTILISATION LANE_GROWTH LANE_ASPECT LANE_MARGIN_X LANE_MARGIN_Y \
   LANE_MACROS LANE_MACRO_PATTERN LANE_MACRO_WEST LANE_MACRO_EAST LANE_MACRO_HALO \
   LANE_TAP_DISTANCE LANE_TAP_REACH LANE_PIN_FILL LANE_M6_STRAP
@@ -119,11 +124,14 @@ LANE_VARS_5_1_grt := LANE_LAYERS LANE_CLOCK_LAYERS LANE_CLOCK_WIRE_LAYER LANE_SE
   LANE_REPAIR_CORNERS
 LANE_VARS_5_2_route := LANE_LAYERS LANE_ROUTE_ITERATIONS LANE_ROUTE_SEED
 LANE_VARS_6_1_fill := LANE_FILL_CELLS
+LANE_VARS_6_2_eco := LANE_LAYERS LANE_CLOCK_LAYERS LANE_SETUP_MARGIN LANE_HOLD_MARGIN LANE_REPAIR_CORNERS \
+  LANE_ROUTE_ITERATIONS LANE_ROUTE_SEED LANE_FILL_CELLS
 
 # Stages behind the tree load both corners, so that repairs see setup and hold at once.
 LANE_CORNERS_4_1_cts := $(LANE_REPAIR_CORNERS)
 LANE_CORNERS_4_2_hold := $(LANE_REPAIR_CORNERS)
 LANE_CORNERS_5_1_grt := $(LANE_REPAIR_CORNERS)
+LANE_CORNERS_6_2_eco := $(LANE_REPAIR_CORNERS)
 define newline
 
 
@@ -170,6 +178,7 @@ $(eval $(call lane_stage,4_2_hold,flow/isu_lane/hold.tcl,$(LANE_BUILD)/4_1_cts.o
 $(eval $(call lane_stage,5_1_grt,flow/isu_lane/global_route.tcl,$(LANE_BUILD)/4_2_hold.odb,,congestion.rpt guide))
 $(eval $(call lane_stage,5_2_route,flow/isu_lane/detail_route.tcl,$(LANE_BUILD)/5_1_grt.odb,,drc.rpt))
 $(eval $(call lane_stage,6_1_fill,flow/isu_lane/fill.tcl,$(LANE_BUILD)/5_2_route.odb))
+$(eval $(call lane_stage,6_2_eco,flow/isu_lane/eco.tcl,$(LANE_BUILD)/6_1_fill.odb,,drc.rpt spef))
 
 $(LANE_EAST_PINS): flow/isu_lane/east_pins.py rtl/isu_pkg.sv
 	python3 flow/isu_lane/east_pins.py --package rtl/isu_pkg.sv --output $@
@@ -201,7 +210,7 @@ $(LANE_BUILD)/reports/%.timing: $(LANE_BUILD)/%.odb flow/common/report_timing.tc
 
 # Views for the top, from the routed lane, one session for each corner, since a session
 # with several gives every view the slow clock-to-output.
-LANE_FINAL := 6_1_fill
+LANE_FINAL := 6_2_eco
 LANE_VIEW_CORNERS := slow typical fast
 LANE_VIEWS := $(foreach corner,$(LANE_VIEW_CORNERS),$(LANE_BUILD)/isu_lane_$(corner).lib) $(LANE_BUILD)/isu_lane.lef
 $(LANE_VIEWS) &: $(LANE_BUILD)/$(LANE_FINAL).odb flow/isu_lane/views.tcl $(LANE_SDC)
