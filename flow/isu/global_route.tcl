@@ -13,7 +13,7 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_hold -hold_margin $::env(ISU_HOLD_MARGIN) -max_buffer_percent $::env(ISU_HOLD_BUFFER_PCT)
+repair_hold -hold_margin $::env(ISU_GRT_HOLD_MARGIN) -max_buffer_percent $::env(ISU_HOLD_BUFFER_PCT)
 detailed_placement
 global_route -end_incremental
 

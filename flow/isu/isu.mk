@@ -55,7 +55,15 @@ TOP_CLOCK_CLUSTER := 20
 # Longest wire between two cells of the tree, in um: the 106 um trunk net of release 1.1
 # came to 60.9 ps at the slow corner, so 80 um leaves about a quarter in hand.
 TOP_CLOCK_WIRE_MAX := 80
-TOP_HOLD_MARGIN := 10
+# Hold margins, each from what sign-off read against the stage's own estimate at the
+# ends near the margin (scripts/hold_spread.py, *Hold recovery for release 1.2*). The
+# ECO times the layout tool's extraction, which sign-off read lower by 1.1 ps at the 99th
+# percentile and 4.0 ps at worst: it repairs to 5 ps. The estimates before routing read
+# hold lower than sign-off, by a median of 6.2 ps on placement and 14.8 ps on the global
+# route, so those stages repair to 5 ps less that, and leave the rest to the ECO.
+TOP_HOLD_MARGIN := 5
+TOP_TREE_HOLD_MARGIN := -1.2
+TOP_GRT_HOLD_MARGIN := -9.8
 # Every port of the top is timed from the mean arrival of its registers, about
 # 450 ps down the tree, so the derates leave the west and east inputs short of
 # hold by up to 50 ps. Their hold buffers come to more than the repair's
@@ -80,7 +88,7 @@ TOP_ENV = DESIGN_TOP=isu DESIGN_SDC=$(TOP_SDC) SIGNOFF_MODE=flow CORNERS="slow f
   ISU_PORT_BUFFER=$(TOP_PORT_BUFFER) ISU_PLACE_DENSITY=$(TOP_PLACE_DENSITY) ISU_LAYERS=$(TOP_LAYERS) \
   ISU_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ISU_CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" ISU_CLOCK_ROOT=$(TOP_CLOCK_ROOT) \
   ISU_CLOCK_MAX_SKEW=$(TOP_CLOCK_MAX_SKEW) \
-  ISU_CLOCK_MAX_SLEW=$(TOP_CLOCK_MAX_SLEW) ISU_CLOCK_CLUSTER=$(TOP_CLOCK_CLUSTER) ISU_CLOCK_WIRE_MAX=$(TOP_CLOCK_WIRE_MAX) ISU_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ISU_HOLD_BUFFER_PCT=$(TOP_HOLD_BUFFER_PCT) \
+  ISU_CLOCK_MAX_SLEW=$(TOP_CLOCK_MAX_SLEW) ISU_CLOCK_CLUSTER=$(TOP_CLOCK_CLUSTER) ISU_CLOCK_WIRE_MAX=$(TOP_CLOCK_WIRE_MAX) ISU_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ISU_TREE_HOLD_MARGIN=$(TOP_TREE_HOLD_MARGIN) ISU_GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) ISU_HOLD_BUFFER_PCT=$(TOP_HOLD_BUFFER_PCT) \
   ISU_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) ISU_ROUTE_SEED=$(TOP_ROUTE_SEED) ISU_FILLERS="$(TOP_FILLERS)"
 
 # The layout tool runs on 8 threads at the top, pinned so that runs repeat.

@@ -7,7 +7,7 @@ estimate_parasitics -placement
 
 repair_design
 repair_timing -setup
-repair_hold -hold_margin $::env(ISU_HOLD_MARGIN) -max_buffer_percent $::env(ISU_HOLD_BUFFER_PCT)
+repair_hold -hold_margin $::env(ISU_TREE_HOLD_MARGIN) -max_buffer_percent $::env(ISU_HOLD_BUFFER_PCT)
 
 # Hold buffers at the packet inputs can sit ahead of the legality check, so
 # setup is repaired once more behind them.
