@@ -406,6 +406,12 @@ Top, ring      1      128                  141
 ============== ====== ==================== ==================
 
 The spread is 4%, inside the 10% limit, and a chain shifts in 128 cycles.
+Each chain of the top takes a band of flip-flops from the south, and within
+the band the flip-flops behind each clock gate follow each other, so that
+neighbours in a chain share their clock's path down to the gate. Mixed, the
+four threads' queues, whose gates part near the root, left neighbours
+11.7 ps of common clock path and their scan inputs needed 2,536 hold buffers
+(*Hold buffers and clock trees of release 1.1*).
 Clock gates are the ``isu_clock_gate`` wrapper, whose test enable is
 ``test_mode``. The reset synchronisers are bypassed in ``test_mode`` through
 a kit AND-OR cell, so that the raw reset reaches no flip-flop while
@@ -545,7 +551,7 @@ timing views hold every setup arc at a budgeted pin to at least the latest
 budget (the period less the setup uncertainty, the late latency of the
 reference register and the budget), so the top's own repair delivers no later
 than the budget. The earliest budgets are not built into the views, because
-the lane pads its own hold 10 ps beyond them and a view raised to the budget
+the lane pads its own hold 5 ps beyond them and a view raised to the budget
 would only add hold buffers at the top. They hold by their margin below what
 the top delivers, which the check below confirms. ``make flat-timing`` checks every pin of all eight lanes in
 ``func``, ``bist`` and ``shift`` at SS and FF against the budgets as the
@@ -584,6 +590,30 @@ registers, because flat timing reads sign-off's extraction
 arrival against the top's mean at both corners (``lane clock:`` lines in its
 log), and flat timing prints each lane's pin and register mean and the top's
 register mean, and checks every port register against the mean.
+
+Hold repair
+~~~~~~~~~~~
+
+Every hold repair of both levels pads only the ends that miss its margin;
+left to itself the layout tool also pads ends that already meet it, which
+put in most of release 1.1's 27,626 hold buffers (*Hold recovery for release
+1.2*). Each level ends with an ECO round on its routed, filled layout that
+repairs hold on the layout tool's extraction, read back from a SPEF file, to
+5 ps. Sign-off's extraction read hold at most 4.0 ps lower than that at the
+ends near the margin (``scripts/hold_spread.py``), so 5 ps covers it, and
+the constraints' 8 ps of hold uncertainty come on top. The repairs before
+routing aim at the same 5 ps as the estimate of each stage would see it: the
+lane's estimates are about even with sign-off, so its earlier stages repair
+to 5 ps; the top's read hold lower than sign-off at the ends near the margin,
+by a median of 6.2 ps on placement and 14.8 ps on the global route, so its
+tree stage repairs to -1.2 ps and its global-route stage to -9.8 ps, and its
+ECO does the rest.
+
+Each register-file macro takes its clock from its own BUFx12f beside its
+clock pins, fed from the net that feeds the nearest register leaf, so that
+it is clocked with the registers around it. The BUFx4 of release 1.1 took
+70 ps at FF into the macros' 50 fF and put them 22 to 29 ps after the
+registers.
 
 RTL freeze
 ----------
