@@ -48,7 +48,8 @@ foreach end [find_timing_paths -path_delay min -group_path_count 10000000 -endpo
 }
 set buffers [lsort -dictionary [lmap cell [get_cells hold*] {get_full_name $cell}]]
 set through $out/through.json
-file delete $through
+# Written even when no buffer needs it, so that an empty file means none did.
+close [open $through w]
 set missing 0
 foreach buffer $buffers {
   if {[dict exists $covered $buffer]} {
