@@ -22,3 +22,16 @@ release-1.0,isu,6_1_eco,12.7,0.0,11.3,0,0,5751,isu_release.rst
 lane-signoff-9,isu_lane,6_1_fill,14.8,0.0,7.2,0,0,2299,isu_release_1_1.rst
 top-signoff-9,isu,6_1_eco,4.6,0.0,6.5,0,0,5836,isu_release_1_1.rst
 top-drc-deck-1,isu,6_1_eco,,,,,0,,isu_drc_deck.rst
+lane-hold-1,isu_lane,6_1_fill,25.1,0.0,0.1,,,,isu_hold_recovery.rst
+lane-hold-2,isu_lane,6_1_fill,23.6,0.0,-0.3,,,,isu_hold_recovery.rst
+lane-hold-3,isu_lane,6_1_fill,13.3,0.0,7.7,,,,isu_hold_recovery.rst
+lane-hold-4,isu_lane,6_1_fill,20.4,0.0,2.2,,,,isu_hold_recovery.rst
+lane-hold-5,isu_lane,6_2_eco,15.5,0.0,2.0,,,,isu_hold_recovery.rst
+lane-hold-6,isu_lane,6_2_eco,15.5,0.0,4.6,,,,isu_hold_recovery.rst
+top-hold-1,isu,6_1_eco,12.2,0.0,-1.1,,,,isu_hold_recovery.rst
+top-hold-2,isu,6_1_eco,,,,,,,isu_hold_recovery.rst
+top-hold-3,isu,6_1_eco,6.4,0.0,9.8,,,,isu_hold_recovery.rst
+top-hold-4,isu,6_1_eco,0.7,0.0,5.0,,,,isu_hold_recovery.rst
+top-hold-5,isu,6_1_eco,,,,,,,isu_hold_recovery.rst
+lane-signoff-10,isu_lane,6_2_eco,15.5,0.0,4.6,0,0,2209,isu_release_1_2.rst
+top-signoff-10,isu,6_1_eco,28.7,0.0,0.5,0,0,5025,isu_release_1_2.rst
