@@ -13,9 +13,9 @@ needed to place, supply, clock, constrain and test them. What the ports do
 is in *Jinzhou-ISU interface*, and how the block is built in *Jinzhou-ISU
 plan*.
 
-Figures come from the top's sign-off run ``top-signoff-9`` and the lane's run
-``lane-signoff-9``, both SIGNOFF PASS, made by one ``make signoff`` on a clean
-checkout of commit fa22c70 (release 1.1), unless their row names another run. Rows that
+Figures come from the top's sign-off run ``top-signoff-10`` and the lane's run
+``lane-signoff-10``, both SIGNOFF PASS, made by one ``make signoff`` on a clean
+checkout of commit 4d3cc13 (release 1.2), unless their row names another run. Rows that
 name a make target come from the same build, which ran those targets after
 the two sign-off runs.
 
@@ -68,13 +68,13 @@ buffers and a 5.9 um north strip for the test and ring ports.
 ======================================= ==================== ==============================
 Figure                                  Value                Run
 ======================================= ==================== ==============================
-Die                                     179.01 x 537.03 um   ``top-signoff-9``
-Die area, aspect (height / width)       96,133.7 um2, 3.00   ``top-signoff-9``
-Lane                                    134.676 x 62.640 um  ``lane-signoff-9``
+Die                                     179.01 x 537.03 um   ``top-signoff-10``
+Die area, aspect (height / width)       96,133.7 um2, 3.00   ``top-signoff-10``
+Lane                                    134.676 x 62.640 um  ``lane-signoff-10``
 Channels, and between lanes 3 and 4     3.024, 11.856 um     ``make top-checks``
-Top signal layers                       M2 to M7             ``top-signoff-9`` routing
-Lane signal layers                      M2 to M6             ``lane-signoff-9`` routing
-Supply mesh                             M8 and M9, pins M9   ``top-signoff-9`` grid
+Top signal layers                       M2 to M7             ``top-signoff-10`` routing
+Lane signal layers                      M2 to M6             ``lane-signoff-10`` routing
+Supply mesh                             M8 and M9, pins M9   ``top-signoff-10`` grid
 ======================================= ==================== ==============================
 
 No signal is routed above M7. M8 and M9 carry the supply mesh over the whole
@@ -93,7 +93,7 @@ North       ``scan_in[i]``, ``scan_out[i]`` in pairs           M5     x = 17.1 t
 South       none
 =========== ================================================== ====== =========================
 
-Positions are those of the layout of ``top-signoff-9``. Pins alternate
+Positions are those of the layout of ``top-signoff-10``. Pins alternate
 between M4 and M6, starting on M4, and the north pins keep 0.5 um clear of
 the M7 supply pairs.
 
@@ -165,11 +165,11 @@ is the chip's share.
 ========================== ======== ======================== =============================
 Static drop                Limit    VDD, VSS                 Run
 ========================== ======== ======================== =============================
-Lane, from its M6 pins     0.7%     0.467%, 0.447%           ``lane-signoff-9``
+Lane, from its M6 pins     0.7%     0.467%, 0.447%           ``lane-signoff-10``
                                     (3.27, 3.13 mV)
-Top, from the bumps        2.3%     1.975%, 1.929%           ``top-signoff-9``
-                                    (13.8, 13.5 mV)
-Both levels                3%       2.442%, 2.376%           ``make top-checks``, sum of the
+Top, from the bumps        2.3%     1.966%, 1.921%           ``top-signoff-10``
+                                    (13.8, 13.4 mV)
+Both levels                3%       2.434%, 2.368%           ``make top-checks``, sum of the
                                                              two runs
 Bumps, package, chip grid  chip     not modelled here
 ========================== ======== ======================== =============================
@@ -182,13 +182,13 @@ in lane coordinates, on both rails.
 =================================== =============== ====================
 Power, bench run ``workload``       Value           Run
 =================================== =============== ====================
-Block, mode func, TT                532.3 mW        ``top-signoff-9``
-Eight lanes                         513.5 mW        ``top-signoff-9``
-One lane                            64.19 mW        ``lane-signoff-9``
-Register files, one lane            55.9 mW         ``lane-signoff-9``
-Top's cells                         18.8 mW         ``top-signoff-9``
-Density                             5.5 W/mm2       ``top-signoff-9``
-24 blocks                           12.8 W          from the block figure
+Block, mode func, TT                528.1 mW        ``top-signoff-10``
+Eight lanes                         511.4 mW        ``top-signoff-10``
+One lane                            63.92 mW        ``lane-signoff-10``
+Register files, one lane            55.9 mW         ``lane-signoff-10``
+Top's cells                         16.7 mW         ``top-signoff-10``
+Density                             5.5 W/mm2       ``top-signoff-10``
+24 blocks                           12.7 W          from the block figure
 =================================== =============== ====================
 
 The workload fills all four slots in each cycle (3.932 G operations/s), the
@@ -211,14 +211,14 @@ extraction (*Top: one clock reference for the port budgets*).
 ================================================= ======= ======= ======= ======================
 Figure (ps)                                       SS      TT      FF      Run
 ================================================= ======= ======= ======= ======================
-``clk``, mean register arrival                    425.5   322.5   264.9   ``top-signoff-9``
-``clk``, the same registers in flat timing        425.5           264.9   ``make flat-timing``
-``clk``, port registers off the mean (limit 50.9) 7.6     7.9     9.5     ``top-signoff-9``
-``clk``, port registers of both levels off the    16.3            15.7    ``make flat-timing``
+``clk``, mean register arrival                    447.8   338.1   275.7   ``top-signoff-10``
+``clk``, the same registers in flat timing        447.8           275.7   ``make flat-timing``
+``clk``, port registers off the mean (limit 50.9) 11.6    9.3     8.5     ``top-signoff-10``
+``clk``, port registers of both levels off the    24.1            18.5    ``make flat-timing``
 mean of both levels (limit 50.9)
-``ring_clk``, mean register arrival               126.6   96.4    79.6    ``top-signoff-9``
-Slew on the registers' clock pins (limit 60)              27.0            ``top-signoff-9``
-Slew on every clock pin of the top (own limit 60) 66.2            57.4    ``make top-checks``
+``ring_clk``, mean register arrival               124.4   94.6    78.1    ``top-signoff-10``
+Slew on the registers' clock pins (limit 60)              29.6            ``top-signoff-10``
+Slew on every clock pin of the top (own limit 60) 50.8            42.2    ``make top-checks``
 ================================================= ======= ======= ======= ======================
 
 The port budgets count from the block's mean register clock arrival, not
@@ -232,20 +232,15 @@ between layouts that differed only in a scan chain's order or in the spare
 cells, so a new layout needs its own figures.
 
 Inside the block the top's tree takes each lane's ``clk`` pin as a sink with
-the lane's mean latency at its port registers plus 20 ps (177.6 ps plus 20 ps
-at SS and 108.9 ps plus 12.3 ps at FF in this build), so that the top's
+the lane's mean latency at its port registers plus 20 ps (177.5 ps plus 20 ps
+at SS and 108.8 ps plus 12.3 ps at FF in this build), so that the top's
 registers are clocked with the lanes' (*Jinzhou-ISU plan*, section Lane clock
 latency in the top's tree). Flat timing puts the mean over both levels'
-registers at 422.0 ps at SS and 265.3 ps at FF, 3.5 ps before the top's own
-registers at SS and with them at FF.
-
-Four buffer inputs on the top's clock trunk reach 60.9 to 66.2 ps of slew at
-SS with sign-off's extraction (``clkbuf_leaf_1_clk/A`` is the worst), over
-the 60 ps that the constraints set on every clock pin at every corner.
-Sign-off's own check of the registers' clock pins at TT passes at 27.0 ps. The
-layout tool's own extraction, which the tree was built against, gives the
-trunk about 10% less capacitance and read 54.4 ps on release 1.0. This is an
-open item of the block.
+registers at 448.5 ps at SS and 279.2 ps at FF, 0.7 ps after the top's own
+registers at SS and 3.5 ps after them at FF. Release 1.1's top registers
+were clocked 22.3 ps earlier at SS and 10.8 ps earlier at FF: the tree now
+has a buffer at least every 80 um, which keeps the slew of every clock pin
+under the limit.
 
 ``ring_clk`` has no phase relation to ``clk``. It clocks only the ring node
 and the ring side of two handshakes, which cross through two-stage
@@ -285,10 +280,11 @@ Ports                                      Clock        Outside    What the outs
 ``test_mode``, ``scan_en``, ``mbist_mode`` none         static     constant in each mode, see `Scan`_
 ========================================== ============ ========== ======================================
 
-With these budgets ``top-signoff-9`` meets setup by 4.6 ps at SS, on a path
-inside the top from a queue's read pointer to the bundle register, and hold
-by 6.5 ps at FF, on ``pkt0_data[133]`` into the queue of thread 0. The worst
-output has 239.9 ps to spare. The ring ports meet their 4 ns budgets in every
+With these budgets ``top-signoff-10`` meets setup by 28.7 ps at SS, on
+``pkt3_data[99]`` into the queue of thread 3, and hold by 0.5 ps at FF, on
+``wb_mac0_data[425]`` into ``u_lane6``. The worst output has 220.2 ps to
+spare. Hold is met with little to spare by design: each repair pads an end
+only to its margin (*Jinzhou-ISU plan*, section Hold repair). The ring ports meet their 4 ns budgets in every
 mode, which leave the other 6 ns of the ring period to the wire and the
 ``ring_clk`` skew between two neighbours. The lanes have
 budgets of their own inside the block (*Jinzhou-ISU plan*, section Lane port
@@ -391,7 +387,7 @@ interface*, section Memory BIST). A run goes as follows.
    for at least three ``clk`` cycles each. Its rising edge clears the fail
    bits, ``mbist_done`` and ``mbist_pass``.
 #. Wait for ``mbist_done``. The run takes 1,286 cycles from the rising edge
-   of ``mbist_start`` (bench run ``bist`` in ``top-signoff-9``), 1.31 us at
+   of ``mbist_start`` (bench run ``bist`` in ``top-signoff-10``), 1.31 us at
    983.04 MHz. The interface bounds it by 1,400 cycles and the specification
    by 15,000.
 #. ``mbist_pass`` is 1 with ``mbist_done`` when no macro failed.
@@ -469,13 +465,13 @@ with the platform's wire values.
 Level          Area                     Clusters Gates   Flops   Share of logic  Farthest point
                                                                  cells
 ============== ======================== ======== ======= ======= =============== ===============
-``isu_lane``   core, 7 x 3 grid         21       252     21      1.48%           21.7 um
-``isu``        west column, 2 x 22 grid 44       528     44      1.45% (both)    22.3 um
+``isu_lane``   core, 7 x 3 grid         21       252     21      1.56%           21.7 um
+``isu``        west column, 2 x 22 grid 44       528     44      1.77% (both)    22.3 um
 ``isu``        east strip, 1 x 22 grid  22       242     0                       14.3 um
 ============== ======================== ======== ======= ======= =============== ===============
 
 The spares of one lane appear in all eight, so the whole block holds 3,700
-spare cells and ties. The figures come from release 1.1 as ``make
+spare cells and ties. The figures come from release 1.2 as ``make
 lane-checks`` and ``make top-checks`` report them. The
 positions of every spare and tie, by cluster, are in
 ``views/isu_lane_spares.csv`` (lane coordinates) and ``views/isu_spares.csv``,
@@ -525,31 +521,31 @@ in *Lane budgets kept by the top*.
 What was checked
 ----------------
 
-The top's sign-off run ``top-signoff-9`` passed all 29 of its checks that
+The top's sign-off run ``top-signoff-10`` passed all 29 of its checks that
 apply: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
 structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
 corners, parasitics, slack, clocks, electrical, sdc, constrained,
-exceptions, levels and goals. The lane's run ``lane-signoff-9`` passed all 28
+exceptions, levels and goals. The lane's run ``lane-signoff-10`` passed all 28
 of its checks that apply, and both release runs passed with the release
 bars. The project's own checks in the same build pass on the channels, the
-SLVT share (22.6%), the east pin order, the 142 scan chains, the spare cells
-of both levels, the drop of both levels, flat timing with the lanes' budgets
-at every pin, scan shift, the four-state reset check and BIST on the final
-netlists. The own clock-slew check fails at SS (section Clocks).
+SLVT share (22.4%), the east pin order, the 142 scan chains, the spare cells
+of both levels, the drop of both levels, the slew at every clock pin, flat
+timing with the lanes' budgets at every pin, scan shift, the four-state reset
+check and BIST on the final netlists.
 
 ======================================== ===================== ====================
 Result                                   Value                 Run
 ======================================== ===================== ====================
-Setup at SS, top with lane views         +4.6 ps               ``top-signoff-9``
-Hold at FF, top with lane views          +6.5 ps               ``top-signoff-9``
-Setup at SS, lane                        +14.8 ps              ``lane-signoff-9``
-Hold at FF, lane                         +7.2 ps               ``lane-signoff-9``
-Setup at SS, flat over both levels       +4.6 ps               ``make flat-timing``
-Hold at FF, flat over both levels        +6.6 ps               ``make flat-timing``
-Lane budgets, every pin of eight lanes   0 missed, 6.2 ps      ``make flat-timing``
+Setup at SS, top with lane views         +28.7 ps              ``top-signoff-10``
+Hold at FF, top with lane views          +0.5 ps               ``top-signoff-10``
+Setup at SS, lane                        +15.5 ps              ``lane-signoff-10``
+Hold at FF, lane                         +4.6 ps               ``lane-signoff-10``
+Setup at SS, flat over both levels       +28.9 ps              ``make flat-timing``
+Hold at FF, flat over both levels        +0.9 ps               ``make flat-timing``
+Lane budgets, every pin of eight lanes   0 missed, 5.5 ps      ``make flat-timing``
                                          least margin
-Throughput, bench ``workload``           3.932 G op/s          ``top-signoff-9``
-Packet to operands, bench ``latency``    5 cycles              ``top-signoff-9``
+Throughput, bench ``workload``           3.932 G op/s          ``top-signoff-10``
+Packet to operands, bench ``latency``    5 cycles              ``top-signoff-10``
 ======================================== ===================== ====================
 
 What was not checked
@@ -560,10 +556,10 @@ What was not checked
   to their pins only.
 * Sign-off's DRC runs on a sample of windows, 195 of the top's 972 and 36 of
   the lane's 98. The kit has no antenna rules. The flow's whole DRC deck ran
-  on the lane of this release and on the merged top of release 1.0, but only
-  on 11 of 152 windows of this release's merged top; every marker it found
-  lies in a rule that stock blocks break (*Top DRC: the flow's whole deck on
-  the merged GDS*).
+  on the lane of release 1.1 and on the merged top of release 1.0, on only
+  11 of 152 windows of release 1.1's merged top, and not on this release;
+  every marker it found lies in a rule that stock blocks break (*Top DRC: the
+  flow's whole deck on the merged GDS*).
 * Only static drop was checked. Dynamic drop and current density were not.
 * The register-file macros have a typical Liberty view only, so their
   timing takes a 10% derate and is an estimate. They have no layout.
@@ -573,7 +569,7 @@ What was not checked
   and clock frequencies other than 983.04 and 100 MHz are not covered.
 * No ECO was tried on the spare cells. Their ties, open outputs, clocks and
   reach are checked, and the equivalence proof of each level carries them.
-* Four mutants survive (28 of 30 and 18 of 20 caught in ``top-signoff-9``),
+* Four mutants survive (28 of 30 and 18 of 20 caught in ``top-signoff-10``),
   none of which changes an output under the inputs and clocks that the
   interface allows (*Jinzhou-ISU verification*, section Mutants and
   coverage).
@@ -586,13 +582,12 @@ carry is empty. ``make handoff`` was run after that ``make signoff`` in the
 same clean checkout and built and checked every view, the spare cells'
 positions included, from its layouts.
 
-One project check fails. Four buffer inputs on the top's clock trunk reach
-up to 66.2 ps of slew at SS with sign-off's extraction, over the 60 ps that
-the constraints set on every clock pin (section Clocks). The registers' clock
-pins meet the limit at every corner. A tree built with a tighter slew aim, or
-with stronger trunk buffers, should clear it.
+Every project check passes. The clock slew that release 1.1 left open is
+mended (section Clocks). Hold is met at both levels and flat with little to
+spare, 0.5 ps at the top's worst end at FF, because each repair now pads an
+end only to its margin; a change to the layout must be signed off again.
 
 The lanes' budgets are kept by the top at every pin in every mode and corner
 (*Jinzhou-ISU plan*, section Lane port budgets). The write-back data keep the
-least margin, 6.2 ps at FF, so a change to the east strip or to the top's
+least margin, 5.5 ps at FF, so a change to the east strip or to the top's
 hold repair must be judged with ``make flat-timing``, which checks them.

@@ -600,8 +600,9 @@ put in most of release 1.1's 27,626 hold buffers (*Hold recovery for release
 1.2*). Each level ends with an ECO round on its routed, filled layout that
 repairs hold on the layout tool's extraction, read back from a SPEF file, to
 5 ps. Sign-off's extraction read hold at most 4.0 ps lower than that at the
-ends near the margin (``scripts/hold_spread.py``), so 5 ps covers it, and
-the constraints' 8 ps of hold uncertainty come on top. The repairs before
+ends near the margin in the tuning runs (``scripts/hold_spread.py``), so 5 ps
+covers it, and the constraints' 8 ps of hold uncertainty come on top. In
+release 1.2 one end of the top read 4.6 ps lower and met hold by 0.5 ps. The repairs before
 routing aim at the same 5 ps as the estimate of each stage would see it: the
 lane's estimates are about even with sign-off, so its earlier stages repair
 to 5 ps; the top's read hold lower than sign-off at the ends near the margin,

@@ -14,6 +14,11 @@ Release          Commit    What changed                                         
 1.1              fa22c70   the lanes' budgets kept by the top and checked at     *Release 1.1*
                            every pin, one clock reference for the port budgets,
                            spare cells in both levels
+1.2              4d3cc13   hold buffers of the whole design cut from 27,626 to   *Release 1.2*
+                           11,235 (repair pads only ends that miss, hold ECO on
+                           both levels, margins from sign-off's spread, macros'
+                           clock buffer, top's scan chains by clock gate); the
+                           top's clock slew mended
 ================ ========= ===================================================== ==============================
 
 An earlier release is built again from its own commit with the same
@@ -43,27 +48,30 @@ Documents                 interface, plan, design review, verification and
 Results
 -------
 
-================================== ================== ===================== =====================
-Figure                             Target             Release 1.0           Release 1.1
-================================== ================== ===================== =====================
-Sign-off, lane and top             SIGNOFF PASS       PASS, PASS            PASS, PASS
-Release runs, lane and top         SIGNOFF PASS       PASS, PASS            PASS, PASS
-Setup at SS, flat over both levels 0 ps               +11.2 ps              +4.6 ps
-Hold at FF, flat                   0 ps               +8.7 ps               +6.6 ps
-Port registers off the mean clock  at most 50.9 ps    21.5 ps               16.3 ps
-Lanes' budgets at every lane pin   kept               not checked           kept (6.2 ps least)
-Clock slew, every clock pin, SS    60 ps (own check)  54.4 ps (layout        66.2 ps, 4 pins over
+================================== ================== ===================== ===================== =====================
+Figure                             Target             Release 1.0           Release 1.1           Release 1.2
+================================== ================== ===================== ===================== =====================
+Sign-off, lane and top             SIGNOFF PASS       PASS, PASS            PASS, PASS            PASS, PASS
+Release runs, lane and top         SIGNOFF PASS       PASS, PASS            PASS, PASS            PASS, PASS
+Setup at SS, flat over both levels 0 ps               +11.2 ps              +4.6 ps               +28.9 ps
+Hold at FF, flat                   0 ps               +8.7 ps               +6.6 ps               +0.9 ps
+Port registers off the mean clock  at most 50.9 ps    21.5 ps               16.3 ps               24.1 ps
+Lanes' budgets at every lane pin   kept               not checked           kept (6.2 ps least)   kept (5.5 ps least)
+Clock slew, every clock pin, SS    60 ps (own check)  54.4 ps (layout        66.2 ps, 4 pins over  50.8 ps
                                                       tool's extraction)
-Throughput                         3.9 G op/s         3.932 G op/s          3.932 G op/s
-Packet to operands                 7 cycles           5 cycles              5 cycles
-Static drop, both levels           3% per rail        2.44% VDD, 2.37% VSS  2.44% VDD, 2.38% VSS
-Memory BIST                        15,000 cycles      1,286 cycles          1,286 cycles
-Scan                               400 flops a chain  142 chains of 123 to  142 chains of 123 to
-                                                      128 flops             128 flops
-Die                                96,140 um2, 3:1    179.01 x 537.03 um    179.01 x 537.03 um
-Power, bench workload at TT                           531 mW                532 mW
-Cells, placed                      about 167,000      186,931               192,848 (3,700 spare)
-================================== ================== ===================== =====================
+Throughput                         3.9 G op/s         3.932 G op/s          3.932 G op/s          3.932 G op/s
+Packet to operands                 7 cycles           5 cycles              5 cycles              5 cycles
+Static drop, both levels           3% per rail        2.44% VDD, 2.37% VSS  2.44% VDD, 2.38% VSS  2.43% VDD, 2.37% VSS
+Memory BIST                        15,000 cycles      1,286 cycles          1,286 cycles          1,286 cycles
+Scan                               400 flops a chain  142 chains of 123 to  142 chains of 123 to  142 chains of 123 to
+                                                      128 flops             128 flops             128 flops
+Die                                96,140 um2, 3:1    179.01 x 537.03 um    179.01 x 537.03 um    179.01 x 537.03 um
+Power, bench workload at TT                           531 mW                532 mW                528 mW
+Mean register clock arrival, top,                     445.5 ps (sign-off)   425.5 ps              447.8 ps
+SS
+Hold buffers, whole design                            27,107 (1,794 a lane) 27,626 (1,821 a lane) 11,235 (928 a lane)
+Cells, placed                      about 167,000      186,931               192,848 (3,700 spare) 176,065 (3,700 spare)
+================================== ================== ===================== ===================== =====================
 
 The figures of each release come from its ``make signoff`` on a clean
 checkout and the release runs that followed it.
@@ -78,14 +86,20 @@ Known limits
 * The GDS was checked by the sign-off command's DRC on a sample of windows
   (195 of the top's 972, 36 of the lane's 98). The flow's whole deck ran on
   the merged top of release 1.0, on the lane of release 1.1 and on 11 of the
-  152 windows of release 1.1's merged top; every marker lies in a rule that
-  stock blocks break (*Top DRC: the flow's whole deck on the merged GDS*).
+  152 windows of release 1.1's merged top, and not on release 1.2; every
+  marker lies in a rule that stock blocks break (*Top DRC: the flow's whole
+  deck on the merged GDS*).
   The merge of the lanes' GDS draws the shapes of 78 shared cells twice, with
   the same geometry. LVS traces metal to the cells' pins and extracts no
   devices.
-* Release 1.1: four buffer inputs on the top's clock trunk reach up to
+* Release 1.1 only: four buffer inputs on the top's clock trunk reach up to
   66.2 ps of slew at SS against the 60 ps that the constraints set on every
-  clock pin. The registers' clock pins meet the limit.
+  clock pin. The registers' clock pins meet the limit. Release 1.2 mends it.
+* Release 1.2: each hold repair pads an end only to its margin, so hold is
+  met with little to spare (+0.5 ps at the top's worst end at FF, +0.9 ps
+  flat). The top's mean register clock arrival is 22.3 ps later at SS than
+  in release 1.1, and the clock power 3.0% higher in the lane and 0.6% at
+  the top.
 * The static drop assumes the bumps of the core above on a 35.8 um grid with
   one column over the lanes' centre line (*Jinzhou-ISU integration notes*,
   section Power). Dynamic drop and current density were not checked.

@@ -19,56 +19,61 @@ congestion map of its global route is in `runs/isu_lane_layout.png`.
 
 ## Status
 
-Release 1.1 is built from commit fa22c70: one `make signoff` on a clean
-checkout gave SIGNOFF PASS on `isu_lane` (run `lane-signoff-9`, 28 checks) and
-on `isu` (run `top-signoff-9`, 29 checks), and then the release runs with the
-sign-off command's release bars passed on both levels (29 and 30 checks,
-`runs/isu_release_1_1.rst`).
-Every project check that `make signoff` runs passed but one: the project's own
-clock-slew check, which since this release reads sign-off's extraction, finds
-four buffer inputs on the top's clock trunk at 60.9 to 66.2 ps at SS against
-its 60 ps limit (sign-off's own check, at the registers' clock pins at
-typical, reads 27.0 ps). That miss is open, and `make signoff` therefore
-ends in an error. `signoff/pending` is empty. The RTL is frozen at commit
-3250551. Release 1.0 (commit 45c80e3) is recorded in `runs/isu_release.rst`.
+Release 1.2 is built from commit 4d3cc13: one `make signoff` on a clean
+checkout gave SIGNOFF PASS on `isu_lane` (run `lane-signoff-10`, 28 checks)
+and on `isu` (run `top-signoff-10`, 29 checks), and every project check that
+it runs passed. `make handoff` then built and checked every view, and the
+release runs with the sign-off command's release bars passed on both levels
+(29 and 30 checks, `runs/isu_release_1_2.rst`). `signoff/pending` is empty. The RTL is frozen
+at commit 3250551. Release 1.1 (commit fa22c70) and release 1.0 (commit
+45c80e3) are recorded in `runs/isu_release_1_1.rst` and
+`runs/isu_release.rst`, and each builds again from its own commit.
 
-Release 1.1 adds three things to release 1.0. Flat timing checks every pin of
-all eight lanes against the lane's own budgets, and the top keeps them
-(`runs/isu_lane_budgets.rst`). Flat timing reads sign-off's extraction, so
-the port budgets' clock reference is one figure (`runs/isu_clock_reference.rst`).
-Both levels carry spare cells for metal-only ECOs (`views/`,
-`doc/integration.rst`).
+Release 1.2 recovers area and power from the hold repair. Every hold repair
+now pads only the ends that miss its margin, each level ends with a hold ECO
+on its extracted wires, the margins come from what sign-off read against
+each stage's own timing, the lane's macros get a strong clock buffer, and the
+top's scan chains keep the flops behind one clock gate together
+(`runs/isu_hold_recovery.rst`). The whole design's hold buffers fell from
+27,626 to 11,235, its placed cells from 192,848 to 176,065 and its cell area
+by 6.3%; leakage and workload power fell at both levels. The top's clock
+tree now has a buffer at least every 80 um, which brings the own clock-slew
+check, open in release 1.1, to 50.8 ps at SS against its 60 ps. The mean
+register clock arrival rose by 22.3 ps at SS, and the clock power by 3.0% in
+the lane and 0.6% at the top. Timing margins are thinner than in release
+1.1: hold at FF is +4.6 ps in the lane, +0.5 ps at the top and +0.9 ps flat.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, 5% OCV, lane | 1017.25 ps | +14.8 ps | lane sign-off |
-| Core clock, setup at SS, top with lane views | 1017.25 ps | +4.6 ps | top sign-off |
-| Core clock, flat over both levels, every mode | 1017.25 ps | +4.6 ps (func and bist at SS) | `make flat-timing` |
-| Hold at FF, lane, top, flat | >= 0 | +7.2, +6.5, +6.6 ps | the same runs |
-| Port registers against the mean clock, both levels | <= 50.9 ps | 16.3 ps at SS, 15.7 ps at FF | `make flat-timing` |
-| Lane budgets at every lane pin, every mode | kept | 0 of 8,472 pins missed; least margin 6.2 ps | `make flat-timing` |
+| Core clock, setup at SS, 5% OCV, lane | 1017.25 ps | +15.5 ps | lane sign-off |
+| Core clock, setup at SS, top with lane views | 1017.25 ps | +28.7 ps | top sign-off |
+| Core clock, flat over both levels, every mode | 1017.25 ps | +28.9 ps (func and bist at SS) | `make flat-timing` |
+| Hold at FF, lane, top, flat | >= 0 | +4.6, +0.5, +0.9 ps | the same runs |
+| Port registers against the mean clock, both levels | <= 50.9 ps | 24.1 ps at SS, 18.5 ps at FF | `make flat-timing` |
+| Lane budgets at every lane pin, every mode | kept | 0 of 8,472 pins missed; least margin 5.5 ps | `make flat-timing` |
 | Throughput | >= 3.9 G op/s | 3.932 G op/s | bench `workload` |
 | Packet to operands | <= 7 cycles | 5 | bench `latency` |
 | Write-back to dependent operand | <= 3 cycles | 2 | bench `latency` |
 | Merge decision | 1 cycle | 1 (queue heads to bundle register) | RTL, `doc/plan.rst` |
-| Macro functional paths, setup | >= 50 ps | +223.2 ps in, +241.9 ps out | `make lane-checks` |
+| Macro functional paths, setup | >= 50 ps | +198.0 ps in, +281.6 ps out | `make lane-checks` |
 | Memory BIST, all 64 macros | <= 15,000 cycles | 1,286, also on both final netlists | bench `bist`, `make bist-gate` |
 | Scan chains | <= 400 flops, within 10% | 142 chains of 123 to 128 (3.9%) | `make top-checks`, `make scan-shift` |
-| SLVT share | <= 35% | lane 0.6%, top 22.6% | `make lane-checks`, `make top-checks` |
-| Lane utilisation | 52% +/- 2 | 52.0% routed (49.6% placed) | `make lane-checks` |
+| SLVT share | <= 35% | lane 0.8%, top 22.4% | `make lane-checks`, `make top-checks` |
+| Lane utilisation | 52% +/- 2 | 50.9% routed (49.6% placed) | `make lane-checks` |
 | Outline, top | <= 96,140 um2, height 2.98 to 3.02 x width | 179.01 x 537.03 um (96,134 um2, 3.00) | top sign-off |
 | Outline, lane | <= 8,610 um2 | 134.676 x 62.640 um (8,436 um2) | lane sign-off |
 | Channels between partitions | <= 12 um | 3.02 and 11.86 um | `make top-checks` |
 | Static IR drop, lane share | <= 0.7% | 0.47% VDD, 0.45% VSS | lane sign-off |
-| Static IR drop, top share | <= 2.3% | 1.97% VDD, 1.93% VSS | top sign-off |
-| Static IR drop, both levels | <= 3% | 2.44% VDD, 2.38% VSS | `make top-checks` |
-| Clock slew, registers' clock pins at TT | <= 60 ps | 27.0 ps | top sign-off |
-| Clock slew, every clock pin at SS and FF (own check) | <= 60 ps | 66.2 ps at SS, 4 pins over: open | `make top-checks` |
+| Static IR drop, top share | <= 2.3% | 1.97% VDD, 1.92% VSS | top sign-off |
+| Static IR drop, both levels | <= 3% | 2.43% VDD, 2.37% VSS | `make top-checks` |
+| Clock slew, registers' clock pins at TT | <= 60 ps | 29.6 ps | top sign-off |
+| Clock slew, every clock pin at SS and FF (own check) | <= 60 ps | 50.8 ps at SS, 42.2 ps at FF | `make top-checks` |
 | DRC, both levels | no class beyond a stock block's | pass | both sign-offs |
-| Cells, lane | 38,000 | estimate about 12,000; synthesised 11,961; placed 17,338, of them 336 spare cells | lane sign-off |
-| Cells, top alone | 30,000 | estimate about 19,600 and port buffers; synthesised 20,166; placed 54,144, of them 1,012 spare cells | top sign-off |
-| Cells, whole design (eight lanes and the top) | about 167,000 | placed 192,848, of them 3,700 spare cells (115,694 logic cells) | both sign-offs |
-| Spare cells, share of logic cells | 1% to 2% | lane 1.48%, top 1.45% | `make lane-checks`, `make top-checks` |
+| Cells, lane | 38,000 | estimate about 12,000; synthesised 11,961; placed 16,450, of them 336 spare cells | lane sign-off |
+| Cells, top alone | 30,000 | estimate about 19,600 and port buffers; synthesised 20,089; placed 44,465, of them 1,012 spare cells | top sign-off |
+| Cells, whole design (eight lanes and the top) | about 167,000 | placed 176,065, of them 3,700 spare cells (115,617 logic cells) | both sign-offs |
+| Hold buffers, whole design (release 1.2 target) | <= 13,813, half of release 1.1's 27,626 | 11,235: 928 a lane, 3,811 at the top | final DEFs of both sign-offs |
+| Spare cells, share of logic cells | 1% to 2% | lane 1.56%, top 1.77% | `make lane-checks`, `make top-checks` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | top sign-off |
 | Coverage, lines and branches | 90% | 100%, 100% | both sign-offs |
 
@@ -77,22 +82,27 @@ sign-off run, spare cells and their ties included. Logic cells are sign-off's
 `logic_cells`, eight lanes and the top. The history of each figure, with the
 run that changed it, is in `runs/runs.csv` and the records beside it.
 
-Open items: none in `signoff/pending`. The own clock-slew check fails as
-above. Weaknesses that the sign-off does not judge stay listed: the flow's
-whole DRC deck ran on the merged top of release 1.0 and on the lane of
-release 1.1, but finished only 11 of 152 windows of release 1.1's merged top
+Open items: none in `signoff/pending`, and every project check that `make
+signoff` runs passes. Not reached in this release: a shorter insertion delay
+at the clock pin (the top's mean register arrival rose from 425.5 to 447.8 ps
+at SS) and lower clock power (+3.0% in the lane, +0.6% at the top). The hold
+margins are thin by design, since each repair now pads to its margin only:
+the top's worst hold end at FF reads +0.5 ps at sign-off where the top's ECO
+read 5.1 ps, 4.6 ps less, more than the 4.0 ps that the margin was argued
+from (`runs/isu_release_1_2.rst`). Weaknesses that the sign-off does not
+judge stay listed: the flow's whole DRC deck ran on the merged top of
+release 1.0 and on the lane of release 1.1, but finished only 11 of 152
+windows of release 1.1's merged top and was not run on release 1.2
 (`runs/isu_drc_deck.rst`); every marker it found lies in rules that stock
 blocks break, and two causes of the project's own (the top grid's M5 width
 and shapes drawn twice by the GDS merge) have a proposed fix that is not
-made; sign-off's DRC checks a sample of windows;
-dynamic drop and current density are not checked; four mutants survive that
-no test at the specified clocks can show (`doc/verification.rst`). The
-spare cells moved the trees of both levels, and the top's tree varied by up
-to 44 ps in mean arrival between near-identical layouts, so the clock
-figures of the integration notes hold for this build only. The hold buffers
-and clock trees of release 1.1 are measured by the group they pad in
-`runs/isu_hold_measure.rst`, the start of the next release's area and power
-recovery.
+made; sign-off's DRC checks a sample of windows; dynamic drop and current
+density are not checked; four mutants survive that no test at the specified
+clocks can show (`doc/verification.rst`). The top's tree varied by up to
+44 ps in mean arrival between near-identical layouts, and its hold buffers
+from 4,469 to 6,460 between two runs that differed only in the lanes' views
+(`runs/isu_hold_recovery.rst`), so the clock figures of the integration notes
+and the buffer counts hold for this build only.
 
 ## Documents
 
@@ -118,15 +128,15 @@ It runs the reference model's cases, the four-state reset check, the bench
 with coverage and mutants (sign-off's `lock`, `design`, `bench`, `coverage`
 and `mutants` checks), the lane from synthesis through global placement with
 its floorplan and scan check and an equivalence proof against the RTL, and
-sign-off's early run on both levels. It took 12 minutes in a fresh clone of
-release 1.1 on this 15-core machine, with a sign-off run beside it.
+sign-off's early run on both levels. It took 11.5 minutes in a fresh clone of
+release 1.2's last code commit on this 15-core machine, with a sign-off run beside it.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on each and records their figures, then runs the project's
 own checks: flat timing with the port-register skew and the lanes' budgets,
 the floorplan, scan, spare-cell, IR sum, clock-slew and pin-order checks, scan shift, the four-state reset check
-and BIST on the final netlists. It runs outside CI and took 83 minutes on this
-machine for release 1.1. `make drc-deck` runs the flow's whole DRC deck on the
+and BIST on the final netlists. It runs outside CI and took 70 minutes on this
+machine for release 1.2. `make drc-deck` runs the flow's whole DRC deck on the
 merged top in windows, a diagnosis outside sign-off that takes about 13 CPU
 hours (`runs/isu_drc_deck.rst`).
 `make handoff` then builds the chip team's views into `build/handoff/`: GDS,
