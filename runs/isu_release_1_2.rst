@@ -11,7 +11,7 @@ steps, as release 1.1 was, each on the outputs of the one before::
   signoff run signoff/isu.toml --release -j 8 --out build/signoff/isu.release
 
 How the hold buffers came down, run by run, is in *Hold recovery for
-release 1.2*. Commits after 4d3cc13 change documents and records only.
+release 1.2*. Commits after 4d3cc13 change documents, records and the measurement script ``scripts/hold_paths.tcl``, which no make target runs.
 
 Verdicts
 --------
