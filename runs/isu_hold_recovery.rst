@@ -125,8 +125,8 @@ nothing about the final layout.
 Hold margins
 ------------
 
-The issue asks for repair margins argued from the spread of the routed
-results. ``scripts/hold_spread.tcl`` times every end of a layout at FF as a
+The repair margins are argued from the spread of the routed results.
+``scripts/hold_spread.tcl`` times every end of a layout at FF as a
 stage of the flow sees it, and ``scripts/hold_spread.py`` sets that against
 sign-off's hold slack for the same end (the worst over ``func``, ``bist``
 and ``shift``), over the ends that the stage reads near its margin.
@@ -176,7 +176,7 @@ Tried and left
 
 - Clocking the lane's write-back data registers (``u_writeback.data_q``)
   earlier was weighed and not run. They take the write-back data straight
-  from the pins and feed the first forwarding stage directly, so a lead that
+  from the pins and feed the first forwarding stage directly, so an earlier clock that
   saves their input buffers takes hold slack from the stage behind them, 256
   paths that meet hold with about one buffer's delay to spare.
 - A shallower top tree: the top's registers wait for the lanes, whose clock

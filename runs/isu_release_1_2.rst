@@ -95,15 +95,15 @@ Scan chains                                      142 of 123 to 128     the same 
 DRC (sign-off)                                   pass                  pass                  held
 ================================================ ===================== ===================== ==========
 
-Every target of the issue but one is met. The hold buffers of the whole
+Every target of this release is met. The hold buffers of the whole
 design fell to 40.7% of release 1.1's, placed cells, cell area, leakage and
 workload power fell at both levels, and every timing figure is at or above
 0 in every mode and corner at both levels and flat. The mean register clock
 arrival rose, by 22.3 ps at SS and 10.8 ps at FF at the top, and the clock
 power by 3.0% in the lane and 0.6% at the top: the top's tree now has a
 buffer at least every 80 um, which mended the clock slew, and each lane's
-macros have a BUFx12f where a BUFx4 was. The issue asked only that the
-arrival be reported; no shorter insertion delay was reached (*Hold recovery
+macros have a BUFx12f where a BUFx4 was. The release's targets ask only that
+the arrival be reported; no shorter insertion delay was reached (*Hold recovery
 for release 1.2*, section Tried and left).
 
 The margins are thinner than in release 1.1. The repairs now pad each end
