@@ -556,10 +556,10 @@ What was not checked
   to their pins only.
 * Sign-off's DRC runs on a sample of windows, 195 of the top's 972 and 36 of
   the lane's 98. The kit has no antenna rules. The flow's whole DRC deck ran
-  on the lane of release 1.1 and on the merged top of release 1.0, on only
-  11 of 152 windows of release 1.1's merged top, and not on this release;
-  every marker it found lies in a rule that stock blocks break (*Top DRC: the
-  flow's whole deck on the merged GDS*).
+  on the merged top of this release and of release 1.0 and on the lane of
+  release 1.1 (on this release's lane only inside the merged top); every
+  marker it found lies in a rule that stock blocks break, and ACTIVE.LUP.1
+  has none (*Top DRC: the flow's whole deck on the merged GDS*).
 * Only static drop was checked. Dynamic drop and current density were not.
 * The register-file macros have a typical Liberty view only, so their
   timing takes a 10% derate and is an estimate. They have no layout.

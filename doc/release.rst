@@ -85,10 +85,10 @@ Known limits
   10%.
 * The GDS was checked by the sign-off command's DRC on a sample of windows
   (195 of the top's 972, 36 of the lane's 98). The flow's whole deck ran on
-  the merged top of release 1.0, on the lane of release 1.1 and on 11 of the
-  152 windows of release 1.1's merged top, and not on release 1.2; every
-  marker lies in a rule that stock blocks break (*Top DRC: the flow's whole
-  deck on the merged GDS*).
+  the merged tops of release 1.0 and release 1.2, on the lane of release 1.1
+  and on 11 of the 152 windows of release 1.1's merged top; every marker
+  lies in a rule that stock blocks break (*Top DRC: the flow's whole deck on
+  the merged GDS*).
   The merge of the lanes' GDS draws the shapes of 78 shared cells twice, with
   the same geometry. LVS traces metal to the cells' pins and extracts no
   devices.

@@ -156,3 +156,9 @@ time.
 The top's registers now sit 14 or 15 buffer levels down its tree (12 to 14
 in release 1.1), since the tree's wires are bounded to 80 um.
 
+After the release runs, ``make drc-deck`` ran the flow's whole DRC deck on
+this release's merged top, all 152 parts in 62 minutes: 1,546,273 markers in
+the same 18 rules that stock blocks break as release 1.0's 1,551,766, none
+in ACTIVE.LUP.1 (*Top DRC: the flow's whole deck on the merged GDS*, section
+Release 1.2's merged top).
+

@@ -35,3 +35,4 @@ top-hold-4,isu,6_1_eco,0.7,0.0,5.0,,,,isu_hold_recovery.rst
 top-hold-5,isu,6_1_eco,,,,,,,isu_hold_recovery.rst
 lane-signoff-10,isu_lane,6_2_eco,15.5,0.0,4.6,0,0,2209,isu_release_1_2.rst
 top-signoff-10,isu,6_1_eco,28.7,0.0,0.5,0,0,5025,isu_release_1_2.rst
+top-drc-deck-2,isu,6_1_eco,,,,,0,,isu_drc_deck.rst

@@ -90,9 +90,9 @@ margins are thin by design, since each repair now pads to its margin only:
 the top's worst hold end at FF reads +0.5 ps at sign-off where the top's ECO
 read 5.1 ps, 4.6 ps less, more than the 4.0 ps that the margin was argued
 from (`runs/isu_release_1_2.rst`). Weaknesses that the sign-off does not
-judge stay listed: the flow's whole DRC deck ran on the merged top of
-release 1.0 and on the lane of release 1.1, but finished only 11 of 152
-windows of release 1.1's merged top and was not run on release 1.2
+judge stay listed: the flow's whole DRC deck ran on the merged tops of
+release 1.0 and release 1.2 (all 152 parts each) and on the lane of release
+1.1, but finished only 11 of 152 windows of release 1.1's merged top
 (`runs/isu_drc_deck.rst`); every marker it found lies in rules that stock
 blocks break, and two causes of the project's own (the top grid's M5 width
 and shapes drawn twice by the GDS merge) have a proposed fix that is not
