@@ -298,8 +298,17 @@ Bit    STATUS field   Meaning
 3      MBIST_MODE     ``mbist_mode`` is high
 4      MBIST_DONE     ``mbist_done``
 5      MBIST_PASS     ``mbist_pass``
-7:6    -              Read 0
+7:6    PKT_THREAD     The thread whose packet port dropped the packet that set ``PKT_ERR``
 =====  ============== ================================================================
+
+``PKT_THREAD`` tells software which thread to stop after ``PKT_ERR``. It is
+taken in the cycle in which an illegal packet sets ``PKT_ERR``: if several
+ports drop a packet in that cycle, it names the lowest-numbered thread. Later
+illegal packets leave it alone until ``PKT_ERR`` is cleared. A write of
+ERR_CLEAR clears it with ``PKT_ERR``, and a packet that is dropped in the
+same core cycle as the clear takes effect sets both again, with its own
+thread. ``PKT_THREAD`` reads 0 while ``PKT_ERR`` is 0, and a core reset
+clears it with ``PKT_ERR``.
 
 While ``CORE_RESET`` is 1, bits 7:1 of STATUS and every MBIST_FAIL register
 read 0. ``CORE_RESET`` follows the fall of ``rst_n`` at once: a read of
