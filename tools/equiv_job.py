@@ -45,6 +45,9 @@ def main():
         "threads: 4",
         "report_json: report.json",
     ]
+    # With several clocks the tool cannot judge glitches on them, and needs the rule off.
+    if len(args.clock) > 1:
+        lines.append("control_rule: off")
     if constants:
         lines.append("constants: {" + ", ".join(f"{k}: {v}" for k, v in constants.items()) + "}")
     (folder / "job.yaml").write_text("\n".join(lines) + "\n")

@@ -16,9 +16,9 @@ write_reference = $(SYNTH) ref --top $(1) $(foreach lib,$(SLOW_LIBS),--lib $(lib
 # place and route: script, log
 run_pnr = PNR_HOOKS=tools/pnr_hooks.tcl $(PNR) -exit -no_init -threads $(THREADS) $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
-# equivalence: folder that holds ref/, net/ and stages/, then the top, the clock and the
+# equivalence: folder that holds ref/, net/ and stages/, then the top, the clocks and the
 # netlist's constant inputs as name=value
-run_equivalence = python3 tools/equiv_job.py --folder $(1) --top $(2) --clock $(3) \
+run_equivalence = python3 tools/equiv_job.py --folder $(1) --top $(2) $(foreach clock,$(3),--clock $(clock)) \
   $(foreach pin,$(4),--constant $(pin)) --libs "$(SLOW_LIBS)" && \
   cd $(1) && $(EQUIV) --config job.yaml > equiv.log 2>&1; status=$$?; \
   tail -5 $(1)/equiv.log; exit $$status
