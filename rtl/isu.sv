@@ -96,6 +96,7 @@ module isu
   logic [THREADS-1:0] thread_en;
   logic tag_error;
   logic pkt_error;
+  logic [THREADS-1:0] packet_error;
   logic mbist_active;
   logic mbist_clear;
   logic mbist_write;
@@ -127,6 +128,7 @@ module isu
     .thread_en(thread_en),
     .tag_error(tag_error),
     .pkt_error(pkt_error),
+    .packet_error(packet_error),
     .mbist_active(mbist_active),
     .mbist_clear(mbist_clear),
     .mbist_write(mbist_write),
@@ -140,7 +142,6 @@ module isu
   logic [THREADS-1:0] pkt_valid;
   logic [THREADS-1:0][PKT_BITS-1:0] pkt_data;
   logic [THREADS-1:0] pkt_ready;
-  logic [THREADS-1:0] packet_error;
   logic [THREADS-1:0] grant;
   logic [THREADS-1:0] head_valid;
   logic [THREADS-1:0][SLOTS-1:0] head_op_valid;

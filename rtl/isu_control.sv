@@ -33,6 +33,7 @@ module isu_control
   output logic [3:0] thread_en,
   input  logic tag_error,
   input  logic pkt_error,
+  input  logic [THREADS-1:0] packet_error,
 
   // memory BIST broadcast to the lanes, and their fail bits
   output logic mbist_active,
@@ -44,7 +45,7 @@ module isu_control
   input  logic [63:0] mbist_fail
 );
 
-  localparam int STATUS_BITS = 6 + LANES * MACROS;
+  localparam int STATUS_BITS = 8 + LANES * MACROS;
 
   // resets
   logic ring_reset_n;
@@ -145,6 +146,33 @@ module isu_control
     end
   end
 
+  // thread of the dropped packet
+  // PKT_THREAD has no reset, so that spare flops can hold it: it is loaded
+  // whenever PKT_ERR is clear or being cleared, and it is read only through
+  // PKT_ERR, whose reset covers it.
+  logic [1:0] pkt_thread;
+  logic [1:0] first_dropped;
+
+  always_comb begin
+    if (packet_error[0]) begin
+      first_dropped = 2'd0;
+    end else if (packet_error[1]) begin
+      first_dropped = 2'd1;
+    end else if (packet_error[2]) begin
+      first_dropped = 2'd2;
+    end else if (packet_error[3]) begin
+      first_dropped = 2'd3;
+    end else begin
+      first_dropped = 2'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!pkt_err || error_clear) begin
+      pkt_thread <= first_dropped;
+    end
+  end
+
   // mode
   // mbist_mode changes only while rst_n is low, so one register is enough.
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -166,7 +194,8 @@ module isu_control
     .send_clk(clk),
     .send_rst_n(core_rst_n),
     .send_valid(1'b1),
-    .send_data({mbist_fail, mbist_pass, mbist_done, mbist_active, pkt_err, tag_err, configured}),
+    .send_data({pkt_thread & {2{pkt_err}}, mbist_fail, mbist_pass, mbist_done, mbist_active, pkt_err, tag_err,
+                configured}),
     // verilator lint_off PINCONNECTEMPTY
     .send_ready(),
     // verilator lint_on PINCONNECTEMPTY

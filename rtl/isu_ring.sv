@@ -24,14 +24,15 @@ module isu_ring
   output logic [4:0] config_data,
   input  logic config_ready,
 
-  // status from the core, {mbist_fail, pass, done, mode, pkt_err, tag_err, configured}
+  // status from the core, {pkt_thread, mbist_fail, pass, done, mode, pkt_err, tag_err, configured}
   input  logic core_out_of_reset,
   input  logic status_valid,
-  input  logic [6+LANES*MACROS-1:0] status_data
+  input  logic [8+LANES*MACROS-1:0] status_data
 );
 
-  // Bits 5:1 of the status word line up with those of STATUS.
-  localparam int STATUS_BITS = 6 + LANES * MACROS;
+  // Bits 5:1 of the status word line up with those of STATUS, and its top two
+  // bits are PKT_THREAD.
+  localparam int STATUS_BITS = 8 + LANES * MACROS;
   localparam int STATUS_FAIL = 6;
 
   logic [7:0] message_head;
@@ -74,7 +75,7 @@ module isu_ring
   logic [7:0] fail_value;
   logic [7:0] read_value;
 
-  assign status_value = core_reset ? 8'h01 : {2'b00, mirror[5:1], 1'b0};
+  assign status_value = core_reset ? 8'h01 : {mirror[STATUS_BITS-1 -: 2], mirror[5:1], 1'b0};
   assign fail_value = core_reset ? 8'h00 : mirror[STATUS_FAIL + 8 * message_address[2:0] +: 8];
 
   always_comb begin
