@@ -2,6 +2,7 @@
 """Holds a routed level's spare cells to their mix, ties, open outputs, clock, share and reach."""
 import argparse
 import collections
+import csv
 import fnmatch
 import json
 import re
@@ -63,6 +64,7 @@ def main():
     parser.add_argument("--outline", help="JSON of the level's regions")
     parser.add_argument("--region", action="append", default=[], help="region of the outline that must be covered")
     parser.add_argument("--step", type=float, default=0.5, help="sampling pitch along the rows, um")
+    parser.add_argument("--used", help="change list of a metal-only ECO: the spares it uses, and their clocks")
     args = parser.parse_args()
 
     layout = read_def(args.def_path)
@@ -144,9 +146,34 @@ def main():
     ties = {name: part for name, part in spares.items() if part["master"] == args.tie_cell}
     flops = {name for name, part in gates.items() if part["master"] in flop_masters}
 
+    # Spares that an ECO uses carry logic: their inputs leave the ties and their outputs
+    # drive, and a flop may move to the tree of another clock.
+    used = {}
+    if args.used:
+        with open(args.used, encoding="utf-8") as handle:
+            rows = [line for line in handle if not line.startswith("#")]
+        for row in csv.DictReader(rows):
+            if row["instance"].startswith(args.prefix):
+                if row["instance"] not in gates:
+                    fault(f"used: {row['instance']} of {args.used} is no spare gate of the layout")
+                used[row["instance"]] = row["clock"] or args.clock
+        print(f"spares: {len(used)} used by the change list {args.used}")
+    for name, clock in sorted(used.items()):
+        if name not in gates:
+            continue
+        connected = [pin for pin, direction in master_pins[gates[name]["master"]]
+                     if direction == "INPUT" and pin != "CLK"
+                     and driver.get(pins_of[name].get(pin), ("",))[0] not in ties]
+        if not connected:
+            fault(f"used: {name} is listed as used, but every input is still on a spare tie")
+        if gates[name]["master"] in flop_masters and clock_port(name) != clock:
+            fault(f"clock: {name}/CLK is clocked from {clock_port(name) or 'no port'}, not the tree of {clock}")
+
     # inputs on the cluster's own ties, clocks on the tree, outputs open
     untied = 0
     for name, part in sorted(gates.items()):
+        if name in used:
+            continue
         for pin, direction in master_pins[part["master"]]:
             net = pins_of[name].get(pin)
             if direction == "INPUT" and pin == "CLK":
@@ -173,7 +200,7 @@ def main():
         loads_by_tie[name] = len(loads)
         if len(loads) > args.tie_fanout:
             fault(f"ties: {name} feeds {len(loads)} inputs, over {args.tie_fanout}")
-        foreign = [instance for instance, _ in loads if not instance.startswith(args.prefix)]
+        foreign = [instance for instance, _ in loads if not instance.startswith(args.prefix) or instance in used]
         if foreign:
             fault(f"ties: {name} also feeds {foreign[0]}, which is no spare")
 

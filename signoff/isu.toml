@@ -11,9 +11,16 @@ top = "build/isu"
 final = "final"
 
 [files]
-synth = "$top/synth/isu.v"
+synth = "$top/synth_eco/isu.v"
 def = "$top/$final.def"
 gds = "$top/final.gds"
+
+# Release 1.3 is a metal-only ECO on release 1.2's routed top: the spare cells carry
+# the change, and below the first metal nothing moves.
+[frozen]
+start = "$top/6_1_eco.def"
+keep = ["ports", "placement", "base_layers", "pins", "pin_order", "outline"]
+reason = "the ECO reuses every mask below the first metal of release 1.2, so no cell is added, removed, moved or swapped"
 
 [[mode]]
 name = "func"
@@ -72,6 +79,11 @@ reason = "request and acknowledge of the four-phase handshakes that carry the co
 scheme = "qualified"
 from = ["u_control.u_config.holding*", "u_control.u_status.holding*"]
 reason = "holding registers, loaded only while their handshake is idle and read in the cycle after the synchronised request rises"
+
+[[crossing]]
+scheme = "qualified"
+from = ["spare_w32_sdfh_0", "spare_w33_sdfh_0"]
+reason = "the spare flops that hold bits 71:70 of the status holding register (PKT_THREAD), loaded and read as the rest of it"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -5,6 +5,10 @@ TOP_DESIGN := designs/isu.json
 TOP_SDC := sdc/isu.sdc
 # The lane is a hardened block at the top, so its own module is left out of the top's synthesis.
 TOP_RTL := $(filter-out rtl/isu_lane.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))'))
+# Release 1.3 is a metal-only ECO on release 1.2's routed top, so the layout is built
+# from release 1.2's RTL, whose changed files stand in rtl/release_1_2, and the ECO
+# stages bring it to the RTL above.
+TOP_BASE_RTL := $(foreach file,$(TOP_RTL),$(or $(wildcard rtl/release_1_2/$(notdir $(file))),$(file)))
 
 # Lane views
 # The top works from its own copy of the lane's routed views, taken by
@@ -152,14 +156,22 @@ top-lane-views:
 	done
 
 # synthesis, with the lane's timing view standing for its RTL
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_DESIGN) $(TOP_LANE_LIB)
+$(TOP_NETLIST): $(TOP_BASE_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_LANE_LIB)
 	rm -rf $(TOP_SYNTH) && mkdir -p $(TOP_SYNTH)
-	SYNTH_TOP=isu SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$(TOP_SYNTH) SIGNOFF_MODE=func \
+	SYNTH_TOP=isu SYNTH_RTL="$(TOP_BASE_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$(TOP_SYNTH) SIGNOFF_MODE=func \
 	  SLOW_LIBS="$(SLOW_LIBS) $(TOP_LANE_LIB)" \
 	  $(run_synthesis) > $(TOP_BUILD)/logs/1_synth.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/1_synth.log; exit 1; }
 	python3 scripts/netlist_stats.py --netlist $@ --lef $(CELL_LEFS) $(MACRO_LEF) $(TOP_LANE_LEF) \
 	  --json $(TOP_SYNTH)/stats.json > $(TOP_SYNTH)/stats.txt
 	cat $(TOP_SYNTH)/stats.txt
+
+# Synthesis of the RTL itself, which the ECO'd layout is proved against
+TOP_SYNTH_ECO := $(TOP_BUILD)/synth_eco
+$(TOP_SYNTH_ECO)/isu.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_DESIGN) $(TOP_LANE_LIB)
+	rm -rf $(TOP_SYNTH_ECO) && mkdir -p $(TOP_SYNTH_ECO)
+	SYNTH_TOP=isu SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$(TOP_SYNTH_ECO) SIGNOFF_MODE=func \
+	  SLOW_LIBS="$(SLOW_LIBS) $(TOP_LANE_LIB)" \
+	  $(run_synthesis) > $(TOP_BUILD)/logs/1_synth_eco.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/1_synth_eco.log; exit 1; }
 
 # outline and pins, derived from the lane's size and pins and the top's cells
 $(TOP_OUTLINE).tcl: flow/isu/floorplan.py $(TOP_LANE_LEF) $(TOP_NETLIST)
@@ -197,10 +209,42 @@ $(eval $(call top_stage,5_2_route,flow/isu/detail_route.tcl,$(TOP_BUILD)/5_1_glo
 $(eval $(call top_stage,5_3_fill,flow/isu/fill.tcl,$(TOP_BUILD)/5_2_route.odb,,v))
 
 # The ECO round repairs the last timing misses on the extracted wires of the
-# filled database and routes the nets it touched again. The final views come
-# from it.
-TOP_FINAL_STAGE ?= 6_1_eco
+# filled database and routes the nets it touched again. It ends release 1.2's
+# layout, the base of the metal-only ECO.
+TOP_BASE_STAGE := 6_1_eco
 $(eval $(call top_stage,6_1_eco,flow/isu/eco.tcl,$(TOP_BUILD)/5_3_fill.odb,,v))
+
+# Metal-only ECO
+# The change is written as gates of the spare mix in flow/isu/eco, mapped onto the
+# base's spare cells, and routed in metal and vias alone. Its settings stay out of
+# the stages' settings file, so that the base is built exactly as release 1.2 was.
+TOP_ECO := $(TOP_BUILD)/eco
+TOP_ECO_CHANGE := flow/isu/eco/pkt_thread.toml
+TOP_ECO_ENV = ISU_ECO_CONNECTIONS=$(TOP_ECO)/connections.tcl
+$(TOP_ECO)/connections.tcl: scripts/eco_spares.py $(TOP_ECO_CHANGE) $(TOP_BUILD)/$(TOP_BASE_STAGE).odb
+	mkdir -p $(TOP_ECO)
+	python3 scripts/eco_spares.py --change $(TOP_ECO_CHANGE) --netlist $(TOP_BUILD)/$(TOP_BASE_STAGE).v \
+	  --def $(TOP_BUILD)/$(TOP_BASE_STAGE).def --prefix $(SPARE_PREFIX) --netlist-out $(TOP_ECO)/netlist.v \
+	  --tcl-out $@.new --list-out $(TOP_ECO)/changes.csv
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
+
+define top_eco_stage
+$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).stamp ;
+$(TOP_BUILD)/$(1).stamp: $(2) $(3) $(4) flow/common/stage.tcl tools/pnr_hooks.tcl $(TOP_SDC) $(TOP_VARS)
+	$(TOP_ENV) $(TOP_ECO_ENV) STAGE_IN=$(patsubst %.odb,%,$(3)) STAGE_OUT=$(TOP_BUILD)/$(1) \
+	  $$(call run_pnr,$(2),$(TOP_BUILD)/logs/$(1).log)
+	$$(call check_pnr_log,$(TOP_BUILD)/logs/$(1).log)
+	for suffix in odb def $(5); do \
+	  cmp -s $(TOP_BUILD)/$(1).$$$$suffix.new $(TOP_BUILD)/$(1).$$$$suffix || \
+	    mv $(TOP_BUILD)/$(1).$$$$suffix.new $(TOP_BUILD)/$(1).$$$$suffix; \
+	  rm -f $(TOP_BUILD)/$(1).$$$$suffix.new; \
+	done
+	touch $$@
+endef
+
+$(eval $(call top_eco_stage,7_1_function,flow/isu/function_eco.tcl,$(TOP_BUILD)/$(TOP_BASE_STAGE).odb,$(TOP_ECO)/connections.tcl,v spef))
+TOP_FINAL_STAGE ?= 7_1_function
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/$(TOP_FINAL_STAGE).odb
 	cp $(TOP_BUILD)/$(TOP_FINAL_STAGE).def $@
@@ -232,8 +276,8 @@ top-early: $(TOP_BUILD)/3_3_resize.odb
 # estimated wires up to placement, the built tree after it, and wires extracted
 # once routed.
 TOP_MODES := func bist shift
-top_tree_built = $(if $(filter 4_% 5_% 6_%,$(1)),1,0)
-top_parasitics = $(if $(filter 5_2% 5_3% 6_%,$(1)),extracted,$(if $(filter 5_1%,$(1)),global_route,placement))
+top_tree_built = $(if $(filter 4_% 5_% 6_% 7_%,$(1)),1,0)
+top_parasitics = $(if $(filter 5_2% 5_3% 6_% 7_%,$(1)),extracted,$(if $(filter 5_1%,$(1)),global_route,placement))
 $(TOP_BUILD)/reports/%.timing: $(TOP_BUILD)/%.odb flow/isu/report_timing.tcl $(TOP_SDC)
 	rm -f $@
 	for mode in $(TOP_MODES); do \
@@ -249,6 +293,26 @@ top-timing: $(TOP_BUILD)/reports/$(TOP_FINAL_STAGE).timing
 # Bumps of the core above, as sign-off's feed points on this grid
 signoff/isu_bumps.toml: flow/isu/bumps.py $(TOP_BUILD)/2_3_pdn.odb
 	python3 flow/isu/bumps.py --def $(TOP_BUILD)/2_3_pdn.def --outline $(TOP_OUTLINE).json --toml $@
+
+# Equivalence of a routed netlist with the RTL, scan held off and the scan outputs left
+# out. The ECO'd top must pass, and release 1.2's routed top, which lacks the change,
+# must be found different.
+TOP_EQUIV := $(TOP_BUILD)/equiv
+TOP_EQUIV_CLOCKS := clk ring_clk
+top_equiv_inputs = rm -rf $(TOP_EQUIV)/$(1) && mkdir -p $(TOP_EQUIV)/$(1)/ref $(TOP_EQUIV)/$(1)/net && \
+  python3 scripts/equiv_netlist.py --netlist $(2) --port scan_out --output $(TOP_EQUIV)/$(1)/net/netlist.v && \
+  cp -r $(TOP_SYNTH_ECO)/stages $(TOP_EQUIV)/$(1)/stages && \
+  $(call write_reference,isu,$(TOP_EQUIV)/$(1)/ref/ref.v,scan_out,$(TOP_RTL)) > $(TOP_BUILD)/logs/equiv_ref_$(1).log 2>&1
+.PHONY: top-equiv top-equiv-base
+top-equiv top-equiv-base: SLOW_LIBS += $(realpath $(TOP_LANE_LIB))
+top-equiv: $(TOP_BUILD)/final.def $(TOP_SYNTH_ECO)/isu.v
+	$(call top_equiv_inputs,final,$(TOP_BUILD)/final.v)
+	$(call run_equivalence,$(realpath $(TOP_BUILD))/equiv/final,isu,$(TOP_EQUIV_CLOCKS),scan_en=0)
+top-equiv-base: $(TOP_BUILD)/$(TOP_BASE_STAGE).odb $(TOP_SYNTH_ECO)/isu.v
+	$(call top_equiv_inputs,base,$(TOP_BUILD)/$(TOP_BASE_STAGE).v)
+	( $(call run_equivalence,$(realpath $(TOP_BUILD))/equiv/base,isu,$(TOP_EQUIV_CLOCKS),scan_en=0) ); status=$$?; \
+	  if [ $$status -eq 1 ]; then echo "top-equiv-base: release 1.2's top differs from the RTL, as it must"; \
+	  else echo "top-equiv-base: expected a difference (exit 1), got exit $$status" >&2; exit 1; fi
 
 # Sign-off outputs that the top's own checks read
 TOP_SIGNOFF := $(BUILD_DIR)/signoff/isu
@@ -331,6 +395,7 @@ top-checks: $(TOP_BUILD)/final.def $(FLAT_MENDED)
 	  --spare-prefix $(SPARE_PREFIX) || status=1; \
 	$(SPARE_CHECK) --def $(TOP_CHECK_DEF) --lef $(CELL_LEFS) $(MACRO_LEF) $(TOP_LANE_LEF) \
 	  --chains $(TOP_BUILD)/3_2_scan.chains --no-flop '$(TOP_SPARE_NO_FLOP)' --outline $(TOP_OUTLINE).json \
+	  --used $(TOP_ECO)/changes.csv \
 	  --region west_column --region east_strip || status=1; \
 	python3 scripts/check_top.py ir --top-report $(TOP_SIGNOFF)/report.json --lane-report $(LANE_SIGNOFF)/report.json || status=1; \
 	for mode in $(TOP_MODES); do for corner in slow fast; do \
