@@ -1,6 +1,7 @@
 # GDS of a routed level: its DEF with the kit's cells as instances, run by klayout -zz -r
 import re
 import sys
+from collections import Counter
 
 import pya
 
@@ -11,6 +12,25 @@ import pya
 def fail(message):
     print(f"stream_gds: {message}")
     sys.exit(1)
+
+
+def cell_content(cell):
+    content = {}
+    for layer_index in cell.layout().layer_indexes():
+        shapes = Counter(
+            (str(shape.text) if shape.is_text() else str(shape.polygon), str(shape.properties()))
+            for shape in cell.shapes(layer_index).each()
+        )
+        if shapes:
+            info = cell.layout().get_info(layer_index)
+            content[f"layer {info.layer}/{info.datatype}"] = shapes
+    placements = Counter(
+        (instance.cell.name, str(instance.cplx_trans), str(instance.a), str(instance.b), instance.na, instance.nb)
+        for instance in cell.each_inst()
+    )
+    if placements:
+        content["instances"] = placements
+    return content
 
 
 technology = pya.Technology()
@@ -32,8 +52,41 @@ if top_cell is None:
 for cell in layout.each_cell():
     if cell.cell_index() != top_cell.cell_index() and not cell.name.startswith("VIA_"):
         cell.clear()
+
+# Merged files replace cells of the same name, since KLayout would otherwise add the lane's
+# copies of the kit cells and vias to the top's own and draw their shapes twice. A replaced
+# cell that is not an empty shell must hold exactly the shapes of its replacement.
+merge_options = pya.LoadLayoutOptions()
+merge_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+listing_options = pya.LoadLayoutOptions()
+listing_options.create_other_layers = False
+
+source = {cell.name: def_file for cell in layout.each_cell() if not cell.is_empty()}
+faults = 0
 for path in cells.split():
-    layout.read(path)
+    listing = pya.Layout()
+    listing.read(path, listing_options)
+    replaced = {}
+    for name in (cell.name for cell in listing.each_cell()):
+        cell = layout.cell(name)
+        if cell is not None and not cell.is_empty():
+            replaced[name] = cell_content(cell)
+
+    layout.read(path, merge_options)
+
+    for name, before in sorted(replaced.items()):
+        after = cell_content(layout.cell(name))
+        for key in sorted(set(before) | set(after)):
+            old, new = before.get(key, Counter()), after.get(key, Counter())
+            if old != new:
+                print(f"stream_gds: cell {name} differs on {key}: {sum(old.values())} in {source[name]}, "
+                      f"{sum(new.values())} in {path}, {sum((old - new).values())} and "
+                      f"{sum((new - old).values())} not in the other")
+                faults += 1
+    source.update((cell.name, path) for cell in listing.each_cell())
+    print(f"stream_gds: {path}: {len(replaced)} cells replaced")
+if faults:
+    fail(f"{faults} differences between replaced cells, nothing written")
 
 result = pya.Layout()
 result.dbu = layout.dbu
