@@ -244,7 +244,9 @@ $(TOP_BUILD)/$(1).stamp: $(2) $(3) $(4) flow/common/stage.tcl tools/pnr_hooks.tc
 endef
 
 $(eval $(call top_eco_stage,7_1_function,flow/isu/function_eco.tcl,$(TOP_BUILD)/$(TOP_BASE_STAGE).odb,$(TOP_ECO)/connections.tcl,v spef))
-TOP_FINAL_STAGE ?= 7_1_function
+# The rail stacks' M4 to M5 arrays and their M5 fill, narrowed to M5's maximum width
+$(eval $(call top_eco_stage,7_2_grid,flow/isu/grid_eco.tcl,$(TOP_BUILD)/7_1_function.odb,,v))
+TOP_FINAL_STAGE ?= 7_2_grid
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/$(TOP_FINAL_STAGE).odb
 	cp $(TOP_BUILD)/$(TOP_FINAL_STAGE).def $@
@@ -253,11 +255,18 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/$(TOP_FINAL_STAGE).odb
 # GDS: the top's own cells and wires, with the lanes' GDS merged in. The register-file
 # macro has no layout in the kit and stays an empty cell inside each lane.
 TOP_LANE_GDS := $(LANE_BUILD)/isu_lane.gds
+top_stream = klayout -zz -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) $(abspath $(TOP_LANE_LEF))" \
+  -rd def_file=$(1) -rd cells="$(CELL_GDS) $(TOP_LANE_GDS)" -rd top=isu \
+  -rd allow_empty=$(MACRO_NAME) -rd output=$(2).new -r flow/common/stream_gds.py \
+  > $(TOP_BUILD)/logs/$(notdir $(2)).log 2>&1 || { tail -20 $(TOP_BUILD)/logs/$(notdir $(2)).log; exit 1; }
 $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/common/stream_gds.py $(TOP_LANE_GDS)
-	klayout -zz -rd tech=$(KLAYOUT_TECH) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) $(abspath $(TOP_LANE_LEF))" \
-	  -rd def_file=$(TOP_BUILD)/final.def -rd cells="$(CELL_GDS) $(TOP_LANE_GDS)" -rd top=isu \
-	  -rd allow_empty=$(MACRO_NAME) -rd output=$@.new -r flow/common/stream_gds.py \
-	  > $(TOP_BUILD)/logs/gds.log 2>&1 || { tail -20 $(TOP_BUILD)/logs/gds.log; exit 1; }
+	$(call top_stream,$(TOP_BUILD)/final.def,$@)
+	mv $@.new $@
+
+# The base's GDS, streamed the same way, which the ECO'd top's layers below the first
+# metal must equal
+$(TOP_BUILD)/base.gds: $(TOP_BUILD)/$(TOP_BASE_STAGE).odb flow/common/stream_gds.py $(TOP_LANE_GDS)
+	$(call top_stream,$(TOP_BUILD)/$(TOP_BASE_STAGE).def,$@)
 	mv $@.new $@
 
 # targets
