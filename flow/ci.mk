@@ -13,12 +13,12 @@ bench:
 ci-function:
 	$(SIGNOFF) run signoff/isu.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-isu
 
-# The early run of the top needs only its netlist, synthesised against the
-# routed lane's own slow view.
+# The early run of the top needs only its netlist, synthesised from the RTL against
+# the routed lane's own slow view.
 ci-top-early:
 	$(MAKE) lane-views
-	$(MAKE) TOP_LANE_LIB=$(LANE_BUILD)/isu_lane_slow.lib TOP_LANE_LEF=$(LANE_BUILD)/isu_lane.lef $(TOP_NETLIST)
-	$(SIGNOFF) run signoff/isu.toml -j $(CI_CORES) --early $(TOP_NETLIST) --out $(BUILD_DIR)/signoff/ci-isu-early
+	$(MAKE) TOP_LANE_LIB=$(LANE_BUILD)/isu_lane_slow.lib TOP_LANE_LEF=$(LANE_BUILD)/isu_lane.lef $(TOP_SYNTH_ECO)/isu.v
+	$(SIGNOFF) run signoff/isu.toml -j $(CI_CORES) --early $(TOP_SYNTH_ECO)/isu.v --out $(BUILD_DIR)/signoff/ci-isu-early
 
 CI_STEPS := model-check four-state ci-function ci-lane lane-early ci-top-early
 
@@ -52,16 +52,19 @@ scan-shift:
 .PHONY: scan-shift
 
 # Every level from the sources to GDS, the sign-off command on each, and the
-# project's own checks. It runs outside CI and takes about two hours.
+# project's own checks. The top is built as release 1.2 and brought to the RTL by its
+# metal-only ECO stages; the checks of the base against release 1.2 and of the ECO'd
+# top against the base follow sign-off. It runs outside CI and takes about two hours.
 SIGNOFF_CORES ?= 8
 
 signoff:
 	status=0; \
 	$(MAKE) lane-route lane-views lane-gds lane-checks lane-pictures || status=1; \
 	$(SIGNOFF) run signoff/isu_lane.toml -j $(SIGNOFF_CORES) --record --out $(BUILD_DIR)/signoff/isu_lane || status=1; \
-	$(MAKE) top-lane-views top-route top-gds top-timing top-picture || exit 1; \
+	$(MAKE) top-lane-views top-route top-gds top-base-gds top-timing top-picture || exit 1; \
 	$(SIGNOFF) run signoff/isu.toml -j $(SIGNOFF_CORES) --record --out $(BUILD_DIR)/signoff/isu || status=1; \
-	for step in top-checks flat-timing scan-shift four-state bist-gate; do \
+	for step in top-base-check top-base-figures top-base-layers top-equiv top-equiv-base \
+	    top-checks flat-timing scan-shift four-state bist-gate; do \
 	  $(MAKE) $$step || status=1; \
 	done; exit $$status
 

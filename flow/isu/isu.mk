@@ -323,6 +323,34 @@ top-equiv-base: $(TOP_BUILD)/$(TOP_BASE_STAGE).odb $(TOP_SYNTH_ECO)/isu.v
 	  if [ $$status -eq 1 ]; then echo "top-equiv-base: release 1.2's top differs from the RTL, as it must"; \
 	  else echo "top-equiv-base: expected a difference (exit 1), got exit $$status" >&2; exit 1; fi
 
+# The base against release 1.2, and the ECO'd top against the base
+# The digest holds the base's placement, its layers below the first metal and the lane's
+# layers. It is written once from release 1.2's own build, with the build named, and
+# every later build of the base must give it again. The ECO'd top must then equal the
+# base on every layer below the first metal over the whole die.
+TOP_BASE_DIGEST := views/isu_base_layers.digest
+TOP_BASE_BUILD ?= release 1.2's top, make signoff on a clean checkout of commit 4d3cc13
+BASE_LAYERS := python3 scripts/base_layers.py
+.PHONY: top-base-gds top-base-digest top-base-check top-base-figures top-base-layers
+top-base-gds: $(TOP_BUILD)/base.gds
+top-base-digest: $(TOP_BUILD)/base.gds
+	$(BASE_LAYERS) digest --def $(TOP_BUILD)/$(TOP_BASE_STAGE).def --gds $(TOP_BUILD)/base.gds \
+	  --lane-gds $(TOP_LANE_GDS) --build "$(TOP_BASE_BUILD)" --output $(TOP_BASE_DIGEST)
+top-base-check: $(TOP_BUILD)/base.gds
+	$(BASE_LAYERS) check-digest --def $(TOP_BUILD)/$(TOP_BASE_STAGE).def --gds $(TOP_BUILD)/base.gds \
+	  --lane-gds $(TOP_LANE_GDS) --digest $(TOP_BASE_DIGEST)
+# The base's sign-off figures of layout, timing, power and drop, from a run of those
+# checks alone, against those of release 1.2's sign-off
+TOP_BASE_FIGURES := views/isu_base_figures.txt
+TOP_BASE_SIGNOFF := $(BUILD_DIR)/signoff/isu_base
+top-base-figures: $(TOP_BUILD)/$(TOP_BASE_STAGE).odb
+	$(SIGNOFF) run signoff/isu.toml -j $(SIGNOFF_CORES) --only placement,routing,parasitics,slack,power,ir \
+	  -D final=$(TOP_BASE_STAGE) --out $(TOP_BASE_SIGNOFF)
+	python3 scripts/base_figures.py check --report $(TOP_BASE_SIGNOFF)/report.json --figures $(TOP_BASE_FIGURES)
+top-base-layers: $(TOP_BUILD)/final.gds $(TOP_BUILD)/base.gds
+	$(BASE_LAYERS) compare --gds $(TOP_BUILD)/final.gds --base-gds $(TOP_BUILD)/base.gds \
+	  --lane-gds $(TOP_LANE_GDS) --base-lane-gds $(TOP_LANE_GDS) --threads $(THREADS)
+
 # Sign-off outputs that the top's own checks read
 TOP_SIGNOFF := $(BUILD_DIR)/signoff/isu
 LANE_SIGNOFF := $(BUILD_DIR)/signoff/isu_lane
