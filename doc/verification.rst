@@ -58,7 +58,10 @@ Every run makes the following checks in every cycle, besides its own.
 The RTL adds its own assertions: ``mbist_mode`` changes only in reset, the
 merger grants only ready heads and always the ready head at its one-hot
 pointer, and a queue pops only a valid head. Each run ends with a STATUS
-read against the sticky bits that the bench expects.
+read against the value that the bench expects, ``PKT_THREAD`` included. The
+bench takes ``PKT_THREAD`` from the first illegal packet that it sees dropped
+after a reset or a clear, the lowest thread where several ports drop one in
+that cycle, and expects 0 while ``PKT_ERR`` is 0.
 
 Runs
 ----
@@ -126,8 +129,9 @@ of *Design review*.
      -
    * - errors
      - Illegal packets among legal ones, write-back with a wrong tag, a
-       missing and an unasked result, two results in one bank, ERR_CLEAR
-     - Write-back, Register map
+       missing and an unasked result, two results in one bank, ERR_CLEAR,
+       then ``PKT_THREAD`` (see below)
+     - Write-back, Register map, Resets and start-up
      - S1
      -
    * - bist
@@ -163,7 +167,20 @@ the higher operation not valid, or its write moved to another bank. The near
 misses go first and must leave ``PKT_ERR`` clear. The illegal packets follow,
 each behind a legal one.
 
-All twelve runs take 4.2 s together in Verilator (limit 40 s).
+The ``errors`` run ends with the cases of ``PKT_THREAD``, each checked by a
+STATUS read. An illegal packet is dropped on each thread alone, and on
+threads 0 to 3, 1 to 3, 2 and 3, 1 and 3, and 1 and 2 in one cycle, each
+case followed by ERR_CLEAR. The bench checks that the packets of a case were
+dropped in one cycle. Thread 2 then drops a packet, and later thread 1 and
+then threads 0 and 3 together, which must leave ``PKT_THREAD`` at 2. After a
+clear thread 1 drops one, and ``PKT_THREAD`` reads 1. Thread 3 then drops a
+packet in every cycle from before an ERR_CLEAR write until after it has taken
+effect, so one is dropped in the cycle of the clear, and ``PKT_THREAD`` must
+read 1 before the write and 3 at the end. A STATUS read during the long core
+reset that follows must give 0x01 and one after it 0x00, and a packet dropped
+on thread 2 then sets ``PKT_THREAD`` to 2.
+
+All twelve runs take 4.3 s together in Verilator (limit 40 s).
 
 Four-state check
 ----------------

@@ -143,6 +143,7 @@ class Cycle:
     pointer: int
     slots: list = field(default_factory=list)
     writeback: list = field(default_factory=list)
+    status: int = 0x00
 
 
 class Isu:
@@ -156,8 +157,28 @@ class Isu:
         self.returns = deque([None] * SLOT_LATENCY)
         self.regfile = {}
         self.pkt_err = False
+        self.pkt_thread = 0
         self.tag_err = False
         self.cycle = 0
+
+    def core_reset(self):
+        """Empty the queues, the pipeline and the scoreboard, and clear the sticky errors."""
+        self.queues = [deque() for _ in range(THREADS)]
+        self.pointer = 0
+        self.history = deque([[set() for _ in range(THREADS)] for _ in range(FORWARD_FIRST + FWD_DEPTH)])
+        self.east = deque([None] * SLOT_LATENCY)
+        self.returns = deque([None] * SLOT_LATENCY)
+        self.pkt_err = False
+        self.pkt_thread = 0
+        self.tag_err = False
+
+    def status(self, in_reset=False, mbist_mode=False, mbist_done=False, mbist_pass=False):
+        """STATUS as a ring read returns it once it has followed the core."""
+        if in_reset:
+            return 0x01
+        thread = self.pkt_thread if self.pkt_err else 0
+        return (thread << 6 | mbist_pass << 5 | mbist_done << 4 | mbist_mode << 3 | self.pkt_err << 2
+                | self.tag_err << 1)
 
     def pending(self, thread, reg):
         return any(reg in self.history[age][thread] for age in range(PENDING_CYCLES))
@@ -246,8 +267,15 @@ class Isu:
                 banks_written.add(tag % BANKS)
                 self.regfile[(tag >> 6, tag & 63)] = data
 
-    def step(self, valid, data, writeback=None):
-        """One cycle: valid and data per thread as offered, writeback overrides the slots."""
+    def step(self, valid, data, writeback=None, clear=False):
+        """One cycle: valid and data per thread as offered, writeback overrides the slots.
+
+        clear is an ERR_CLEAR that takes effect in this cycle. Errors of the
+        same cycle set their bits again.
+        """
+        if clear:
+            self.pkt_err = False
+            self.tag_err = False
         ready = [bool(self.thread_en >> t & 1) and len(self.queues[t]) < QUEUE_DEPTH
                  for t in range(THREADS)]
         slots = self.east_edge(self.east.popleft())
@@ -265,22 +293,24 @@ class Isu:
                 ops = decode_packet(data[thread])
                 if is_legal(ops):
                     self.queues[thread].append(ops)
-                else:
+                elif not self.pkt_err:
                     self.pkt_err = True
+                    self.pkt_thread = thread
         expected = self.returns.popleft()
         self.returns.append(self.slot_returns(slots))
         arrived = writeback if writeback is not None else (expected or [(False, 0, 0)] * SLOTS)
         self.write_back(expected, arrived)
-        record = Cycle(self.cycle, ready, list(valid), taken, issued, pointer, slots, arrived)
+        record = Cycle(self.cycle, ready, list(valid), taken, issued, pointer, slots, arrived, self.status())
         self.cycle += 1
         return record
 
 
-def run(programs, cycles, thread_en=0xF, model=None):
+def run(programs, cycles, thread_en=0xF, model=None, clears=()):
     """Play one program per thread, a list of (gap, packet), and return the cycles.
 
     A thread offers its first packet from cycle gap and each later one from gap
-    cycles after the cycle in which the one before was taken.
+    cycles after the cycle in which the one before was taken. ERR_CLEAR takes
+    effect in the cycles listed in clears.
     """
     model = model or Isu(thread_en)
     position = [0] * THREADS
@@ -289,7 +319,7 @@ def run(programs, cycles, thread_en=0xF, model=None):
     for _ in range(cycles):
         valid = [position[t] < len(programs[t]) and wait[t] == 0 for t in range(THREADS)]
         data = [programs[t][position[t]][1] if valid[t] else 0 for t in range(THREADS)]
-        record = model.step(valid, data)
+        record = model.step(valid, data, clear=model.cycle in clears)
         trace.append(record)
         for t in range(THREADS):
             if record.taken[t]:

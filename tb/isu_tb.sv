@@ -405,6 +405,8 @@ module isu_tb;
   // expected sticky status
   bit tag_err_expected = 1'b0;
   bit pkt_err_expected = 1'b0;
+  logic [1:0] pkt_thread_expected = 2'd0;
+  longint drop_cycle [THREADS];
   bit mbist_done_expected = 1'b0;
   bit mbist_pass_expected = 1'b0;
 
@@ -650,7 +652,11 @@ module isu_tb;
       bit offer;
       if (pkt_valid[thread] && pkt_ready[thread]) begin
         if (!ops::is_legal(pkt_data[thread])) begin
+          if (!pkt_err_expected) begin
+            pkt_thread_expected = 2'(thread);
+          end
           pkt_err_expected = 1'b1;
+          drop_cycle[thread] = cycle;
         end else if (ops::slot_mask(pkt_data[thread]) != 0) begin
           outstanding[thread].push_back(pkt_data[thread]);
           outstanding_taken[thread].push_back(cycle);
@@ -807,6 +813,7 @@ module isu_tb;
           forget_registers();
           tag_err_expected = 1'b0;
           pkt_err_expected = 1'b0;
+          pkt_thread_expected = 2'd0;
           mbist_done_expected = 1'b0;
           mbist_pass_expected = 1'b0;
         end
@@ -1033,8 +1040,8 @@ module isu_tb;
   endtask
 
   function automatic logic [7:0] status_expected();
-    return {2'b00, mbist_pass_expected, mbist_done_expected, mbist_mode, pkt_err_expected, tag_err_expected,
-            !model_running && !mbist_mode};
+    return {pkt_err_expected ? pkt_thread_expected : 2'd0, mbist_pass_expected, mbist_done_expected, mbist_mode,
+            pkt_err_expected, tag_err_expected, !model_running && !mbist_mode};
   endfunction
 
   // status follows the core within ten ring cycles
@@ -1049,6 +1056,7 @@ module isu_tb;
     @(negedge clk);
     tag_err_expected = 1'b0;
     pkt_err_expected = 1'b0;
+    pkt_thread_expected = 2'd0;
     expect_status();
   endtask
 
@@ -1637,6 +1645,108 @@ module isu_tb;
     clear_errors();
   endtask
 
+  // three sources in bank 0, or two writes to bank 1
+  function automatic packet_t illegal_packet(int kind);
+    if (kind % 2 == 0) begin
+      return packet_of(read_op(0, 4, 8, 3'b111), '0, write_op(2, 0, 0, 0, 3'b000), '0);
+    end
+    return packet_of('0, write_op(5, 0, 0, 0, 3'b000), '0, write_op(9, 3, 0, 0, 3'b001));
+  endfunction
+
+  // one illegal packet on each thread of the mask, all offered in one cycle
+  task automatic drop_packets(input logic [THREADS-1:0] threads);
+    longint first_drop;
+    @(negedge clk);
+    hold = 1'b1;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      drop_cycle[thread] = -1;
+      if (threads[thread]) begin
+        add_packet(thread, 0, illegal_packet(thread));
+      end
+    end
+    start_programs();
+    wait_drained();
+    first_drop = -1;
+    for (int thread = 0; thread < THREADS; thread++) begin
+      if (!threads[thread]) begin
+        continue;
+      end
+      if (first_drop < 0) begin
+        first_drop = drop_cycle[thread];
+      end
+      if (drop_cycle[thread] < 0 || drop_cycle[thread] != first_drop) begin
+        fail($sformatf("the illegal packets of threads %b were not dropped in one cycle", threads));
+        break;
+      end
+    end
+  endtask
+
+  // thread of the dropped packet in STATUS
+  task automatic packet_thread_cases();
+    logic [7:0] value;
+    logic [5*THREADS-1:0] together;
+    together = {4'b1111, 4'b1110, 4'b1100, 4'b1010, 4'b0110};
+
+    for (int thread = 0; thread < THREADS; thread++) begin
+      drop_packets(4'(1) << thread);
+      expect_status();
+      clear_errors();
+    end
+    for (int index = 0; index < 5; index++) begin
+      drop_packets(together[THREADS*index +: THREADS]);
+      expect_status();
+      clear_errors();
+    end
+
+    drop_packets(4'b0100);
+    drop_packets(4'b0010);
+    drop_packets(4'b1001);
+    expect_status();
+    clear_errors();
+    drop_packets(4'b0010);
+    expect_status();
+
+    // Thread 3 drops a packet in every cycle across the ERR_CLEAR write, so
+    // one is dropped in the cycle where the clear takes effect.
+    @(negedge clk);
+    hold = 1'b1;
+    for (int index = 0; index < 800; index++) begin
+      add_packet(3, 0, illegal_packet(index));
+    end
+    start_programs();
+    wait_cycles_core(40);
+    expect_status();
+    write_register(ADDR_ERR_CLEAR, 8'h00, 8'h00);
+    repeat (12) @(posedge ring_clk);
+    @(negedge clk);
+    if (program_packets[3].size() == 0) begin
+      fail("thread 3 ran out of illegal packets before ERR_CLEAR took effect");
+    end
+    pkt_err_expected = 1'b0;
+    pkt_thread_expected = 2'd0;
+    wait_drained();
+    if (!pkt_err_expected || pkt_thread_expected != 2'd3) begin
+      fail("no illegal packet of thread 3 was taken after ERR_CLEAR");
+    end
+    expect_status();
+
+    // errors stand before a core reset, read 0x01 during it and 0 after it
+    fork
+      core_reset(600.0);
+      begin
+        repeat (3) @(posedge ring_clk);
+        ring_access(1'b0, ADDR_STATUS, 8'h00, value);
+        if (value !== 8'h01) begin
+          fail($sformatf("STATUS during a core reset with PKT_THREAD 3 reads %h", value));
+        end
+      end
+    join
+    wait_running();
+    expect_status();
+    drop_packets(4'b0100);
+    expect_status();
+  endtask
+
   task automatic run_errors();
     reset_all();
     init_registers();
@@ -1671,6 +1781,8 @@ module isu_tb;
               packet_of(read_op(1, 2, 5, 3'b111), '0, '0, '0));
     tag_fault(1, SLOT_MAC0, 8'h09, packet_of(write_op(4, 0, 0, 0, 3'b000), '0, write_op(1, 0, 0, 0, 3'b000), '0),
               packet_of('0, '0, read_op(1, 9, 0, 3'b011), read_op(4, 4, 0, 3'b001)));
+
+    packet_thread_cases();
   endtask
 
   // a ring access that must not need a retry

@@ -9,8 +9,11 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 import isu_cases  # noqa: E402
-from isu_model import (FWD_DEPTH, SLOTS, Isu, decode_packet, is_legal, issue_cycles, op,  # noqa: E402
-                       packet, run, slot_result, taken_cycles)
+from isu_model import (FWD_DEPTH, SLOTS, THREADS, Isu, decode_packet, is_legal, issue_cycles,  # noqa: E402
+                       op, packet, run, slot_result, taken_cycles)
+
+# three registers of bank 0
+ILLEGAL = packet(mac0=op(dest=1, a=0, b=4, c=8))
 
 
 def east_cycles(trace, thread):
@@ -130,6 +133,84 @@ class WriteBack(unittest.TestCase):
         self.assertEqual(model.regfile[(0, 1)], 111)
         self.assertNotIn((0, 5), model.regfile)
         self.assertNotIn((0, 2), model.regfile)
+
+
+def drop(model, threads, clear=False):
+    """One cycle with an illegal packet offered on each of the threads."""
+    valid = [thread in threads for thread in range(THREADS)]
+    return model.step(valid, [ILLEGAL if offered else 0 for offered in valid], clear=clear)
+
+
+def idle(model, clear=False):
+    return model.step([False] * THREADS, [0] * THREADS, clear=clear)
+
+
+class Status(unittest.TestCase):
+    def test_thread_of_each_port(self):
+        for thread in range(THREADS):
+            model = Isu()
+            idle(model)
+            self.assertEqual(model.status(), 0x00)
+            record = drop(model, [thread])
+            self.assertEqual(record.taken, [t == thread for t in range(THREADS)])
+            self.assertEqual(model.status(), thread << 6 | 0x04)
+
+    def test_lowest_thread_in_one_cycle(self):
+        for threads, first in (([0, 1, 2, 3], 0), ([1, 2, 3], 1), ([2, 3], 2), ([1, 3], 1), ([0, 3], 0)):
+            model = Isu()
+            drop(model, threads)
+            self.assertEqual(model.status(), first << 6 | 0x04, threads)
+
+    def test_later_errors_leave_thread(self):
+        model = Isu()
+        drop(model, [2])
+        drop(model, [1])
+        drop(model, [0, 3])
+        self.assertEqual(model.status(), 0x84)
+
+    def test_clear_then_new_thread(self):
+        model = Isu()
+        drop(model, [2])
+        idle(model, clear=True)
+        self.assertEqual(model.status(), 0x00)
+        idle(model)
+        drop(model, [1])
+        self.assertEqual(model.status(), 0x44)
+
+    def test_drop_with_clear_sets_again(self):
+        model = Isu()
+        drop(model, [2])
+        drop(model, [3], clear=True)
+        self.assertEqual(model.status(), 0xC4)
+        drop(model, [1], clear=True)
+        self.assertEqual(model.status(), 0x44)
+
+    def test_thread_reads_zero_without_packet_error(self):
+        model = Isu()
+        drop(model, [3])
+        idle(model, clear=True)
+        model.tag_err = True
+        self.assertEqual(model.status(), 0x02)
+        self.assertEqual(model.status(mbist_mode=True, mbist_done=True, mbist_pass=True), 0x3A)
+
+    def test_core_reset_clears_thread(self):
+        model = Isu()
+        drop(model, [3])
+        self.assertEqual(model.status(), 0xC4)
+        self.assertEqual(model.status(in_reset=True), 0x01)
+        model.core_reset()
+        self.assertEqual(model.status(), 0x00)
+        idle(model)
+        self.assertEqual(model.status(), 0x00)
+        drop(model, [1])
+        self.assertEqual(model.status(), 0x44)
+
+    def test_clears_in_a_run(self):
+        programs = [[], [(0, ILLEGAL), (6, ILLEGAL)], [(0, ILLEGAL)], []]
+        trace = run(programs, 12, clears=(3, 7))
+        self.assertEqual(taken_cycles(trace)[1], [0, 7])
+        self.assertEqual(taken_cycles(trace)[2], [0])
+        self.assertEqual([record.status for record in trace[:8]], [0x44] * 3 + [0x00] * 4 + [0x44])
 
 
 class TraceFiles(unittest.TestCase):
