@@ -1,5 +1,7 @@
 # Memory BIST on the final netlists of both levels together: the top's with its
-# eight lanes' routed netlist, a passing run and one with a stuck bit in lane 7
+# eight lanes' routed netlist, a passing run and one with a stuck bit in lane 7. The
+# bench's errors run follows, whose last cases read PKT_THREAD, which the top's
+# metal-only ECO carries on spare cells.
 
 BIST_GATE_BUILD = $(BUILD_DIR)/bist-gate
 BIST_TOP_NETLIST ?= $(BUILD_DIR)/isu/final.v
@@ -8,10 +10,11 @@ BIST_GATE_THREADS ?= 2
 
 # mbist_cycles of the RTL run
 BIST_RTL_CYCLES := 1286
+BIST_GATE_RUNS := +test=errors
 
 bist-gate:
 	python3 scripts/bist_gate.py --top-netlist $(BIST_TOP_NETLIST) --lane-netlist $(BIST_LANE_NETLIST) \
-	  --work $(BIST_GATE_BUILD) --cycles $(BIST_RTL_CYCLES) \
+	  --work $(BIST_GATE_BUILD) --cycles $(BIST_RTL_CYCLES) $(foreach run,$(BIST_GATE_RUNS),--run "$(run)") \
 	  -- $(call run_netlist_simulation,$(BIST_GATE_BUILD)/files.f,isu_tb,1,$(BIST_GATE_THREADS))
 
 .PHONY: bist-gate

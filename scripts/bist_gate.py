@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""BIST runs of the testbench on the final netlists of the top and its lanes."""
+"""BIST runs, and other runs of the testbench, on the final netlists of the top and its lanes."""
 import argparse
 import os
 import pathlib
@@ -208,6 +208,8 @@ def main():
     parser.add_argument("--cycles", type=int, required=True, help="mbist_cycles of the RTL run")
     parser.add_argument("--fault-seed", type=int, default=7, help="bench seed of the fault run; lane = seed mod 8")
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each run")
+    parser.add_argument("--run", action="append", default=[],
+                        help="plusargs of another bench run, judged on the bench's verdict alone")
     parser.add_argument("command", nargs=argparse.REMAINDER, help="-- simulator command that reads WORK/files.f")
     args = parser.parse_args()
     command = args.command[1:] if args.command[:1] == ["--"] else args.command
@@ -230,15 +232,19 @@ def main():
 
     # both runs, each judged on the bench's verdict and on what the monitor saw
     runs = [("pass", ["+test=bist"]), ("fault", ["+test=bist_fail", f"+seed={args.fault_seed}"])]
+    runs += [(re.sub(r"\W+", "_", plusargs).strip("_"), plusargs.split()) for plusargs in args.run]
     failed = 0
     for name, plusargs in runs:
         log = work / f"{name}.log"
         status, seconds, text = simulate(command, plusargs, log, args.timeout)
         if name == "pass":
             problems, summary = judge_pass_run(status, text, args.cycles)
-        else:
+        elif name == "fault":
             problems, summary = judge_fault_run(status, text)
-        verdict = "FAIL" if problems else ("PASS" if name == "pass" else "CAUGHT")
+        else:
+            problems = bench_problems(status, text)
+            summary = "bench verdict " + ("BENCH PASS" if "BENCH PASS" in text else "missing")
+        verdict = "FAIL" if problems else ("CAUGHT" if name == "fault" else "PASS")
         print(f"bist-gate {name} run ({' '.join(plusargs)}): {verdict}, {summary}, {seconds:.1f} s, log {log}")
         for problem in problems:
             print(f"bist-gate {name} run: {problem}")
