@@ -61,7 +61,7 @@ signoff:
 	status=0; \
 	$(MAKE) lane-route lane-views lane-gds lane-checks lane-pictures || status=1; \
 	$(SIGNOFF) run signoff/isu_lane.toml -j $(SIGNOFF_CORES) --record --out $(BUILD_DIR)/signoff/isu_lane || status=1; \
-	$(MAKE) top-lane-views top-route top-gds top-base-gds top-timing top-picture || exit 1; \
+	$(MAKE) top-lane-views top-route top-gds top-base-gds top-synth-eco top-timing top-picture || exit 1; \
 	$(SIGNOFF) run signoff/isu.toml -j $(SIGNOFF_CORES) --record --out $(BUILD_DIR)/signoff/isu || status=1; \
 	for step in top-base-check top-base-figures top-base-layers top-equiv top-equiv-base \
 	    top-checks flat-timing scan-shift four-state bist-gate; do \

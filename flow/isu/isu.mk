@@ -270,8 +270,9 @@ $(TOP_BUILD)/base.gds: $(TOP_BUILD)/$(TOP_BASE_STAGE).odb flow/common/stream_gds
 	mv $@.new $@
 
 # targets
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-gds top-early top-timing
+.PHONY: top-synth top-synth-eco top-floorplan top-place top-cts top-route top-gds top-early top-timing
 top-synth: $(TOP_NETLIST)
+top-synth-eco: $(TOP_SYNTH_ECO)/isu.v
 top-floorplan: $(TOP_BUILD)/2_3_pdn.odb
 top-place: $(TOP_BUILD)/3_3_resize.odb
 top-cts: $(TOP_BUILD)/4_2_repair.odb
