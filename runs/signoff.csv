@@ -7,16 +7,16 @@ isu,bench_mbist_cycles,1286
 isu,cell_area_um2,5025.42
 isu,core_area_um2,96133.7
 isu,die_area_um2,96133.7
-isu,excepted_endpoints,11584
+isu,excepted_endpoints,11606
 isu,exceptions,19
-isu,hold_slack_ns,0.000497
+isu,hold_slack_ns,0.000493
 isu,max_delays_ns,11.0173
 isu,period_ns,1.01725
-isu,power_mw,528.106
-isu,setup_slack_ns,0.028666
-isu,synth_cells,20089
-isu,timed_endpoints,33670
-isu,wire_length_um,454432
+isu,power_mw,528.103
+isu,setup_slack_ns,0.027221
+isu,synth_cells,20273
+isu,timed_endpoints,33719
+isu,wire_length_um,455269
 isu_lane,bench_forward_latency,2
 isu_lane,bench_gops,3.932
 isu_lane,bench_issue_latency,5
