@@ -332,6 +332,62 @@ wires; the 253 new GATE.S.1 markers were not traced (in release 1.0 that
 rule fired only where kit cells abut in the top's rows). The two fixes
 proposed above were not made in release 1.2 either.
 
+Release 1.3's merged top
+------------------------
+
+``make drc-deck DRC_DECK_JOBS=6`` ran the same parts on the merged top of
+release 1.3, taken from the development build (SHA-256 a6223dd8071e6b82...).
+Its DEFs equal byte for byte those of the release's clean ``make signoff``,
+and ``scripts/compare_gds.py`` found its every cell, on every layer, equal to
+that build's ``build/isu/final.gds``, raw shapes included:
+152 of 152 parts, 9.07 CPU hours, 328 rules run, none not run. The counts
+against release 1.2's, with every rule that has a marker in either:
+
+=============== ============= ============= ========== ===================================================
+Rule            Release 1.2   Release 1.3   Change     Cause
+=============== ============= ============= ========== ===================================================
+V7.M8.AUX.2     563,850       563,850       0
+V5.M6.AUX.2     387,864       217,605       -170,259   the merge draws each cut once (-170,303); the ECO's
+                                                       44 new V5 cuts (+44)
+V2.M3.AUX.2     294,294       294,294       0
+V6.M7.AUX.2     123,830       123,830       0
+V4.M5.AUX.2     51,266        41,640        -9,626     one cut fewer in each of the grid's 9,626 M4 to
+                                                       M5 arrays
+M4.S.5          32,754        32,756        +2         4 new at the ECO's M4 beside ``_32675_`` at
+                                                       (22.0, 411.6 to 411.9), 2 gone at (21.2, 415.9)
+                                                       where the router moved a neighbour
+LIG.LISD.S.7    21,788        21,788        0
+M1.S.2          16,859        16,859        0
+LIG.S.4-5       14,758        14,758        0
+M5.S.5          10,982        10,986        +4         the ECO's M5 in the west column at x 8.5 to 8.7,
+                                                       y 248 to 251, from the spare buffers of ``w16``
+                                                       and ``w18``
+M5.W.2          9,626         0             -9,626     the grid's M5 cut to 0.424 um
+V0.S.1          8,517         8,517         0
+V1.S.4          5,836         5,836         0
+LIG.SDT.S.8     2,918         2,918         0
+GATE.S.1        440           440           0
+M4.S.3          360           360           0
+M4.S.4          324           324           0
+GATE.ACTIVE.S.4 7             7             0
+ACTIVE.LUP.1    0             0             0
+All rules       1,546,273     1,356,768     -189,505
+M4.AUX.1 (grid) 1,728,742     1,729,142     +400       the ECO's new wires and vias, off the section's
+                                                       assumed track grid
+M5.AUX.1 (grid) 797,376       797,696       +320       the same
+=============== ============= ============= ========== ===================================================
+
+The markers lie in 17 rules, all counted as stock by sign-off, and
+ACTIVE.LUP.1 has none. Every rule of the cells and the layers below M1 has
+the same count, as the base layers are release 1.2's. The two fixes of the
+project's own removed all of M5.W.2 and 9,626 markers of V4.M5.AUX.2, and
+the single drawing of the shared cells took the doubled V5 cuts out of
+V5.M6.AUX.2. The ECO's own wires added 6 markers of the router's
+parallel-run rules, whose lengths the technology LEF does not give the
+router. The markers were compared by position (``markers.txt`` of both runs)
+for M4.S.5 and M5.S.5 only; the grid section's 720 new markers were not
+placed one by one.
+
 What was not run or checked
 ---------------------------
 
@@ -342,5 +398,7 @@ cuts count twice in V5.M6.AUX.2; the other rules' whole-die counts were not
 taken again on a merged GDS without the copies. The lane's GDS was not run alone here. The lane's own
 counts in the M4.W.3 record are low for selections of drawn shapes (5 for
 V5.M6.AUX.2 against 41,542 here) for the reason given under Method; the
-cell rules agree with it (262 LIG.SDT.S.8, 832 V0.S.1, 524 V1.S.4). The fix for M5.W.2 was tried only as a DEF edit on two windows.
+cell rules agree with it (262 LIG.SDT.S.8, 832 V0.S.1, 524 V1.S.4). Release 1.3's deck ran on
+the development build's GDS, which equals the clean build's in content, not on
+the clean build's own file.
 Sign-off's own ``drc`` check was not run.
