@@ -13,11 +13,13 @@ needed to place, supply, clock, constrain and test them. What the ports do
 is in *Jinzhou-ISU interface*, and how the block is built in *Jinzhou-ISU
 plan*.
 
-Figures come from the top's sign-off run ``top-signoff-10`` and the lane's run
-``lane-signoff-10``, both SIGNOFF PASS, made by one ``make signoff`` on a clean
-checkout of commit 4d3cc13 (release 1.2), unless their row names another run. Rows that
+Figures come from the top's sign-off run ``top-signoff-11`` and the lane's run
+``lane-signoff-11``, both SIGNOFF PASS, made by one ``make signoff`` on a clean
+checkout of commit a2a6ab0 (release 1.3), unless their row names another run. Rows that
 name a make target come from the same build, which ran those targets after
-the two sign-off runs.
+the two sign-off runs. Release 1.3 is release 1.2's layout with a metal-only
+ECO, so most figures are release 1.2's; those that moved are listed in
+*Release 1.3*, section Release 1.2 and 1.3.
 
 Deliverables
 ------------
@@ -56,6 +58,32 @@ the routed top at SS, the budgets' reference arrival included, so a
 chip-level timer reads it alone. Read back into a fresh timer it must give
 the same worst slack as the original.
 
+Masks of release 1.3
+--------------------
+
+Release 1.3 is a metal-only ECO on release 1.2: the chip keeps release 1.2's
+masks below M1 and M1 itself, and takes new ones for the layers below. The
+list comes from the merged GDS of both releases, flattened over the whole
+die (``scripts/changed_masks.py``), and the layers below M1 were compared the
+same way by ``make top-base-layers``.
+
+========================================== ===============================================
+Layers                                     Release 1.3 against release 1.2
+========================================== ===============================================
+Every layer below M1 (wells, fins, active,  identical (``make top-base-layers``)
+gate, GCUT, selects, LIG, LISD, V0, SDT,
+threshold layers, boundary)
+M1                                         identical
+V1, M2, V2, M3, V3, M4, V5, M6, V6, M7     new: the ECO's wires and vias for ``PKT_THREAD``
+V4, M5                                     new: the ECO's wires and vias, and the grid's
+                                           M4 to M5 arrays at six cuts with their M5 fill
+V7, M8, V8, M9                             identical
+The lane ``isu_lane``                      identical on every layer
+========================================== ===============================================
+
+So 12 masks change, V1 to M7. The pins, the outline, the abstracts' pin
+shapes and the lane are as in release 1.2.
+
 Outline and pin sides
 ---------------------
 
@@ -68,13 +96,13 @@ buffers and a 5.9 um north strip for the test and ring ports.
 ======================================= ==================== ==============================
 Figure                                  Value                Run
 ======================================= ==================== ==============================
-Die                                     179.01 x 537.03 um   ``top-signoff-10``
-Die area, aspect (height / width)       96,133.7 um2, 3.00   ``top-signoff-10``
-Lane                                    134.676 x 62.640 um  ``lane-signoff-10``
+Die                                     179.01 x 537.03 um   ``top-signoff-11``
+Die area, aspect (height / width)       96,133.7 um2, 3.00   ``top-signoff-11``
+Lane                                    134.676 x 62.640 um  ``lane-signoff-11``
 Channels, and between lanes 3 and 4     3.024, 11.856 um     ``make top-checks``
-Top signal layers                       M2 to M7             ``top-signoff-10`` routing
-Lane signal layers                      M2 to M6             ``lane-signoff-10`` routing
-Supply mesh                             M8 and M9, pins M9   ``top-signoff-10`` grid
+Top signal layers                       M2 to M7             ``top-signoff-11`` routing
+Lane signal layers                      M2 to M6             ``lane-signoff-11`` routing
+Supply mesh                             M8 and M9, pins M9   ``top-signoff-11`` grid
 ======================================= ==================== ==============================
 
 No signal is routed above M7. M8 and M9 carry the supply mesh over the whole
@@ -93,7 +121,7 @@ North       ``scan_in[i]``, ``scan_out[i]`` in pairs           M5     x = 17.1 t
 South       none
 =========== ================================================== ====== =========================
 
-Positions are those of the layout of ``top-signoff-10``. Pins alternate
+Positions are those of the layout of ``top-signoff-11``. Pins alternate
 between M4 and M6, starting on M4, and the north pins keep 0.5 um clear of
 the M7 supply pairs.
 
@@ -165,9 +193,9 @@ is the chip's share.
 ========================== ======== ======================== =============================
 Static drop                Limit    VDD, VSS                 Run
 ========================== ======== ======================== =============================
-Lane, from its M6 pins     0.7%     0.467%, 0.447%           ``lane-signoff-10``
+Lane, from its M6 pins     0.7%     0.467%, 0.447%           ``lane-signoff-11``
                                     (3.27, 3.13 mV)
-Top, from the bumps        2.3%     1.966%, 1.921%           ``top-signoff-10``
+Top, from the bumps        2.3%     1.966%, 1.921%           ``top-signoff-11``
                                     (13.8, 13.4 mV)
 Both levels                3%       2.434%, 2.368%           ``make top-checks``, sum of the
                                                              two runs
@@ -182,12 +210,12 @@ in lane coordinates, on both rails.
 =================================== =============== ====================
 Power, bench run ``workload``       Value           Run
 =================================== =============== ====================
-Block, mode func, TT                528.1 mW        ``top-signoff-10``
-Eight lanes                         511.4 mW        ``top-signoff-10``
-One lane                            63.92 mW        ``lane-signoff-10``
-Register files, one lane            55.9 mW         ``lane-signoff-10``
-Top's cells                         16.7 mW         ``top-signoff-10``
-Density                             5.5 W/mm2       ``top-signoff-10``
+Block, mode func, TT                528.1 mW        ``top-signoff-11``
+Eight lanes                         511.4 mW        ``top-signoff-11``
+One lane                            63.92 mW        ``lane-signoff-11``
+Register files, one lane            55.9 mW         ``lane-signoff-11``
+Top's cells                         16.7 mW         ``top-signoff-11``
+Density                             5.5 W/mm2       ``top-signoff-11``
 24 blocks                           12.7 W          from the block figure
 =================================== =============== ====================
 
@@ -211,13 +239,13 @@ extraction (*Top: one clock reference for the port budgets*).
 ================================================= ======= ======= ======= ======================
 Figure (ps)                                       SS      TT      FF      Run
 ================================================= ======= ======= ======= ======================
-``clk``, mean register arrival                    447.8   338.1   275.7   ``top-signoff-10``
-``clk``, the same registers in flat timing        447.8           275.7   ``make flat-timing``
-``clk``, port registers off the mean (limit 50.9) 11.6    9.3     8.5     ``top-signoff-10``
+``clk``, mean register arrival                    448.2   338.4   275.9   ``top-signoff-11``
+``clk``, the same registers in flat timing        448.2           275.9   ``make flat-timing``
+``clk``, port registers off the mean (limit 50.9) 11.6    9.3     8.5     ``top-signoff-11``
 ``clk``, port registers of both levels off the    24.1            18.5    ``make flat-timing``
 mean of both levels (limit 50.9)
-``ring_clk``, mean register arrival               124.4   94.6    78.1    ``top-signoff-10``
-Slew on the registers' clock pins (limit 60)              29.6            ``top-signoff-10``
+``ring_clk``, mean register arrival               124.7   94.8    78.2    ``top-signoff-11``
+Slew on the registers' clock pins (limit 60)              29.6            ``top-signoff-11``
 Slew on every clock pin of the top (own limit 60) 50.8            42.2    ``make top-checks``
 ================================================= ======= ======= ======= ======================
 
@@ -280,7 +308,7 @@ Ports                                      Clock        Outside    What the outs
 ``test_mode``, ``scan_en``, ``mbist_mode`` none         static     constant in each mode, see `Scan`_
 ========================================== ============ ========== ======================================
 
-With these budgets ``top-signoff-10`` meets setup by 28.7 ps at SS, on
+With these budgets ``top-signoff-11`` meets setup by 27.2 ps at SS, on
 ``pkt3_data[99]`` into the queue of thread 3, and hold by 0.5 ps at FF, on
 ``wb_mac0_data[425]`` into ``u_lane6``. The worst output has 220.2 ps to
 spare. Hold is met with little to spare by design: each repair pads an end
@@ -342,8 +370,9 @@ and ``ring_out_*`` at x = 9.9 to 16.7 um on the north edge.
 Scan
 ----
 
-Every flop is on one of 142 chains, and a chain never mixes the two clocks.
-Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``.
+Every flop but the spare flops is on one of 142 chains, and a chain never
+mixes the two clocks. Six spare flops carry ``PKT_THREAD`` since release 1.3
+and are on no chain (see `Spares used by release 1.3`_). Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``.
 
 ========================= ============ ============ ===========
 Chains                    Part         Clock        Flops each
@@ -387,7 +416,7 @@ interface*, section Memory BIST). A run goes as follows.
    for at least three ``clk`` cycles each. Its rising edge clears the fail
    bits, ``mbist_done`` and ``mbist_pass``.
 #. Wait for ``mbist_done``. The run takes 1,286 cycles from the rising edge
-   of ``mbist_start`` (bench run ``bist`` in ``top-signoff-10``), 1.31 us at
+   of ``mbist_start`` (bench run ``bist`` in ``top-signoff-11``), 1.31 us at
    983.04 MHz. The interface bounds it by 1,400 cycles and the specification
    by 15,000.
 #. ``mbist_pass`` is 1 with ``mbist_done`` when no macro failed.
@@ -478,6 +507,20 @@ positions of every spare and tie, by cluster, are in
 which ``make spares-views`` writes from the final DEFs. The hand-off writes
 them again from the signed-off layouts and stops if they differ.
 
+Spares used by release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 carries ``PKT_THREAD`` (*Jinzhou-ISU interface*, section Register
+map) on 30 of the top's spares in clusters ``w16``, ``w18``, ``w26`` and
+``w30`` to ``w35``: 6 flops, 9 inverters, 7 NAND2, 2 NOR2, 1 AOI21, 3 OAI21
+and 2 BUFx4. Two of the flops, in ``w34`` and ``w35``, moved from the
+``clk`` tree to ``ring_clk``'s; the other four stay on ``clk``. The used
+spares are marked in ``views/isu_spares.csv`` (column ``used_for``), and
+each one's function and the metal it added are listed in *Release 1.3*.
+The spares of the lanes and of the other top clusters are untouched, so
+3,670 of the block's 3,700 spare cells and ties are still free, and every
+cluster but these nine still has its whole mix.
+
 Names
 ~~~~~
 
@@ -521,11 +564,11 @@ in *Lane budgets kept by the top*.
 What was checked
 ----------------
 
-The top's sign-off run ``top-signoff-10`` passed all 29 of its checks that
+The top's sign-off run ``top-signoff-11`` passed all 30 of its checks that
 apply: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-structure, crossings, placement, macros, grid, routing, power, ir, drc, lvs,
+structure, crossings, frozen, placement, macros, grid, routing, power, ir, drc, lvs,
 corners, parasitics, slack, clocks, electrical, sdc, constrained,
-exceptions, levels and goals. The lane's run ``lane-signoff-10`` passed all 28
+exceptions, levels and goals. The lane's run ``lane-signoff-11`` passed all 28
 of its checks that apply, and both release runs passed with the release
 bars. The project's own checks in the same build pass on the channels, the
 SLVT share (22.4%), the east pin order, the 142 scan chains, the spare cells
@@ -536,16 +579,16 @@ check and BIST on the final netlists.
 ======================================== ===================== ====================
 Result                                   Value                 Run
 ======================================== ===================== ====================
-Setup at SS, top with lane views         +28.7 ps              ``top-signoff-10``
-Hold at FF, top with lane views          +0.5 ps               ``top-signoff-10``
-Setup at SS, lane                        +15.5 ps              ``lane-signoff-10``
-Hold at FF, lane                         +4.6 ps               ``lane-signoff-10``
-Setup at SS, flat over both levels       +28.9 ps              ``make flat-timing``
-Hold at FF, flat over both levels        +0.9 ps               ``make flat-timing``
+Setup at SS, top with lane views         +27.2 ps              ``top-signoff-11``
+Hold at FF, top with lane views          +0.5 ps               ``top-signoff-11``
+Setup at SS, lane                        +15.5 ps              ``lane-signoff-11``
+Hold at FF, lane                         +4.6 ps               ``lane-signoff-11``
+Setup at SS, flat over both levels       +28.8 ps              ``make flat-timing``
+Hold at FF, flat over both levels        +0.8 ps               ``make flat-timing``
 Lane budgets, every pin of eight lanes   0 missed, 5.5 ps      ``make flat-timing``
                                          least margin
-Throughput, bench ``workload``           3.932 G op/s          ``top-signoff-10``
-Packet to operands, bench ``latency``    5 cycles              ``top-signoff-10``
+Throughput, bench ``workload``           3.932 G op/s          ``top-signoff-11``
+Packet to operands, bench ``latency``    5 cycles              ``top-signoff-11``
 ======================================== ===================== ====================
 
 What was not checked
@@ -567,9 +610,12 @@ What was not checked
   alone.
 * Scan capture and test patterns, macro faults other than one stuck bit,
   and clock frequencies other than 983.04 and 100 MHz are not covered.
-* No ECO was tried on the spare cells. Their ties, open outputs, clocks and
-  reach are checked, and the equivalence proof of each level carries them.
-* Four mutants survive (28 of 30 and 18 of 20 caught in ``top-signoff-10``),
+* Release 1.3's ECO uses 30 of the top's spares (see `Spares used by
+  release 1.3`_). The free ones' ties, open outputs, clocks and reach are
+  checked, and the used ones against the ECO's change list. The six flops of
+  ``PKT_THREAD`` are outside the scan chains, so scan neither sets nor
+  observes it.
+* Four mutants survive (28 of 30 and 18 of 20 caught in ``top-signoff-11``),
   none of which changes an output under the inputs and clocks that the
   interface allows (*Jinzhou-ISU verification*, section Mutants and
   coverage).

@@ -616,6 +616,44 @@ it is clocked with the registers around it. The BUFx4 of release 1.1 took
 70 ps at FF into the macros' 50 fF and put them 22 to 29 ps after the
 registers.
 
+Metal-only ECO
+--------------
+
+Release 1.3 adds ``PKT_THREAD`` to STATUS after the base layers of release
+1.2 were frozen. We keep every mask below M1 and change only metal and vias:
+the top is built exactly as release 1.2 was, from release 1.2's versions of
+the three changed RTL files (``rtl/release_1_2``), and two ECO stages follow
+its last stage (``6_1_eco``). The lane does not change.
+
+``7_1_function`` reconnects spare cells. The change is written by hand as
+gates of the spare mix in ``flow/isu/eco/pkt_thread.toml``, with every net
+of the routed netlist named by a pin on it, since synthesis gives gates and
+nets no meaning. ``scripts/eco_spares.py`` picks the spares of each kind in
+the named clusters, checks that each input it takes sits on a spare tie and
+each output is open, and writes the connections for the layout and the
+change list. The stage moves the pins, destroys the wiring of every net that
+gained or lost a pin, and routes them again incrementally; no cell moves, so
+fill stays. The spare flops are SDFHx1, with QN only and no reset. Each one
+holds through its own scan multiplexer: SI takes its output back through a
+spare inverter, and SE is the hold select ORed with ``scan_en``, so that in
+scan shift the flops hold and take nothing across the clocks. Two of them
+move from the ``clk`` tree to the nearest ``ring_clk`` leaf. The register
+holding the thread has no reset: it is loaded whenever ``PKT_ERR`` is clear
+or being cleared and is sent to the ring masked by ``PKT_ERR``, whose reset
+covers it, so the field is 0 from a core reset on without one.
+
+The cells come from clusters w16, w18, w26 and w30 to w35 of the west
+column, beside the queues of threads 0 to 3 and the control block. The
+queues' drop registers lie 75 to 200 um below the control block, so the
+encoder stands beside the queues of threads 2 and 3 and two spare BUFx4
+drive the drop bits of threads 0 and 1 up to it.
+
+``7_2_grid`` narrows the M5 of the grid's M2 to M7 stacks below M5's
+0.480 um maximum width (deck rule M5.W.2): each M4 to M5 array loses one of
+its seven cuts, stays centred and keeps its M4, and the M5 fill beside it is
+cut to the array's width. No other level of the stack meets a width limit,
+so V2, V3 and V6 stay at seven cuts.
+
 RTL freeze
 ----------
 
@@ -623,7 +661,9 @@ The RTL is frozen at the commit 3250551, which moved the lane's write-back valid
 tag pins straight into flops ("Lane: write-back valid and tag pins straight
 into flops", the last change under ``rtl/``). It was taken through both
 levels' layouts and the lane's whole sign-off run after that. A later RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. Release
+1.3 changes it for ``PKT_THREAD``, a change of the specification, and takes
+it into the layout as a metal-only ECO.
 
 Sizes
 -----

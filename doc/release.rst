@@ -2,9 +2,10 @@ Jinzhou-ISU releases
 ====================
 
 Jinzhou-ISU is the issue unit and vector register file of one DSP core,
-built in ASAP7 at 983.04 MHz from the RTL frozen at commit 3250551. Each
-release is one layout of both levels, signed off and handed off from a clean
-checkout of its commit. The chip team takes the views that ``make handoff``
+built in ASAP7 at 983.04 MHz. Releases 1.0 to 1.2 come from the RTL frozen
+at commit 3250551, and release 1.3 adds ``PKT_THREAD`` to it as a metal-only
+ECO. Each release is one layout of both levels, signed off and handed off
+from a clean checkout of its commit. The chip team takes the views that ``make handoff``
 builds from that layout.
 
 ================ ========= ===================================================== ==============================
@@ -19,6 +20,10 @@ Release          Commit    What changed                                         
                            both levels, margins from sign-off's spread, macros'
                            clock buffer, top's scan chains by clock gate); the
                            top's clock slew mended
+1.3              a2a6ab0   ``PKT_THREAD`` in STATUS as a metal-only ECO on 30    *Release 1.3*
+                           spare cells of release 1.2's top, every layer below
+                           M1 and the lane unchanged; the grid's M5 under its
+                           maximum width; the GDS merge draws each cell once
 ================ ========= ===================================================== ==============================
 
 An earlier release is built again from its own commit with the same
@@ -40,7 +45,8 @@ Netlists and parasitics   routed netlists and SPEF of both levels
 East pin order            ``views/isu_east_pins.csv``
 Test port map             ``views/isu_test_ports.rst``
 Spare cells               ``views/isu_lane_spares.csv``, ``views/isu_spares.csv``
-                          (from release 1.1)
+                          (from release 1.1; the spares that release 1.3 uses
+                          are marked)
 Documents                 interface, plan, design review, verification and
                           integration notes
 ========================= =====================================================
@@ -48,30 +54,31 @@ Documents                 interface, plan, design review, verification and
 Results
 -------
 
-================================== ================== ===================== ===================== =====================
-Figure                             Target             Release 1.0           Release 1.1           Release 1.2
-================================== ================== ===================== ===================== =====================
-Sign-off, lane and top             SIGNOFF PASS       PASS, PASS            PASS, PASS            PASS, PASS
-Release runs, lane and top         SIGNOFF PASS       PASS, PASS            PASS, PASS            PASS, PASS
-Setup at SS, flat over both levels 0 ps               +11.2 ps              +4.6 ps               +28.9 ps
-Hold at FF, flat                   0 ps               +8.7 ps               +6.6 ps               +0.9 ps
-Port registers off the mean clock  at most 50.9 ps    21.5 ps               16.3 ps               24.1 ps
-Lanes' budgets at every lane pin   kept               not checked           kept (6.2 ps least)   kept (5.5 ps least)
-Clock slew, every clock pin, SS    60 ps (own check)  54.4 ps (layout        66.2 ps, 4 pins over  50.8 ps
+================================== ================== ===================== ===================== ===================== =====================
+Figure                             Target             Release 1.0           Release 1.1           Release 1.2           Release 1.3
+================================== ================== ===================== ===================== ===================== =====================
+Sign-off, lane and top             SIGNOFF PASS       PASS, PASS            PASS, PASS            PASS, PASS            PASS, PASS
+Release runs, lane and top         SIGNOFF PASS       PASS, PASS            PASS, PASS            PASS, PASS            PASS, PASS
+Setup at SS, flat over both levels 0 ps               +11.2 ps              +4.6 ps               +28.9 ps              +28.8 ps
+Hold at FF, flat                   0 ps               +8.7 ps               +6.6 ps               +0.9 ps               +0.8 ps
+Port registers off the mean clock  at most 50.9 ps    21.5 ps               16.3 ps               24.1 ps               24.1 ps
+Lanes' budgets at every lane pin   kept               not checked           kept (6.2 ps least)   kept (5.5 ps least)   kept (5.5 ps least)
+Clock slew, every clock pin, SS    60 ps (own check)  54.4 ps (layout        66.2 ps, 4 pins over  50.8 ps              50.8 ps
                                                       tool's extraction)
-Throughput                         3.9 G op/s         3.932 G op/s          3.932 G op/s          3.932 G op/s
-Packet to operands                 7 cycles           5 cycles              5 cycles              5 cycles
-Static drop, both levels           3% per rail        2.44% VDD, 2.37% VSS  2.44% VDD, 2.38% VSS  2.43% VDD, 2.37% VSS
-Memory BIST                        15,000 cycles      1,286 cycles          1,286 cycles          1,286 cycles
-Scan                               400 flops a chain  142 chains of 123 to  142 chains of 123 to  142 chains of 123 to
-                                                      128 flops             128 flops             128 flops
-Die                                96,140 um2, 3:1    179.01 x 537.03 um    179.01 x 537.03 um    179.01 x 537.03 um
-Power, bench workload at TT                           531 mW                532 mW                528 mW
-Mean register clock arrival, top,                     445.5 ps (sign-off)   425.5 ps              447.8 ps
+Throughput                         3.9 G op/s         3.932 G op/s          3.932 G op/s          3.932 G op/s          3.932 G op/s
+Packet to operands                 7 cycles           5 cycles              5 cycles              5 cycles              5 cycles
+Static drop, both levels           3% per rail        2.44% VDD, 2.37% VSS  2.44% VDD, 2.38% VSS  2.43% VDD, 2.37% VSS  2.43% VDD, 2.37% VSS
+Memory BIST                        15,000 cycles      1,286 cycles          1,286 cycles          1,286 cycles          1,286 cycles
+Scan                               400 flops a chain  142 chains of 123 to  142 chains of 123 to  142 chains of 123 to  142 chains of 123 to
+                                                      128 flops             128 flops             128 flops             128 flops
+Die                                96,140 um2, 3:1    179.01 x 537.03 um    179.01 x 537.03 um    179.01 x 537.03 um    179.01 x 537.03 um
+Power, bench workload at TT                           531 mW                532 mW                528 mW                528 mW
+Mean register clock arrival, top,                     445.5 ps (sign-off)   425.5 ps              447.8 ps              448.2 ps
 SS
-Hold buffers, whole design                            27,107 (1,794 a lane) 27,626 (1,821 a lane) 11,235 (928 a lane)
-Cells, placed                      about 167,000      186,931               192,848 (3,700 spare) 176,065 (3,700 spare)
-================================== ================== ===================== ===================== =====================
+Hold buffers, whole design                            27,107 (1,794 a lane) 27,626 (1,821 a lane) 11,235 (928 a lane)   11,235 (928 a lane)
+Cells, placed                      about 167,000      186,931               192,848 (3,700 spare) 176,065 (3,700 spare) 176,065 (3,700 spare,
+                                                                                                                        30 used)
+================================== ================== ===================== ===================== ===================== =====================
 
 The figures of each release come from its ``make signoff`` on a clean
 checkout and the release runs that followed it.
@@ -89,9 +96,9 @@ Known limits
   and on 11 of the 152 windows of release 1.1's merged top; every marker
   lies in a rule that stock blocks break (*Top DRC: the flow's whole deck on
   the merged GDS*).
-  The merge of the lanes' GDS draws the shapes of 78 shared cells twice, with
-  the same geometry. LVS traces metal to the cells' pins and extracts no
-  devices.
+  Up to release 1.2 the merge of the lanes' GDS drew the shapes of 78 shared
+  cells twice, with the same geometry; release 1.3 draws them once. LVS
+  traces metal to the cells' pins and extracts no devices.
 * Release 1.1 only: four buffer inputs on the top's clock trunk reach up to
   66.2 ps of slew at SS against the 60 ps that the constraints set on every
   clock pin. The registers' clock pins meet the limit. Release 1.2 mends it.
@@ -108,6 +115,13 @@ Known limits
   (*Lane budgets kept by the top*, section Release 1.0 fails it).
 * Scan shift is verified, scan capture is not, and no test patterns exist.
 * Every simulation runs without delays, at the specified clock pair only.
-* No ECO has been made with the spare cells.
+* Release 1.3 uses 30 of the top's spare cells. Its six flops are outside
+  the scan chains, so scan neither sets nor observes ``PKT_THREAD``
+  (*Jinzhou-ISU verification*, section What is not covered). Three mutants of
+  the new logic made by hand survive the bench; they are argued, not proved,
+  to change no output.
+* Release 1.3 keeps every mask below M1, and M1, of release 1.2, and needs
+  new masks for V1 to M7 (*Jinzhou-ISU integration notes*, section Masks of
+  release 1.3).
 * Four mutants survive that no test at the specified clocks can show
   (*Jinzhou-ISU verification*, section Mutants and coverage).

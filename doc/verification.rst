@@ -244,6 +244,56 @@ record is ``runs/isu_bist_gate.rst``. The check failed as it should on a
 lane netlist with the ``mbist_fail[7]`` buffer driven from 0, and on one
 with a write-data bit of two macros tied low.
 
+Since release 1.3 the same target also runs the bench's ``errors`` run on
+both routed netlists, judged on the bench's verdict. Its last cases read
+``PKT_THREAD``, which the top carries on spare cells (see `The metal-only
+ECO`_). On release 1.2's routed top, which lacks the field, the run fails
+(STATUS read 04 where 44 was expected).
+
+The metal-only ECO
+------------------
+
+Release 1.3 adds ``PKT_THREAD`` to release 1.2's routed top by reconnecting
+spare cells in metal (*Jinzhou-ISU implementation plan*, section Metal-only
+ECO). The RTL is the reference, and the layout is checked against it and
+against its base:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - What it shows
+   * - ``make top-equiv``
+     - The equivalence tool proves the ECO'd routed netlist equal to the RTL,
+       with both clocks, ``scan_en`` held at 0 and the scan outputs left out.
+   * - ``make top-equiv-base``
+     - The same proof on release 1.2's routed netlist must end in a
+       difference (it does, at ``ring_out_data[6]``).
+   * - Sign-off ``equiv``, ``rtl``, ``frozen``
+     - The final netlist against the synthesis of the RTL and against the RTL,
+       and the final layout against the base: no cell added, removed, moved or
+       resized.
+   * - ``make top-base-check``, ``make top-base-figures``
+     - The rebuilt base gives release 1.2's digest of placement and layers below
+       M1, and release 1.2's sign-off figures of layout, timing, power and drop.
+   * - ``make top-base-layers``
+     - The ECO'd top equals the base on every layer below M1 over the whole die,
+       and the lane's GDS is the same on every layer.
+   * - ``make bist-gate``, ``errors`` run
+     - ``PKT_THREAD`` read over the ring on both routed netlists.
+
+The bench's new cases were also run against 29 mutants of the new RTL made
+by hand (the encoder's priorities and values, the load condition, the mask
+and the ring's read of the mirror). 26 fail a run. Three survive: the
+encoder's default value set to 3, the mask dropped, and the mask on bit 1
+alone. Each changes bits 7:6 only while ``PKT_ERR`` is 0 and
+``pkt_thread`` is not, and ``pkt_thread`` loads a nonzero value only at the
+edge that sets ``PKT_ERR``, so no input sequence after a reset shows them.
+The mask is kept all the same, because it also makes the field 0 from
+power-up on, before the first core clock edge. The sign-off command's own
+draw of mutants holds none of the new logic.
+
 Mutants and coverage
 --------------------
 
@@ -309,6 +359,13 @@ What is not covered
   injects on reads.
 * Delays. Every simulation is zero-delay, and the macro model stands in for
   the kit's register file, so timing rests on the sign-off timing checks.
+* The six flip-flops of ``PKT_THREAD`` (``pkt_thread``, bits 71:70 of the
+  status holding register and of the ring's mirror) are spare flops outside
+  the scan chains. Their inputs, the 24 spare gates of the encoder, the
+  mask, the hold selects and the read of bits 7:6, and their own outputs
+  are therefore reached by scan only where they end at a chained register
+  (``message_data[7:6]``), and the project has no scan capture patterns in
+  any case.
 * The bench's other runs on both routed netlists together. The sign-off
   command's gate-level check runs every bench run on each level's final
   netlist with the other level as RTL, and ``make bist-gate`` runs the BIST

@@ -36,3 +36,8 @@ top-hold-5,isu,6_1_eco,,,,,,,isu_hold_recovery.rst
 lane-signoff-10,isu_lane,6_2_eco,15.5,0.0,4.6,0,0,2209,isu_release_1_2.rst
 top-signoff-10,isu,6_1_eco,28.7,0.0,0.5,0,0,5025,isu_release_1_2.rst
 top-drc-deck-2,isu,6_1_eco,,,,,0,,isu_drc_deck.rst
+top-eco-1,isu,7_1_function,18.8,0.0,5.0,0,0,5025,isu_release_1_3.rst
+top-grid-eco-1,isu,7_2_grid,,,,,0,5025,isu_release_1_3.rst
+lane-signoff-11,isu_lane,6_2_eco,15.5,0.0,4.6,0,0,2209,isu_release_1_3.rst
+top-signoff-11,isu,7_2_grid,27.2,0.0,0.5,0,0,5025,isu_release_1_3.rst
+top-drc-deck-3,isu,7_2_grid,,,,,0,,isu_drc_deck.rst

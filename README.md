@@ -19,36 +19,37 @@ congestion map of its global route is in `runs/isu_lane_layout.png`.
 
 ## Status
 
-Release 1.2 is built from commit 4d3cc13: one `make signoff` on a clean
-checkout gave SIGNOFF PASS on `isu_lane` (run `lane-signoff-10`, 28 checks)
-and on `isu` (run `top-signoff-10`, 29 checks), and every project check that
-it runs passed. `make handoff` then built and checked every view, and the
-release runs with the sign-off command's release bars passed on both levels
-(29 and 30 checks, `runs/isu_release_1_2.rst`). `signoff/pending` is empty. The RTL is frozen
-at commit 3250551. Release 1.1 (commit fa22c70) and release 1.0 (commit
-45c80e3) are recorded in `runs/isu_release_1_1.rst` and
-`runs/isu_release.rst`, and each builds again from its own commit.
+Release 1.3 is built from commit a2a6ab0: one `make signoff` on a clean
+checkout gave SIGNOFF PASS on `isu_lane` (run `lane-signoff-11`, 28 checks)
+and on `isu` (run `top-signoff-11`, 30 checks, with the `frozen` check of
+the ECO), and every project check that it runs passed. `make handoff` then
+built and checked every view, and the release runs with the sign-off
+command's release bars passed on both levels (`runs/isu_release_1_3.rst`).
+`signoff/pending` is empty. Release 1.2 (commit 4d3cc13), release 1.1
+(commit fa22c70) and release 1.0 (commit 45c80e3) are recorded beside it, and
+each builds again from its own commit.
 
-Release 1.2 recovers area and power from the hold repair. Every hold repair
-now pads only the ends that miss its margin, each level ends with a hold ECO
-on its extracted wires, the margins come from what sign-off read against
-each stage's own timing, the lane's macros get a strong clock buffer, and the
-top's scan chains keep the flops behind one clock gate together
-(`runs/isu_hold_recovery.rst`). The whole design's hold buffers fell from
-27,626 to 11,235, its placed cells from 192,848 to 176,065 and its cell area
-by 6.3%; leakage and workload power fell at both levels. The top's clock
-tree now has a buffer at least every 80 um, which brings the own clock-slew
-check, open in release 1.1, to 50.8 ps at SS against its 60 ps. The mean
-register clock arrival rose by 22.3 ps at SS, and the clock power by 3.0% in
-the lane and 0.6% at the top. Timing margins are thinner than in release
-1.1: hold at FF is +4.6 ps in the lane, +0.5 ps at the top and +0.9 ps flat.
+Release 1.3 adds `PKT_THREAD` to STATUS, the thread whose port dropped the
+packet that set `PKT_ERR`, as a metal-only ECO on release 1.2's routed top.
+The top is built exactly as release 1.2 was, from release 1.2's versions of
+the three changed RTL files, and shown equal to it by a committed digest of
+its placement and of its layers below M1 and by its sign-off figures. A
+scripted stage then maps the change onto 30 of the spare cells that release
+1.1 put in and routes it in metal and vias alone; the equivalence tool proves
+the result equal to the RTL and finds release 1.2's routed top different.
+Every layer below M1 is release 1.2's over the whole die, and the lane is
+unchanged; the masks V1 to M7 change. A second stage narrows the grid's M5
+below its maximum width, and the GDS merge no longer draws shared cells
+twice. Setup at SS at the top fell from +28.7 to +27.2 ps, since the
+register that the port budgets count from moved 1.8 ps later; every other
+figure holds within 1.5 ps.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS, 5% OCV, lane | 1017.25 ps | +15.5 ps | lane sign-off |
-| Core clock, setup at SS, top with lane views | 1017.25 ps | +28.7 ps | top sign-off |
-| Core clock, flat over both levels, every mode | 1017.25 ps | +28.9 ps (func and bist at SS) | `make flat-timing` |
-| Hold at FF, lane, top, flat | >= 0 | +4.6, +0.5, +0.9 ps | the same runs |
+| Core clock, setup at SS, top with lane views | 1017.25 ps | +27.2 ps | top sign-off |
+| Core clock, flat over both levels, every mode | 1017.25 ps | +28.8 ps (func and bist at SS) | `make flat-timing` |
+| Hold at FF, lane, top, flat | >= 0 | +4.6, +0.5, +0.8 ps | the same runs |
 | Port registers against the mean clock, both levels | <= 50.9 ps | 24.1 ps at SS, 18.5 ps at FF | `make flat-timing` |
 | Lane budgets at every lane pin, every mode | kept | 0 of 8,472 pins missed; least margin 5.5 ps | `make flat-timing` |
 | Throughput | >= 3.9 G op/s | 3.932 G op/s | bench `workload` |
@@ -70,10 +71,13 @@ the lane and 0.6% at the top. Timing margins are thinner than in release
 | Clock slew, every clock pin at SS and FF (own check) | <= 60 ps | 50.8 ps at SS, 42.2 ps at FF | `make top-checks` |
 | DRC, both levels | no class beyond a stock block's | pass | both sign-offs |
 | Cells, lane | 38,000 | estimate about 12,000; synthesised 11,961; placed 16,450, of them 336 spare cells | lane sign-off |
-| Cells, top alone | 30,000 | estimate about 19,600 and port buffers; synthesised 20,089; placed 44,465, of them 1,012 spare cells | top sign-off |
-| Cells, whole design (eight lanes and the top) | about 167,000 | placed 176,065, of them 3,700 spare cells (115,617 logic cells) | both sign-offs |
+| Cells, top alone | 30,000 | estimate about 19,600 and port buffers; the layout synthesised 20,089 (release 1.2's RTL), the release 1.3 RTL alone 20,273; placed 44,465, of them 1,012 spare cells, 30 used | top sign-off |
+| Cells, whole design (eight lanes and the top) | about 167,000 | placed 176,065, of them 3,700 spare cells (115,801 logic cells, counted by sign-off from the synthesis of the release 1.3 RTL) | both sign-offs |
 | Hold buffers, whole design (release 1.2 target) | <= 13,813, half of release 1.1's 27,626 | 11,235: 928 a lane, 3,811 at the top | final DEFs of both sign-offs |
 | Spare cells, share of logic cells | 1% to 2% | lane 1.56%, top 1.77% | `make lane-checks`, `make top-checks` |
+| PKT_THREAD, metal-only ECO (release 1.3) | spare cells only, layers below M1 unchanged | 30 spares used; 0 cells added, removed, moved or resized; every layer below M1 and the lane identical to release 1.2 | top sign-off `frozen`, `make top-base-layers` |
+| Base equal to release 1.2 | digest and sign-off figures | 55 of 55 digest entries, 49 of 49 figures equal | `make top-base-check`, `make top-base-figures` |
+| ECO'd top equal to the RTL | proved | equivalent; release 1.2's top found different | `make top-equiv`, `make top-equiv-base` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | top sign-off |
 | Coverage, lines and branches | 90% | 100%, 100% | both sign-offs |
 
@@ -83,26 +87,28 @@ sign-off run, spare cells and their ties included. Logic cells are sign-off's
 run that changed it, is in `runs/runs.csv` and the records beside it.
 
 Open items: none in `signoff/pending`, and every project check that `make
-signoff` runs passes. Not reached in this release: a shorter insertion delay
-at the clock pin (the top's mean register arrival rose from 425.5 to 447.8 ps
-at SS) and lower clock power (+3.0% in the lane, +0.6% at the top). The hold
-margins are thin by design, since each repair now pads to its margin only:
-the top's worst hold end at FF reads +0.5 ps at sign-off where the top's ECO
-read 5.1 ps, 4.6 ps less, more than the 4.0 ps that the margin was argued
-from (`runs/isu_release_1_2.rst`). Weaknesses that the sign-off does not
-judge stay listed: the flow's whole DRC deck ran on the merged tops of
-release 1.0 and release 1.2 (all 152 parts each) and on the lane of release
-1.1, but finished only 11 of 152 windows of release 1.1's merged top
-(`runs/isu_drc_deck.rst`); every marker it found lies in rules that stock
-blocks break, and two causes of the project's own (the top grid's M5 width
-and shapes drawn twice by the GDS merge) have a proposed fix that is not
-made; sign-off's DRC checks a sample of windows; dynamic drop and current
-density are not checked; four mutants survive that no test at the specified
-clocks can show (`doc/verification.rst`). The top's tree varied by up to
-44 ps in mean arrival between near-identical layouts, and its hold buffers
-from 4,469 to 6,460 between two runs that differed only in the lanes' views
-(`runs/isu_hold_recovery.rst`), so the clock figures of the integration notes
-and the buffer counts hold for this build only.
+signoff` runs passes. Release 1.3's own weaknesses: the six flops that carry
+`PKT_THREAD` are spares outside the scan chains, so scan neither sets nor
+observes the field; three mutants of the new logic made by hand survive the
+bench, and the argument that they change no output was not proved (the
+equivalence tool gave no answer from a reset); the whole DRC deck ran on the
+development build's GDS of release 1.3, equal in content to the release
+build's, not on the release build's own file
+(`runs/isu_release_1_3.rst`). Carried over from release 1.2: no shorter
+insertion delay at the clock pin (the top's mean register arrival is
+448.2 ps at SS) and no lower clock power; thin hold margins by design (the
+top's worst hold end at FF reads +0.5 ps at sign-off where the top's ECO
+read 5.1 ps, more than the 4.0 ps spread the margin was argued from). Weaknesses that the
+sign-off does not judge stay listed: the flow's whole DRC deck ran on the
+merged tops of releases 1.0, 1.2 and 1.3 and on the lane of release 1.1, and
+every marker it found lies in rules that stock blocks break
+(`runs/isu_drc_deck.rst`); sign-off's DRC checks a sample of windows;
+dynamic drop and current density are not checked; four mutants of sign-off's
+draw survive that no test at the specified clocks can show
+(`doc/verification.rst`). The top's tree varied by up to 44 ps in mean
+arrival between near-identical layouts in release 1.2's work
+(`runs/isu_hold_recovery.rst`), so the clock figures of the integration
+notes hold for this build only.
 
 ## Documents
 
@@ -128,16 +134,23 @@ It runs the reference model's cases, the four-state reset check, the bench
 with coverage and mutants (sign-off's `lock`, `design`, `bench`, `coverage`
 and `mutants` checks), the lane from synthesis through global placement with
 its floorplan and scan check and an equivalence proof against the RTL, and
-sign-off's early run on both levels. It took 11.5 minutes in a fresh clone of
-release 1.2's last code commit on this 15-core machine, with a sign-off run beside it.
+sign-off's early run on both levels. It took 11.2 minutes in a fresh clone of
+release 1.3's last code commit on this 15-core machine, with sign-off checks beside it.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 sign-off command on each and records their figures, then runs the project's
-own checks: flat timing with the port-register skew and the lanes' budgets,
-the floorplan, scan, spare-cell, IR sum, clock-slew and pin-order checks, scan shift, the four-state reset check
-and BIST on the final netlists. It runs outside CI and took 70 minutes on this
-machine for release 1.2. `make drc-deck` runs the flow's whole DRC deck on the
-merged top in windows, a diagnosis outside sign-off that takes about 13 CPU
+own checks. The top is built as release 1.2 was, from release 1.2's versions
+of the changed RTL files, and two metal-only ECO stages bring it to the
+current RTL (`flow/isu/eco/`). The own checks are: the rebuilt base against
+release 1.2's committed digest and sign-off figures, the ECO'd top against
+the base on every layer below M1, the equivalence proofs of the ECO'd top
+(which must pass) and of release 1.2's top (which must fail), flat timing
+with the port-register skew and the lanes' budgets, the floorplan, scan,
+spare-cell, IR sum, clock-slew and pin-order checks, scan shift, the
+four-state reset check, and BIST and the bench's `errors` run on the final
+netlists. It runs outside CI and took 87 minutes on this machine
+for release 1.3. `make drc-deck` runs the flow's whole DRC deck on the
+merged top in windows, a diagnosis outside sign-off that takes 9 to 13 CPU
 hours (`runs/isu_drc_deck.rst`).
 `make handoff` then builds the chip team's views into `build/handoff/`: GDS,
 LEF abstracts, Liberty at SS, TT and FF, routed netlists, SPEF, one
