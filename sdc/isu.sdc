@@ -13,9 +13,21 @@ if {$mode ni {func bist shift flow}} {
   error "SIGNOFF_MODE must be func, bist, shift or flow, not $mode"
 }
 
-set core_period 1017.25
+# Core clock period of the speed grade, in ps: 1017.25 at 983.04 MHz, 904.22 at 1105.92 MHz
+if {[info exists ::CORE_PERIOD]} {
+  set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  error "CORE_PERIOD must give the core clock period in ps"
+}
 set ring_period 10000.0
 set shift_period 10000.0
+
+# The interface budgets keep their share of the core cycle at every grade, rounded up to 0.1 ps.
+proc cycle_share {period percent} {
+  return [expr {ceil($period * $percent * 0.1) / 10.0}]
+}
 
 # Core clock
 if {$mode eq "shift"} {
@@ -92,19 +104,19 @@ set ring_outside [at_mean_arrival ring_clk]
 
 # Packet ports, west
 set packet_inputs [get_ports {pkt*_valid pkt*_data*}]
-set_input_delay {*}$core_outside -max 400 $packet_inputs
+set_input_delay {*}$core_outside -max [cycle_share $core_period 39.33] $packet_inputs
 set_input_delay {*}$core_outside -min 0 $packet_inputs
-set_output_delay {*}$core_outside -max 450 [get_ports pkt*_ready]
+set_output_delay {*}$core_outside -max [cycle_share $core_period 44.24] [get_ports pkt*_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports pkt*_ready]
 
 # Operands and slot control, east
 set east_outputs [get_ports {opnd_* slot_*}]
-set_output_delay {*}$core_outside -max 460 $east_outputs
+set_output_delay {*}$core_outside -max [cycle_share $core_period 45.22] $east_outputs
 set_output_delay {*}$core_outside -min 0 $east_outputs
 
 # Write-back, east
 set writeback_inputs [get_ports wb_*]
-set_input_delay {*}$core_outside -max 550 $writeback_inputs
+set_input_delay {*}$core_outside -max [cycle_share $core_period 54.07] $writeback_inputs
 set_input_delay {*}$core_outside -min 0 $writeback_inputs
 
 # Register ring, north
@@ -116,9 +128,10 @@ set_output_delay {*}$ring_outside -max 4000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # BIST status, north
-# mbist_done and mbist_pass leave registers beside the north strip.
+# mbist_done and mbist_pass leave registers beside the north strip. Their budget is the
+# plan's 500 ps of the 983.04 MHz cycle, kept as a share like the others.
 set bist_outputs [get_ports {mbist_done mbist_pass}]
-set_output_delay {*}$core_outside -max 500 $bist_outputs
+set_output_delay {*}$core_outside -max [cycle_share $core_period 49.16] $bist_outputs
 set_output_delay {*}$core_outside -min 0 $bist_outputs
 
 # Scan ports, north

@@ -13,11 +13,20 @@ if {$lane_mode ni {func bist shift flow}} {
   error "isu_lane.sdc: unknown mode $lane_mode"
 }
 
+# Core clock period of the speed grade, in ps: 1017.25 at 983.04 MHz, 904.22 at 1105.92 MHz
+if {[info exists ::CORE_PERIOD]} {
+  set core_period $::CORE_PERIOD
+} elseif {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+} else {
+  error "isu_lane.sdc: CORE_PERIOD must give the core clock period in ps"
+}
+
 # core clock
 if {$lane_mode eq "shift"} {
   set clock_period 10000.0
 } else {
-  set clock_period 1017.25
+  set clock_period $core_period
 }
 create_clock -name clk -period $clock_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
@@ -66,6 +75,13 @@ if {![info exists ::env(BLOCK_VIEW)]} {
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The latest arrivals and required times keep their share of the core cycle at every grade,
+# rounded up to 0.1 ps. The earliest arrivals are the top's wire and cell delays, which do
+# not follow the period.
+proc cycle_share {period percent} {
+  return [expr {ceil($period * $percent * 0.1) / 10.0}]
+}
+
 # Latest and earliest arrivals
 # Each budget comes from the arrivals that three layouts of the top delivered at the pin
 # group, timed flat over all eight lanes in every mode at SS and FF, which differed by up to
@@ -77,32 +93,32 @@ set outside [at_mean_arrival clk]
 # Read control and BIST, west. The control leaves the top's dispatch logic after its bundle
 # register, and the BIST operation leaves the controller at the north end of the west column.
 # Both then cross up to about 270 um of the west column to reach the lane.
-set_input_delay {*}$outside -max 850 [get_ports ctl_sel*]
+set_input_delay {*}$outside -max [cycle_share $core_period 83.56] [get_ports ctl_sel*]
 set_input_delay {*}$outside -min 45 [get_ports ctl_sel*]
-set_input_delay {*}$outside -max 870 [get_ports ctl_rd_*]
+set_input_delay {*}$outside -max [cycle_share $core_period 85.52] [get_ports ctl_rd_*]
 set_input_delay {*}$outside -min 60 [get_ports ctl_rd_*]
 set bist_inputs [get_ports {mbist_active mbist_clear mbist_write mbist_read mbist_addr* mbist_data*}]
-set_input_delay {*}$outside -max 760 $bist_inputs
+set_input_delay {*}$outside -max [cycle_share $core_period 74.71] $bist_inputs
 set_input_delay {*}$outside -min 40 $bist_inputs
-set_input_delay {*}$outside -max 660 [get_ports rst_n]
+set_input_delay {*}$outside -max [cycle_share $core_period 64.88] [get_ports rst_n]
 set_input_delay {*}$outside -min 60 [get_ports rst_n]
 
 # BIST fail bits, west, to the top's status register at the north end
-set_output_delay {*}$outside -max 680 [get_ports mbist_fail*]
+set_output_delay {*}$outside -max [cycle_share $core_period 66.85] [get_ports mbist_fail*]
 set_output_delay {*}$outside -min 0 [get_ports mbist_fail*]
 
 # write-back data, east: the top's 550 ps plus its port buffer and the east strip
-set_input_delay {*}$outside -max 740 [get_ports wb_*_data*]
+set_input_delay {*}$outside -max [cycle_share $core_period 72.75] [get_ports wb_*_data*]
 set_input_delay {*}$outside -min -5 [get_ports wb_*_data*]
 
 # write-back valids and tags, east: fanned out from the middle channel along
 # the east strip, up to 270 um to the lanes at either end of the stack
-set_input_delay {*}$outside -max 820 [get_ports wb_*_valid]
-set_input_delay {*}$outside -max 850 [get_ports wb_*_tag*]
+set_input_delay {*}$outside -max [cycle_share $core_period 80.61] [get_ports wb_*_valid]
+set_input_delay {*}$outside -max [cycle_share $core_period 83.56] [get_ports wb_*_tag*]
 set_input_delay {*}$outside -min 20 [get_ports {wb_*_valid wb_*_tag*}]
 
 # operands, east: the top's 460 ps plus one buffer and its wire
-set_output_delay {*}$outside -max 560 [get_ports opnd_*]
+set_output_delay {*}$outside -max [cycle_share $core_period 55.05] [get_ports opnd_*]
 set_output_delay {*}$outside -min 0 [get_ports opnd_*]
 
 # scan ports, west
@@ -112,8 +128,8 @@ if {$lane_mode eq "shift"} {
   set scan_in_budget 2840
   set scan_out_budget 2800
 } else {
-  set scan_in_budget 600
-  set scan_out_budget 600
+  set scan_in_budget [cycle_share $core_period 58.98]
+  set scan_out_budget [cycle_share $core_period 58.98]
 }
 set_input_delay {*}$outside -max $scan_in_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 17 [get_ports scan_in*]
@@ -124,6 +140,6 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # The top holds them by case analysis in every sign-off mode and gives its own test ports no
 # delay, so no earliest arrival is known and -min stays at the mean.
 if {$lane_mode eq "flow"} {
-  set_input_delay {*}$outside -max 600 [get_ports {test_mode scan_en}]
+  set_input_delay {*}$outside -max [cycle_share $core_period 58.98] [get_ports {test_mode scan_en}]
   set_input_delay {*}$outside -min 0 [get_ports {test_mode scan_en}]
 }
