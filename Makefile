@@ -7,6 +7,7 @@ include flow/isu_lane/isu_lane.mk
 include flow/handoff.mk
 include flow/bist_gate.mk
 include flow/drc_deck.mk
+include flow/formal.mk
 include flow/ci.mk
 
 .DEFAULT_GOAL := ci
