@@ -1,11 +1,11 @@
 # Memory BIST on the final netlists of both levels together: the top's with its
 # eight lanes' routed netlist, a passing run and one with a stuck bit in lane 7. The
-# bench's errors run follows, whose last cases read PKT_THREAD, which the top's
-# metal-only ECO carries on spare cells.
+# bench's errors run follows, whose last cases read PKT_THREAD. The runs are zero-delay
+# and count cycles, so they are the same at both speed grades.
 
 BIST_GATE_BUILD = $(BUILD_DIR)/bist-gate
 BIST_TOP_NETLIST ?= $(BUILD_DIR)/isu/final.v
-BIST_LANE_NETLIST ?= $(BUILD_DIR)/signoff/isu_lane/layout/final.v
+BIST_LANE_NETLIST ?= $(LANE_SIGNOFF)/layout/final.v
 BIST_GATE_THREADS ?= 2
 
 # mbist_cycles of the RTL run

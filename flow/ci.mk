@@ -14,11 +14,17 @@ ci-function:
 	$(SIGNOFF) run signoff/isu.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-isu
 
 # The early run of the top needs only its netlist, synthesised from the RTL against
-# the routed lane's own slow view.
+# the routed lane's own slow view. Both grades' runs go side by side.
 ci-top-early:
 	$(MAKE) lane-views
-	$(MAKE) TOP_LANE_LIB=$(LANE_BUILD)/isu_lane_slow.lib TOP_LANE_LEF=$(LANE_BUILD)/isu_lane.lef $(TOP_SYNTH_ECO)/isu.v
-	$(SIGNOFF) run signoff/isu.toml -j $(CI_CORES) --early $(TOP_SYNTH_ECO)/isu.v --out $(BUILD_DIR)/signoff/ci-isu-early
+	$(MAKE) TOP_LANE_LIB=$(LANE_BUILD)/isu_lane_slow.lib TOP_LANE_LEF=$(LANE_BUILD)/isu_lane.lef $(TOP_NETLIST)
+	status=0; for name in $(foreach grade,$(GRADES),isu$(call grade_suffix,$(grade))); do \
+	  $(SIGNOFF) run signoff/$$name.toml -j $(CI_CORES) --early $(TOP_NETLIST) --out $(BUILD_DIR)/signoff/ci-$$name-early \
+	    > $(BUILD_DIR)/signoff/ci-$$name-early.log 2>&1 & \
+	done; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for name in $(foreach grade,$(GRADES),isu$(call grade_suffix,$(grade))); do \
+	  echo "== $$name"; tail -15 $(BUILD_DIR)/signoff/ci-$$name-early.log; \
+	done; exit $$status
 
 CI_STEPS := model-check four-state ci-function ci-lane lane-early ci-top-early
 
@@ -51,21 +57,34 @@ scan-shift:
 
 .PHONY: scan-shift
 
-# Every level from the sources to GDS, the sign-off command on each, and the
-# project's own checks. The top is built as release 1.2 and brought to the RTL by its
-# metal-only ECO stages; the checks of the base against release 1.2 and of the ECO'd
-# top against the base follow sign-off. It runs outside CI and takes about two hours.
-SIGNOFF_CORES ?= 8
+# Every level from the sources to GDS, the sign-off command on each at both speed
+# grades, and the project's own checks at both. The two grades' runs of a level go
+# side by side. It runs outside CI and takes about two hours.
+SIGNOFF_CORES ?= 7
+signoff_names = $(foreach grade,$(GRADES),$(1)$(call grade_suffix,$(grade)))
+
+# level, then the names of its sign-off configurations
+define signoff_level
+	status=0; for name in $(2); do \
+	  mkdir -p $(BUILD_DIR)/signoff && \
+	  $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_CORES) --record --out $(BUILD_DIR)/signoff/$$name \
+	    > $(BUILD_DIR)/signoff/$$name.log 2>&1 & \
+	done; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for name in $(2); do echo "== $$name"; tail -3 $(BUILD_DIR)/signoff/$$name.log; done; exit $$status
+endef
+
+.PHONY: signoff signoff-lane signoff-top
+signoff-lane:
+	$(call signoff_level,isu_lane,$(call signoff_names,isu_lane))
+signoff-top:
+	$(call signoff_level,isu,$(call signoff_names,isu))
 
 signoff:
 	status=0; \
 	$(MAKE) lane-route lane-views lane-gds lane-checks lane-pictures || status=1; \
-	$(SIGNOFF) run signoff/isu_lane.toml -j $(SIGNOFF_CORES) --record --out $(BUILD_DIR)/signoff/isu_lane || status=1; \
-	$(MAKE) top-lane-views top-route top-gds top-base-gds top-synth-eco top-timing top-picture || exit 1; \
-	$(SIGNOFF) run signoff/isu.toml -j $(SIGNOFF_CORES) --record --out $(BUILD_DIR)/signoff/isu || status=1; \
-	for step in top-base-check top-base-figures top-base-layers top-equiv top-equiv-base \
-	    top-checks flat-timing scan-shift four-state bist-gate; do \
+	$(MAKE) signoff-lane || status=1; \
+	$(MAKE) top-lane-views top-route top-gds top-timing top-picture || exit 1; \
+	$(MAKE) signoff-top || status=1; \
+	for step in top-equiv top-checks flat-timing scan-shift four-state bist-gate mutant-proofs; do \
 	  $(MAKE) $$step || status=1; \
 	done; exit $$status
-
-.PHONY: signoff

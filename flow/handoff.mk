@@ -171,17 +171,16 @@ views/isu_test_ports.rst: $(HANDOFF_SEEN) $(HANDOFF_SDCS) rtl/isu_pkg.sv scripts
 
 # Spare cells of both levels. The flow's final DEFs give the committed views, and the
 # hand-off writes them again from the signed-off layouts, which must give the same files.
-# The top's view marks the spares that the metal-only ECO uses.
 SPARE_VIEWS := views/isu_lane_spares.csv views/isu_spares.csv
 spare_view = python3 scripts/handoff/spares.py --def $(1) --prefix $(SPARE_PREFIX) --output $(2) $(if $(3),--used $(3))
 .PHONY: spares-views
-spares-views: $(TOP_ECO)/connections.tcl
+spares-views:
 	$(call spare_view,$(LANE_BUILD)/$(LANE_FINAL).def,views/isu_lane_spares.csv)
-	$(call spare_view,$(TOP_BUILD)/final.def,views/isu_spares.csv,$(TOP_ECO)/changes.csv)
+	$(call spare_view,$(TOP_BUILD)/final.def,views/isu_spares.csv)
 $(HANDOFF_LOGS)/spares.compared: $(HANDOFF_SEEN) $(SPARE_VIEWS) scripts/handoff/spares.py scripts/handoff/layout.py
 	mkdir -p $(@D)
 	$(call spare_view,$(HANDOFF_LANE_DEF),$(HANDOFF_LOGS)/isu_lane_spares.csv)
-	$(call spare_view,$(HANDOFF_TOP_DEF),$(HANDOFF_LOGS)/isu_spares.csv,$(TOP_ECO)/changes.csv)
+	$(call spare_view,$(HANDOFF_TOP_DEF),$(HANDOFF_LOGS)/isu_spares.csv)
 	for view in $(SPARE_VIEWS); do \
 	  diff $$view $(HANDOFF_LOGS)/$$(basename $$view) > $(HANDOFF_LOGS)/spares.diff || { head -20 $(HANDOFF_LOGS)/spares.diff; \
 	    echo "handoff: $$view is not the signed-off layout's; make spares-views writes it, to be committed" >&2; exit 1; }; \

@@ -7,6 +7,19 @@ THREADS ?= 4
 BUILD_DIR := build
 export FLOW_HOME PLATFORM_DIR THREADS
 
+# Speed grades and their core clock periods, ps
+# One layout of both levels serves both grades. It is built at the faster one and
+# signed off at each, under the sign-off names isu_lane and isu (983.04 MHz) and
+# isu_lane_1106 and isu_1106 (1105.92 MHz).
+GRADES := 983 1106
+PERIOD_983 := 1017.25
+PERIOD_1106 := 904.22
+FLOW_GRADE := 1106
+CORE_PERIOD := $(PERIOD_$(FLOW_GRADE))
+export CORE_PERIOD
+grade_suffix = $(if $(filter 983,$(1)),,_$(1))
+GRADE_PERIODS := $(foreach grade,$(GRADES),$(grade):$(PERIOD_$(grade)))
+
 # physical views
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \

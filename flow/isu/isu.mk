@@ -5,10 +5,6 @@ TOP_DESIGN := designs/isu.json
 TOP_SDC := sdc/isu.sdc
 # The lane is a hardened block at the top, so its own module is left out of the top's synthesis.
 TOP_RTL := $(filter-out rtl/isu_lane.sv,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))'))
-# Release 1.3 is a metal-only ECO on release 1.2's routed top, so the layout is built
-# from release 1.2's RTL, whose changed files stand in rtl/release_1_2, and the ECO
-# stages bring it to the RTL above.
-TOP_BASE_RTL := $(foreach file,$(TOP_RTL),$(or $(wildcard rtl/release_1_2/$(notdir $(file))),$(file)))
 
 # Lane views
 # The top works from its own copy of the lane's routed views, taken by
@@ -25,6 +21,15 @@ TOP_SYNTH := $(TOP_BUILD)/synth
 TOP_NETLIST := $(TOP_SYNTH)/isu.v
 
 # floorplan
+# Release 1.3's die, rows and pins, written once from its routed top by
+# `make top-frozen-view FROZEN_FROM=DEF`. The top keeps them, and sign-off's
+# frozen check holds the final layout to them.
+TOP_FROZEN := views/isu_outline_pins.def
+TOP_FROZEN_SOURCE := release 1.3's routed top, rebuilt from commit 9c270b3, whose build inputs are release 1.3's (commit a2a6ab0)
+.PHONY: top-frozen-view
+top-frozen-view:
+	test -n "$(FROZEN_FROM)" || { echo "top-frozen-view: name release 1.3's final DEF as FROZEN_FROM" >&2; exit 1; }
+	python3 scripts/outline_pins.py --def $(FROZEN_FROM) --source "$(TOP_FROZEN_SOURCE)" --output $(TOP_FROZEN)
 TOP_OUTLINE := $(TOP_BUILD)/outline
 TOP_PINS := $(TOP_BUILD)/pins.tcl
 TOP_TAP_DISTANCE := 25
@@ -156,27 +161,19 @@ top-lane-views:
 	done
 
 # synthesis, with the lane's timing view standing for its RTL
-$(TOP_NETLIST): $(TOP_BASE_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_LANE_LIB)
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_DESIGN) $(TOP_LANE_LIB)
 	rm -rf $(TOP_SYNTH) && mkdir -p $(TOP_SYNTH)
-	SYNTH_TOP=isu SYNTH_RTL="$(TOP_BASE_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$(TOP_SYNTH) SIGNOFF_MODE=func \
+	SYNTH_TOP=isu SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$(TOP_SYNTH) SIGNOFF_MODE=func \
 	  SLOW_LIBS="$(SLOW_LIBS) $(TOP_LANE_LIB)" \
 	  $(run_synthesis) > $(TOP_BUILD)/logs/1_synth.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/1_synth.log; exit 1; }
 	python3 scripts/netlist_stats.py --netlist $@ --lef $(CELL_LEFS) $(MACRO_LEF) $(TOP_LANE_LEF) \
 	  --json $(TOP_SYNTH)/stats.json > $(TOP_SYNTH)/stats.txt
 	cat $(TOP_SYNTH)/stats.txt
 
-# Synthesis of the RTL itself, which the ECO'd layout is proved against
-TOP_SYNTH_ECO := $(TOP_BUILD)/synth_eco
-$(TOP_SYNTH_ECO)/isu.v: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_DESIGN) $(TOP_LANE_LIB)
-	rm -rf $(TOP_SYNTH_ECO) && mkdir -p $(TOP_SYNTH_ECO)
-	SYNTH_TOP=isu SYNTH_RTL="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) SYNTH_OUT=$(TOP_SYNTH_ECO) SIGNOFF_MODE=func \
-	  SLOW_LIBS="$(SLOW_LIBS) $(TOP_LANE_LIB)" \
-	  $(run_synthesis) > $(TOP_BUILD)/logs/1_synth_eco.log 2>&1 || { tail -30 $(TOP_BUILD)/logs/1_synth_eco.log; exit 1; }
-
 # outline and pins, derived from the lane's size and pins and the top's cells
-$(TOP_OUTLINE).tcl: flow/isu/floorplan.py $(TOP_LANE_LEF) $(TOP_NETLIST)
+$(TOP_OUTLINE).tcl: flow/isu/floorplan.py $(TOP_LANE_LEF) $(TOP_NETLIST) $(TOP_FROZEN)
 	python3 flow/isu/floorplan.py --lane-lef $(TOP_LANE_LEF) --stats $(TOP_SYNTH)/stats.json \
-	  --json $(TOP_OUTLINE).json --tcl $@
+	  --frozen $(TOP_FROZEN) --json $(TOP_OUTLINE).json --tcl $@
 $(TOP_PINS): flow/isu/pins.py $(TOP_OUTLINE).tcl $(TOP_LANE_LEF) rtl/isu_pkg.sv
 	python3 flow/isu/pins.py --outline $(TOP_OUTLINE).json --lane-lef $(TOP_LANE_LEF) --package rtl/isu_pkg.sv --tcl $@
 
@@ -209,44 +206,11 @@ $(eval $(call top_stage,5_2_route,flow/isu/detail_route.tcl,$(TOP_BUILD)/5_1_glo
 $(eval $(call top_stage,5_3_fill,flow/isu/fill.tcl,$(TOP_BUILD)/5_2_route.odb,,v))
 
 # The ECO round repairs the last timing misses on the extracted wires of the
-# filled database and routes the nets it touched again. It ends release 1.2's
-# layout, the base of the metal-only ECO.
-TOP_BASE_STAGE := 6_1_eco
+# filled database and routes the nets it touched again.
 $(eval $(call top_stage,6_1_eco,flow/isu/eco.tcl,$(TOP_BUILD)/5_3_fill.odb,,v))
-
-# Metal-only ECO
-# The change is written as gates of the spare mix in flow/isu/eco, mapped onto the
-# base's spare cells, and routed in metal and vias alone. Its settings stay out of
-# the stages' settings file, so that the base is built exactly as release 1.2 was.
-TOP_ECO := $(TOP_BUILD)/eco
-TOP_ECO_CHANGE := flow/isu/eco/pkt_thread.toml
-TOP_ECO_ENV = ISU_ECO_CONNECTIONS=$(TOP_ECO)/connections.tcl
-$(TOP_ECO)/connections.tcl: scripts/eco_spares.py $(TOP_ECO_CHANGE) $(TOP_BUILD)/$(TOP_BASE_STAGE).odb
-	mkdir -p $(TOP_ECO)
-	python3 scripts/eco_spares.py --change $(TOP_ECO_CHANGE) --netlist $(TOP_BUILD)/$(TOP_BASE_STAGE).v \
-	  --def $(TOP_BUILD)/$(TOP_BASE_STAGE).def --prefix $(SPARE_PREFIX) --netlist-out $(TOP_ECO)/netlist.v \
-	  --tcl-out $@.new --list-out $(TOP_ECO)/changes.csv
-	cmp -s $@.new $@ || mv $@.new $@
-	rm -f $@.new
-
-define top_eco_stage
-$(TOP_BUILD)/$(1).odb: $(TOP_BUILD)/$(1).stamp ;
-$(TOP_BUILD)/$(1).stamp: $(2) $(3) $(4) flow/common/stage.tcl tools/pnr_hooks.tcl $(TOP_SDC) $(TOP_VARS)
-	$(TOP_ENV) $(TOP_ECO_ENV) STAGE_IN=$(patsubst %.odb,%,$(3)) STAGE_OUT=$(TOP_BUILD)/$(1) \
-	  $$(call run_pnr,$(2),$(TOP_BUILD)/logs/$(1).log)
-	$$(call check_pnr_log,$(TOP_BUILD)/logs/$(1).log)
-	for suffix in odb def $(5); do \
-	  cmp -s $(TOP_BUILD)/$(1).$$$$suffix.new $(TOP_BUILD)/$(1).$$$$suffix || \
-	    mv $(TOP_BUILD)/$(1).$$$$suffix.new $(TOP_BUILD)/$(1).$$$$suffix; \
-	  rm -f $(TOP_BUILD)/$(1).$$$$suffix.new; \
-	done
-	touch $$@
-endef
-
-$(eval $(call top_eco_stage,7_1_function,flow/isu/function_eco.tcl,$(TOP_BUILD)/$(TOP_BASE_STAGE).odb,$(TOP_ECO)/connections.tcl,v spef))
 # The rail stacks' M4 to M5 arrays and their M5 fill, narrowed to M5's maximum width
-$(eval $(call top_eco_stage,7_2_grid,flow/isu/grid_eco.tcl,$(TOP_BUILD)/7_1_function.odb,,v))
-TOP_FINAL_STAGE ?= 7_2_grid
+$(eval $(call top_stage,6_2_grid,flow/isu/grid_eco.tcl,$(TOP_BUILD)/6_1_eco.odb,,v))
+TOP_FINAL_STAGE ?= 6_2_grid
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/$(TOP_FINAL_STAGE).odb
 	cp $(TOP_BUILD)/$(TOP_FINAL_STAGE).def $@
@@ -263,16 +227,9 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def flow/common/stream_gds.py $(TOP_L
 	$(call top_stream,$(TOP_BUILD)/final.def,$@)
 	mv $@.new $@
 
-# The base's GDS, streamed the same way, which the ECO'd top's layers below the first
-# metal must equal
-$(TOP_BUILD)/base.gds: $(TOP_BUILD)/$(TOP_BASE_STAGE).odb flow/common/stream_gds.py $(TOP_LANE_GDS)
-	$(call top_stream,$(TOP_BUILD)/$(TOP_BASE_STAGE).def,$@)
-	mv $@.new $@
-
 # targets
-.PHONY: top-synth top-synth-eco top-floorplan top-place top-cts top-route top-gds top-early top-timing
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-gds top-early top-timing
 top-synth: $(TOP_NETLIST)
-top-synth-eco: $(TOP_SYNTH_ECO)/isu.v
 top-floorplan: $(TOP_BUILD)/2_3_pdn.odb
 top-place: $(TOP_BUILD)/3_3_resize.odb
 top-cts: $(TOP_BUILD)/4_2_repair.odb
@@ -304,57 +261,24 @@ top-timing: $(TOP_BUILD)/reports/$(TOP_FINAL_STAGE).timing
 signoff/isu_bumps.toml: flow/isu/bumps.py $(TOP_BUILD)/2_3_pdn.odb
 	python3 flow/isu/bumps.py --def $(TOP_BUILD)/2_3_pdn.def --outline $(TOP_OUTLINE).json --toml $@
 
-# Equivalence of a routed netlist with the RTL, scan held off and the scan outputs left
-# out. The ECO'd top must pass, and release 1.2's routed top, which lacks the change,
-# must be found different.
+# Equivalence of the routed netlist with the RTL, scan held off and the scan outputs
+# left out
 TOP_EQUIV := $(TOP_BUILD)/equiv
 TOP_EQUIV_CLOCKS := clk ring_clk
-top_equiv_inputs = rm -rf $(TOP_EQUIV)/$(1) && mkdir -p $(TOP_EQUIV)/$(1)/ref $(TOP_EQUIV)/$(1)/net && \
-  python3 scripts/equiv_netlist.py --netlist $(2) --port scan_out --output $(TOP_EQUIV)/$(1)/net/netlist.v && \
-  cp -r $(TOP_SYNTH_ECO)/stages $(TOP_EQUIV)/$(1)/stages && \
-  $(call write_reference,isu,$(TOP_EQUIV)/$(1)/ref/ref.v,scan_out,$(TOP_RTL)) > $(TOP_BUILD)/logs/equiv_ref_$(1).log 2>&1
-.PHONY: top-equiv top-equiv-base
-top-equiv top-equiv-base: SLOW_LIBS += $(realpath $(TOP_LANE_LIB))
-top-equiv: $(TOP_BUILD)/final.def $(TOP_SYNTH_ECO)/isu.v
-	$(call top_equiv_inputs,final,$(TOP_BUILD)/final.v)
-	$(call run_equivalence,$(realpath $(TOP_BUILD))/equiv/final,isu,$(TOP_EQUIV_CLOCKS),scan_en=0)
-top-equiv-base: $(TOP_BUILD)/$(TOP_BASE_STAGE).odb $(TOP_SYNTH_ECO)/isu.v
-	$(call top_equiv_inputs,base,$(TOP_BUILD)/$(TOP_BASE_STAGE).v)
-	( $(call run_equivalence,$(realpath $(TOP_BUILD))/equiv/base,isu,$(TOP_EQUIV_CLOCKS),scan_en=0) ); status=$$?; \
-	  if [ $$status -eq 1 ]; then echo "top-equiv-base: release 1.2's top differs from the RTL, as it must"; \
-	  else echo "top-equiv-base: expected a difference (exit 1), got exit $$status" >&2; exit 1; fi
+.PHONY: top-equiv
+top-equiv: SLOW_LIBS += $(realpath $(TOP_LANE_LIB))
+top-equiv: $(TOP_BUILD)/final.def $(TOP_NETLIST)
+	rm -rf $(TOP_EQUIV) && mkdir -p $(TOP_EQUIV)/ref $(TOP_EQUIV)/net
+	python3 scripts/equiv_netlist.py --netlist $(TOP_BUILD)/final.v --port scan_out --output $(TOP_EQUIV)/net/netlist.v
+	cp -r $(TOP_SYNTH)/stages $(TOP_EQUIV)/stages
+	$(call write_reference,isu,$(TOP_EQUIV)/ref/ref.v,scan_out,$(TOP_RTL)) > $(TOP_BUILD)/logs/equiv_ref.log 2>&1
+	$(call run_equivalence,$(realpath $(TOP_BUILD))/equiv,isu,$(TOP_EQUIV_CLOCKS),scan_en=0)
 
-# The base against release 1.2, and the ECO'd top against the base
-# The digest holds the base's placement, its layers below the first metal and the lane's
-# layers. It is written once from release 1.2's own build, with the build named, and
-# every later build of the base must give it again. The ECO'd top must then equal the
-# base on every layer below the first metal over the whole die.
-TOP_BASE_DIGEST := views/isu_base_layers.digest
-TOP_BASE_BUILD ?= release 1.2's top, make signoff on a clean checkout of commit 4d3cc13
-BASE_LAYERS := python3 scripts/base_layers.py
-.PHONY: top-base-gds top-base-digest top-base-check top-base-figures top-base-layers
-top-base-gds: $(TOP_BUILD)/base.gds
-top-base-digest: $(TOP_BUILD)/base.gds
-	$(BASE_LAYERS) digest --def $(TOP_BUILD)/$(TOP_BASE_STAGE).def --gds $(TOP_BUILD)/base.gds \
-	  --lane-gds $(TOP_LANE_GDS) --build "$(TOP_BASE_BUILD)" --output $(TOP_BASE_DIGEST)
-top-base-check: $(TOP_BUILD)/base.gds
-	$(BASE_LAYERS) check-digest --def $(TOP_BUILD)/$(TOP_BASE_STAGE).def --gds $(TOP_BUILD)/base.gds \
-	  --lane-gds $(TOP_LANE_GDS) --digest $(TOP_BASE_DIGEST)
-# The base's sign-off figures of layout, timing, power and drop, from a run of those
-# checks alone, against those of release 1.2's sign-off
-TOP_BASE_FIGURES := views/isu_base_figures.txt
-TOP_BASE_SIGNOFF := $(BUILD_DIR)/signoff/isu_base
-top-base-figures: $(TOP_BUILD)/$(TOP_BASE_STAGE).odb
-	$(SIGNOFF) run signoff/isu.toml -j $(SIGNOFF_CORES) --only placement,routing,parasitics,slack,power,ir \
-	  -D final=$(TOP_BASE_STAGE) --out $(TOP_BASE_SIGNOFF)
-	python3 scripts/base_figures.py check --report $(TOP_BASE_SIGNOFF)/report.json --figures $(TOP_BASE_FIGURES)
-top-base-layers: $(TOP_BUILD)/final.gds $(TOP_BUILD)/base.gds
-	$(BASE_LAYERS) compare --gds $(TOP_BUILD)/final.gds --base-gds $(TOP_BUILD)/base.gds \
-	  --lane-gds $(TOP_LANE_GDS) --base-lane-gds $(TOP_LANE_GDS) --threads $(THREADS)
-
-# Sign-off outputs that the top's own checks read
-TOP_SIGNOFF := $(BUILD_DIR)/signoff/isu
-LANE_SIGNOFF := $(BUILD_DIR)/signoff/isu_lane
+# Sign-off outputs of each grade, and the grade that the flow reads: the lane's
+# budgets and netlist for the top's views, and the top's for the hand-off
+signoff_out = $(BUILD_DIR)/signoff/$(1)$(call grade_suffix,$(2))
+TOP_SIGNOFF := $(call signoff_out,isu,$(FLOW_GRADE))
+LANE_SIGNOFF := $(call signoff_out,isu_lane,$(FLOW_GRADE))
 
 # Flat timing: the top's and every lane's routed netlist with sign-off's own
 # extraction of each layout, each mode at the slow and fast corners in a session
@@ -363,18 +287,21 @@ LANE_SIGNOFF := $(BUILD_DIR)/signoff/isu_lane
 # The layout tool's own extraction is not used here. Sign-off's gives the top's
 # clock trunk 10% more capacitance and its leaf nets 12% less, so the flow's SPEF
 # put the top's registers 16.3 ps (SS) and 12.5 ps (FF) earlier than sign-off
-# reads them. FLAT_TOP_SIGNOFF and FLAT_LANE_SIGNOFF may name the folder of a
-# partial run (--only parasitics) of the same layout.
+# reads them. Each grade is timed with its own sign-off runs' extraction and the
+# lane's constraints of that grade. FLAT_TOP_SIGNOFF and FLAT_LANE_SIGNOFF may name
+# the folder of a partial run (--only parasitics) of the same layout.
 TOP_LANE_NETLIST := $(TOP_LANE)/isu_lane.v
-FLAT_TOP_SIGNOFF ?= $(TOP_SIGNOFF)
-FLAT_LANE_SIGNOFF ?= $(LANE_SIGNOFF)
+FLAT_GRADE ?= $(FLOW_GRADE)
+FLAT_TOP_SIGNOFF ?= $(call signoff_out,isu,$(FLAT_GRADE))
+FLAT_LANE_SIGNOFF ?= $(call signoff_out,isu_lane,$(FLAT_GRADE))
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
 FLAT_LANE_NETLIST ?= $(TOP_LANE_NETLIST)
 FLAT_BUILD := $(TOP_BUILD)/flat
+FLAT_GRADE_BUILD := $(FLAT_BUILD)/$(FLAT_GRADE)
 # Registers on the top's port paths, the lanes' included, must be clocked within 5% of the
-# functional period of the mean arrival that the port budgets count from. The tree is the
-# same in every mode, so shift is held to the same figure.
-FLAT_PORT_SKEW := 50.9
+# functional period of the mean arrival that the port budgets count from, rounded down to
+# 0.1 ps. The tree is the same in every mode, so shift is held to the same figure.
+FLAT_PORT_SKEW = $(shell python3 -c 'import math; print(math.floor($(PERIOD_$(FLAT_GRADE)) * 0.5) / 10)')
 
 # Each lane's budgets are read from its sign-off's constraints of the same mode and corner.
 # Lane pins that the top's constraints leave untimed in a mode: the scan ports outside shift,
@@ -397,13 +324,18 @@ $(FLAT_MENDED): $(FLAT_LIB_DIR)/%: scripts/mend_clock_gate_lib.py
 	python3 scripts/mend_clock_gate_lib.py --lib $(LIB_DIR)/$* --output $@.new
 	mv $@.new $@
 
-.PHONY: flat-timing
-flat-timing: $(FLAT_MENDED)
+.PHONY: flat-timing flat-timing-grade
+flat-timing:
+	status=0; for grade in $(GRADES); do $(MAKE) --no-print-directory flat-timing-grade FLAT_GRADE=$$grade || status=1; done; \
+	exit $$status
+flat-timing-grade: export CORE_PERIOD := $(PERIOD_$(FLAT_GRADE))
+flat-timing-grade: $(FLAT_MENDED)
+	@echo "flat-timing: grade $(FLAT_GRADE), core period $(CORE_PERIOD) ps"
 	cmp -s $(TOP_BUILD)/final.def $(FLAT_TOP_SIGNOFF)/layout/final.def || { echo "flat-timing:" \
 	  "$(FLAT_TOP_SIGNOFF) did not extract $(TOP_BUILD)/final.def; run the top's sign-off first" >&2; exit 1; }
 	cmp -s $(FLAT_LANE_NETLIST) $(FLAT_LANE_SIGNOFF)/layout/final.v || { echo "flat-timing:" \
 	  "$(FLAT_LANE_SIGNOFF) did not extract the lane of $(FLAT_LANE_NETLIST); run the lane's sign-off first" >&2; exit 1; }
-	mkdir -p $(FLAT_BUILD) && rm -f $(FLAT_BUILD)/*.txt
+	mkdir -p $(FLAT_GRADE_BUILD) && rm -f $(FLAT_GRADE_BUILD)/*.txt
 	status=0; for mode in $(TOP_MODES); do for corner in slow fast; do \
 	  case $$corner in slow) libs="$(call mended_libs,$(SLOW_LIBS))"; rc=SS;; \
 	    fast) libs="$(call mended_libs,$(FAST_LIBS))"; rc=FF;; esac; \
@@ -413,17 +345,18 @@ flat-timing: $(FLAT_MENDED)
 	    FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$$rc.spef \
 	    FLAT_LANE_SPEF=$(FLAT_LANE_SIGNOFF)/parasitics/$$rc.spef \
 	    FLAT_PORT_SKEW=$(FLAT_PORT_SKEW) FLAT_LANE_SDC=$(FLAT_LANE_TIMING)/$$mode/$$rc/effective.sdc \
-	    FLAT_UNTIMED="$$untimed" FLAT_OUT=$(FLAT_BUILD)/$$mode.$$corner.txt \
-	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_BUILD)/$$mode.$$corner.log 2>&1 || status=1; \
+	    FLAT_UNTIMED="$$untimed" FLAT_OUT=$(FLAT_GRADE_BUILD)/$$mode.$$corner.txt \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_GRADE_BUILD)/$$mode.$$corner.log 2>&1 || status=1; \
 	  grep -E '^flat_timing: (mode|clk mean|top clk|port register skew|lane budgets|FAIL|PASS|no |unread|untimed|[A-Z_]+ is not)' \
-	    $(FLAT_BUILD)/$$mode.$$corner.log; \
+	    $(FLAT_GRADE_BUILD)/$$mode.$$corner.log; \
 	done; done; exit $$status
 
 # Own checks of the routed top: channels, SLVT share, east pin order, scan chains
-# of both levels, the spare cells, the drop of both levels on each rail, and clock slew
+# of both levels and the spare cells, then at each grade the drop of both levels on
+# each rail and clock slew
 TOP_CHECK_DEF := $(TOP_BUILD)/final.def
-.PHONY: top-checks
-top-checks: $(TOP_BUILD)/final.def $(FLAT_MENDED)
+.PHONY: top-checks top-grade-checks
+top-checks: $(TOP_BUILD)/final.def
 	status=0; \
 	python3 scripts/check_top.py channels --def $(TOP_CHECK_DEF) --lef $(TOP_LANE_LEF) || status=1; \
 	python3 scripts/check_top.py slvt --def $(TOP_CHECK_DEF) --slvt-max $(SLVT_MAX_PCT) || status=1; \
@@ -433,16 +366,22 @@ top-checks: $(TOP_BUILD)/final.def $(FLAT_MENDED)
 	  --spare-prefix $(SPARE_PREFIX) || status=1; \
 	$(SPARE_CHECK) --def $(TOP_CHECK_DEF) --lef $(CELL_LEFS) $(MACRO_LEF) $(TOP_LANE_LEF) \
 	  --chains $(TOP_BUILD)/3_2_scan.chains --no-flop '$(TOP_SPARE_NO_FLOP)' --outline $(TOP_OUTLINE).json \
-	  --used $(TOP_ECO)/changes.csv \
 	  --region west_column --region east_strip || status=1; \
-	python3 scripts/check_top.py ir --top-report $(TOP_SIGNOFF)/report.json --lane-report $(LANE_SIGNOFF)/report.json || status=1; \
+	for grade in $(GRADES); do $(MAKE) --no-print-directory top-grade-checks FLAT_GRADE=$$grade || status=1; done; \
+	exit $$status
+top-grade-checks: export CORE_PERIOD := $(PERIOD_$(FLAT_GRADE))
+top-grade-checks: $(FLAT_MENDED)
+	@echo "top-checks: grade $(FLAT_GRADE), core period $(CORE_PERIOD) ps"
+	status=0; \
+	python3 scripts/check_top.py ir --top-report $(FLAT_TOP_SIGNOFF)/report.json --lane-report $(FLAT_LANE_SIGNOFF)/report.json || status=1; \
+	mkdir -p $(FLAT_GRADE_BUILD); \
 	for mode in $(TOP_MODES); do for corner in slow fast; do \
 	  case $$corner in slow) libs="$(call mended_libs,$(SLOW_LIBS)) $(TOP_LANE_LIB)"; rc=SS;; \
 	    fast) libs="$(call mended_libs,$(FAST_LIBS)) $(TOP_LANE_FAST_LIB)"; rc=FF;; esac; \
 	  SIGNOFF_MODE=$$mode SLEW_CORNER=$$corner SLEW_LIBS="$$libs" SLEW_NETLIST=$(FLAT_TOP_NETLIST) \
-	    SLEW_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$$rc.spef SLEW_OUT=$(TOP_BUILD)/reports/clock_slew.$$mode.$$corner.txt \
-	    sta -no_init -no_splash -exit scripts/clock_slew.tcl > $(TOP_BUILD)/logs/clock_slew.$$mode.$$corner.log 2>&1 || status=1; \
-	  grep '^clock_slew:' $(TOP_BUILD)/logs/clock_slew.$$mode.$$corner.log | tail -2; \
+	    SLEW_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$$rc.spef SLEW_OUT=$(FLAT_GRADE_BUILD)/clock_slew.$$mode.$$corner.txt \
+	    sta -no_init -no_splash -exit scripts/clock_slew.tcl > $(FLAT_GRADE_BUILD)/clock_slew.$$mode.$$corner.log 2>&1 || status=1; \
+	  grep '^clock_slew:' $(FLAT_GRADE_BUILD)/clock_slew.$$mode.$$corner.log | tail -2; \
 	done; done; exit $$status
 
 # Picture of the routed top for the documents, each lane drawn from the lane's own routed DEF

@@ -24,7 +24,7 @@ foreach corner $::env(CORNERS) {
 # Fill comes out so that new cells find room, and goes back after routing.
 remove_fillers
 global_route -start_incremental
-repair_hold -hold_margin $::env(LANE_HOLD_MARGIN) -setup_margin $::env(LANE_SETUP_MARGIN)
+repair_hold -hold_margin $::env(LANE_HOLD_MARGIN) -setup_margin $::env(LANE_ECO_SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \

@@ -61,6 +61,20 @@ set core_width [expr {$sites * $site_width}]
 
 set margin_x $::env(LANE_MARGIN_X)
 set margin_y $::env(LANE_MARGIN_Y)
+
+# A kept outline overrides the derived one, so that the top's outline stays as released.
+if {$::env(LANE_DIE) ne ""} {
+  lassign $::env(LANE_DIE) kept_width kept_height
+  set core_width [expr {$kept_width - 2 * $margin_x}]
+  set core_height [expr {$kept_height - 2 * $margin_y}]
+  set rows [expr {int(round($core_height / $row_height))}]
+  set sites [expr {int(round($core_width / $site_width))}]
+  if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
+    error "floorplan: the kept outline $::env(LANE_DIE) is off the row and site grid"
+  }
+  puts [format "floorplan: outline kept at %s um, %.1f%% of the derived core area" $::env(LANE_DIE) \
+    [expr {100.0 * $core_width * $core_height / $core_area}]]
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site $::env(SITE) \

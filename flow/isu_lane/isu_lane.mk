@@ -17,6 +17,9 @@ LANE_NETLIST := $(LANE_SYNTH)/isu_lane.v
 # buffers and grew by 40%.
 LANE_UTILISATION := 0.52
 LANE_GROWTH := 1.40
+# The outline, as derived for release 1.1 and kept since, so that the top's outline, which
+# follows the lane's size, stays release 1.3's
+LANE_DIE := 134.676 62.640
 LANE_ASPECT := 2.5
 LANE_MARGIN_X := 1.08
 LANE_MARGIN_Y := 0.54
@@ -83,6 +86,11 @@ LANE_MACRO_CLOCK_LEVELS_UP := 0
 LANE_REPAIR_CORNERS := slow fast
 LANE_SETUP_MARGIN := 20
 LANE_HOLD_MARGIN := 5
+# The ECO's hold repair keeps less setup in hand. At 904.22 ps it left 43 hold misses at the
+# write-back tag registers, down to -8.6 ps, rather than spend the 20 ps above, and inserted
+# all 32 buffers needed at 0 (scratch run on the filled lane); sign-off then read setup at
+# +20.9 ps.
+LANE_ECO_SETUP_MARGIN := 5
 
 # routing and fill
 LANE_ROUTE_ITERATIONS := 64
@@ -90,11 +98,11 @@ LANE_ROUTE_SEED := 1
 LANE_FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL \
   FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
 
-export LANE_UTILISATION LANE_GROWTH LANE_ASPECT LANE_MARGIN_X LANE_MARGIN_Y LANE_MACROS \
+export LANE_UTILISATION LANE_GROWTH LANE_DIE LANE_ASPECT LANE_MARGIN_X LANE_MARGIN_Y LANE_MACROS \
   LANE_MACRO_PATTERN LANE_MACRO_WEST LANE_MACRO_EAST LANE_MACRO_HALO LANE_TAP_DISTANCE \
   LANE_TAP_REACH LANE_EAST_PINS LANE_PIN_FILL LANE_M5_STRAP LANE_M6_STRAP LANE_SCAN_MAX_LENGTH \
   LANE_SCAN_NO_END LANE_SPARE_GRID LANE_PLACE_DENSITY LANE_LAYERS LANE_CLOCK_LAYERS LANE_CTS_MAX_SKEW \
-  LANE_CTS_MAX_SLEW LANE_CTS_CLUSTER_SIZE LANE_MACRO_CLOCK_BUFFER LANE_MACRO_CLOCK_OFFSET LANE_MACRO_CLOCK_LEVELS_UP LANE_SETUP_MARGIN LANE_HOLD_MARGIN LANE_ROUTE_ITERATIONS \
+  LANE_CTS_MAX_SLEW LANE_CTS_CLUSTER_SIZE LANE_MACRO_CLOCK_BUFFER LANE_MACRO_CLOCK_OFFSET LANE_MACRO_CLOCK_LEVELS_UP LANE_SETUP_MARGIN LANE_ECO_SETUP_MARGIN LANE_HOLD_MARGIN LANE_ROUTE_ITERATIONS \
   LANE_ROUTE_SEED LANE_FILL_CELLS
 
 # Layout runs take 8 threads, synthesis the machine's default, so that both repeat exactly.
@@ -108,7 +116,7 @@ LANE_ENV := DESIGN_TOP=isu_lane DESIGN_SDC=$(LANE_SDC) SIGNOFF_MODE=flow CLOCK_W
 # its own settings, scripts or input database change, and not otherwise.
 LANE_STAGES := 2_1_floorplan 2_2_scan_swap 2_3_pdn 3_1_global 3_2_scan 3_3_resize 3_4_detail \
   4_1_cts 4_2_hold 5_1_grt 5_2_route 6_1_fill 6_2_eco
-LANE_VARS_2_1_floorplan := LANE_UTILISATION LANE_GROWTH LANE_ASPECT LANE_MARGIN_X LANE_MARGIN_Y \
+LANE_VARS_2_1_floorplan := LANE_UTILISATION LANE_GROWTH LANE_DIE LANE_ASPECT LANE_MARGIN_X LANE_MARGIN_Y \
   LANE_MACROS LANE_MACRO_PATTERN LANE_MACRO_WEST LANE_MACRO_EAST LANE_MACRO_HALO \
   LANE_TAP_DISTANCE LANE_TAP_REACH LANE_PIN_FILL LANE_M6_STRAP
 LANE_VARS_2_2_scan_swap :=
@@ -124,7 +132,7 @@ LANE_VARS_5_1_grt := LANE_LAYERS LANE_CLOCK_LAYERS LANE_CLOCK_WIRE_LAYER LANE_SE
   LANE_REPAIR_CORNERS
 LANE_VARS_5_2_route := LANE_LAYERS LANE_ROUTE_ITERATIONS LANE_ROUTE_SEED
 LANE_VARS_6_1_fill := LANE_FILL_CELLS
-LANE_VARS_6_2_eco := LANE_LAYERS LANE_CLOCK_LAYERS LANE_SETUP_MARGIN LANE_HOLD_MARGIN LANE_REPAIR_CORNERS \
+LANE_VARS_6_2_eco := LANE_LAYERS LANE_CLOCK_LAYERS LANE_ECO_SETUP_MARGIN LANE_HOLD_MARGIN LANE_REPAIR_CORNERS \
   LANE_ROUTE_ITERATIONS LANE_ROUTE_SEED LANE_FILL_CELLS
 
 # Stages behind the tree load both corners, so that repairs see setup and hold at once.
@@ -267,10 +275,14 @@ lane-checks: $(LANE_BUILD)/$(LANE_FINAL).odb $(LANE_BUILD)/isu_lane.lef
 	  --spare-prefix $(SPARE_PREFIX)
 	$(SPARE_CHECK) --def $(LANE_BUILD)/$(LANE_FINAL).def --lef $(CELL_LEFS) $(MACRO_LEF) --chains $(LANE_BUILD)/3_2_scan.chains
 	python3 scripts/check_abstract.py --lef $(LANE_BUILD)/isu_lane.lef --east-pins $(LANE_EAST_PINS)
-	$(LANE_ENV) SIGNOFF_MODE=func CORNERS=slow STAGE_IN=$(LANE_BUILD)/$(LANE_FINAL) MACRO_SLACK_MIN=$(LANE_MACRO_SLACK_MIN) \
-	  CHECK_SPEF=$(LANE_BUILD)/check_slow.spef $(call run_pnr,scripts/check_macro_slack.tcl,$(LANE_BUILD)/logs/macro_slack.log)
-	$(call check_pnr_log,$(LANE_BUILD)/logs/macro_slack.log)
-	grep '^macro_slack:' $(LANE_BUILD)/logs/macro_slack.log
+	for pair in $(GRADE_PERIODS); do grade=$${pair%%:*}; period=$${pair#*:}; \
+	  echo "macro_slack: grade $$grade, core period $$period ps"; \
+	  $(LANE_ENV) CORE_PERIOD=$$period SIGNOFF_MODE=func CORNERS=slow STAGE_IN=$(LANE_BUILD)/$(LANE_FINAL) \
+	    MACRO_SLACK_MIN=$(LANE_MACRO_SLACK_MIN) CHECK_SPEF=$(LANE_BUILD)/check_slow.spef \
+	    $(call run_pnr,scripts/check_macro_slack.tcl,$(LANE_BUILD)/logs/macro_slack_$$grade.log); \
+	  $(call check_pnr_log,$(LANE_BUILD)/logs/macro_slack_$$grade.log) || exit 1; \
+	  grep '^macro_slack:' $(LANE_BUILD)/logs/macro_slack_$$grade.log; \
+	done
 
 # equivalence of the stitched netlist with the RTL, scan held off
 LANE_EQUIV := $(LANE_BUILD)/equiv
@@ -297,13 +309,15 @@ lane-pictures: $(LANE_PICTURES)
 
 # The whole sign-off run of the lane takes about 20 minutes and up to 36 GB.
 lane-signoff: $(LANE_GDS) $(LANE_VIEWS) lane-checks
-	signoff run signoff/isu_lane.toml --out build/signoff/isu_lane
+	signoff run signoff/isu_lane$(call grade_suffix,$(FLOW_GRADE)).toml --out $(BUILD_DIR)/signoff/isu_lane$(call grade_suffix,$(FLOW_GRADE))
 
 lane-check: $(LANE_BUILD)/3_4_detail.odb
 	$(LANE_CHECK_FLOORPLAN) --stage placed --def $(LANE_BUILD)/3_4_detail.def
 
 lane-early: $(LANE_BUILD)/3_4_detail.odb
-	signoff run signoff/isu_lane.toml --early $(LANE_BUILD)/3_4_detail.def
+	status=0; for name in $(foreach grade,$(GRADES),isu_lane$(call grade_suffix,$(grade))); do \
+	  signoff run signoff/$$name.toml --early $(LANE_BUILD)/3_4_detail.def --out $(BUILD_DIR)/signoff/$$name-early || status=1; \
+	done; exit $$status
 
 ci-lane: $(LANE_BUILD)/reports/3_2_scan.checks $(LANE_EQUIV)/pass lane-check
 
