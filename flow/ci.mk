@@ -18,10 +18,10 @@ ci-function:
 ci-top-early:
 	$(MAKE) lane-views
 	$(MAKE) TOP_LANE_LIB=$(LANE_BUILD)/isu_lane_slow.lib TOP_LANE_LEF=$(LANE_BUILD)/isu_lane.lef $(TOP_NETLIST)
-	status=0; for name in $(foreach grade,$(GRADES),isu$(call grade_suffix,$(grade))); do \
+	status=0; jobs=; for name in $(foreach grade,$(GRADES),isu$(call grade_suffix,$(grade))); do \
 	  $(SIGNOFF) run signoff/$$name.toml -j $(CI_CORES) --early $(TOP_NETLIST) --out $(BUILD_DIR)/signoff/ci-$$name-early \
-	    > $(BUILD_DIR)/signoff/ci-$$name-early.log 2>&1 & \
-	done; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	    > $(BUILD_DIR)/signoff/ci-$$name-early.log 2>&1 & jobs="$$jobs $$!"; \
+	done; for job in $$jobs; do wait $$job || status=1; done; \
 	for name in $(foreach grade,$(GRADES),isu$(call grade_suffix,$(grade))); do \
 	  echo "== $$name"; tail -15 $(BUILD_DIR)/signoff/ci-$$name-early.log; \
 	done; exit $$status
@@ -65,11 +65,11 @@ signoff_names = $(foreach grade,$(GRADES),$(1)$(call grade_suffix,$(grade)))
 
 # level, then the names of its sign-off configurations
 define signoff_level
-	status=0; for name in $(2); do \
+	status=0; jobs=; for name in $(2); do \
 	  mkdir -p $(BUILD_DIR)/signoff && \
 	  $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_CORES) --record --out $(BUILD_DIR)/signoff/$$name \
-	    > $(BUILD_DIR)/signoff/$$name.log 2>&1 & \
-	done; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	    > $(BUILD_DIR)/signoff/$$name.log 2>&1 & jobs="$$jobs $$!"; \
+	done; for job in $$jobs; do wait $$job || status=1; done; \
 	for name in $(2); do echo "== $$name"; tail -3 $(BUILD_DIR)/signoff/$$name.log; done; exit $$status
 endef
 

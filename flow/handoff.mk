@@ -128,25 +128,30 @@ $(HANDOFF)/spef/isu.spef $(HANDOFF)/spef/isu_lane.spef: $(HANDOFF)/spef/%.spef: 
 	$(HANDOFF_CHECK) spef --spef $@.new --design $*
 	mv $@.new $@
 
-# SDC: each mode resolved on the routed top as sign-off reads it at the slow
-# corner, then read alone into a fresh timer, which must find the same worst
-# slack. The layout tool picks the port budgets' reference register otherwise
-# than sign-off's timer does, so the open timer resolves them here.
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/sdc/isu_$(mode).sdc)
-$(HANDOFF_SDCS): $(HANDOFF)/sdc/isu_%.sdc: $(HANDOFF_SEEN) $(TOP_SDC) scripts/handoff/resolve_sdc.tcl \
+# SDC: each mode at each speed grade resolved on the routed top as sign-off reads it
+# at the slow corner, then read alone into a fresh timer, which must find the same
+# worst slack. The layout tool picks the port budgets' reference register otherwise
+# than sign-off's timer does, so the open timer resolves them here. The files of the
+# 983.04 MHz grade are isu_MODE.sdc, those of 1105.92 MHz isu_MODE_1106.sdc.
+handoff_sdc = $(HANDOFF)/sdc/isu_$(1)$(call grade_suffix,$(2)).sdc
+HANDOFF_SDCS := $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(mode),$(grade))))
+define handoff_sdc_rule
+$(call handoff_sdc,$(1),$(2)): $(HANDOFF_SEEN) $(TOP_SDC) scripts/handoff/resolve_sdc.tcl \
   scripts/handoff/readback_sdc.tcl scripts/handoff/check_handoff.py flow/common/stage.tcl
-	mkdir -p $(@D)
-	env SIGNOFF_MODE=$* DESIGN_SDC=$(TOP_SDC) EXTRA_LEFS=$(TOP_LANE_LEF) EXTRA_LIBS=$(call handoff_lane_lib,slow) \
-	  HANDOFF_DEF=$(HANDOFF_TOP_DEF) HANDOFF_SPEF=$(HANDOFF_TOP_SPEF)/SS.spef HANDOFF_SDC=$@ \
-	  openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/resolve_sdc.tcl \
-	  > $(HANDOFF_LOGS)/sdc_$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/sdc_$*.log; exit 1; }
+	mkdir -p $$(@D)
+	env CORE_PERIOD=$(PERIOD_$(2)) SIGNOFF_MODE=$(1) DESIGN_SDC=$(TOP_SDC) EXTRA_LEFS=$(TOP_LANE_LEF) \
+	  EXTRA_LIBS=$(call handoff_lane_lib,slow) HANDOFF_DEF=$(HANDOFF_TOP_DEF) HANDOFF_SPEF=$(HANDOFF_TOP_SPEF)/SS.spef \
+	  HANDOFF_SDC=$$@ openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff/resolve_sdc.tcl \
+	  > $(HANDOFF_LOGS)/sdc_$(1)_$(2).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/sdc_$(1)_$(2).log; exit 1; }
 	env HANDOFF_LIBS="$(SLOW_LIBS) $(call handoff_lane_lib,slow)" HANDOFF_NETLIST=$(HANDOFF_TOP_NETLIST) \
-	  HANDOFF_SPEF=$(HANDOFF_TOP_SPEF)/SS.spef HANDOFF_SDC=$@.new \
+	  HANDOFF_SPEF=$(HANDOFF_TOP_SPEF)/SS.spef HANDOFF_SDC=$$@.new \
 	  sta -no_init -no_splash -exit scripts/handoff/readback_sdc.tcl \
-	  > $(HANDOFF_LOGS)/sdc_$*.readback.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/sdc_$*.readback.log; exit 1; }
-	$(HANDOFF_CHECK) sdc --sdc $@.new --original-log $(HANDOFF_LOGS)/sdc_$*.log \
-	  --readback-log $(HANDOFF_LOGS)/sdc_$*.readback.log
-	mv $@.new $@
+	  > $(HANDOFF_LOGS)/sdc_$(1)_$(2).readback.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/sdc_$(1)_$(2).readback.log; exit 1; }
+	$(HANDOFF_CHECK) sdc --sdc $$@.new --original-log $(HANDOFF_LOGS)/sdc_$(1)_$(2).log \
+	  --readback-log $(HANDOFF_LOGS)/sdc_$(1)_$(2).readback.log
+	mv $$@.new $$@
+endef
+$(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode),$(grade)))))
 
 # Scan chain order of each level, as the stitching step wrote it
 $(HANDOFF)/scan/isu.chains: $(HANDOFF_SEEN)
@@ -200,7 +205,7 @@ HANDOFF_MANIFEST := gds/isu.gds=$(HANDOFF_TOP_GDS) gds/isu_lane.gds=$(LANE_GDS) 
   netlist/isu.v=$(HANDOFF_TOP_NETLIST) netlist/isu.pg.v=$(HANDOFF_TOP_PG_NETLIST) \
   netlist/isu_lane.v=$(HANDOFF_LANE_NETLIST) netlist/isu_lane.pg.v=$(HANDOFF_LANE_PG_NETLIST) \
   spef/isu.spef=$(HANDOFF_TOP_SPEF)/SS.spef,TT.spef,FF.spef spef/isu_lane.spef=$(HANDOFF_LANE_SPEF)/SS.spef,TT.spef,FF.spef \
-  $(foreach mode,$(HANDOFF_MODES),sdc/isu_$(mode).sdc=$(TOP_SDC),$(HANDOFF_TOP_DEF)) \
+  $(foreach grade,$(GRADES),$(foreach mode,$(HANDOFF_MODES),$(patsubst $(HANDOFF)/%,%,$(call handoff_sdc,$(mode),$(grade)))=$(TOP_SDC),$(HANDOFF_TOP_DEF))) \
   scan/isu.chains=$(HANDOFF_TOP_CHAINS) scan/isu_lane.chains=$(HANDOFF_LANE_CHAINS) \
   $(foreach view,$(HANDOFF_VIEWS),$(notdir $(view))=$(view))
 HANDOFF_FILES := $(foreach entry,$(HANDOFF_MANIFEST),$(HANDOFF)/$(firstword $(subst =, ,$(entry))))

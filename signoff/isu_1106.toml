@@ -21,3 +21,7 @@ vars = { CORE_PERIOD = "904.22" }
 name = ["mbist_done", "mbist_pass"]
 modes = ["func", "bist"]
 output_ns = [0.0, 0.4445]
+
+# The workload at the grade's period
+[power]
+workload = "test=workload +period_ns=0.90422"

@@ -88,3 +88,7 @@ output_ns = [0.0, 0.5333]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
+
+# The workload at the grade's period
+[power]
+workload = "test=workload +period_ns=0.90422"

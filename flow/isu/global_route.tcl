@@ -12,8 +12,7 @@ report_worst_slack -min
 # Repair on the routed wires, routed again where cells changed
 global_route -start_incremental
 repair_design
-repair_timing -setup
-repair_hold -hold_margin $::env(ISU_GRT_HOLD_MARGIN) -max_buffer_percent $::env(ISU_HOLD_BUFFER_PCT)
+repair_setup_and_hold -hold_margin $::env(ISU_GRT_HOLD_MARGIN) -max_buffer_percent $::env(ISU_HOLD_BUFFER_PCT)
 detailed_placement
 global_route -end_incremental
 

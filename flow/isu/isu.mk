@@ -55,8 +55,13 @@ TOP_LAYERS := M2-M7
 TOP_CLOCK_LAYERS := M4-M7
 
 # clock tree
-TOP_CLOCK_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-TOP_CLOCK_ROOT := BUFx16f_ASAP7_75t_L
+# SLVT buffers: the port budgets count from the registers' mean clock arrival, so a port
+# path carries the 5% derates on the whole insertion delay, early on one side and late on
+# the other, with no common path to credit. With LVT buffers the top's registers sat at
+# 537 ps at SS and the packet inputs missed 904.22 ps by up to 19.3 ps; with SLVT, at
+# 401 ps, the top met it with 12.5 ps to spare.
+TOP_CLOCK_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+TOP_CLOCK_ROOT := BUFx16f_ASAP7_75t_SL
 TOP_CLOCK_WIRE_LAYER := M5
 TOP_CLOCK_MAX_SKEW := 30
 TOP_CLOCK_MAX_SLEW := 45
@@ -336,7 +341,7 @@ flat-timing-grade: $(FLAT_MENDED)
 	cmp -s $(FLAT_LANE_NETLIST) $(FLAT_LANE_SIGNOFF)/layout/final.v || { echo "flat-timing:" \
 	  "$(FLAT_LANE_SIGNOFF) did not extract the lane of $(FLAT_LANE_NETLIST); run the lane's sign-off first" >&2; exit 1; }
 	mkdir -p $(FLAT_GRADE_BUILD) && rm -f $(FLAT_GRADE_BUILD)/*.txt
-	status=0; for mode in $(TOP_MODES); do for corner in slow fast; do \
+	status=0; jobs=; for mode in $(TOP_MODES); do for corner in slow fast; do \
 	  case $$corner in slow) libs="$(call mended_libs,$(SLOW_LIBS))"; rc=SS;; \
 	    fast) libs="$(call mended_libs,$(FAST_LIBS))"; rc=FF;; esac; \
 	  case $$mode in func) untimed="$(FLAT_UNTIMED_func)";; bist) untimed="$(FLAT_UNTIMED_bist)";; \
@@ -346,10 +351,32 @@ flat-timing-grade: $(FLAT_MENDED)
 	    FLAT_LANE_SPEF=$(FLAT_LANE_SIGNOFF)/parasitics/$$rc.spef \
 	    FLAT_PORT_SKEW=$(FLAT_PORT_SKEW) FLAT_LANE_SDC=$(FLAT_LANE_TIMING)/$$mode/$$rc/effective.sdc \
 	    FLAT_UNTIMED="$$untimed" FLAT_OUT=$(FLAT_GRADE_BUILD)/$$mode.$$corner.txt \
-	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_GRADE_BUILD)/$$mode.$$corner.log 2>&1 || status=1; \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_GRADE_BUILD)/$$mode.$$corner.log 2>&1 & jobs="$$jobs $$!"; \
+	done; done; for job in $$jobs; do wait $$job || status=1; done; \
+	for mode in $(TOP_MODES); do for corner in slow fast; do \
 	  grep -E '^flat_timing: (mode|clk mean|top clk|port register skew|lane budgets|FAIL|PASS|no |unread|untimed|[A-Z_]+ is not)' \
 	    $(FLAT_GRADE_BUILD)/$$mode.$$corner.log; \
 	done; done; exit $$status
+
+# Setup and hold by class of path, flat, at one grade (FLAT_GRADE): a report, not a check
+CLASSES_RUNS := func:slow bist:slow shift:slow func:fast
+.PHONY: timing-classes
+timing-classes: export CORE_PERIOD := $(PERIOD_$(FLAT_GRADE))
+timing-classes: $(FLAT_MENDED)
+	mkdir -p $(FLAT_GRADE_BUILD)/classes && rm -f $(FLAT_GRADE_BUILD)/classes/*.csv
+	status=0; jobs=; for run in $(CLASSES_RUNS); do mode=$${run%%:*}; corner=$${run#*:}; \
+	  case $$corner in slow) libs="$(call mended_libs,$(SLOW_LIBS))"; rc=SS;; \
+	    fast) libs="$(call mended_libs,$(FAST_LIBS))"; rc=FF;; esac; \
+	  SIGNOFF_MODE=$$mode TIMING_LEVEL=flat TIMING_CORNER=$$rc TIMING_LIBS="$$libs" \
+	    TIMING_LANE_NETLIST=$(FLAT_LANE_NETLIST) TIMING_LANE_SPEF=$(FLAT_LANE_SIGNOFF)/parasitics/$$rc.spef \
+	    TIMING_TOP_NETLIST=$(FLAT_TOP_NETLIST) TIMING_TOP_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$$rc.spef \
+	    TIMING_OUT=$(FLAT_GRADE_BUILD)/classes/$$mode.$$rc.csv \
+	    sta -no_init -no_splash -exit scripts/timing_classes.tcl > $(FLAT_GRADE_BUILD)/classes/$$mode.$$rc.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; for job in $$jobs; do wait $$job || status=1; done; \
+	python3 scripts/timing_classes.py --paths --output $(FLAT_GRADE_BUILD)/classes/classes.rst \
+	  $(FLAT_GRADE_BUILD)/classes/*.csv || status=1; \
+	exit $$status
 
 # Own checks of the routed top: channels, SLVT share, east pin order, scan chains
 # of both levels and the spare cells, then at each grade the drop of both levels on
@@ -372,7 +399,7 @@ top-checks: $(TOP_BUILD)/final.def
 top-grade-checks: export CORE_PERIOD := $(PERIOD_$(FLAT_GRADE))
 top-grade-checks: $(FLAT_MENDED)
 	@echo "top-checks: grade $(FLAT_GRADE), core period $(CORE_PERIOD) ps"
-	status=0; \
+	status=0; jobs=; \
 	python3 scripts/check_top.py ir --top-report $(FLAT_TOP_SIGNOFF)/report.json --lane-report $(FLAT_LANE_SIGNOFF)/report.json || status=1; \
 	mkdir -p $(FLAT_GRADE_BUILD); \
 	for mode in $(TOP_MODES); do for corner in slow fast; do \
@@ -380,7 +407,9 @@ top-grade-checks: $(FLAT_MENDED)
 	    fast) libs="$(call mended_libs,$(FAST_LIBS)) $(TOP_LANE_FAST_LIB)"; rc=FF;; esac; \
 	  SIGNOFF_MODE=$$mode SLEW_CORNER=$$corner SLEW_LIBS="$$libs" SLEW_NETLIST=$(FLAT_TOP_NETLIST) \
 	    SLEW_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$$rc.spef SLEW_OUT=$(FLAT_GRADE_BUILD)/clock_slew.$$mode.$$corner.txt \
-	    sta -no_init -no_splash -exit scripts/clock_slew.tcl > $(FLAT_GRADE_BUILD)/clock_slew.$$mode.$$corner.log 2>&1 || status=1; \
+	    sta -no_init -no_splash -exit scripts/clock_slew.tcl > $(FLAT_GRADE_BUILD)/clock_slew.$$mode.$$corner.log 2>&1 & jobs="$$jobs $$!"; \
+	done; done; for job in $$jobs; do wait $$job || status=1; done; \
+	for mode in $(TOP_MODES); do for corner in slow fast; do \
 	  grep '^clock_slew:' $(FLAT_GRADE_BUILD)/clock_slew.$$mode.$$corner.log | tail -2; \
 	done; done; exit $$status
 
