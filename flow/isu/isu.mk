@@ -75,7 +75,12 @@ TOP_CLOCK_WIRE_MAX := 80
 # percentile and 4.0 ps at worst: it repairs to 5 ps. The estimates before routing read
 # hold lower than sign-off, by a median of 6.2 ps on placement and 14.8 ps on the global
 # route, so those stages repair to 5 ps less that, and leave the rest to the ECO.
-TOP_HOLD_MARGIN := 5
+# At 904.22 ps with SLVT trees in both levels the ECO aims at 12 ps: at 5 ps sign-off
+# read hold at FF 1.1 ps short at the lanes' write-back data pins, whose views the top's
+# copies shift by the lanes' latency, and flat timing read the packet inputs 7.8 ps below
+# the top's own sign-off, since its mean arrival takes in the lanes' registers. At 12 ps
+# sign-off read +5.9 ps and flat timing +2.3 ps, for 1,486 more hold buffers.
+TOP_HOLD_MARGIN := 12
 TOP_TREE_HOLD_MARGIN := -1.2
 TOP_GRT_HOLD_MARGIN := -9.8
 # Every port of the top is timed from the mean arrival of its registers, about

@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $macro_pins] macro clock pins off the tree"
 
-if {$::env(LANE_CLOCK_BUFFERS) ne ""} {
+if {[env_list LANE_CLOCK_BUFFERS] ne ""} {
   set_cts_config -buf_list $::env(LANE_CLOCK_BUFFERS) -root_buf $::env(LANE_CLOCK_ROOT)
 }
 build_clock_tree $::env(LANE_CTS_MAX_SKEW) $::env(LANE_CTS_MAX_SLEW) $::env(LANE_CTS_CLUSTER_SIZE)

@@ -66,13 +66,16 @@ LANE_CLOCK_WIRE_LAYER := M5
 LANE_CTS_MAX_SKEW := 40
 LANE_CTS_MAX_SLEW := 50
 LANE_CTS_CLUSTER_SIZE := 20
-# Buffers of the tree, left to the tree builder where empty
-LANE_CLOCK_BUFFERS :=
-LANE_CLOCK_ROOT :=
+# SLVT buffers. The top's registers are clocked with the lanes' registers, so the lane's
+# insertion delay counts at both levels, and every port path carries the 5% derates on all
+# of it. The lane's tree came to 150 to 171 ps rather than 179 to 190 ps at placement, and
+# sign-off's setup at 904.22 ps rose from +7.6 to +25.2 ps.
+LANE_CLOCK_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+LANE_CLOCK_ROOT := BUFx16f_ASAP7_75t_SL
 # Each macro's own clock buffer drives its two clock pins, 50 fF with their wire: a
 # BUFx4 took 70 ps at the fast corner there and gave 79 ps of slew, and the macros'
 # clock pins came 29 ps after the registers' at FF (release 1.1).
-LANE_MACRO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_L
+LANE_MACRO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_SL
 LANE_MACRO_CLOCK_OFFSET := 3.0
 # Levels above the nearest register leaf's feed that each macro's buffer takes its clock
 # from. With the BUFx12f, one level up clocked the macros ahead of the registers, and the
