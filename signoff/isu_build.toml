@@ -15,7 +15,8 @@ def = "$top/$final.def"
 gds = "$top/final.gds"
 
 # Release 2.0 is a new layout of both levels on release 1.3's outline: the start file
-# holds that top's die, rows and pins alone, written from its routed DEF.
+# holds that top's die, rows, lanes and pins, with no standard cell and no wire,
+# written from its routed DEF.
 [frozen]
 start = "views/isu_outline_pins.def"
 keep = ["ports", "pins", "pin_order", "outline"]

@@ -21,15 +21,18 @@ TOP_SYNTH := $(TOP_BUILD)/synth
 TOP_NETLIST := $(TOP_SYNTH)/isu.v
 
 # floorplan
-# Release 1.3's die, rows and pins, written once from its routed top by
+# Release 1.3's die, rows, lanes and pins, written once from its routed top by
 # `make top-frozen-view FROZEN_FROM=DEF`. The top keeps them, and sign-off's
-# frozen check holds the final layout to them.
+# frozen check holds the final layout to them. The file places the eight lanes but
+# no standard cell and no wire: sign-off's frozen check stopped on a start that
+# placed no cell at all ("start.v holds no cell in isu").
 TOP_FROZEN := views/isu_outline_pins.def
 TOP_FROZEN_SOURCE := release 1.3's routed top, rebuilt from commit 9c270b3, whose build inputs are release 1.3's (commit a2a6ab0)
 .PHONY: top-frozen-view
 top-frozen-view:
 	test -n "$(FROZEN_FROM)" || { echo "top-frozen-view: name release 1.3's final DEF as FROZEN_FROM" >&2; exit 1; }
-	python3 scripts/outline_pins.py --def $(FROZEN_FROM) --source "$(TOP_FROZEN_SOURCE)" --output $(TOP_FROZEN)
+	python3 scripts/outline_pins.py --def $(FROZEN_FROM) --source "$(TOP_FROZEN_SOURCE)" --blocks isu_lane \
+	  --output $(TOP_FROZEN)
 TOP_OUTLINE := $(TOP_BUILD)/outline
 TOP_PINS := $(TOP_BUILD)/pins.tcl
 TOP_TAP_DISTANCE := 25
