@@ -1,6 +1,16 @@
 # Jinzhou-ISU top level: sign-off at 1105.92 MHz
 include = ["signoff/isu_1106.limits.toml", "signoff/isu_bumps.toml", "signoff/isu_build.toml"]
 
+# The lane partition, hardened once and placed eight times, with the power of its own
+# sign-off run at this grade. Its LEF is the top's copy, whose obstructions leave the
+# edge pins open.
+[[macro]]
+name = "isu_lane"
+lef = "$top/lane/isu_lane.lef"
+gds = "$lane/isu_lane.gds"
+lib = { slow = "$lane/isu_lane_slow.lib", typical = "$lane/isu_lane_typical.lib", fast = "$lane/isu_lane_fast.lib" }
+report = "build/signoff/isu_lane_1106/report.json"
+
 [[mode]]
 name = "func"
 sdc = ["sdc/isu.sdc"]

@@ -37,14 +37,6 @@ modes = ["func", "bist", "shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
-# The lane partition, hardened once and placed eight times. Its LEF is the
-# top's copy, whose obstructions leave the edge pins open.
-[[macro]]
-name = "isu_lane"
-lef = "$top/lane/isu_lane.lef"
-gds = "$lane/isu_lane.gds"
-lib = { slow = "$lane/isu_lane_slow.lib", typical = "$lane/isu_lane_typical.lib", fast = "$lane/isu_lane_fast.lib" }
-
 # The register-file macro inside each lane. The kit's model has other ports
 # than its LEF and Liberty, so the project's own model stands in.
 [[macro]]
