@@ -125,6 +125,9 @@ TOP_VARS := $(TOP_BUILD)/vars/stages.vars
 $(file >$(TOP_VARS).tmp,$(TOP_ENV) $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE_CELLS) $(TOP_THREADS) \
   $(foreach name,$(SPARE_SETTINGS),$(name)=$($(name))))
 $(shell cmp -s $(TOP_VARS).tmp $(TOP_VARS) || mv $(TOP_VARS).tmp $(TOP_VARS); rm -f $(TOP_VARS).tmp)
+$(file >$(TOP_BUILD)/vars/vt.vars.tmp,$(TOP_SLVT_TARGET) $(TOP_VT_THRESHOLDS) $(TOP_VT_BATCH))
+$(shell cmp -s $(TOP_BUILD)/vars/vt.vars.tmp $(TOP_BUILD)/vars/vt.vars || mv $(TOP_BUILD)/vars/vt.vars.tmp $(TOP_BUILD)/vars/vt.vars; \
+  rm -f $(TOP_BUILD)/vars/vt.vars.tmp)
 
 # lane views
 # The top's tree is balanced to the clock latency of the lanes' port registers, which
@@ -223,7 +226,19 @@ $(eval $(call top_stage,5_3_fill,flow/isu/fill.tcl,$(TOP_BUILD)/5_2_route.odb,,v
 $(eval $(call top_stage,6_1_eco,flow/isu/eco.tcl,$(TOP_BUILD)/5_3_fill.odb,,v))
 # The rail stacks' M4 to M5 arrays and their M5 fill, narrowed to M5's maximum width
 $(eval $(call top_stage,6_2_grid,flow/isu/grid_eco.tcl,$(TOP_BUILD)/6_1_eco.odb,,v))
-TOP_FINAL_STAGE ?= 6_2_grid
+# SLVT cells whose paths have slack to spare go back to LVT, in place. Repair at
+# 904.22 ps left 19,142 of the top's 47,936 cells SLVT, 39.9% against the
+# specification's 35%; rounds at thresholds of 150 down to 60 ps took it to 34.0%,
+# with the flow's setup at SS 0.1 ps lower.
+TOP_SLVT_TARGET := 34
+TOP_VT_THRESHOLDS := 150 110 80 60 45
+TOP_VT_BATCH := 800
+ISU_SLVT_TARGET := $(TOP_SLVT_TARGET)
+ISU_VT_THRESHOLDS := $(TOP_VT_THRESHOLDS)
+ISU_VT_BATCH := $(TOP_VT_BATCH)
+export ISU_SLVT_TARGET ISU_VT_THRESHOLDS ISU_VT_BATCH
+$(eval $(call top_stage,6_3_vt,flow/isu/vt_recover.tcl,$(TOP_BUILD)/6_2_grid.odb,$(TOP_BUILD)/vars/vt.vars,v spef))
+TOP_FINAL_STAGE ?= 6_3_vt
 
 $(TOP_BUILD)/final.def: $(TOP_BUILD)/$(TOP_FINAL_STAGE).odb
 	cp $(TOP_BUILD)/$(TOP_FINAL_STAGE).def $@
