@@ -10,7 +10,7 @@ later on the same edge, and we write them into the register file. A
 configuration ring on its own clock reads and writes a small register map.
 
 This document says what is seen at the ports and registers, exactly enough to
-verify the block from. The plan (doc/plan.rst) says how it is built.
+verify the block from. *Jinzhou-ISU plan* says how it is built.
 
 Conventions
 -----------
@@ -21,6 +21,19 @@ and the ring ports to the rising edge of ``ring_clk``. We number the edges of
 sampled at the edge that ends its cycle, and a transfer on a valid/ready port
 happens in a cycle in which both are high. Every output of the block comes
 straight from a register.
+
+The block comes in two speed grades, which differ only in the frequency of
+``clk``. Both have the same ports and behave the same, cycle for cycle, so
+every figure in cycles below holds at either grade.
+
+==================================== ================== ==================
+Clock                                983.04 MHz grade   1105.92 MHz grade
+==================================== ================== ==================
+``clk``, frequency                   983.04 MHz         1105.92 MHz
+``clk``, period                      1017.25 ps         904.22 ps
+``clk``, multiple of 122.88 Msps     8                  9
+``ring_clk``                         100 MHz            100 MHz
+==================================== ================== ==================
 
 Register numbers are written ``v0`` to ``v63``. A *tag* is the 8-bit value
 ``{thread[1:0], register[5:0]}``.
@@ -34,7 +47,7 @@ Clocks, resets and test
 ============== ===== ===== ==========================================================
 Port           Dir   Width Description
 ============== ===== ===== ==========================================================
-clk            in    1     Core clock, 983.04 MHz (1017.25 ps)
+clk            in    1     Core clock, 983.04 or 1105.92 MHz by speed grade
 ring_clk       in    1     Ring clock, 100 MHz, asynchronous to ``clk``
 rst_n          in    1     Core reset, active low, asserted asynchronously
 ring_rst_n     in    1     Ring reset, active low, asserted asynchronously

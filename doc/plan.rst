@@ -10,12 +10,12 @@ to ``u_lane7`` at the north) hold 64 bits of every vector register each, read
 the bundle's sources, forward recent results and drive ten 512-bit operands
 to the execution slots on the east edge. The slots return four results with
 their tags, which the lanes write into their banks. The core clock is
-983.04 MHz (1017.25 ps), eight times the 122.88 Msps NR sample rate, and we
-build in ASAP7.
+983.04 MHz (1017.25 ps), eight times the 122.88 Msps NR sample rate, or
+1105.92 MHz (904.22 ps), nine times, in the faster speed grade. One layout
+serves both grades, and we build in ASAP7.
 
-What the ports and registers do is in the interface document
-(doc/interface.rst). This plan says how we build it, cycle by cycle, and
-derives the sizes and margins.
+What the ports and registers do is in *Jinzhou-ISU interface*. This plan
+says how we build it, cycle by cycle, and derives the sizes and margins.
 
 Targets
 -------
@@ -23,19 +23,21 @@ Targets
 ================================ ===========================================
 Item                             Target
 ================================ ===========================================
-Core clock                       983.04 MHz at SS, 0.63 V, 100 C, 5% OCV;
+Core clock                       983.04 MHz, and 1105.92 MHz in the faster
+                                 grade, at SS, 0.63 V, 100 C, 5% OCV;
                                  hold also at FF. Uncertainty setup 30 ps,
                                  hold 8 ps
 Ring clock                       100 MHz, asynchronous
 Modes                            ``func``, ``bist`` (at speed), ``shift``
                                  (100 MHz)
 Throughput                       One bundle per cycle, up to four operations
-                                 (3.9 G operations/s)
+                                 (3.9 G operations/s at 983.04 MHz,
+                                 4.3875 G operations/s at 1105.92 MHz)
 Packet to operands               At most 7 cycles (we build 5)
 Write-back to dependent operand  At most 3 cycles (we build 2)
 Merge decision                   One cycle
 Macro functional paths           At least 50 ps setup slack with BIST and
-                                 scan in place
+                                 scan in place, at both grades
 Memory BIST                      All 64 macros at speed within 15,000 cycles
                                  (we build about 1,290)
 Scan chains                      At most 400 flip-flops each, lengths within
@@ -282,16 +284,16 @@ Clocks, resets and modes
 ``ring_clk`` is a 100 MHz clock, asynchronous to ``clk``, and runs only the
 ring and the ring side of the crossings. Nothing else crosses between them.
 
-========== ================================================ =========================
+========== ================================================ ===============================
 Mode       Static pins                                      Clocks
-========== ================================================ =========================
-``func``   ``test_mode`` 0, ``scan_en`` 0, ``mbist_mode`` 0 ``clk`` 1017.25 ps,
+========== ================================================ ===============================
+``func``   ``test_mode`` 0, ``scan_en`` 0, ``mbist_mode`` 0 ``clk`` 1017.25 or 904.22 ps,
                                                             ``ring_clk`` 10 ns
-``bist``   ``test_mode`` 0, ``scan_en`` 0, ``mbist_mode`` 1 ``clk`` 1017.25 ps,
+``bist``   ``test_mode`` 0, ``scan_en`` 0, ``mbist_mode`` 1 ``clk`` 1017.25 or 904.22 ps,
                                                             ``ring_clk`` 10 ns
 ``shift``  ``test_mode`` 1, ``scan_en`` 1                   ``clk`` 10 ns,
                                                             ``ring_clk`` 10 ns
-========== ================================================ =========================
+========== ================================================ ===============================
 
 Each reset is asserted asynchronously and released through a two-stage
 synchroniser (``isu_reset_sync``) in its own domain, which ``test_mode``
@@ -365,7 +367,8 @@ sender waits for a low acknowledge before it loads.
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
-*T* is the ring period, 10 ns, about ten core cycles.
+*T* is the ring period, 10 ns, about ten core cycles at either grade (9.8
+and 11.1).
 
 ``rst_n`` must stay low for at least 3\ *T*. A core reset drops the status
 request at once, but the ring's first synchroniser stage may have sampled it
@@ -478,7 +481,7 @@ Inside a lane the eight macros stand in two staggered rows in the west 55%
 of the core, port 0 of each bank against the south edge and port 1 against
 the north edge, 9.85 um apart, each mirrored so that its pins face east. An
 earlier spread over 4 to 66% of the width overflowed 29 tracks beside the
-eastmost macros (``runs/isu_lane_first_placement.rst``).
+eastmost macros (*Lane: first synthesis and placement*).
 
 Power grid
 ~~~~~~~~~~
@@ -488,8 +491,9 @@ straps of each rail across its width. The top adds M7 pairs (0.544 um
 straps, 0.48 um apart), which meet the lanes' M6 pins through V6 cuts at
 80 nm, and an M8 and M9 mesh of 2 um straps at 6 um, with the block's pins on
 M9. Sign-off's drop analysis sees a lane through its abstract and draws the
-whole lane's current (91 mA a rail) from the middle of each M6 pin, so the
-grid feeds the lanes' centre line (x = 107.406 um):
+whole lane's current (91 mA a rail at 983.04 MHz in release 1.3) from the
+middle of each M6 pin, so the grid feeds the lanes' centre line
+(x = 107.406 um):
 
 * one M7 pair stands over the centre line, 0.512 um each side of it, with a
   second strap of each rail 1.536 um away on the other side;
@@ -500,7 +504,7 @@ grid feeds the lanes' centre line (x = 107.406 um):
   alternating, with one column over the lanes' centre line.
 
 The 3% static drop is shared as 0.7% inside a lane and 2.3% in the top
-(``runs/isu_ir.rst``).
+(*Top: static IR drop at the lanes' supply pins*).
 
 Lane port budgets
 ~~~~~~~~~~~~~~~~~
@@ -523,30 +527,32 @@ layout must hold the whole window from the earliest lane to the latest, so an
 earliest budget below what any lane sees costs hold buffers that squeeze the
 setup of the same path.
 
-====================================== ========= ========= ==========================================
-Lane ports                             Latest    Earliest  Driven from
-====================================== ========= ========= ==========================================
-``ctl_sel*``                           850 in    45        the dispatch logic after the bundle
-                                                           register, then up to 270 um of the west
-                                                           column
-``ctl_rd_*``                           870 in    60        the dispatch logic and the west column
-``mbist_*`` inputs                     760 in    40        the BIST controller at the north end
-``rst_n``                              660 in    60        the core reset synchroniser
-``mbist_fail*``                        680 out   0         to the status register at the north end
-``wb_*_data*``                         740 in    -5        the top's 550 ps, its port buffer and the
-                                                           east strip
-``wb_*_valid``                         820 in    20        the fan-out from the middle channel along
-                                                           the east strip, up to 270 um
-``wb_*_tag*``                          850 in    20        as the valids
-``opnd_*``                             560 out   0         the top's 460 ps, one east-strip buffer
-                                                           and its wire
-``scan_in*``, ``shift``                2840 in   17        the top's scan ports, 2 ns outside, and
-                                                           the west column
-``scan_out*``, ``shift``               2800 out  0         as the scan inputs
-``test_mode``, ``scan_en``                       0         held by case analysis in every mode
-====================================== ========= ========= ==========================================
+This gave release 1.3's budgets at 983.04 MHz. The constraints keep each
+latest budget as its share of the cycle and each earliest budget in ps, and
+section Speed grade 1105.92 MHz gives both at each grade.
 
-Budgets are in ps. The top keeps them in two ways. Its copies of the lane's
+====================================== ===== ===============================================
+Lane ports                             Dir   Driven from
+====================================== ===== ===============================================
+``ctl_sel*``                           in    the dispatch logic after the bundle register,
+                                             then up to 270 um of the west column
+``ctl_rd_*``                           in    the dispatch logic and the west column
+``mbist_*`` inputs                     in    the BIST controller at the north end
+``rst_n``                              in    the core reset synchroniser
+``mbist_fail*``                        out   to the status register at the north end
+``wb_*_data*``                         in    the top's write-back budget, its port buffer
+                                             and the east strip
+``wb_*_valid``                         in    the fan-out from the middle channel along the
+                                             east strip, up to 270 um
+``wb_*_tag*``                          in    as the valids
+``opnd_*``                             out   the top's operand budget, one east-strip buffer
+                                             and its wire
+``scan_in*``, ``scan_out*``            both  in ``shift`` the top's scan ports, 2 ns
+                                             outside, and the west column
+``test_mode``, ``scan_en``             in    held by case analysis in every mode
+====================================== ===== ===============================================
+
+The top keeps the budgets in two ways. Its copies of the lane's
 timing views hold every setup arc at a budgeted pin to at least the latest
 budget (the period less the setup uncertainty, the late latency of the
 reference register and the budget), so the top's own repair delivers no later
@@ -616,43 +622,173 @@ it is clocked with the registers around it. The BUFx4 of release 1.1 took
 70 ps at FF into the macros' 50 fF and put them 22 to 29 ps after the
 registers.
 
-Metal-only ECO
---------------
+Speed grade 1105.92 MHz
+-----------------------
 
-Release 1.3 adds ``PKT_THREAD`` to STATUS after the base layers of release
-1.2 were frozen. We keep every mask below M1 and change only metal and vias:
-the top is built exactly as release 1.2 was, from release 1.2's versions of
-the three changed RTL files (``rtl/release_1_2``), and two ECO stages follow
-its last stage (``6_1_eco``). The lane does not change.
+The SoC's faster bin runs ``clk`` at 1105.92 MHz, nine times the 122.88 Msps
+sample rate, which is a period of 904.22 ps. It takes the block as a
+drop-in, with the same outline, pins and pin order and the same function
+cycle for cycle. We build one layout of both levels for both grades. The
+flow times the faster grade (``CORE_PERIOD`` 904.22 ps), and each level is
+signed off at both, at 983.04 MHz under the sign-off configurations
+``isu_lane`` and ``isu`` and at 1105.92 MHz under ``isu_lane_1106`` and
+``isu_1106``. Release 2.0 builds both levels afresh from the current RTL. The
+lane keeps its outline of 134.676 x 62.640 um, and the top's outline, which
+follows from it (section Floorplan), stays release 1.3's.
 
-``7_1_function`` reconnects spare cells. The change is written by hand as
-gates of the spare mix in ``flow/isu/eco/pkt_thread.toml``, with every net
-of the routed netlist named by a pin on it, since synthesis gives gates and
-nets no meaning. ``scripts/eco_spares.py`` picks the spares of each kind in
-the named clusters, checks that each input it takes sits on a spare tie and
-each output is open, and writes the connections for the layout and the
-change list. The stage moves the pins, destroys the wiring of every net that
-gained or lost a pin, and routes them again incrementally; no cell moves, so
-fill stays. The spare flops are SDFHx1, with QN only and no reset. Each one
-holds through its own scan multiplexer: SI takes its output back through a
-spare inverter, and SE is the hold select ORed with ``scan_en``, so that in
-scan shift the flops hold and take nothing across the clocks. Two of them
-move from the ``clk`` tree to the nearest ``ring_clk`` leaf. The register
-holding the thread has no reset: it is loaded whenever ``PKT_ERR`` is clear
-or being cleared and is sent to the ring masked by ``PKT_ERR``, whose reset
-covers it, so the field is 0 from a core reset on without one.
+Both constraint files take the period in ps as ``CORE_PERIOD``, and every
+figure below that follows from it is derived again here. Some things do not
+follow the period and stay as they are: the ring clock and scan shift at
+100 MHz, 30 ps of setup and 8 ps of hold uncertainty, 5% OCV with 10% on the
+macros (which have a typical view only), and every latency and count in
+cycles. The throughput target grows with the clock, from 3.9 to
+4.3875 G operations/s.
 
-The cells come from clusters w16, w18, w26 and w30 to w35 of the west
-column, beside the queues of threads 0 to 3 and the control block. The
-queues' drop registers lie 75 to 200 um below the control block, so the
-encoder stands beside the queues of threads 2 and 3 and two spare BUFx4
-drive the drop bits of threads 0 and 1 up to it.
+Interface budgets
+~~~~~~~~~~~~~~~~~
 
-``7_2_grid`` narrows the M5 of the grid's M2 to M7 stacks below M5's
-0.480 um maximum width (deck rule M5.W.2): each M4 to M5 array loses one of
-its seven cuts, stays centred and keeps its M4, and the M5 fill beside it is
-cut to the array's width. No other level of the stack meets a width limit,
-so V2, V3 and V6 stay at seven cuts.
+Each budget of the block's ports keeps its share of the cycle. The share is
+release 1.3's budget over 1017.25 ps, given to 0.01%, and the constraints
+round the period times the share up to 0.1 ps, so that no budget falls below
+its share. For example, the packet inputs get 39.33% of 904.22 ps, which is
+355.63 ps and becomes 355.7 ps. At 983.04 MHz the rounding gives each of
+these ports 0.1 ps more than release 1.3 did (400.1 against 400 ps for the
+packet inputs), because 0.01% of that cycle is already 0.1 ps. The BIST
+status outputs had 500 ps of the 983.04 MHz cycle and keep it as a share in
+the same way.
+
+========================================== ======= ============ ============
+Figure (ps)                                Share   983.04 MHz   1105.92 MHz
+========================================== ======= ============ ============
+``clk`` period                                     1017.25      904.22
+``pkt<t>_valid``, ``pkt<t>_data`` in       39.33%  400.1        355.7
+``pkt<t>_ready`` out                       44.24%  450.1        400.1
+``opnd_*``, ``slot_<s>_*`` out             45.22%  460.1        408.9
+``wb_<s>_valid``, ``_tag``, ``_data`` in   54.07%  550.1        489.0
+``mbist_done``, ``mbist_pass`` out         49.16%  500.1        444.6
+Ring ports, on ``ring_clk``                        4000         4000
+Scan ports in ``shift``                            2000         2000
+Crossings and asynchronous inputs, bound           1017.25      904.22
+========================================== ======= ============ ============
+
+The ring and scan budgets belong to 10 ns cycles that do not change. The
+crossings between the clocks and the asynchronous inputs are bounded by the
+shorter of the two periods, which is the core clock's at both grades.
+
+Lane budgets at both grades
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane's latest budget splits the cycle between the top and the lane. It
+keeps its share too, and at the faster grade both sides lose the same 11.1%
+of their time. The shares are release 1.3's budgets over 1017.25 ps, rounded
+up to 0.1 ps as at the top, and at 983.04 MHz five of them come out 0.1 ps
+above release 1.3's. The earliest budget is the soonest that the top's wires
+and cells deliver after the edge. The period does not change that, and the
+budget stays in ps. Lowered with the period it would only make the lane pad
+hold that the top never asks for, and those buffers would squeeze the setup
+of the same paths (section Lane port budgets). In ``shift`` the scan ports
+keep their budgets of the 10 ns cycle.
+
+============================================ ===== ======= ========== =========== ========
+Lane ports (ps)                              Dir   Share   Latest at  Latest at   Earliest
+                                                           983.04 MHz 1105.92 MHz
+============================================ ===== ======= ========== =========== ========
+``ctl_sel*``                                 in    83.56%  850.1      755.6       45
+``ctl_rd_*``                                 in    85.52%  870.0      773.3       60
+``mbist_*`` inputs                           in    74.71%  760.0      675.6       40
+``rst_n``                                    in    64.88%  660.0      586.7       60
+``mbist_fail*``                              out   66.85%  680.1      604.5       0
+``wb_*_data*``                               in    72.75%  740.1      657.9       -5
+``wb_*_valid``                               in    80.61%  820.1      728.9       20
+``wb_*_tag*``                                in    83.56%  850.1      755.6       20
+``opnd_*``                                   out   55.05%  560.0      497.8       0
+``scan_in*``, ``func`` and ``bist``          in    58.98%  600.0      533.4       17
+``scan_out*``, ``func`` and ``bist``         out   58.98%  600.0      533.4       0
+``scan_in*``, ``shift``                      in            2840       2840        17
+``scan_out*``, ``shift``                     out           2800       2800        0
+``test_mode``, ``scan_en``, flow only        in    58.98%  600.0      533.4       0
+============================================ ===== ======= ========== =========== ========
+
+``make flat-timing`` checks every pin of all eight lanes at each grade,
+against the budgets that the lane's sign-off of the same grade read.
+
+Margins
+~~~~~~~
+
+=================================== ========== =========== ==============================
+Margin (ps)                         983.04 MHz 1105.92 MHz Rule
+=================================== ========== =========== ==============================
+Port registers off the mean arrival 50.8       45.2        5% of the period, rounded down
+Macro functional paths, setup       50         50          specification, kept in ps
+Hold repair, lane's ECO             5          5           kept in ps
+Hold repair, top's ECO              12         12          kept in ps
+Hold repair before routing, lane    5          5           kept in ps
+Hold repair, top's tree stage       -1.2       -1.2        kept in ps
+Hold repair, top's global route     -9.8       -9.8        kept in ps
+Setup kept by the lane's ECO        5          5           kept in ps
+Clock slew at every clock pin       60         60          kept in ps
+=================================== ========== =========== ==============================
+
+Sign-off holds every register on a port path within 5% of the period of the
+mean clock arrival that the budgets count from, and our flat check holds the
+port registers of both levels to the same figure, rounded down to 0.1 ps
+to stay within 5%. That gives 50.8 ps and 45.2 ps, where release 1.3 rounded
+to the nearest and used 50.9 ps. Both grades share one tree, and the faster
+grade's 45.2 ps is the one that binds.
+
+The 50 ps of setup slack on the macros' functional paths is the
+specification's figure. It covers the macros' estimated timing, whose error
+does not shrink with the cycle. We keep 50 ps at both grades, and ``make
+lane-checks`` checks it at both periods.
+
+Hold compares a launch and a capture at the same clock edge, so the period
+does not enter it. The repair margins cover the gap between the layout
+tool's extraction and sign-off's at the ends near the margin, and the bias of
+the estimates before routing (section Hold repair). Both come from wires and
+cells and are the same at any clock, and the margins stay as they are in ps.
+The repairs run once, in the flow at 904.22 ps, and sign-off then judges the
+layout they leave at both grades. The top's ECO aims at 12 ps, not 5: at 5
+ps sign-off read hold at FF 1.1 ps short at the lanes' write-back data pins,
+and flat timing read the packet inputs 7.8 ps below the top's own sign-off
+(*Speed grade 1105.92 MHz: timing work*).
+The lane's ECO keeps only 5 ps of setup in hand, not the 20 ps of its earlier
+stages, because at 904.22 ps it left hold misses at the write-back tag
+registers rather than spend those 20 ps.
+
+The 60 ps limit on clock slew bounds the edge at every clock pin. It is not a
+share of the cycle and stays at 60 ps. The trees keep their own aims of 45 ps
+at the top and 50 ps in a lane.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Switching power grows with the clock at the same activity per cycle. The
+macros' power estimate of 1.5 mW at 983.04 MHz becomes 1.6875 mW at
+1105.92 MHz (9/8 of it). Sign-off's power run at the faster grade runs the
+bench's ``workload`` at that grade's period (``+period_ns=0.90422``), and
+its activity is counted per 904.22 ps cycle. Leakage does not grow with the
+clock, and the block's mean current grows by a little less than 9/8.
+
+Static drop follows the mean current. The limits stay as they are, 0.7% in
+a lane, 2.3% in the top and 3% over both levels, and the faster grade has
+the least margin. Release 1.3's drops on VDD, scaled by 9/8, would come to
+0.53%, 2.21% and 2.74%, which is inside the limits with 0.09 points to spare
+at the top. The drops of the new layout at both grades are measured by
+sign-off (see the release 2.0 record), and so are its setup, hold, port
+register and slew figures.
+
+Release 1.3's metal-only ECO
+----------------------------
+
+Release 1.3 added ``PKT_THREAD`` to STATUS as a metal-only ECO on release
+1.2's routed top: 30 spare cells carried the change, and every mask below M1
+stayed release 1.2's. Its stages, the committed digest of release 1.2's base
+and the checks of the base layers stand in commit a2a6ab0, which builds
+release 1.3 again with ``make signoff``; *Release 1.3* records them. From
+release 2.0 on, both levels are synthesised from the current RTL and laid
+out afresh, so the six flops of ``PKT_THREAD`` are ordinary registers on the
+scan chains. The grid's M4 to M5 arrays are still narrowed below M5's
+maximum width by a last stage (``6_2_grid``), as release 1.3's ECO did.
 
 RTL freeze
 ----------
@@ -662,8 +798,9 @@ tag pins straight into flops ("Lane: write-back valid and tag pins straight
 into flops", the last change under ``rtl/``). It was taken through both
 levels' layouts and the lane's whole sign-off run after that. A later RTL
 change needs a reason from a report, a review or a failing test. Release
-1.3 changes it for ``PKT_THREAD``, a change of the specification, and takes
-it into the layout as a metal-only ECO.
+1.3 changes it for ``PKT_THREAD``, a change of the specification, and took
+it into the layout as a metal-only ECO. Release 2.0 changes no RTL: the
+faster grade is met by the layout alone.
 
 Sizes
 -----

@@ -246,53 +246,43 @@ with a write-data bit of two macros tied low.
 
 Since release 1.3 the same target also runs the bench's ``errors`` run on
 both routed netlists, judged on the bench's verdict. Its last cases read
-``PKT_THREAD``, which the top carries on spare cells (see `The metal-only
-ECO`_). On release 1.2's routed top, which lacks the field, the run fails
-(STATUS read 04 where 44 was expected).
+``PKT_THREAD``. On release 1.2's routed top, which lacks the field, the run
+failed (STATUS read 04 where 44 was expected).
 
-The metal-only ECO
-------------------
+These simulations are zero-delay and count cycles, so they hold at both
+speed grades alike; the bench's clock period does not enter them. Timing at
+each grade is static timing's, at each level and flat.
 
-Release 1.3 adds ``PKT_THREAD`` to release 1.2's routed top by reconnecting
-spare cells in metal (*Jinzhou-ISU implementation plan*, section Metal-only
-ECO). The RTL is the reference, and the layout is checked against it and
-against its base:
+PKT_THREAD
+----------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 35 65
+Release 1.3 added ``PKT_THREAD`` to STATUS as a metal-only ECO on release
+1.2's top; its own checks of that ECO (the equivalence of the ECO'd top, the
+base's digest and layers) stay with commit a2a6ab0 and its record. From
+release 2.0 the field is ordinary RTL in a layout built afresh, proved equal
+to the RTL by sign-off's ``equiv`` and ``rtl`` checks and by ``make
+top-equiv``, and its six flops are on the scan chains.
 
-   * - Check
-     - What it shows
-   * - ``make top-equiv``
-     - The equivalence tool proves the ECO'd routed netlist equal to the RTL,
-       with both clocks, ``scan_en`` held at 0 and the scan outputs left out.
-   * - ``make top-equiv-base``
-     - The same proof on release 1.2's routed netlist must end in a
-       difference (it does, at ``ring_out_data[6]``).
-   * - Sign-off ``equiv``, ``rtl``, ``frozen``
-     - The final netlist against the synthesis of the RTL and against the RTL,
-       and the final layout against the base: no cell added, removed, moved or
-       resized.
-   * - ``make top-base-check``, ``make top-base-figures``
-     - The rebuilt base gives release 1.2's digest of placement and layers below
-       M1, and release 1.2's sign-off figures of layout, timing, power and drop.
-   * - ``make top-base-layers``
-     - The ECO'd top equals the base on every layer below M1 over the whole die,
-       and the lane's GDS is the same on every layer.
-   * - ``make bist-gate``, ``errors`` run
-     - ``PKT_THREAD`` read over the ring on both routed netlists.
+The bench's cases were run against 29 mutants of the field's RTL made by
+hand (the encoder's priorities and values, the load condition, the mask and
+the ring's read of the mirror). 26 fail a run. Three survive: the encoder's
+default value set to 3, the mask dropped, and the mask on bit 1 alone. Each
+changes bits 7:6 only while ``PKT_ERR`` is 0 and ``pkt_thread`` is not, and
+``pkt_thread`` loads a nonzero value only at the edge that sets ``PKT_ERR``.
 
-The bench's new cases were also run against 29 mutants of the new RTL made
-by hand (the encoder's priorities and values, the load condition, the mask
-and the ring's read of the mirror). 26 fail a run. Three survive: the
-encoder's default value set to 3, the mask dropped, and the mask on bit 1
-alone. Each changes bits 7:6 only while ``PKT_ERR`` is 0 and
-``pkt_thread`` is not, and ``pkt_thread`` loads a nonzero value only at the
-edge that sets ``PKT_ERR``, so no input sequence after a reset shows them.
-The mask is kept all the same, because it also makes the field 0 from
-power-up on, before the first core clock edge. The sign-off command's own
-draw of mutants holds none of the new logic.
+``make mutant-proofs`` proves all three equivalent to the RTL. Each is
+compared with the original ``isu_control`` in a miter that drives both
+copies from the same inputs and checks all 15 outputs of the module in every
+step. Both resets are asserted in the first step and are free after it.
+``clk``, ``ring_clk`` and ``test_mode`` are free as well, and every register
+without a reset powers up at any value in each copy. The only assumption on
+the inputs is that ``pkt_error`` is the OR of ``packet_error``, as ``isu``
+wires it: without it all three mutants show on the ring. ABC's PDR engine
+proves each for an unbounded number of steps in under two minutes. As a
+control we also run a mutant that swaps the priorities of threads 0 and 1 in
+the encoder. Its proof must fail, and does, on ``ring_out_data``, in a read
+of STATUS that returns ``PKT_THREAD`` 1 where the original returns 0. The
+proofs rest on PDR alone and were not repeated with another engine.
 
 Mutants and coverage
 --------------------
