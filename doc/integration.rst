@@ -6,20 +6,25 @@ takes decoded packets from four threads on its west edge, issues one bundle
 per cycle and drives ten 512-bit operands and the control of four execution
 slots on its east edge, where the slots return their results. Eight hardened
 lanes ``isu_lane`` hold the register file in 64 register-file macros. The
-block runs on ``clk`` at 983.04 MHz and its configuration ring on
-``ring_clk`` at 100 MHz, asynchronous to it, and it has memory BIST and full
-scan. The chip places 24 of these blocks, and these notes give what is
-needed to place, supply, clock, constrain and test them. What the ports do
-is in *Jinzhou-ISU interface*, and how the block is built in *Jinzhou-ISU
-plan*.
+block runs on ``clk`` at 983.04 MHz, or at 1105.92 MHz in the faster speed
+grade, and its configuration ring on ``ring_clk`` at 100 MHz, asynchronous
+to it, and it has memory BIST and full scan. The chip places 24 of these
+blocks, and these notes give what is needed to place, supply, clock,
+constrain and test them. What the ports do is in *Jinzhou-ISU interface*,
+and how the block is built in *Jinzhou-ISU plan*.
 
-Figures come from the top's sign-off run ``top-signoff-11`` and the lane's run
-``lane-signoff-11``, both SIGNOFF PASS, made by one ``make signoff`` on a clean
-checkout of commit a2a6ab0 (release 1.3), unless their row names another run. Rows that
-name a make target come from the same build, which ran those targets after
-the two sign-off runs. Release 1.3 is release 1.2's layout with a metal-only
-ECO, so most figures are release 1.2's; those that moved are listed in
-*Release 1.3*, section Release 1.2 and 1.3.
+Release 2.0 is one new layout of both levels on release 1.3's outline, pins
+and pin order. It serves both speed grades and is signed off at each. Its
+figures come from the sign-off runs of one ``make signoff`` on a clean
+checkout of commit 1de9cf4, named here by their sign-off configurations:
+``isu_lane`` and ``isu`` at 983.04 MHz, ``isu_lane_1106`` and ``isu_1106`` at
+1105.92 MHz. All four ended SIGNOFF PASS. Commit c153fc6 then put 2,844 of
+the top's SLVT cells back to LVT in place (stage ``6_3_vt``), and the top's
+timing, power and own checks ran again on that final top in the same
+checkout; figures that it moved are given as the final top's. Rows that name
+a make target come from the same build. Where a
+figure does not depend on the clock, the runs of both grades give the same
+value and it is given once.
 
 Deliverables
 ------------
@@ -39,8 +44,10 @@ Routed netlists                  ``netlist/isu.v``, ``netlist/isu_lane.v``, and 
                                  connections ``netlist/isu.pg.v``, ``netlist/isu_lane.pg.v``
 Parasitics                       ``spef/isu.spef``, ``spef/isu_lane.spef``, one file for
                                  all corners
-Constraints, one file a mode     ``sdc/isu_func.sdc``, ``sdc/isu_bist.sdc``,
-                                 ``sdc/isu_shift.sdc``
+Constraints by mode and grade    ``sdc/isu_func.sdc``, ``sdc/isu_bist.sdc``,
+                                 ``sdc/isu_shift.sdc`` at 983.04 MHz, and
+                                 ``sdc/isu_func_1106.sdc``, ``_bist_1106``,
+                                 ``_shift_1106`` at 1105.92 MHz
 Scan chain order                 ``scan/isu.chains``, ``scan/isu_lane.chains``
 East pin order, south to north   ``isu_east_pins.csv``
 Test port map                    ``isu_test_ports.rst`` (*Jinzhou-ISU test ports*)
@@ -58,31 +65,15 @@ the routed top at SS, the budgets' reference arrival included, so a
 chip-level timer reads it alone. Read back into a fresh timer it must give
 the same worst slack as the original.
 
-Masks of release 1.3
+Masks of release 2.0
 --------------------
 
-Release 1.3 is a metal-only ECO on release 1.2: the chip keeps release 1.2's
-masks below M1 and M1 itself, and takes new ones for the layers below. The
-list comes from the merged GDS of both releases, flattened over the whole
-die (``scripts/changed_masks.py``), and the layers below M1 were compared the
-same way by ``make top-base-layers``.
-
-========================================== ===============================================
-Layers                                     Release 1.3 against release 1.2
-========================================== ===============================================
-Every layer below M1 (wells, fins, active,  identical (``make top-base-layers``)
-gate, GCUT, selects, LIG, LISD, V0, SDT,
-threshold layers, boundary)
-M1                                         identical
-V1, M2, V2, M3, V3, M4, V5, M6, V6, M7     new: the ECO's wires and vias for ``PKT_THREAD``
-V4, M5                                     new: the ECO's wires and vias, and the grid's
-                                           M4 to M5 arrays at six cuts with their M5 fill
-V7, M8, V8, M9                             identical
-The lane ``isu_lane``                      identical on every layer
-========================================== ===============================================
-
-So 12 masks change, V1 to M7. The pins, the outline, the abstracts' pin
-shapes and the lane are as in release 1.2.
+Release 2.0 is a new layout of both levels, so every mask is new. The
+outline, the pins, their shapes and their order are release 1.3's: the
+top's sign-off holds the final layout to ``views/isu_outline_pins.def``
+(release 1.3's die, rows and pins) with its ``frozen`` check, which found
+0 changes to the ports, pins, pin order and outline at both grades. The lane
+keeps its outline, 134.676 x 62.640 um, and its pins.
 
 Outline and pin sides
 ---------------------
@@ -96,13 +87,13 @@ buffers and a 5.9 um north strip for the test and ring ports.
 ======================================= ==================== ==============================
 Figure                                  Value                Run
 ======================================= ==================== ==============================
-Die                                     179.01 x 537.03 um   ``top-signoff-11``
-Die area, aspect (height / width)       96,133.7 um2, 3.00   ``top-signoff-11``
-Lane                                    134.676 x 62.640 um  ``lane-signoff-11``
+Die                                     179.01 x 537.03 um   ``isu``, ``isu_1106``
+Die area, aspect (height / width)       96,133.7 um2, 3.00   ``isu``, ``isu_1106``
+Lane                                    134.676 x 62.640 um  ``isu_lane``, ``isu_lane_1106``
 Channels, and between lanes 3 and 4     3.024, 11.856 um     ``make top-checks``
-Top signal layers                       M2 to M7             ``top-signoff-11`` routing
-Lane signal layers                      M2 to M6             ``lane-signoff-11`` routing
-Supply mesh                             M8 and M9, pins M9   ``top-signoff-11`` grid
+Top signal layers                       M2 to M7             top sign-off, routing
+Lane signal layers                      M2 to M6             lane sign-off, routing
+Supply mesh                             M8 and M9, pins M9   top sign-off, grid
 ======================================= ==================== ==============================
 
 No signal is routed above M7. M8 and M9 carry the supply mesh over the whole
@@ -121,7 +112,8 @@ North       ``scan_in[i]``, ``scan_out[i]`` in pairs           M5     x = 17.1 t
 South       none
 =========== ================================================== ====== =========================
 
-Positions are those of the layout of ``top-signoff-11``. Pins alternate
+Positions are those of release 2.0's layout, which keeps release 1.3's pins
+(see `Masks of release 2.0`_). Pins alternate
 between M4 and M6, starting on M4, and the north pins keep 0.5 um clear of
 the M7 supply pairs.
 
@@ -188,66 +180,94 @@ checked again with their positions.
 
 The specification allows 3% of static drop per rail inside the block, 0.7%
 in a lane and 2.3% in the top. Whatever the chip's budget allows beyond that
-is the chip's share.
+is the chip's share. The drop grows with the clock, since the current does.
 
-========================== ======== ======================== =============================
-Static drop                Limit    VDD, VSS                 Run
-========================== ======== ======================== =============================
-Lane, from its M6 pins     0.7%     0.467%, 0.447%           ``lane-signoff-11``
-                                    (3.27, 3.13 mV)
-Top, from the bumps        2.3%     1.966%, 1.921%           ``top-signoff-11``
-                                    (13.8, 13.4 mV)
-Both levels                3%       2.434%, 2.368%           ``make top-checks``, sum of the
-                                                             two runs
+========================== ======== ================= ================= ===========================
+Static drop, VDD and VSS   Limit    983.04 MHz        1105.92 MHz       Run
+========================== ======== ================= ================= ===========================
+Lane, from its M6 pins     0.7%     0.468%, 0.448%    0.525%, 0.503%    lane sign-off
+                                    (3.28, 3.14 mV)   (3.68, 3.52 mV)
+Top, from the bumps        2.3%     1.969%, 1.924%    2.203%, 2.152%    top sign-off
+                                    (13.8, 13.5 mV)   (15.4, 15.1 mV)
+Both levels                3%       2.437%, 2.372%    2.729%, 2.655%    ``make top-checks``, sum of
+                                                                        the two runs of the grade
 Bumps, package, chip grid  chip     not modelled here
-========================== ======== ======================== =============================
+========================== ======== ================= ================= ===========================
 
 The top's drop is worst on the lanes' centre line, for VDD in ``u_lane0`` at
 (107.406, 31.137) um and for VSS in ``u_lane7`` at (107.406, 499.233) um. The
 lane's is worst at a register-file macro, ``g_macro[2]`` at (29.87, 14.50) um
-in lane coordinates, on both rails.
+in lane coordinates, on both rails. The places are the same at both grades.
 
-=================================== =============== ====================
-Power, bench run ``workload``       Value           Run
-=================================== =============== ====================
-Block, mode func, TT                528.1 mW        ``top-signoff-11``
-Eight lanes                         511.4 mW        ``top-signoff-11``
-One lane                            63.92 mW        ``lane-signoff-11``
-Register files, one lane            55.9 mW         ``lane-signoff-11``
-Top's cells                         16.7 mW         ``top-signoff-11``
-Density                             5.5 W/mm2       ``top-signoff-11``
-24 blocks                           12.7 W          from the block figure
-=================================== =============== ====================
+============================== ============ ============= =====================
+Power, bench run ``workload``  983.04 MHz   1105.92 MHz   Run
+============================== ============ ============= =====================
+Block, mode func, TT           530.5 mW     593.2 mW      top sign-off
+Eight lanes                    512.2 mW     573.1 mW      top sign-off
+One lane                       64.02 mW     71.63 mW      lane sign-off
+Register files, one lane       55.9 mW      62.8 mW       lane sign-off
+Top's cells                    18.5 mW      20.3 mW       top sign-off
+Density                        5.5 W/mm2    6.2 W/mm2     top sign-off
+24 blocks                      12.7 W       14.2 W        from the block figure
+============================== ============ ============= =====================
 
-The workload fills all four slots in each cycle (3.932 G operations/s), the
-block's full issue rate. Its activity comes from a simulation without cell
-delays, which leaves out glitch power.
+Each top configuration counts the eight lanes with the power of the lane's
+run at its own grade, 64.02 mW a lane in ``isu`` and 71.63 mW in
+``isu_1106``. The workload fills all four slots in each cycle, the block's
+full issue rate (3.932 G operations/s at 983.04 MHz, 4.424 G operations/s at
+1105.92 MHz). Its activity comes from a simulation without cell delays,
+which leaves out glitch power. The faster grade's power runs start the bench
+with ``+period_ns=0.90422``, so the workload runs ``clk`` at 904.22 ps, and
+take the register-file macros at 1.6875 mW each, against 1.5 mW at
+983.04 MHz.
 
 Clocks
 ------
 
-``clk`` runs at 983.04 MHz (1017.25 ps) in ``func`` and ``bist`` and at
-100 MHz in ``shift``. ``ring_clk`` runs at 100 MHz in all modes. The
-constraints carry 30 ps of setup and 8 ps of hold uncertainty on both
-clocks, 5% derates and a 60 ps limit on clock slew.
-The insertion delay below is the mean register clock arrival from the clock
-pin, the reference that the port budgets count from. Sign-off measures it
-with the lanes by their timing views, and flat timing over both levels reads
-the same figure for the same registers, since both now time sign-off's own
-extraction (*Top: one clock reference for the port budgets*).
+``clk`` runs at the grade's frequency in ``func`` and ``bist`` and at
+100 MHz in ``shift``. ``ring_clk`` runs at 100 MHz in all modes. Both grades
+share one layout, so they have one clock tree and differ only in the period
+and the limits that follow from it (*Jinzhou-ISU plan*, section Speed grade
+1105.92 MHz).
 
-================================================= ======= ======= ======= ======================
-Figure (ps)                                       SS      TT      FF      Run
-================================================= ======= ======= ======= ======================
-``clk``, mean register arrival                    448.2   338.4   275.9   ``top-signoff-11``
-``clk``, the same registers in flat timing        448.2           275.9   ``make flat-timing``
-``clk``, port registers off the mean (limit 50.9) 11.6    9.3     8.5     ``top-signoff-11``
-``clk``, port registers of both levels off the    24.1            18.5    ``make flat-timing``
-mean of both levels (limit 50.9)
-``ring_clk``, mean register arrival               124.7   94.8    78.2    ``top-signoff-11``
-Slew on the registers' clock pins (limit 60)              29.6            ``top-signoff-11``
-Slew on every clock pin of the top (own limit 60) 50.8            42.2    ``make top-checks``
-================================================= ======= ======= ======= ======================
+=============================================== ================ =================
+Clock constraint                                983.04 MHz grade 1105.92 MHz grade
+=============================================== ================ =================
+``clk`` period in ``func`` and ``bist``         1017.25 ps       904.22 ps
+``clk`` period in ``shift``                     10 ns            10 ns
+``ring_clk`` period, every mode                 10 ns            10 ns
+Uncertainty on both clocks, setup and hold      30 ps, 8 ps      30 ps, 8 ps
+Derates, early and late                         5%               5%
+Derates on the register-file macros             10%              10%
+Slew limit at every clock pin                   60 ps            60 ps
+Port registers off the mean arrival, limit      50.8 ps          45.2 ps
+Bound between the clocks, asynchronous inputs   1017.25 ps       904.22 ps
+=============================================== ================ =================
+
+Both levels' clock trees are built of SLVT buffers in release 2.0, from
+``BUFx4_ASAP7_75t_SL`` to ``BUFx16f_ASAP7_75t_SL``. The insertion delay below
+is the mean register clock arrival from the clock pin, the reference that the
+port budgets count from. Sign-off measures it with the lanes by their timing
+views, and flat timing over both levels reads the same figure for the same
+registers, since both time sign-off's own extraction (*Top: one clock
+reference for the port budgets*). The tree's delays do not depend on the
+period, so one set of figures serves both grades, and only the limits differ.
+
+============================================================== ======= ======= ======= ======================
+Figure (ps)                                                    SS      TT      FF      Run
+============================================================== ======= ======= ======= ======================
+``clk``, mean register arrival                                 403.8   314.4   266.2   top sign-off
+``clk``, the same registers in flat timing                     403.8           266.2   ``make flat-timing``
+``clk``, port registers of the top off its mean                15.6    14.1    13.4    top sign-off
+``clk``, port registers of both levels off their mean          26.1            18.0    ``make flat-timing``
+``ring_clk``, mean register arrival                            115.8   88.2    74.2    top sign-off
+Slew on the registers' clock pins (limit 60)                           33.0            top sign-off
+Slew on every clock pin of the top (own limit 60)              48.4            38.4    ``make top-checks``
+============================================================== ======= ======= ======= ======================
+
+The port registers are held to 50.8 ps at 983.04 MHz and 45.2 ps at
+1105.92 MHz. In the row for both levels each port register of the top and the
+lanes counts from the mean over both levels.
 
 The port budgets count from the block's mean register clock arrival, not
 from the ``clk`` pin. The chip's tree should therefore treat the ``clk`` pin
@@ -255,68 +275,101 @@ of each block as a sink with the insertion delay above, at SS and at FF, and
 balance it so that this mean lines up with the clock at the registers that
 drive the packet ports and at the execution slots' registers. Any skew left
 between them comes out of the outside's share of the budgets. The figures
-hold for this build only: the top's mean arrival at SS moved by up to 44 ps
-between layouts that differed only in a scan chain's order or in the spare
-cells, so a new layout needs its own figures.
+hold for this layout only. Release 2.0's SLVT trees put the top's mean
+arrival 44.4 ps earlier at SS and 9.7 ps earlier at FF than release 1.3's
+(448.2 and 275.9 ps), so a new layout needs its own figures.
 
 Inside the block the top's tree takes each lane's ``clk`` pin as a sink with
-the lane's mean latency at its port registers plus 20 ps (177.5 ps plus 20 ps
-at SS and 108.8 ps plus 12.3 ps at FF in this build), so that the top's
-registers are clocked with the lanes' (*Jinzhou-ISU plan*, section Lane clock
-latency in the top's tree). Flat timing puts the mean over both levels'
-registers at 448.5 ps at SS and 279.2 ps at FF, 0.7 ps after the top's own
-registers at SS and 3.5 ps after them at FF. Release 1.1's top registers
-were clocked 22.3 ps earlier at SS and 10.8 ps earlier at FF: the tree now
-has a buffer at least every 80 um, which keeps the slew of every clock pin
-under the limit.
+the lane's mean latency at its port registers plus 20 ps at SS, scaled by the
+insertion at FF, so that the top's registers are clocked with the lanes'
+(*Jinzhou-ISU plan*, section Lane clock latency in the top's tree). The tree
+has a buffer at least every 80 um, to keep the slew of every clock pin under
+the limit.
+
+In release 2.0 the lane's mean latency at its port registers is 146.8 ps at
+SS and 98.7 ps at FF, so the top's tree takes each lane's ``clk`` pin at
+166.8 ps at SS and 112.1 ps at FF. Flat timing puts the mean over both
+levels' registers at 390.3 ps at SS and 263.9 ps at FF, 13.5 ps before the
+top's own registers at SS and 2.3 ps before them at FF.
 
 ``ring_clk`` has no phase relation to ``clk``. It clocks only the ring node
 and the ring side of two handshakes, which cross through two-stage
-synchronisers. The constraints bound each path between the clocks by
-1017.25 ps, ignoring clock latency, and check no hold across them, and the
-chip should time the pair the same way. Only the
-specified pair of frequencies was verified, and the handshakes rely on
-``ring_clk`` being the slower clock (*Jinzhou-ISU verification*, section What
-is not covered). Neighbouring blocks exchange ring bytes on ``ring_clk``, so
-its arrival should be balanced between them too.
+synchronisers. The constraints bound each path between the clocks by the
+grade's core period (1017.25 or 904.22 ps), ignoring clock latency, and
+check no hold across them, and the chip should time the pair the same way.
+The bench runs ``clk`` at 983.04 MHz with ``ring_clk`` at 100 MHz, and the
+handshakes rely on ``ring_clk`` being the slower clock (*Jinzhou-ISU
+verification*, section What is not covered), which it is at both grades.
+Neighbouring blocks exchange ring bytes on ``ring_clk``, so its arrival
+should be balanced between them too.
 
 Port budgets
 ------------
 
 Each budget is the share of the cycle that the outside takes, counted from
-the block's mean register clock arrival. The packet, east and BIST status
-ports are timed in ``func`` and ``bist``, the ring ports in all three modes
-and the scan ports in ``shift``. Hold is budgeted at 0 ps on every
-synchronous port, so each side must meet hold by itself against that edge.
-The constraints assume each input driven by a ``BUFx4_ASAP7_75t_R`` and a
-load of 4 fF on each output, 10 fF on the ring outputs. In the hand-off
-constraints each budget is already resolved against the mean arrival at SS.
+the block's mean register clock arrival. A budget on ``clk`` keeps the same
+share at both grades, rounded up to 0.1 ps (*Jinzhou-ISU plan*, section
+Speed grade 1105.92 MHz). The packet, east and BIST status ports are timed in
+``func`` and ``bist``, the ring ports in all three modes and the scan ports
+in ``shift``. Hold is budgeted at 0 ps on every synchronous port, so each
+side must meet hold by itself against that edge. The constraints assume each
+input driven by a ``BUFx4_ASAP7_75t_R`` and a load of 4 fF on each output,
+10 fF on the ring outputs. In the hand-off constraints of each grade every
+budget is already resolved against the mean arrival at SS.
 
-========================================== ============ ========== ======================================
-Ports                                      Clock        Outside    What the outside covers
-========================================== ============ ========== ======================================
-``pkt<t>_valid``, ``pkt<t>_data`` in       ``clk``      400 ps     the thread's register and wire
-``pkt<t>_ready`` out                       ``clk``      450 ps     wire, logic and setup in the thread
-``opnd_*``, ``slot_<s>_*`` out             ``clk``      460 ps     wire to the slots and their setup
-``wb_<s>_valid``, ``_tag``, ``_data`` in   ``clk``      550 ps     results from the slots' far end
-``mbist_done``, ``mbist_pass`` out         ``clk``      500 ps     wire and setup at the test controller
-``ring_in_*``, ``ring_out_ready`` in       ``ring_clk`` 4 ns       the neighbour's register and wire
-``ring_in_ready``, ``ring_out_*`` out      ``ring_clk`` 4 ns       wire and setup at the neighbour
-``scan_in``, ``scan_out`` [0] to [140]     ``clk``      2 ns       the tester, both directions
-``scan_in[141]``, ``scan_out[141]``        ``ring_clk`` 2 ns       the tester, both directions
-``rst_n``, ``ring_rst_n``, ``mbist_start`` none         1017.25 ps asynchronous, bound to the synchroniser
-``test_mode``, ``scan_en``, ``mbist_mode`` none         static     constant in each mode, see `Scan`_
-========================================== ============ ========== ======================================
+========================================== ============ ========== =========== ======================================
+Ports                                      Clock        983.04 MHz 1105.92 MHz What the outside covers
+========================================== ============ ========== =========== ======================================
+``pkt<t>_valid``, ``pkt<t>_data`` in       ``clk``      400.1 ps   355.7 ps    the thread's register and wire
+``pkt<t>_ready`` out                       ``clk``      450.1 ps   400.1 ps    wire, logic and setup in the thread
+``opnd_*``, ``slot_<s>_*`` out             ``clk``      460.1 ps   408.9 ps    wire to the slots and their setup
+``wb_<s>_valid``, ``_tag``, ``_data`` in   ``clk``      550.1 ps   489.0 ps    results from the slots' far end
+``mbist_done``, ``mbist_pass`` out         ``clk``      500.1 ps   444.6 ps    wire and setup at the test controller
+``ring_in_*``, ``ring_out_ready`` in       ``ring_clk`` 4 ns       4 ns        the neighbour's register and wire
+``ring_in_ready``, ``ring_out_*`` out      ``ring_clk`` 4 ns       4 ns        wire and setup at the neighbour
+``scan_in``, ``scan_out`` [0] to [140]     ``clk``      2 ns       2 ns        the tester, both directions
+``scan_in[141]``, ``scan_out[141]``        ``ring_clk`` 2 ns       2 ns        the tester, both directions
+``rst_n``, ``ring_rst_n``, ``mbist_start`` none         1017.25 ps 904.22 ps   asynchronous, bound to the synchroniser
+``test_mode``, ``scan_en``, ``mbist_mode`` none         static     static      constant in each mode, see `Scan`_
+========================================== ============ ========== =========== ======================================
 
-With these budgets ``top-signoff-11`` meets setup by 27.2 ps at SS, on
-``pkt3_data[99]`` into the queue of thread 3, and hold by 0.5 ps at FF, on
-``wb_mac0_data[425]`` into ``u_lane6``. The worst output has 220.2 ps to
-spare. Hold is met with little to spare by design: each repair pads an end
-only to its margin (*Jinzhou-ISU plan*, section Hold repair). The ring ports meet their 4 ns budgets in every
-mode, which leave the other 6 ns of the ring period to the wire and the
-``ring_clk`` skew between two neighbours. The lanes have
-budgets of their own inside the block (*Jinzhou-ISU plan*, section Lane port
-budgets), which the chip does not see.
+With these budgets the top meets setup at SS by 81.8 ps at 983.04 MHz, on
+``pkt3_data[79]`` into the queue of thread 3. At 1105.92 MHz its worst path,
+9.2 ps, lies inside the top (from thread 0's queue read pointer to the
+scoreboard), and its worst port path is the same ``pkt3_data[79]`` with
+13.2 ps. Hold at FF is met by 5.9 ps at both grades, on ``wb_alu_data[507]``
+into ``u_lane7``. The table gives the least slack of each group of ports, as
+the top's sign-off runs at commit 1de9cf4 list it (each register's or
+output's worst path). The final top's last stage, which slows only cells
+with slack to spare, left its worst setup at 1105.92 MHz at 9.1 ps and its
+worst hold at FF at 5.5 ps.
+The ring inputs have no hold figure because no register's worst hold path
+starts at one.
+
+========================================== ============== ============== ==============
+Ports                                      Setup at SS,   Setup at SS,   Hold at FF,
+                                           983.04 MHz     1105.92 MHz    both grades
+========================================== ============== ============== ==============
+``pkt<t>_valid``, ``pkt<t>_data`` in       81.8 ps        13.2 ps        8.1 ps
+``pkt<t>_ready`` out                       336.0 ps       273.0 ps       47.3 ps
+``opnd_*``, ``slot_<s>_*`` out             233.9 ps       172.1 ps       40.9 ps
+``wb_<s>_valid``, ``_tag``, ``_data`` in   120.6 ps       68.7 ps        5.9 ps
+``mbist_done``, ``mbist_pass`` out         216.6 ps       159.0 ps       91.2 ps
+``ring_in_*``, ``ring_out_ready`` in       5,488.6 ps     5,488.6 ps
+``ring_in_ready``, ``ring_out_*`` out      5,608.5 ps     5,608.5 ps     118.3 ps
+``scan_in``, ``scan_out``, in ``shift``    7,069.9 ps     7,069.9 ps     44.5 ps
+========================================== ============== ============== ==============
+
+So the worst output has 216.6 ps to spare at 983.04 MHz and 159.0 ps at
+1105.92 MHz, both on ``mbist_done``, and the ring ports meet their 4 ns
+budgets by at least 5.49 ns in ``func`` and ``shift``.
+
+Hold is met with little to spare by design, because each repair pads an end
+only to its margin (*Jinzhou-ISU plan*, section Hold repair). The ring ports'
+4 ns budgets leave the other 6 ns of the ring period to the wire and the
+``ring_clk`` skew between two neighbours. The lanes have budgets of their
+own inside the block (*Jinzhou-ISU plan*, section Lane port budgets), which
+the chip does not see.
 
 Resets
 ------
@@ -371,29 +424,29 @@ Scan
 ----
 
 Every flop but the spare flops is on one of 142 chains, and a chain never
-mixes the two clocks. Six spare flops carry ``PKT_THREAD`` since release 1.3
-and are on no chain (see `Spares used by release 1.3`_). Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``.
+mixes the two clocks. Since release 2.0 that includes the six flops of
+``PKT_THREAD``. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``.
 
 ========================= ============ ============ ===========
 Chains                    Part         Clock        Flops each
 ========================= ============ ============ ===========
 ``15*L`` to ``15*L+14``   lane *L*     ``clk``      123 or 124
-120 to 140                top          ``clk``      126 or 127
-141                       top, ring    ``ring_clk`` 128
+120 to 140                top          ``clk``      127 or 128
+141                       top, ring    ``ring_clk`` 130
 ========================= ============ ============ ===========
 
-Over all 142 chains the lengths run from 123 to 128 flops, a spread of 3.9%
-(``make top-checks``, 17,576 flops in all). The scan shift check passes on
-the final netlists, through all 142 chains in 192 cycles and through the
+Over all 142 chains the lengths run from 123 to 130 flops, a spread of 5.4%
+(``make top-checks``, 17,582 flops in all). The scan shift check passes on
+the final netlists, through all 142 chains in 194 cycles and through the
 lane's 15 chains alone in 188 (``make scan-shift``).
 
-========== ============= =========== ============== ================ ==============
-Mode       ``test_mode`` ``scan_en`` ``mbist_mode`` ``clk``          ``ring_clk``
-========== ============= =========== ============== ================ ==============
-``func``   0             0           0              1017.25 ps       10 ns
-``bist``   0             0           1              1017.25 ps       10 ns
-``shift``  1             1           0              10 ns            10 ns
-========== ============= =========== ============== ================ ==============
+========== ============= =========== ============== ===================== ==============
+Mode       ``test_mode`` ``scan_en`` ``mbist_mode`` ``clk``               ``ring_clk``
+========== ============= =========== ============== ===================== ==============
+``func``   0             0           0              1017.25 or 904.22 ps  10 ns
+``bist``   0             0           1              1017.25 or 904.22 ps  10 ns
+``shift``  1             1           0              10 ns                 10 ns
+========== ============= =========== ============== ===================== ==============
 
 ``test_mode`` at 1 enables all clock gates and bypasses the reset
 synchronisers. The shift check held both resets inactive and ran both
@@ -416,9 +469,9 @@ interface*, section Memory BIST). A run goes as follows.
    for at least three ``clk`` cycles each. Its rising edge clears the fail
    bits, ``mbist_done`` and ``mbist_pass``.
 #. Wait for ``mbist_done``. The run takes 1,286 cycles from the rising edge
-   of ``mbist_start`` (bench run ``bist`` in ``top-signoff-11``), 1.31 us at
-   983.04 MHz. The interface bounds it by 1,400 cycles and the specification
-   by 15,000.
+   of ``mbist_start`` (bench run ``bist`` in the top's sign-off runs), 1.31 us at
+   983.04 MHz and 1.16 us at 1105.92 MHz. The interface bounds it by 1,400
+   cycles and the specification by 15,000.
 #. ``mbist_pass`` is 1 with ``mbist_done`` when no macro failed.
 #. After a fail, wait 10 ``ring_clk`` cycles, since status reaches the ring
    that much later, and read registers 0x08 to 0x0F over the ring (op 0, the
@@ -436,10 +489,10 @@ gives the register file known contents after power-up.
 The bench's two BIST runs also passed on the final netlists of both levels
 together (``make bist-gate``), at zero delay from unknown start
 values. The passing run took 1,286 cycles, as on the RTL, and read 00 from
-every lane's fail register. With bit 21 of word 37 of macro 7 in ``u_lane7``
-stuck at 1, ``mbist_pass`` stayed 0 and register 0x0F read 0x80, and with a
-bit stuck in every macro all eight registers read 0xFF (*Memory BIST on the
-final netlists of both levels*).
+every lane's fail register. With a bit of macro 7 in ``u_lane7`` stuck (the
+bench's ``bist_fail`` run, seed 7), ``mbist_pass`` stayed 0 and register 0x0F
+read 0x80, and with a bit stuck in every macro all eight registers read 0xFF
+(*Memory BIST on the final netlists of both levels*).
 
 Spare cells
 -----------
@@ -494,32 +547,18 @@ with the platform's wire values.
 Level          Area                     Clusters Gates   Flops   Share of logic  Farthest point
                                                                  cells
 ============== ======================== ======== ======= ======= =============== ===============
-``isu_lane``   core, 7 x 3 grid         21       252     21      1.56%           21.7 um
-``isu``        west column, 2 x 22 grid 44       528     44      1.77% (both)    22.3 um
+``isu_lane``   core, 7 x 3 grid         21       252     21      1.61%           21.7 um
+``isu``        west column, 2 x 22 grid 44       528     44      1.64% (both)    22.3 um
 ``isu``        east strip, 1 x 22 grid  22       242     0                       14.3 um
 ============== ======================== ======== ======= ======= =============== ===============
 
 The spares of one lane appear in all eight, so the whole block holds 3,700
-spare cells and ties. The figures come from release 1.2 as ``make
-lane-checks`` and ``make top-checks`` report them. The
-positions of every spare and tie, by cluster, are in
+spare cells and ties, and every one of them is free in release 2.0. The
+figures are release 2.0's as ``make lane-checks`` and ``make top-checks``
+report them. The positions of every spare and tie, by cluster, are in
 ``views/isu_lane_spares.csv`` (lane coordinates) and ``views/isu_spares.csv``,
 which ``make spares-views`` writes from the final DEFs. The hand-off writes
 them again from the signed-off layouts and stops if they differ.
-
-Spares used by release 1.3
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.3 carries ``PKT_THREAD`` (*Jinzhou-ISU interface*, section Register
-map) on 30 of the top's spares in clusters ``w16``, ``w18``, ``w26`` and
-``w30`` to ``w35``: 6 flops, 9 inverters, 7 NAND2, 2 NOR2, 1 AOI21, 3 OAI21
-and 2 BUFx4. Two of the flops, in ``w34`` and ``w35``, moved from the
-``clk`` tree to ``ring_clk``'s; the other four stay on ``clk``. The used
-spares are marked in ``views/isu_spares.csv`` (column ``used_for``), and
-each one's function and the metal it added are listed in *Release 1.3*.
-The spares of the lanes and of the other top clusters are untouched, so
-3,670 of the block's 3,700 spare cells and ties are still free, and every
-cluster but these nine still has its whole mix.
 
 Names
 ~~~~~
@@ -556,40 +595,52 @@ Connecting a spare
 
 The spare flops count in each level's mean register clock arrival, which the
 port budgets count from: 21 flops in a lane and 44 in the top, against about
-1,850 and 2,800 registers. Placing the clusters moved the lane's tree, whose port registers
-came out about 10 ps later at SS than without spares, and the top's hold
-repair answered the lane's new views; the hold buffers of both levels are
-in *Lane budgets kept by the top*.
+1,850 and 2,800 registers. The tree and the hold repair of each level are
+built with the clusters in place.
 
 What was checked
 ----------------
 
-The top's sign-off run ``top-signoff-11`` passed all 30 of its checks that
-apply: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-structure, crossings, frozen, placement, macros, grid, routing, power, ir, drc, lvs,
-corners, parasitics, slack, clocks, electrical, sdc, constrained,
-exceptions, levels and goals. The lane's run ``lane-signoff-11`` passed all 28
-of its checks that apply, and both release runs passed with the release
-bars. The project's own checks in the same build pass on the channels, the
-SLVT share (22.4%), the east pin order, the 142 scan chains, the spare cells
-of both levels, the drop of both levels, the slew at every clock pin, flat
-timing with the lanes' budgets at every pin, scan shift, the four-state reset
-check and BIST on the final netlists.
+The top's sign-off runs ``isu`` and ``isu_1106`` each passed all 30 of their
+checks that apply: lock, design, bench, coverage, mutants, gatesim, size,
+equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing,
+power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions, levels and goals. Each one's ``levels`` check read
+the lane's run of its own grade. The lane's runs ``isu_lane`` and
+``isu_lane_1106`` each passed all 28 of theirs. The project's own checks in
+the same build pass on the channels, the east pin order, the 142 scan chains,
+the spare cells of both levels, the drop of both levels and the slew at every
+clock pin at each grade, the lane's macro paths and flat timing with the
+lanes' budgets at every pin at each grade, the equivalence of the routed top
+with the RTL, scan shift, the four-state reset check, BIST on the final
+netlists and the proofs of the ``PKT_THREAD`` mutants. At commit 1de9cf4 one
+failed: the SLVT share of the top, 19,142 of its 47,936 cells or 39.9%, was
+over the 35% limit of ``make top-checks``. The final top's is 34.0%, and
+every check passes on it.
 
-======================================== ===================== ====================
-Result                                   Value                 Run
-======================================== ===================== ====================
-Setup at SS, top with lane views         +27.2 ps              ``top-signoff-11``
-Hold at FF, top with lane views          +0.5 ps               ``top-signoff-11``
-Setup at SS, lane                        +15.5 ps              ``lane-signoff-11``
-Hold at FF, lane                         +4.6 ps               ``lane-signoff-11``
-Setup at SS, flat over both levels       +28.8 ps              ``make flat-timing``
-Hold at FF, flat over both levels        +0.8 ps               ``make flat-timing``
-Lane budgets, every pin of eight lanes   0 missed, 5.5 ps      ``make flat-timing``
-                                         least margin
-Throughput, bench ``workload``           3.932 G op/s          ``top-signoff-11``
-Packet to operands, bench ``latency``    5 cycles              ``top-signoff-11``
-======================================== ===================== ====================
+========================================== ================ ================ ======================
+Result                                     983.04 MHz       1105.92 MHz      Run
+========================================== ================ ================ ======================
+Setup at SS, top with lane views           +81.8 ps         +9.1 ps          top sign-off
+Hold at FF, top with lane views            +5.5 ps          +5.5 ps          top sign-off
+Setup at SS, lane                          +41.5 ps         +25.2 ps         lane sign-off
+Hold at SS and at FF, lane                 +1.4, +3.0 ps    +1.4, +3.0 ps    lane sign-off
+Setup at SS, flat over both levels         +93.8 ps         +9.1 ps          ``make flat-timing``
+Hold at SS and at FF, flat                 +15.8, +3.1 ps   +15.8, +3.1 ps   ``make flat-timing``
+Lane budgets, every pin of eight lanes     0 missed, 8.3 ps 0 missed, 8.3 ps ``make flat-timing``
+                                           least margin     least margin
+Macro paths at SS, lane, into / out of     +289.0 /         +176.0 /         ``make lane-checks``
+the register-file macros                   +308.1 ps        +195.1 ps
+SLVT share of the top's cells (limit 35%)  34.0%            34.0%            ``make top-checks``
+Throughput, bench ``workload``             3.932 G op/s     4.424 G op/s     top sign-off
+Packet to operands, bench ``latency``      5 cycles         5 cycles         top sign-off
+========================================== ================ ================ ======================
+
+The lanes' least margin is on ``mbist_addr[5]`` of ``u_lane5`` at FF, which
+the top delivers 8.3 ps after the earliest time that the lane's budget
+allows (3.2 ps before the last stage). ``make mutant-proofs`` proved that the three mutants of
+``PKT_THREAD``'s logic that the bench misses change no output, and found the
+control mutant different, as it must.
 
 What was not checked
 --------------------
@@ -598,42 +649,51 @@ What was not checked
   has no LVS deck, and extracts no devices. At the top the lanes are traced
   to their pins only.
 * Sign-off's DRC runs on a sample of windows, 195 of the top's 972 and 36 of
-  the lane's 98. The kit has no antenna rules. The flow's whole DRC deck ran
-  on the merged top of this release and of release 1.0 and on the lane of
-  release 1.1 (on this release's lane only inside the merged top); every
-  marker it found lies in a rule that stock blocks break, and ACTIVE.LUP.1
-  has none (*Top DRC: the flow's whole deck on the merged GDS*).
+  the lane's 98. The kit has no antenna rules. The flow's whole DRC deck did
+  not run on release 2.0's layouts in this build. On the merged tops of
+  releases 1.0 and 1.3 and on release 1.1's lane every marker that it found
+  lay in a rule that stock blocks break, and ACTIVE.LUP.1 had none (*Top
+  DRC: the flow's whole deck on the merged GDS*).
 * Only static drop was checked. Dynamic drop and current density were not.
 * The register-file macros have a typical Liberty view only, so their
   timing takes a 10% derate and is an estimate. They have no layout.
 * Simulations run without delays, and timing rests on the timing checks
   alone.
-* Scan capture and test patterns, macro faults other than one stuck bit,
-  and clock frequencies other than 983.04 and 100 MHz are not covered.
-* Release 1.3's ECO uses 30 of the top's spares (see `Spares used by
-  release 1.3`_). The free ones' ties, open outputs, clocks and reach are
-  checked, and the used ones against the ECO's change list. The six flops of
-  ``PKT_THREAD`` are outside the scan chains, so scan neither sets nor
-  observes it.
-* Four mutants survive (28 of 30 and 18 of 20 caught in ``top-signoff-11``),
-  none of which changes an output under the inputs and clocks that the
-  interface allows (*Jinzhou-ISU verification*, section Mutants and
+* Scan capture and test patterns, and macro faults other than one stuck
+  bit, are not covered.
+* Simulations run ``clk`` at 983.04 MHz and ``ring_clk`` at 100 MHz. Only
+  the faster grade's power run simulates ``clk`` at 1105.92 MHz, and that
+  grade rests on the same function, cycle for cycle, and on its own timing
+  sign-off.
+* No ECO uses the spare cells in release 2.0. Their ties, open outputs,
+  clocks and reach are checked, but no spare has been wired in and signed
+  off. The six flops of ``PKT_THREAD`` are on the scan chains (see `Scan`_).
+* The proofs of the ``PKT_THREAD`` mutants assume that ``pkt_error`` is the
+  OR of ``packet_error``, as the top wires it.
+* Four mutants survive (28 of 30 and 18 of 20 caught in both top sign-off
+  runs), none of which changes an output under the inputs and clocks that
+  the interface allows (*Jinzhou-ISU verification*, section Mutants and
   coverage).
 
 Open items
 ----------
 
-Both sign-off runs pass, and the list of known failures that sign-off may
-carry is empty. ``make handoff`` was run after that ``make signoff`` in the
-same clean checkout and built and checked every view, the spare cells'
-positions included, from its layouts.
+The four sign-off runs pass, and the list of known failures that sign-off
+may carry is empty. Every project check passes on the final top; at commit
+1de9cf4 the top's SLVT share, 39.9%, failed the 35% limit, and the last
+stage brought it to 34.0%. ``make handoff`` on the final layouts was still running when these notes
+were written.
 
-Every project check passes. The clock slew that release 1.1 left open is
-mended (section Clocks). Hold is met at both levels and flat with little to
-spare, 0.5 ps at the top's worst end at FF, because each repair now pads an
-end only to its margin; a change to the layout must be signed off again.
+Hold is met at both levels and flat with little to spare, because each
+repair pads an end only to its margin. The thinnest ends are the lane's
++1.4 ps at SS (``wb_perm_tag[6]``) and +3.0 ps at FF, the top's +5.5 ps at
+FF, +3.1 ps at FF in flat timing, and the lanes' budgets with 8.3 ps at FF.
+The hold repair put in 4,951 hold buffers in the top and 504 in each lane,
+8,983 in the block. A change to the layout must be signed off again, and a
+change to the east strip or to the top's hold repair must also be judged
+with ``make flat-timing``, which checks the lanes' budgets (*Jinzhou-ISU
+plan*, section Lane port budgets).
 
-The lanes' budgets are kept by the top at every pin in every mode and corner
-(*Jinzhou-ISU plan*, section Lane port budgets). The write-back data keep the
-least margin, 5.5 ps at FF, so a change to the east strip or to the top's
-hold repair must be judged with ``make flat-timing``, which checks them.
+The faster grade leaves little to spare as well. Setup at SS is met by
+9.1 ps at the top and in flat timing, and the top's static drop reads 2.203%
+on VDD against its 2.3% limit.

@@ -2,10 +2,12 @@ Jinzhou-ISU releases
 ====================
 
 Jinzhou-ISU is the issue unit and vector register file of one DSP core,
-built in ASAP7 at 983.04 MHz. Releases 1.0 to 1.2 come from the RTL frozen
-at commit 3250551, and release 1.3 adds ``PKT_THREAD`` to it as a metal-only
-ECO. Each release is one layout of both levels, signed off and handed off
-from a clean checkout of its commit. The chip team takes the views that ``make handoff``
+built in ASAP7 at 983.04 MHz and, from release 2.0, also at 1105.92 MHz.
+Releases 1.0 to 1.2 come from the RTL frozen at commit 3250551, release 1.3
+adds ``PKT_THREAD`` to it as a metal-only ECO, and release 2.0 lays both
+levels out afresh from release 1.3's RTL for both speed grades. Each release
+is one layout of both levels, signed off and handed off from a clean
+checkout of its commit. The chip team takes the views that ``make handoff``
 builds from that layout.
 
 ================ ========= ===================================================== ==============================
@@ -24,10 +26,18 @@ Release          Commit    What changed                                         
                            spare cells of release 1.2's top, every layer below
                            M1 and the lane unchanged; the grid's M5 under its
                            maximum width; the GDS merge draws each cell once
+2.0              c153fc6   the 1105.92 MHz speed grade: both levels laid out     *Release 2.0*
+                           afresh at 904.22 ps on release 1.3's outline, pins
+                           and pin order, and signed off at both clocks; SLVT
+                           clock trees; ``PKT_THREAD``'s flops on the scan
+                           chains
 ================ ========= ===================================================== ==============================
 
 An earlier release is built again from its own commit with the same
-commands. Its records stay in ``runs/``.
+commands. Its records stay in ``runs/``. Release 1.3's ECO stages, its
+digest of release 1.2's base and the checks of the base's layers exist only
+in commit a2a6ab0 and its records, since release 2.0 builds the top in one
+flow again: ``git checkout a2a6ab0 && make signoff`` rebuilds release 1.3.
 
 Contents
 --------
@@ -36,8 +46,9 @@ Contents
 Item                      Where
 ========================= =====================================================
 RTL and testbench         ``rtl/``, ``tb/``, the reference model in ``model/``
-Constraints               ``sdc/`` for the flow and sign-off, and one
-                          stand-alone SDC per mode in the hand-off
+Constraints               ``sdc/`` for the flow and sign-off, with the core
+                          period as a parameter, and one stand-alone SDC per
+                          mode and speed grade in the hand-off
 Layouts                   merged GDS of ``isu`` with its eight lanes, and the
                           lane's own GDS
 Abstracts and timing      LEF of both levels, Liberty at SS, TT and FF
@@ -45,8 +56,8 @@ Netlists and parasitics   routed netlists and SPEF of both levels
 East pin order            ``views/isu_east_pins.csv``
 Test port map             ``views/isu_test_ports.rst``
 Spare cells               ``views/isu_lane_spares.csv``, ``views/isu_spares.csv``
-                          (from release 1.1; the spares that release 1.3 uses
-                          are marked)
+Outline, lanes and pins   ``views/isu_outline_pins.def``, release 1.3's, which
+                          release 2.0 keeps
 Documents                 interface, plan, design review, verification and
                           integration notes
 ========================= =====================================================
@@ -54,31 +65,31 @@ Documents                 interface, plan, design review, verification and
 Results
 -------
 
-================================== ================== ===================== ===================== ===================== =====================
-Figure                             Target             Release 1.0           Release 1.1           Release 1.2           Release 1.3
-================================== ================== ===================== ===================== ===================== =====================
-Sign-off, lane and top             SIGNOFF PASS       PASS, PASS            PASS, PASS            PASS, PASS            PASS, PASS
-Release runs, lane and top         SIGNOFF PASS       PASS, PASS            PASS, PASS            PASS, PASS            PASS, PASS
-Setup at SS, flat over both levels 0 ps               +11.2 ps              +4.6 ps               +28.9 ps              +28.8 ps
-Hold at FF, flat                   0 ps               +8.7 ps               +6.6 ps               +0.9 ps               +0.8 ps
-Port registers off the mean clock  at most 50.9 ps    21.5 ps               16.3 ps               24.1 ps               24.1 ps
-Lanes' budgets at every lane pin   kept               not checked           kept (6.2 ps least)   kept (5.5 ps least)   kept (5.5 ps least)
-Clock slew, every clock pin, SS    60 ps (own check)  54.4 ps (layout        66.2 ps, 4 pins over  50.8 ps              50.8 ps
+================================== ================== ===================== ===================== ===================== ===================== ====================================
+Figure                             Target             Release 1.0           Release 1.1           Release 1.2           Release 1.3           Release 2.0, 983.04 / 1105.92 MHz
+================================== ================== ===================== ===================== ===================== ===================== ====================================
+Sign-off, lane and top             SIGNOFF PASS       PASS, PASS            PASS, PASS            PASS, PASS            PASS, PASS            PASS, PASS at each clock
+Release runs, lane and top         SIGNOFF PASS       PASS, PASS            PASS, PASS            PASS, PASS            PASS, PASS            PASS, PASS at each clock
+Setup at SS, flat over both levels 0 ps               +11.2 ps              +4.6 ps               +28.9 ps              +28.8 ps              +93.8 / +9.1 ps
+Hold at FF, flat                   0 ps               +8.7 ps               +6.6 ps               +0.9 ps               +0.8 ps               +3.1 ps
+Port registers off the mean clock  at most 50.9 ps    21.5 ps               16.3 ps               24.1 ps               24.1 ps               26.1 ps
+Lanes' budgets at every lane pin   kept               not checked           kept (6.2 ps least)   kept (5.5 ps least)   kept (5.5 ps least)   kept (8.3 ps least)
+Clock slew, every clock pin, SS    60 ps (own check)  54.4 ps (layout        66.2 ps, 4 pins over  50.8 ps              50.8 ps               48.4 ps
                                                       tool's extraction)
-Throughput                         3.9 G op/s         3.932 G op/s          3.932 G op/s          3.932 G op/s          3.932 G op/s
-Packet to operands                 7 cycles           5 cycles              5 cycles              5 cycles              5 cycles
-Static drop, both levels           3% per rail        2.44% VDD, 2.37% VSS  2.44% VDD, 2.38% VSS  2.43% VDD, 2.37% VSS  2.43% VDD, 2.37% VSS
-Memory BIST                        15,000 cycles      1,286 cycles          1,286 cycles          1,286 cycles          1,286 cycles
-Scan                               400 flops a chain  142 chains of 123 to  142 chains of 123 to  142 chains of 123 to  142 chains of 123 to
-                                                      128 flops             128 flops             128 flops             128 flops
-Die                                96,140 um2, 3:1    179.01 x 537.03 um    179.01 x 537.03 um    179.01 x 537.03 um    179.01 x 537.03 um
-Power, bench workload at TT                           531 mW                532 mW                528 mW                528 mW
-Mean register clock arrival, top,                     445.5 ps (sign-off)   425.5 ps              447.8 ps              448.2 ps
+Throughput                         3.9 G op/s         3.932 G op/s          3.932 G op/s          3.932 G op/s          3.932 G op/s          3.932 / 4.424 G op/s
+Packet to operands                 7 cycles           5 cycles              5 cycles              5 cycles              5 cycles              5 cycles
+Static drop, both levels           3% per rail        2.44% VDD, 2.37% VSS  2.44% VDD, 2.38% VSS  2.43% VDD, 2.37% VSS  2.43% VDD, 2.37% VSS  2.44 / 2.73% VDD
+Memory BIST                        15,000 cycles      1,286 cycles          1,286 cycles          1,286 cycles          1,286 cycles          1,286 cycles
+Scan                               400 flops a chain  142 chains of 123 to  142 chains of 123 to  142 chains of 123 to  142 chains of 123 to  142 chains of 123 to
+                                                      128 flops             128 flops             128 flops             128 flops             130 flops
+Die                                96,140 um2, 3:1    179.01 x 537.03 um    179.01 x 537.03 um    179.01 x 537.03 um    179.01 x 537.03 um    179.01 x 537.03 um
+Power, bench workload at TT                           531 mW                532 mW                528 mW                528 mW                530 / 593 mW
+Mean register clock arrival, top,                     445.5 ps (sign-off)   425.5 ps              447.8 ps              448.2 ps              403.8 ps
 SS
-Hold buffers, whole design                            27,107 (1,794 a lane) 27,626 (1,821 a lane) 11,235 (928 a lane)   11,235 (928 a lane)
-Cells, placed                      about 167,000      186,931               192,848 (3,700 spare) 176,065 (3,700 spare) 176,065 (3,700 spare,
+Hold buffers, whole design                            27,107 (1,794 a lane) 27,626 (1,821 a lane) 11,235 (928 a lane)   11,235 (928 a lane)   8,983 (504 a lane)
+Cells, placed                      about 167,000      186,931               192,848 (3,700 spare) 176,065 (3,700 spare) 176,065 (3,700 spare, 175,840 (3,700 spare)
                                                                                                                         30 used)
-================================== ================== ===================== ===================== ===================== =====================
+================================== ================== ===================== ===================== ===================== ===================== ====================================
 
 The figures of each release come from its ``make signoff`` on a clean
 checkout and the release runs that followed it.
@@ -114,14 +125,28 @@ Known limits
   the top delivered some inputs up to 219 ps after the lane's latest budget
   (*Lane budgets kept by the top*, section Release 1.0 fails it).
 * Scan shift is verified, scan capture is not, and no test patterns exist.
-* Every simulation runs without delays, at the specified clock pair only.
-* Release 1.3 uses 30 of the top's spare cells. Its six flops are outside
-  the scan chains, so scan neither sets nor observes ``PKT_THREAD``
-  (*Jinzhou-ISU verification*, section What is not covered). Three mutants of
-  the new logic made by hand survive the bench; they are argued, not proved,
-  to change no output.
-* Release 1.3 keeps every mask below M1, and M1, of release 1.2, and needs
-  new masks for V1 to M7 (*Jinzhou-ISU integration notes*, section Masks of
-  release 1.3).
+* Every simulation runs without delays. The bench runs at 983.04 MHz, and
+  at 1105.92 MHz only for the workload that gives the faster grade's power;
+  being zero-delay and counted in cycles, its verdicts hold at both.
+* Release 1.3 only: it uses 30 of the top's spare cells, and their six flops
+  are outside the scan chains, so scan neither sets nor observes
+  ``PKT_THREAD``. It keeps every mask below M1, and M1, of release 1.2, and
+  needs new masks for V1 to M7. Release 2.0 puts the six flops on the chains
+  and needs every mask new.
+* Release 2.0: the three mutants of ``PKT_THREAD`` that the bench misses
+  are proved to change no output by PDR alone, on the assumption that
+  ``pkt_error`` is the OR of ``packet_error``, as the top wires it.
+* Release 2.0: hold is met with little to spare at both levels and flat
+  (*Release 2.0*, section Release 1.3 and 2.0), and the lane's worst hold
+  end at SS fell from +17.7 to +1.4 ps with its SLVT tree. Setup at
+  1105.92 MHz is met by +9.1 ps at the top with the lanes' views, +25.2 ps in the lane and +9.1 ps flat.
+* Release 2.0: flat timing and the timing-class report pick the port
+  budgets' reference register with OpenSTA, which counts the macros' clock
+  pins into the mean arrival where sign-off's timer does not. On release
+  1.3's lane the two registers were 1.8 ps apart at SS, so port slacks near
+  zero in those reports are good to about 2 ps.
+* Release 2.0: the start file of the top's ``frozen`` check places the eight
+  lanes as well as the die, rows and pins, since the check stops on a start
+  with no cell.
 * Four mutants survive that no test at the specified clocks can show
   (*Jinzhou-ISU verification*, section Mutants and coverage).
