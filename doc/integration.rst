@@ -681,8 +681,7 @@ Open items
 The four sign-off runs pass, and the list of known failures that sign-off
 may carry is empty. Every project check passes on the final top; at commit
 1de9cf4 the top's SLVT share, 39.9%, failed the 35% limit, and the last
-stage brought it to 34.0%. ``make handoff`` on the final layouts was still running when these notes
-were written.
+stage brought it to 34.0%. ``make handoff`` built and checked every view from the final layouts, the spare cells' positions included, with each mode's constraints at both grades.
 
 Hold is met at both levels and flat with little to spare, because each
 repair pads an end only to its margin. The thinnest ends are the lane's

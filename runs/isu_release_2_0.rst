@@ -53,8 +53,7 @@ alone. The project's checks of the top ran again on the final top:
 pin order, scan, spares, and at each clock the IR sum and clock slew),
 ``make flat-timing`` at both clocks, ``make scan-shift``, ``make
 four-state``, ``make bist-gate`` and ``make mutant-proofs``, all passing.
-``make handoff`` from these layouts, with each mode's stand-alone SDC at both
-clocks, was still running when this record was written.
+``make handoff`` then built and checked every view from these layouts (the release runs' exports at 983.04 MHz of the top and the lane, whose layouts serve both clocks), with each mode's stand-alone SDC at both clocks: ``isu_func.sdc``, ``isu_bist.sdc`` and ``isu_shift.sdc`` at 983.04 MHz and the same names with ``_1106`` at 1105.92 MHz.
 
 What changed
 ------------

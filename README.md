@@ -32,8 +32,8 @@ recorded again, and the top's project checks ran again on the final top, all
 passing. The release runs with the sign-off command's release bars passed
 on all four, each record matched: the lanes' at commit 1de9cf4 (29 checks
 each) and the top's on the final top at c153fc6 (31 checks each). `make
-handoff` on the final layouts, with each mode's constraints at both clocks,
-was still running when this was written (`runs/isu_release_2_0.rst`).
+handoff` then built and checked every view from the final layouts, with
+each mode's constraints at both clocks (`runs/isu_release_2_0.rst`).
 `signoff/pending` is empty. Releases 1.3
 (commit a2a6ab0), 1.2 (4d3cc13), 1.1 (fa22c70) and 1.0 (45c80e3) are
 recorded beside it, and each builds again from its own commit.
