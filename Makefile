@@ -3,6 +3,7 @@
 include flow/common/common.mk
 include tools/tools.mk
 include flow/isu_lane/isu_lane.mk
+include flow/hold_spread.mk
 -include flow/isu/isu.mk
 include flow/handoff.mk
 include flow/bist_gate.mk

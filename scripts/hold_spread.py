@@ -6,10 +6,12 @@ timing runs at the same corner, one file a mode (the worst over the modes counts
 that sign-off did not time in any mode given are counted and left out. The report gives,
 over the ends that the stage read under --near ps (those its repair worked on), how much
 sign-off read less than the stage: the worst shortfall is the least margin that the
-stage's repair needs for every one of them to meet hold at sign-off.
+stage's repair needs for every one of them to meet hold at sign-off. Groups of ends named
+by a pattern (--ends) are reported whole, near the margin or not.
 """
 
 import argparse
+import re
 import statistics
 import sys
 
@@ -54,7 +56,18 @@ def main():
     parser.add_argument("--signoff", required=True, nargs="+", help="sign-off's sta.tsv, one a mode")
     parser.add_argument("--near", type=float, default=20.0, help="ends under this stage slack, ps")
     parser.add_argument("--label", default="", help="name of the comparison in the report")
+    parser.add_argument("--ends", action="append", default=[], metavar="NAME=PATTERN",
+                        help="a group of ends to report whole, by a regular expression on the end's name")
     args = parser.parse_args()
+    groups = []
+    for item in args.ends:
+        name, equals, pattern = item.partition("=")
+        if not name or not equals or not pattern:
+            sys.exit(f"hold_spread: --ends takes NAME=PATTERN, not '{item}'")
+        try:
+            groups.append((name, re.compile(pattern)))
+        except re.error as error:
+            sys.exit(f"hold_spread: --ends {name}: {error}")
 
     stage = read_stage(args.stage)
     signoff = read_signoff(args.signoff)
@@ -75,6 +88,19 @@ def main():
           f"worst {worst:+.1f} ps at {worst_name} (stage {stage[worst_name]:+.1f}, sign-off {signoff[worst_name]:+.1f})")
     print(f"hold_spread: {args.label} least stage slack {min(stage[n] for n in both):+.1f} ps, "
           f"least sign-off slack {min(signoff[n] for n in both):+.1f} ps")
+
+    # named groups
+    for name, pattern in groups:
+        members = [end for end in both if pattern.search(end)]
+        if not members:
+            sys.exit(f"hold_spread: no common end matches --ends {name}")
+        shortfall = sorted((stage[end] - signoff[end], end) for end in members)
+        worst, worst_name = shortfall[-1]
+        near_count = sum(1 for end in members if stage[end] < args.near)
+        print(f"hold_spread: {args.label} {name}: {len(members)} ends, {near_count} under {args.near:.1f} ps; "
+              f"sign-off reads less by median {statistics.median(v for v, _ in shortfall):+.1f} ps, "
+              f"worst {worst:+.1f} ps at {worst_name}; least stage slack {min(stage[e] for e in members):+.1f} ps, "
+              f"least sign-off slack {min(signoff[e] for e in members):+.1f} ps")
 
 
 if __name__ == "__main__":

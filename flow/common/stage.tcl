@@ -41,7 +41,7 @@ proc env_list {name} {
 # STAGE_IN is a netlist (.v) or the database of the stage before, without its suffix.
 # Behind the clock tree the SDC is read with clock_tree_built set, so that port budgets
 # count from the registers' mean clock arrival.
-proc load_stage {{tree_built 0}} {
+proc load_stage {{tree_built 0} {constraints 1}} {
   read_views
   set input $::env(STAGE_IN)
   if {[file extension $input] eq ".v"} {
@@ -51,15 +51,23 @@ proc load_stage {{tree_built 0}} {
     read_db $input.odb
   }
   set ::clock_tree_built $tree_built
-  read_sdc $::env(DESIGN_SDC)
-  if {$tree_built} {
-    set_propagated_clock [all_clocks]
+  if {$constraints} {
+    read_constraints $tree_built
   }
   source $::env(SET_RC_TCL)
   if {[info exists ::env(CLOCK_WIRE_LAYER)]} {
     set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
   }
   set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# The port budgets pick their reference register by its clock arrival as the SDC is read,
+# so a stage that times extracted wires may read the SDC after its SPEF.
+proc read_constraints {tree_built} {
+  read_sdc $::env(DESIGN_SDC)
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 # The make rule replaces the stage's files only where their content changed.

@@ -6,7 +6,8 @@
 # recovery for release 1.2*), so without this round the repair margin had to cover that.
 
 source flow/common/stage.tcl
-load_stage 1
+set late_constraints [expr {$::env(LANE_ECO_LATE_SDC) eq "1"}]
+load_stage 1 [expr {!$late_constraints}]
 set_routing_layers -signal $::env(LANE_LAYERS) -clock $::env(LANE_CLOCK_LAYERS)
 lassign [split $::env(LANE_LAYERS) -] bottom top
 
@@ -16,6 +17,14 @@ lassign [split $::env(LANE_LAYERS) -] bottom top
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(STAGE_OUT).before.spef
 read_spef $::env(STAGE_OUT).before.spef
+
+# Read before the wires, the SDC took a reference register for the input budgets that sits
+# 5.4 ps behind the mean arrival at SS on the extracted tree, and every input hold path
+# read about 6 ps better than sign-off reads it (*Lane hold spread at the slow corner*).
+if {$late_constraints} {
+  read_constraints 1
+  read_spef $::env(STAGE_OUT).before.spef
+}
 file delete $::env(STAGE_OUT).before.spef
 foreach corner $::env(CORNERS) {
   puts "before: corner $corner, setup [format %.1f [worst_slack -corner $corner -max]] ps, hold [format %.1f [worst_slack -corner $corner -min]] ps"
