@@ -3,8 +3,8 @@
 # bench's errors run follows, whose last cases read PKT_THREAD. The runs are zero-delay
 # and count cycles, so they are the same at both speed grades.
 
-BIST_GATE_BUILD = $(BUILD_DIR)/bist-gate
-BIST_TOP_NETLIST ?= $(BUILD_DIR)/isu/final.v
+BIST_GATE_BUILD = $(BUILD_DIR)/bist-gate$(OUTLINE_SUFFIX)
+BIST_TOP_NETLIST ?= $(TOP_BUILD)/final.v
 BIST_LANE_NETLIST ?= $(LANE_SIGNOFF)/layout/final.v
 BIST_GATE_THREADS ?= 2
 

@@ -1,5 +1,5 @@
 # Checks of every landing: model, bench with coverage and mutants, the lane through global
-# placement with its equivalence proof, and early sign-off of both levels
+# placement with its equivalence proof, and early sign-off of both levels, for each outline
 
 CI_CORES ?= 8
 SIGNOFF := signoff
@@ -18,22 +18,34 @@ ci-function:
 ci-top-early:
 	$(MAKE) lane-views
 	$(MAKE) TOP_LANE_LIB=$(LANE_BUILD)/isu_lane_slow.lib TOP_LANE_LEF=$(LANE_BUILD)/isu_lane.lef $(TOP_NETLIST)
-	status=0; jobs=; for name in $(foreach grade,$(GRADES),isu$(call grade_suffix,$(grade))); do \
+	status=0; jobs=; for name in $(foreach grade,$(GRADES),$(call signoff_name,isu,$(grade))); do \
 	  $(SIGNOFF) run signoff/$$name.toml -j $(CI_CORES) --early $(TOP_NETLIST) --out $(BUILD_DIR)/signoff/ci-$$name-early \
 	    > $(BUILD_DIR)/signoff/ci-$$name-early.log 2>&1 & jobs="$$jobs $$!"; \
 	done; for job in $$jobs; do wait $$job || status=1; done; \
-	for name in $(foreach grade,$(GRADES),isu$(call grade_suffix,$(grade))); do \
+	for name in $(foreach grade,$(GRADES),$(call signoff_name,isu,$(grade))); do \
 	  echo "== $$name"; tail -15 $(BUILD_DIR)/signoff/ci-$$name-early.log; \
 	done; exit $$status
 
-CI_STEPS := model-check four-state ci-function ci-lane lane-early ci-top-early
+# Both outlines take the same steps, each in its own build folders, side by side. Each
+# outline's log is printed whole once both have finished.
+CI_OUTLINE_STEPS := ci-lane lane-early ci-top-early
+CI_STEPS := model-check four-state ci-function ci-layout
+
+ci-layout:
+	mkdir -p $(BUILD_DIR)/ci
+	status=0; jobs=; for outline in $(OUTLINES); do \
+	  $(MAKE) -k --no-print-directory OUTLINE=$$outline $(CI_OUTLINE_STEPS) > $(BUILD_DIR)/ci/$$outline.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; for job in $$jobs; do wait $$job || status=1; done; \
+	for outline in $(OUTLINES); do echo "== outline $$outline"; cat $(BUILD_DIR)/ci/$$outline.log; done; \
+	exit $$status
 
 ci: $(CI_STEPS)
 
 ci-steps:
 	@echo $(CI_STEPS)
 
-.PHONY: model-check bench ci-function ci-top-early ci ci-steps
+.PHONY: model-check bench ci-function ci-top-early ci-layout ci ci-steps
 
 four-state:
 	scripts/four_state_reset.sh $(call run_simulation,build/tb/four_state/files.f,isu_tb,1)
@@ -42,7 +54,7 @@ four-state:
 
 # Scan shift through every chain of the final netlists, the lane's alone and the
 # top's with its eight lanes, with chain order from the stitching step
-SCAN_SHIFT_BUILD := $(BUILD_DIR)/verif/scan_shift
+SCAN_SHIFT_BUILD := $(BUILD_DIR)/verif/scan_shift$(OUTLINE_SUFFIX)
 SCAN_SHIFT_LANE_NETLIST ?= $(TOP_LANE_NETLIST)
 
 scan-shift:
@@ -57,11 +69,11 @@ scan-shift:
 
 .PHONY: scan-shift
 
-# Every level from the sources to GDS, the sign-off command on each at both speed
-# grades, and the project's own checks at both. The two grades' runs of a level go
-# side by side. It runs outside CI and takes about two hours.
+# Every level of each outline from the sources to GDS, the sign-off command on each at
+# the outline's speed grades, and the project's own checks. The two grades' runs of a
+# level go side by side. It runs outside CI and takes about two hours an outline.
 SIGNOFF_CORES ?= 7
-signoff_names = $(foreach grade,$(GRADES),$(1)$(call grade_suffix,$(grade)))
+signoff_names = $(foreach grade,$(GRADES),$(call signoff_name,$(1),$(grade)))
 
 # level, then the names of its sign-off configurations
 define signoff_level
@@ -73,18 +85,23 @@ define signoff_level
 	for name in $(2); do echo "== $$name"; tail -3 $(BUILD_DIR)/signoff/$$name.log; done; exit $$status
 endef
 
-.PHONY: signoff signoff-lane signoff-top
+.PHONY: signoff signoff-outline signoff-lane signoff-top
 signoff-lane:
 	$(call signoff_level,isu_lane,$(call signoff_names,isu_lane))
 signoff-top:
 	$(call signoff_level,isu,$(call signoff_names,isu))
 
+# The four-state reset run and the mutant proofs read only the RTL, so they run once.
 signoff:
+	status=0; for outline in $(OUTLINES); do $(MAKE) OUTLINE=$$outline signoff-outline || status=1; done; \
+	for step in four-state mutant-proofs; do $(MAKE) $$step || status=1; done; exit $$status
+
+signoff-outline:
 	status=0; \
 	$(MAKE) lane-route lane-views lane-gds lane-checks lane-pictures || status=1; \
 	$(MAKE) signoff-lane || status=1; \
-	$(MAKE) top-lane-views top-route top-gds top-timing top-picture || exit 1; \
+	$(MAKE) top-lane-views top-route top-gds top-timing top-picture top-bumps || exit 1; \
 	$(MAKE) signoff-top || status=1; \
-	for step in top-equiv top-checks flat-timing scan-shift four-state bist-gate mutant-proofs; do \
+	for step in top-equiv top-checks flat-timing scan-shift bist-gate; do \
 	  $(MAKE) $$step || status=1; \
 	done; exit $$status

@@ -1,6 +1,6 @@
 # Views for the chip team, from the signed-off layouts of the top and the lane
 
-HANDOFF := $(BUILD_DIR)/handoff
+HANDOFF := $(BUILD_DIR)/handoff$(OUTLINE_SUFFIX)
 HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_THREADS := 2
 HANDOFF_CORNERS := slow typical fast
@@ -21,7 +21,7 @@ HANDOFF_TOP_SPEF := $(TOP_SIGNOFF)/parasitics
 HANDOFF_TOP_REPORT := $(TOP_SIGNOFF)/report.json
 HANDOFF_TOP_GDS := $(TOP_BUILD)/final.gds
 HANDOFF_TOP_CHAINS := $(TOP_BUILD)/3_2_scan.chains
-HANDOFF_BUMPS := signoff/isu_bumps.toml
+HANDOFF_BUMPS := $(TOP_BUMPS)
 HANDOFF_LANE_DEF := $(LANE_SIGNOFF)/layout/final.def
 HANDOFF_LANE_NETLIST := $(LANE_SIGNOFF)/layout/final.v
 HANDOFF_LANE_PG_NETLIST := $(LANE_SIGNOFF)/layout/final.pg.v
@@ -160,39 +160,43 @@ $(HANDOFF)/scan/isu_lane.chains: $(HANDOFF_SEEN)
 	mkdir -p $(@D) && cp $(HANDOFF_LANE_CHAINS) $@
 
 # East pin order from the routed top, and the pin-order check of the same layout
-views/isu_east_pins.csv: $(HANDOFF_SEEN) scripts/handoff/east_pins.py scripts/handoff/layout.py scripts/check_top.py
-	python3 scripts/handoff/east_pins.py --def $(HANDOFF_TOP_DEF) --output $(HANDOFF_LOGS)/isu_east_pins.csv
+EAST_PIN_VIEW := views/isu$(OUTLINE_SUFFIX)_east_pins.csv
+TEST_PORT_VIEW := views/isu$(OUTLINE_SUFFIX)_test_ports.rst
+$(EAST_PIN_VIEW): $(HANDOFF_SEEN) scripts/handoff/east_pins.py scripts/handoff/layout.py scripts/check_top.py
+	python3 scripts/handoff/east_pins.py --def $(HANDOFF_TOP_DEF) --output $(HANDOFF_LOGS)/$(notdir $@)
 	python3 scripts/check_top.py east-pins --def $(HANDOFF_TOP_DEF) --lef $(TOP_LANE_LEF) --east-order $(LANE_EAST_PINS)
-	mkdir -p $(@D) && mv $(HANDOFF_LOGS)/isu_east_pins.csv $@
+	mkdir -p $(@D) && mv $(HANDOFF_LOGS)/$(notdir $@) $@
 
 # Test port map: mode pins from the hand-off constraints, chains traced through
 # the final netlists against their order files, BIST cycles from the bench
-views/isu_test_ports.rst: $(HANDOFF_SEEN) $(HANDOFF_SDCS) rtl/isu_pkg.sv scripts/handoff/test_ports.py \
+$(TEST_PORT_VIEW): $(HANDOFF_SEEN) $(HANDOFF_SDCS) rtl/isu_pkg.sv scripts/handoff/test_ports.py \
   scripts/check_top_scan.py
 	python3 scripts/handoff/test_ports.py --package rtl/isu_pkg.sv --top-netlist $(HANDOFF_TOP_NETLIST) \
 	  --lane-netlist $(HANDOFF_LANE_NETLIST) --top-chains $(HANDOFF_TOP_CHAINS) --lane-chains $(HANDOFF_LANE_CHAINS) \
-	  --sdc-dir $(HANDOFF)/sdc --report $(HANDOFF_TOP_REPORT) --output $(HANDOFF_LOGS)/isu_test_ports.rst
-	mkdir -p $(@D) && mv $(HANDOFF_LOGS)/isu_test_ports.rst $@
+	  --sdc-dir $(HANDOFF)/sdc --report $(HANDOFF_TOP_REPORT) --output $(HANDOFF_LOGS)/$(notdir $@)
+	mkdir -p $(@D) && mv $(HANDOFF_LOGS)/$(notdir $@) $@
 
 # Spare cells of both levels. The flow's final DEFs give the committed views, and the
 # hand-off writes them again from the signed-off layouts, which must give the same files.
-SPARE_VIEWS := views/isu_lane_spares.csv views/isu_spares.csv
+LANE_SPARE_VIEW := views/isu_lane$(OUTLINE_SUFFIX)_spares.csv
+TOP_SPARE_VIEW := views/isu$(OUTLINE_SUFFIX)_spares.csv
+SPARE_VIEWS := $(LANE_SPARE_VIEW) $(TOP_SPARE_VIEW)
 spare_view = python3 scripts/handoff/spares.py --def $(1) --prefix $(SPARE_PREFIX) --output $(2) $(if $(3),--used $(3))
 .PHONY: spares-views
 spares-views:
-	$(call spare_view,$(LANE_BUILD)/$(LANE_FINAL).def,views/isu_lane_spares.csv)
-	$(call spare_view,$(TOP_BUILD)/final.def,views/isu_spares.csv)
+	$(call spare_view,$(LANE_BUILD)/$(LANE_FINAL).def,$(LANE_SPARE_VIEW))
+	$(call spare_view,$(TOP_BUILD)/final.def,$(TOP_SPARE_VIEW))
 $(HANDOFF_LOGS)/spares.compared: $(HANDOFF_SEEN) $(SPARE_VIEWS) scripts/handoff/spares.py scripts/handoff/layout.py
 	mkdir -p $(@D)
-	$(call spare_view,$(HANDOFF_LANE_DEF),$(HANDOFF_LOGS)/isu_lane_spares.csv)
-	$(call spare_view,$(HANDOFF_TOP_DEF),$(HANDOFF_LOGS)/isu_spares.csv)
+	$(call spare_view,$(HANDOFF_LANE_DEF),$(HANDOFF_LOGS)/$(notdir $(LANE_SPARE_VIEW)))
+	$(call spare_view,$(HANDOFF_TOP_DEF),$(HANDOFF_LOGS)/$(notdir $(TOP_SPARE_VIEW)))
 	for view in $(SPARE_VIEWS); do \
 	  diff $$view $(HANDOFF_LOGS)/$$(basename $$view) > $(HANDOFF_LOGS)/spares.diff || { head -20 $(HANDOFF_LOGS)/spares.diff; \
 	    echo "handoff: $$view is not the signed-off layout's; make spares-views writes it, to be committed" >&2; exit 1; }; \
 	done
 	touch $@
 
-HANDOFF_VIEWS := views/isu_east_pins.csv views/isu_test_ports.rst $(SPARE_VIEWS)
+HANDOFF_VIEWS := $(EAST_PIN_VIEW) $(TEST_PORT_VIEW) $(SPARE_VIEWS)
 $(addprefix $(HANDOFF)/,$(notdir $(HANDOFF_VIEWS))): $(HANDOFF)/%: views/%
 	cp $< $@
 $(addprefix $(HANDOFF)/,$(notdir $(SPARE_VIEWS))): $(HANDOFF_LOGS)/spares.compared

@@ -175,12 +175,20 @@ def main():
         south = box[1] + box[3] < core_y0 + core_y1
         if south != (int(number.group(1)) % 2 == 0):
             fault(f"macro {name}: port {int(number.group(1)) % 2} belongs in the {'south' if not south else 'north'} row")
-    names = sorted(boxes)
-    for index, first in enumerate(names):
-        for second in names[index + 1:]:
-            a, b = boxes[first], boxes[second]
-            if a[0] < b[2] and b[0] < a[2]:
-                fault(f"macros {first} and {second} share an x range, which blocks it")
+    # No x range may be blocked over the lane's full height: the macros over it, with their
+    # keep-outs, must leave a gap somewhere between the die's south and north edges.
+    edges = sorted({edge for box in boxes.values() for edge in (box[0], box[2])})
+    for low, high in zip(edges, edges[1:]):
+        over = sorted((box[1] - halo_y, box[3] + halo_y, name) for name, box in boxes.items()
+                      if box[0] < high and low < box[2])
+        reach = layout["die"][1]
+        for bottom, top, _ in over:
+            if bottom > reach:
+                break
+            reach = max(reach, top)
+        if over and reach >= layout["die"][3]:
+            fault(f"macros {', '.join(name for _, _, name in over)} block x {low:.3f} to {high:.3f} um "
+                  f"over the full height")
     crowded = 0
     for name, part in layout["components"].items():
         if name in macros or part["x"] is None:

@@ -28,9 +28,16 @@ def lanes_of(design, sizes):
     return boxes
 
 
-def check_channels(design, sizes, limit):
+def check_channels(design, sizes, limit, grid):
     faults = []
     boxes = lanes_of(design, sizes)
+    # Lane origins on the grid that M4 and M6 tracks share keep every edge pin on the top's tracks.
+    for lane, box in sorted(boxes.items()):
+        steps = box[1] / grid
+        state = "ok" if abs(steps - round(steps)) < 1e-6 else "FAIL"
+        print(f"channels: u_lane{lane} at y {box[1]:.3f} um, {steps:.2f} steps of {grid} um {state}")
+        if state != "ok":
+            faults.append(f"u_lane{lane} at y {box[1]:.3f} um is off the {grid} um grid")
     for lane in range(LANES - 1):
         below, above = boxes[lane], boxes[lane + 1]
         gap = above[1] - below[3]
@@ -128,6 +135,7 @@ def main():
     parser.add_argument("--def", dest="def_file", help="the routed top")
     parser.add_argument("--lef", nargs="*", default=[], help="LEF files with the lane's size")
     parser.add_argument("--max-channel", type=float, default=12.0)
+    parser.add_argument("--lane-grid", type=float, default=0.192, help="grid of the lanes' origins, um")
     parser.add_argument("--slvt-max", type=float, default=35.0)
     parser.add_argument("--east-order", help="the lane's east pins, south to north")
     parser.add_argument("--top-report", help="sign-off report of the top")
@@ -147,7 +155,7 @@ def main():
         if args.check != "slvt" and "isu_lane" not in sizes:
             sys.exit("check_top: no LEF gives the size of isu_lane")
         if args.check == "channels":
-            faults = check_channels(design, sizes, args.max_channel)
+            faults = check_channels(design, sizes, args.max_channel, args.lane_grid)
         elif args.check == "slvt":
             faults = check_slvt(design, args.slvt_max)
         else:

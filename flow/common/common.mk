@@ -7,17 +7,26 @@ THREADS ?= 4
 BUILD_DIR := build
 export FLOW_HOME PLATFORM_DIR THREADS
 
+# Outline: the design configuration in designs/outline_OUTLINE.mk places every level and
+# names its speed grades. Each outline builds in folders of its own and is judged by
+# sign-off configurations of its own, whose names end in the outline's suffix.
+OUTLINE ?= base
+OUTLINES := base tall
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE must be one of $(OUTLINES), not $(OUTLINE))
+endif
+include designs/outline_$(OUTLINE).mk
+
 # Speed grades and their core clock periods, ps
-# One layout of both levels serves both grades. It is built at the faster one and
-# signed off at each, under the sign-off names isu_lane and isu (983.04 MHz) and
-# isu_lane_1106 and isu_1106 (1105.92 MHz).
-GRADES := 983 1106
+# The outline names its grades (GRADES) and the one its layout is built at (FLOW_GRADE).
+# The sign-off names are isu_lane and isu at 983.04 MHz and isu_lane_1106 and isu_1106
+# at 1105.92 MHz, each followed by the outline's suffix.
 PERIOD_983 := 1017.25
 PERIOD_1106 := 904.22
-FLOW_GRADE := 1106
 CORE_PERIOD := $(PERIOD_$(FLOW_GRADE))
 export CORE_PERIOD
 grade_suffix = $(if $(filter 983,$(1)),,_$(1))
+signoff_name = $(1)$(call grade_suffix,$(2))$(OUTLINE_SUFFIX)
 GRADE_PERIODS := $(foreach grade,$(GRADES),$(grade):$(PERIOD_$(grade)))
 
 # physical views

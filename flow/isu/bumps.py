@@ -42,28 +42,40 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="a DEF with the power grid")
     parser.add_argument("--toml", required=True)
     parser.add_argument("--outline", help="the floorplan's outline.json; a bump column then stands over the lanes' middle")
+    parser.add_argument("--pitch", type=float,
+                        help="the core's bump pitch, um; by default the columns and rows spread evenly over the die")
     args = parser.parse_args()
 
     die, straps = die_and_straps(args.def_file)
     width, height = die[2] - die[0], die[3] - die[1]
-    columns = max(1, round(width / BUMP_PITCH))
-    rows = max(1, round(height / BUMP_PITCH))
-    pitch_x, pitch_y = width / columns, height / rows
+    if args.pitch:
+        # Every pad lies whole inside the die, and the rows are centred on it.
+        pitch_x = pitch_y = args.pitch
+        columns = math.floor((width - PAD_SIZE) / pitch_x) + 1
+        rows = math.floor((height - PAD_SIZE) / pitch_y) + 1
+        first_y = die[1] + (height - (rows - 1) * pitch_y) / 2
+    else:
+        columns = max(1, round(width / BUMP_PITCH))
+        rows = max(1, round(height / BUMP_PITCH))
+        pitch_x, pitch_y = width / columns, height / rows
+        first_y = die[1] + pitch_y / 2
     first = die[0] + pitch_x / 2
     if args.outline:
         # Sign-off draws each lane's current from the middle of its M6 pins, so a
         # column of bumps stands over the lanes' middle.
         plan = json.load(open(args.outline))
         middle = plan["lanes"][0]["x"] + plan["lane_size"][0] / 2
-        first = middle - math.floor((middle - die[0]) / pitch_x) * pitch_x
+        low = die[0] + (PAD_SIZE / 2 if args.pitch else 0)
+        first = middle - math.floor((middle - low) / pitch_x) * pitch_x
     column_x = [first + column * pitch_x for column in range(columns)]
+    column_x = [x for x in column_x if not args.pitch or x + PAD_SIZE / 2 <= die[2]]
 
     points = {"VDD": [], "VSS": []}
     bumps = {"VDD": 0, "VSS": 0}
     for row in range(rows):
         for column, x in enumerate(column_x):
             net = "VDD" if (row + column) % 2 == 0 else "VSS"
-            y = die[1] + (row + 0.5) * pitch_y
+            y = first_y + row * pitch_y
             under = [strap for strap in straps[net] if abs(strap[0] - x) <= (PAD_SIZE - strap[1]) / 2]
             if not under:
                 raise SystemExit(f"no {net} strap under the bump at ({x:.1f}, {y:.1f})")
@@ -85,7 +97,8 @@ def main():
         entries = ", ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points[net])
         lines.append(f"{net} = [{entries}]")
     open(args.toml, "w").write("\n".join(lines) + "\n")
-    print(f"bumps: {bumps['VDD']} VDD, {bumps['VSS']} VSS, {len(points['VDD']) + len(points['VSS'])} feed points")
+    print(f"bumps: {len(column_x)} columns by {rows} rows, {bumps['VDD']} VDD, {bumps['VSS']} VSS, "
+          f"{len(points['VDD']) + len(points['VSS'])} feed points")
 
 
 if __name__ == "__main__":

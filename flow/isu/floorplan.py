@@ -13,7 +13,6 @@ ROW_HEIGHT = 0.27
 LANE_Y_GRID = 0.192
 
 LANES = 8
-ASPECT = 3.0
 CHANNEL = 3.0
 MIDDLE_CHANNEL = 12.0
 EAST_STRIP = 4.0
@@ -73,7 +72,7 @@ def m7_centres(lane_centre, west, east_x, width, pair):
         raise SystemExit(f"no M7 pitch near {M7_TARGET_PITCH} um puts a pair over the lanes' middle clear of their edges")
     return best, round((east_x + width) / 2, 3)
 
-def derive(lane_width, lane_height, top_cell_area):
+def derive(lane_width, lane_height, top_cell_area, aspect):
     # Lane stack, south to north, with the wide channel in the middle
     pitch = up(lane_height + CHANNEL, LANE_Y_GRID)
     middle_pitch = down(lane_height + MIDDLE_CHANNEL, LANE_Y_GRID)
@@ -85,13 +84,13 @@ def derive(lane_width, lane_height, top_cell_area):
 
     # West column: the narrowest that holds the top's cells at the target
     # density, counting the column beside the stack, the north strip and the
-    # middle channel. Width steps keep the outline on the row grid at 3:1.
+    # middle channel. Width steps keep the outline on the row grid at the aspect.
     needed = top_cell_area / TOP_DENSITY
     middle_area = (middle_pitch - lane_height) * lane_width
     west = SITE_WIDTH
     while True:
         width = up(west + lane_width + EAST_STRIP, ROW_HEIGHT)
-        height = round(ASPECT * width, 3)
+        height = round(aspect * width, 3)
         north = height - stack_height
         area = west * stack_height + north * width + middle_area
         if north >= NORTH_STRIP_MIN and area >= needed:
@@ -151,11 +150,12 @@ def main():
     parser.add_argument("--stats", required=True, help="cell figures of the top's netlist, as scripts/netlist_stats.py writes them")
     parser.add_argument("--json", required=True)
     parser.add_argument("--tcl", required=True)
+    parser.add_argument("--aspect", type=int, required=True, help="die height over width")
     parser.add_argument("--frozen", help="DEF whose die the outline must equal")
     args = parser.parse_args()
 
     lane_width, lane_height = lef_size(args.lane_lef, "isu_lane")
-    plan = derive(lane_width, lane_height, json.load(open(args.stats))["cell_area_um2"])
+    plan = derive(lane_width, lane_height, json.load(open(args.stats))["cell_area_um2"], args.aspect)
     if args.frozen:
         kept = frozen_die(args.frozen)
         if [round(value, 3) for value in plan["die"]] != kept:

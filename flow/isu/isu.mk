@@ -1,6 +1,6 @@
 # Top level: synthesis with the lanes as hardened blocks, then layout to GDS
 
-TOP_BUILD := $(BUILD_DIR)/isu
+TOP_BUILD := $(BUILD_DIR)/isu$(OUTLINE_SUFFIX)
 TOP_DESIGN := designs/isu.json
 TOP_SDC := sdc/isu.sdc
 # The lane is a hardened block at the top, so its own module is left out of the top's synthesis.
@@ -21,15 +21,12 @@ TOP_SYNTH := $(TOP_BUILD)/synth
 TOP_NETLIST := $(TOP_SYNTH)/isu.v
 
 # floorplan
-# Release 1.3's die, rows, lanes and pins, written once from its routed top by
-# `make top-frozen-view FROZEN_FROM=DEF`. The top keeps them, and sign-off's
-# frozen check holds the final layout to them. The file places the eight lanes but
-# no standard cell and no wire: sign-off's frozen check stopped on a start that
-# placed no cell at all ("start.v holds no cell in isu").
-TOP_FROZEN := views/isu_outline_pins.def
+# The outline's aspect (TOP_ASPECT) and, where it keeps a released outline and pins, the
+# start file that holds them (TOP_FROZEN) are the outline's.
 TOP_FROZEN_SOURCE := release 1.3's routed top, rebuilt from commit 9c270b3, whose build inputs are release 1.3's (commit a2a6ab0)
 .PHONY: top-frozen-view
 top-frozen-view:
+	test -n "$(TOP_FROZEN)" || { echo "top-frozen-view: the $(OUTLINE) outline keeps no released outline" >&2; exit 1; }
 	test -n "$(FROZEN_FROM)" || { echo "top-frozen-view: name release 1.3's final DEF as FROZEN_FROM" >&2; exit 1; }
 	python3 scripts/outline_pins.py --def $(FROZEN_FROM) --source "$(TOP_FROZEN_SOURCE)" --blocks isu_lane \
 	  --output $(TOP_FROZEN)
@@ -44,11 +41,8 @@ TOP_SCAN_CHAINS := 21 1
 TOP_SCAN_MAX_LENGTH := 400
 TOP_SCAN_NO_END := *.meta*
 
-# Spare clusters on grids, columns by rows, over the west column (w00 on) and the east
-# strip (e00 on, without the flop): 44 clusters of 12 gates and 22 of 11 are 1.4% of the
-# top's logic cells, and every point of both lies within 22 um of a grid point.
-TOP_SPARE_WEST := 2 22
-TOP_SPARE_EAST := 1 22
+# Spare clusters on grids over the west column (w00 on) and the east strip (e00 on,
+# without the flop), TOP_SPARE_WEST and TOP_SPARE_EAST, are the outline's.
 TOP_SPARE_NO_FLOP := e*
 
 # placement
@@ -125,6 +119,9 @@ TOP_VARS := $(TOP_BUILD)/vars/stages.vars
 $(file >$(TOP_VARS).tmp,$(TOP_ENV) $(SLOW_LIBS) $(FAST_LIBS) $(DONT_USE_CELLS) $(TOP_THREADS) \
   $(foreach name,$(SPARE_SETTINGS),$(name)=$($(name))))
 $(shell cmp -s $(TOP_VARS).tmp $(TOP_VARS) || mv $(TOP_VARS).tmp $(TOP_VARS); rm -f $(TOP_VARS).tmp)
+$(file >$(TOP_BUILD)/vars/outline.vars.tmp,$(TOP_ASPECT) $(TOP_FROZEN) $(TOP_BUMP_PITCH))
+$(shell cmp -s $(TOP_BUILD)/vars/outline.vars.tmp $(TOP_BUILD)/vars/outline.vars || \
+  mv $(TOP_BUILD)/vars/outline.vars.tmp $(TOP_BUILD)/vars/outline.vars; rm -f $(TOP_BUILD)/vars/outline.vars.tmp)
 $(file >$(TOP_BUILD)/vars/vt.vars.tmp,$(TOP_SLVT_TARGET) $(TOP_VT_THRESHOLDS) $(TOP_VT_BATCH))
 $(shell cmp -s $(TOP_BUILD)/vars/vt.vars.tmp $(TOP_BUILD)/vars/vt.vars || mv $(TOP_BUILD)/vars/vt.vars.tmp $(TOP_BUILD)/vars/vt.vars; \
   rm -f $(TOP_BUILD)/vars/vt.vars.tmp)
@@ -187,9 +184,9 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) tools/synth.tcl $(TOP_DESIGN) $(TOP_LANE_L
 	cat $(TOP_SYNTH)/stats.txt
 
 # outline and pins, derived from the lane's size and pins and the top's cells
-$(TOP_OUTLINE).tcl: flow/isu/floorplan.py $(TOP_LANE_LEF) $(TOP_NETLIST) $(TOP_FROZEN)
-	python3 flow/isu/floorplan.py --lane-lef $(TOP_LANE_LEF) --stats $(TOP_SYNTH)/stats.json \
-	  --frozen $(TOP_FROZEN) --json $(TOP_OUTLINE).json --tcl $@
+$(TOP_OUTLINE).tcl: flow/isu/floorplan.py $(TOP_LANE_LEF) $(TOP_NETLIST) $(TOP_FROZEN) $(TOP_BUILD)/vars/outline.vars
+	python3 flow/isu/floorplan.py --lane-lef $(TOP_LANE_LEF) --stats $(TOP_SYNTH)/stats.json --aspect $(TOP_ASPECT) \
+	  $(if $(TOP_FROZEN),--frozen $(TOP_FROZEN)) --json $(TOP_OUTLINE).json --tcl $@
 $(TOP_PINS): flow/isu/pins.py $(TOP_OUTLINE).tcl $(TOP_LANE_LEF) rtl/isu_pkg.sv
 	python3 flow/isu/pins.py --outline $(TOP_OUTLINE).json --lane-lef $(TOP_LANE_LEF) --package rtl/isu_pkg.sv --tcl $@
 
@@ -265,7 +262,7 @@ top-route: $(TOP_BUILD)/$(TOP_FINAL_STAGE).odb
 top-gds: $(TOP_BUILD)/final.gds
 
 top-early: $(TOP_BUILD)/3_3_resize.odb
-	signoff run signoff/isu.toml --early $(TOP_BUILD)/3_3_resize.def --out $(TOP_BUILD)/signoff_early
+	signoff run signoff/isu$(OUTLINE_SUFFIX).toml --early $(TOP_BUILD)/3_3_resize.def --out $(TOP_BUILD)/signoff_early
 
 # Timing of a stage at both corners, one session for each mode: ideal clocks and
 # estimated wires up to placement, the built tree after it, and wires extracted
@@ -286,8 +283,12 @@ $(TOP_BUILD)/reports/%.timing: $(TOP_BUILD)/%.odb flow/isu/report_timing.tcl $(T
 top-timing: $(TOP_BUILD)/reports/$(TOP_FINAL_STAGE).timing
 
 # Bumps of the core above, as sign-off's feed points on this grid
-signoff/isu_bumps.toml: flow/isu/bumps.py $(TOP_BUILD)/2_3_pdn.odb
-	python3 flow/isu/bumps.py --def $(TOP_BUILD)/2_3_pdn.def --outline $(TOP_OUTLINE).json --toml $@
+TOP_BUMPS := signoff/isu$(OUTLINE_SUFFIX)_bumps.toml
+$(TOP_BUMPS): flow/isu/bumps.py $(TOP_BUILD)/2_3_pdn.odb $(TOP_BUILD)/vars/outline.vars
+	python3 flow/isu/bumps.py --def $(TOP_BUILD)/2_3_pdn.def --outline $(TOP_OUTLINE).json \
+	  $(if $(TOP_BUMP_PITCH),--pitch $(TOP_BUMP_PITCH)) --toml $@
+top-bumps: $(TOP_BUMPS)
+.PHONY: top-bumps
 
 # Equivalence of the routed netlist with the RTL, scan held off and the scan outputs
 # left out
@@ -304,7 +305,7 @@ top-equiv: $(TOP_BUILD)/final.def $(TOP_NETLIST)
 
 # Sign-off outputs of each grade, and the grade that the flow reads: the lane's
 # budgets and netlist for the top's views, and the top's for the hand-off
-signoff_out = $(BUILD_DIR)/signoff/$(1)$(call grade_suffix,$(2))
+signoff_out = $(BUILD_DIR)/signoff/$(call signoff_name,$(1),$(2))
 TOP_SIGNOFF := $(call signoff_out,isu,$(FLOW_GRADE))
 LANE_SIGNOFF := $(call signoff_out,isu_lane,$(FLOW_GRADE))
 
@@ -438,11 +439,11 @@ top-grade-checks: $(FLAT_MENDED)
 
 # Picture of the routed top for the documents, each lane drawn from the lane's own routed DEF
 TOP_PICTURE_WIDTH := 360
-doc/isu_layout.png: $(TOP_BUILD)/final.def $(LANE_BUILD)/$(LANE_FINAL).odb flow/common/picture_layout.py
+doc/isu$(OUTLINE_SUFFIX)_layout.png: $(TOP_BUILD)/final.def $(LANE_BUILD)/$(LANE_FINAL).odb flow/common/picture_layout.py
 	klayout -zz -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) $(TOP_LANE_LEF)" -rd def_file=$(TOP_BUILD)/final.def \
 	  -rd blocks=isu_lane=$(LANE_BUILD)/$(LANE_FINAL).def -rd macros=$(MACRO_NAME) \
 	  -rd hidden="$(TAP_CELL) $(TOP_FILLERS) $(LANE_FILL_CELLS)" -rd width=$(TOP_PICTURE_WIDTH) -rd output=$@ \
 	  -r flow/common/picture_layout.py > $(TOP_BUILD)/logs/picture.log 2>&1 \
 	  || { tail -20 $(TOP_BUILD)/logs/picture.log; exit 1; }
-top-picture: doc/isu_layout.png
+top-picture: doc/isu$(OUTLINE_SUFFIX)_layout.png
 .PHONY: top-picture

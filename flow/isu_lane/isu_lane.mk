@@ -1,6 +1,6 @@
 # Lane partition: synthesis, floorplan, scan and placement
 
-LANE_BUILD := $(BUILD_DIR)/isu_lane
+LANE_BUILD := $(BUILD_DIR)/isu_lane$(OUTLINE_SUFFIX)
 LANE_DESIGN := designs/isu_lane.json
 LANE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(LANE_DESIGN)"))["files"]))')
 LANE_SDC := sdc/isu_lane.sdc
@@ -17,18 +17,13 @@ LANE_NETLIST := $(LANE_SYNTH)/isu_lane.v
 # buffers and grew by 40%.
 LANE_UTILISATION := 0.52
 LANE_GROWTH := 1.40
-# The outline, as derived for release 1.1 and kept since, so that the top's outline, which
-# follows the lane's size, stays release 1.3's
-LANE_DIE := 134.676 62.640
+# The outline (LANE_DIE) and the macros' span (LANE_MACRO_WEST, LANE_MACRO_EAST) are the
+# outline's, in its design configuration.
 LANE_ASPECT := 2.5
 LANE_MARGIN_X := 1.08
 LANE_MARGIN_Y := 0.54
 LANE_MACROS := 8
 LANE_MACRO_PATTERN := g_macro\W+(\d+)
-# The macro columns span 4% to 55% of the core's width. Spread further east, they crowd the
-# horizontal tracks beside the eastmost columns at global route.
-LANE_MACRO_WEST := 0.04
-LANE_MACRO_EAST := 0.55
 LANE_MACRO_HALO := 2.0 2.0
 LANE_TAP_DISTANCE := 25
 LANE_TAP_REACH := 30
@@ -48,10 +43,7 @@ LANE_M6_STRAP := 0.288 0.096 5.4 0.513
 LANE_SCAN_MAX_LENGTH := 400
 LANE_SCAN_NO_END :=
 
-# Spare clusters on a grid over the core, columns by rows: 21 clusters of 12 gates are
-# 1.5% of the lane's logic cells, and the grid's pitch of 18.9 x 20.5 um leaves every
-# point within 20 um of a grid point before the clusters step around the macros.
-LANE_SPARE_GRID := 7 3
+# Spare clusters: LANE_SPARE_GRID, the outline's
 
 # placement
 LANE_PLACE_DENSITY := 0.62
@@ -97,6 +89,7 @@ LANE_HOLD_MARGIN := 5
 # all 32 buffers needed at 0 (scratch run on the filled lane); sign-off then read setup at
 # +20.9 ps.
 LANE_ECO_SETUP_MARGIN := 5
+# Whether the ECO reads the SDC after its extraction (LANE_ECO_LATE_SDC) is the outline's.
 
 # routing and fill
 LANE_ROUTE_ITERATIONS := 64
@@ -108,7 +101,7 @@ export LANE_UTILISATION LANE_GROWTH LANE_DIE LANE_ASPECT LANE_MARGIN_X LANE_MARG
   LANE_MACRO_PATTERN LANE_MACRO_WEST LANE_MACRO_EAST LANE_MACRO_HALO LANE_TAP_DISTANCE \
   LANE_TAP_REACH LANE_EAST_PINS LANE_PIN_FILL LANE_M5_STRAP LANE_M6_STRAP LANE_SCAN_MAX_LENGTH \
   LANE_SCAN_NO_END LANE_SPARE_GRID LANE_PLACE_DENSITY LANE_LAYERS LANE_CLOCK_LAYERS LANE_CTS_MAX_SKEW \
-  LANE_CTS_MAX_SLEW LANE_CTS_CLUSTER_SIZE LANE_CLOCK_BUFFERS LANE_CLOCK_ROOT LANE_MACRO_CLOCK_BUFFER LANE_MACRO_CLOCK_OFFSET LANE_MACRO_CLOCK_LEVELS_UP LANE_SETUP_MARGIN LANE_ECO_SETUP_MARGIN LANE_HOLD_MARGIN LANE_ROUTE_ITERATIONS \
+  LANE_CTS_MAX_SLEW LANE_CTS_CLUSTER_SIZE LANE_CLOCK_BUFFERS LANE_CLOCK_ROOT LANE_MACRO_CLOCK_BUFFER LANE_MACRO_CLOCK_OFFSET LANE_MACRO_CLOCK_LEVELS_UP LANE_SETUP_MARGIN LANE_ECO_SETUP_MARGIN LANE_ECO_LATE_SDC LANE_HOLD_MARGIN LANE_ROUTE_ITERATIONS \
   LANE_ROUTE_SEED LANE_FILL_CELLS
 
 # Layout runs take 8 threads, synthesis the machine's default, so that both repeat exactly.
@@ -138,7 +131,7 @@ LANE_VARS_5_1_grt := LANE_LAYERS LANE_CLOCK_LAYERS LANE_CLOCK_WIRE_LAYER LANE_SE
   LANE_REPAIR_CORNERS
 LANE_VARS_5_2_route := LANE_LAYERS LANE_ROUTE_ITERATIONS LANE_ROUTE_SEED
 LANE_VARS_6_1_fill := LANE_FILL_CELLS
-LANE_VARS_6_2_eco := LANE_LAYERS LANE_CLOCK_LAYERS LANE_ECO_SETUP_MARGIN LANE_HOLD_MARGIN LANE_REPAIR_CORNERS \
+LANE_VARS_6_2_eco := LANE_LAYERS LANE_CLOCK_LAYERS LANE_ECO_SETUP_MARGIN LANE_ECO_LATE_SDC LANE_HOLD_MARGIN LANE_REPAIR_CORNERS \
   LANE_ROUTE_ITERATIONS LANE_ROUTE_SEED LANE_FILL_CELLS
 
 # Stages behind the tree load both corners, so that repairs see setup and hold at once.
@@ -250,14 +243,14 @@ $(LANE_GDS): $(LANE_BUILD)/$(LANE_FINAL).odb flow/common/stream_gds.py
 
 # Pictures of the routed lane, and of the congestion of its global route from the guides.
 # The layout picture has the congestion map beside it at the same scale.
-LANE_PICTURES := runs/isu_lane_layout.png runs/isu_lane_congestion.png
+LANE_PICTURES := runs/isu_lane$(OUTLINE_SUFFIX)_layout.png runs/isu_lane$(OUTLINE_SUFFIX)_congestion.png
 LANE_PICTURE_WIDTH := 2400
-runs/isu_lane_layout.png: $(LANE_BUILD)/$(LANE_FINAL).odb runs/isu_lane_congestion.png flow/common/picture_layout.py
+runs/isu_lane$(OUTLINE_SUFFIX)_layout.png: $(LANE_BUILD)/$(LANE_FINAL).odb runs/isu_lane$(OUTLINE_SUFFIX)_congestion.png flow/common/picture_layout.py
 	klayout -zz -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)" -rd def_file=$(LANE_BUILD)/$(LANE_FINAL).def \
-	  -rd macros=$(MACRO_NAME) -rd hidden="$(TAP_CELL) $(LANE_FILL_CELLS)" -rd beside=runs/isu_lane_congestion.png \
+	  -rd macros=$(MACRO_NAME) -rd hidden="$(TAP_CELL) $(LANE_FILL_CELLS)" -rd beside=runs/isu_lane$(OUTLINE_SUFFIX)_congestion.png \
 	  -rd width=$(LANE_PICTURE_WIDTH) -rd output=$@ -r flow/common/picture_layout.py \
 	  > $(LANE_BUILD)/logs/picture_layout.log 2>&1 || { tail -20 $(LANE_BUILD)/logs/picture_layout.log; exit 1; }
-runs/isu_lane_congestion.png: $(LANE_BUILD)/5_1_grt.odb flow/common/congestion_map.py
+runs/isu_lane$(OUTLINE_SUFFIX)_congestion.png: $(LANE_BUILD)/5_1_grt.odb flow/common/congestion_map.py
 	python3 flow/common/congestion_map.py --def $(LANE_BUILD)/5_1_grt.def --guides $(LANE_BUILD)/5_1_grt.guide \
 	  --tech-lef $(TECH_LEF) --lef $(CELL_LEFS) $(MACRO_LEF) --layers $(LANE_LAYERS) --output $@
 
@@ -315,13 +308,13 @@ lane-pictures: $(LANE_PICTURES)
 
 # The whole sign-off run of the lane takes about 20 minutes and up to 36 GB.
 lane-signoff: $(LANE_GDS) $(LANE_VIEWS) lane-checks
-	signoff run signoff/isu_lane$(call grade_suffix,$(FLOW_GRADE)).toml --out $(BUILD_DIR)/signoff/isu_lane$(call grade_suffix,$(FLOW_GRADE))
+	signoff run signoff/$(call signoff_name,isu_lane,$(FLOW_GRADE)).toml --out $(BUILD_DIR)/signoff/$(call signoff_name,isu_lane,$(FLOW_GRADE))
 
 lane-check: $(LANE_BUILD)/3_4_detail.odb
 	$(LANE_CHECK_FLOORPLAN) --stage placed --def $(LANE_BUILD)/3_4_detail.def
 
 lane-early: $(LANE_BUILD)/3_4_detail.odb
-	status=0; for name in $(foreach grade,$(GRADES),isu_lane$(call grade_suffix,$(grade))); do \
+	status=0; for name in $(foreach grade,$(GRADES),$(call signoff_name,isu_lane,$(grade))); do \
 	  signoff run signoff/$$name.toml --early $(LANE_BUILD)/3_4_detail.def --out $(BUILD_DIR)/signoff/$$name-early || status=1; \
 	done; exit $$status
 

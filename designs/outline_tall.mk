@@ -1,0 +1,34 @@
+# The derivative's outline: four times as tall as wide, for an east edge of about 620 um,
+# at 983.04 MHz only
+
+OUTLINE_SUFFIX := _tall
+GRADES := 983
+FLOW_GRADE := 983
+
+# lane
+# 270 rows keep every lane origin on the 0.192 um grid that M4 and M6 share, with 3.132 um
+# channels. The width holds release 2.0's routed content at the same core area (8,160 um2).
+LANE_DIE := 115.776 72.900
+# The eight macros keep release 2.0's two staggered rows. The core is 10.3 um taller, so
+# the rows stand 15.7 um apart rather than 5.5 um, a band across the whole width.
+# Their east bound gives the crossbar and the east registers release 2.0's area.
+# The first macro stands 3.7 um in from the core's west edge, so that a spare cluster fits
+# beside it and the core's south-west corner lies within reach of one.
+LANE_MACRO_WEST := 0.05
+LANE_MACRO_EAST := 0.54
+# Spare clusters: six columns by four rows, 24 clusters of 12 gates. On seven by three, with
+# the first macro 2.5 um in from the core's edge, the south-west cluster stepped round it,
+# 28.3 um from the core's corner.
+LANE_SPARE_GRID := 6 4
+# The ECO reads the SDC after its extraction, so that the input budgets count from the
+# register that sign-off takes (*Lane hold spread at the slow corner*).
+LANE_ECO_LATE_SDC := 1
+
+# top
+TOP_ASPECT := 4
+TOP_FROZEN :=
+# The core's bumps stand on its own 35.8 um grid, so the die sits on it with an offset
+# that lands four columns and 17 rows.
+TOP_BUMP_PITCH := 35.8
+TOP_SPARE_WEST := 2 22
+TOP_SPARE_EAST := 1 22
