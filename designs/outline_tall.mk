@@ -32,3 +32,8 @@ TOP_FROZEN :=
 TOP_BUMP_PITCH := 35.8
 TOP_SPARE_WEST := 2 22
 TOP_SPARE_EAST := 1 22
+# The top's stages behind the tree read the SDC once their wires have parasitics. Picked
+# before, the port budgets' reference register came out 113 ps after the top's mean at FF on
+# the global route's wires, and the repair padded 6,032 hold buffers at the lanes' operand
+# ports and crowded the east strip beside u_lane4 (2,167 hold misses, overflow 1,099).
+TOP_LATE_SDC := 1

@@ -14,6 +14,13 @@ synth = "$top/synth/isu.v"
 def = "$top/$final.def"
 gds = "$top/final.gds"
 
+# The derivative keeps release 2.0's ports and their order along each edge, at new places
+# on a new outline. The start file is release 1.3's outline and pins, which release 2.0 keeps.
+[frozen]
+start = "views/isu_outline_pins.def"
+keep = ["ports", "pin_order"]
+reason = "the derivative keeps release 2.0's ports and their order along every edge"
+
 # Packet bits that the interface ignores
 [[allow]]
 what = "unread_input"

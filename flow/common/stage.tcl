@@ -62,7 +62,12 @@ proc load_stage {{tree_built 0} {constraints 1}} {
 }
 
 # The port budgets pick their reference register by its clock arrival as the SDC is read,
-# so a stage that times extracted wires may read the SDC after its SPEF.
+# so a stage that times extracted wires may read the SDC after its SPEF. With LATE_SDC set
+# to 1, the top's stages behind the tree do so once their wires have parasitics.
+proc late_constraints {} {
+  return [expr {[info exists ::env(LATE_SDC)] && $::env(LATE_SDC) eq "1"}]
+}
+
 proc read_constraints {tree_built} {
   read_sdc $::env(DESIGN_SDC)
   if {$tree_built} {

@@ -1,9 +1,12 @@
 # Timing ECO on the routed top: repair on extracted wires, then the touched nets routed again
 
 source flow/common/stage.tcl
-load_stage 1
+load_stage 1 [expr {![late_constraints]}]
 set_routing_layers -signal $::env(ISU_LAYERS) -clock $::env(ISU_CLOCK_LAYERS)
 read_spef $::env(STAGE_IN).spef
+if {[late_constraints]} {
+  read_constraints 1
+}
 
 # Fill comes out so that new cells find room, and goes back after routing.
 remove_fillers

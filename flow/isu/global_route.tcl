@@ -1,11 +1,14 @@
 # Top global route, with repair on the routed wires
 
 source flow/common/stage.tcl
-load_stage 1
+load_stage 1 [expr {![late_constraints]}]
 set_routing_layers -signal $::env(ISU_LAYERS) -clock $::env(ISU_CLOCK_LAYERS)
 
 global_route -congestion_report_file $::env(STAGE_OUT).congestion.rpt
 estimate_parasitics -global_routing
+if {[late_constraints]} {
+  read_constraints 1
+}
 report_worst_slack -max
 report_worst_slack -min
 

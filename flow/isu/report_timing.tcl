@@ -1,7 +1,8 @@
 # Top timing of a stage in the mode of SIGNOFF_MODE, at the slow and fast corners
 
 source flow/common/stage.tcl
-load_stage $::env(ISU_TREE_BUILT)
+set late [expr {$::env(ISU_TREE_BUILT) && [late_constraints]}]
+load_stage $::env(ISU_TREE_BUILT) [expr {!$late}]
 
 switch $::env(ISU_PARASITICS) {
   placement {
@@ -15,6 +16,9 @@ switch $::env(ISU_PARASITICS) {
     write_spef $::env(STAGE_IN).$::env(SIGNOFF_MODE).spef
     read_spef $::env(STAGE_IN).$::env(SIGNOFF_MODE).spef
   }
+}
+if {$late} {
+  read_constraints 1
 }
 
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1

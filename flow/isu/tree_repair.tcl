@@ -1,9 +1,12 @@
 # Top repair behind the clock tree: setup at the slow corner, hold at both
 
 source flow/common/stage.tcl
-load_stage 1
+load_stage 1 [expr {![late_constraints]}]
 set_routing_layers -signal $::env(ISU_LAYERS) -clock $::env(ISU_CLOCK_LAYERS)
 estimate_parasitics -placement
+if {[late_constraints]} {
+  read_constraints 1
+}
 
 repair_design
 repair_timing -setup

@@ -1,11 +1,14 @@
 # Top threshold-voltage recovery: SLVT cells with slack to spare go back to LVT
 
 source flow/common/stage.tcl
-load_stage 1
+load_stage 1 [expr {![late_constraints]}]
 set_routing_layers -signal $::env(ISU_LAYERS) -clock $::env(ISU_CLOCK_LAYERS)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(STAGE_OUT).spef.new
 read_spef $::env(STAGE_OUT).spef.new
+if {[late_constraints]} {
+  read_constraints 1
+}
 
 # Cells counted as the SLVT check counts them: every instance but taps, fill and the lanes
 proc slvt_share {} {
