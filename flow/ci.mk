@@ -73,13 +73,16 @@ scan-shift:
 # the outline's speed grades, and the project's own checks. The two grades' runs of a
 # level go side by side. It runs outside CI and takes about two hours an outline.
 SIGNOFF_CORES ?= 7
+# --record writes each run's figures to runs/signoff.csv; --release judges them against it,
+# with the release bars.
+SIGNOFF_RECORD ?= --record
 signoff_names = $(foreach grade,$(GRADES),$(call signoff_name,$(1),$(grade)))
 
 # level, then the names of its sign-off configurations
 define signoff_level
 	status=0; jobs=; for name in $(2); do \
 	  mkdir -p $(BUILD_DIR)/signoff && \
-	  $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_CORES) --record --out $(BUILD_DIR)/signoff/$$name \
+	  $(SIGNOFF) run signoff/$$name.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(BUILD_DIR)/signoff/$$name \
 	    > $(BUILD_DIR)/signoff/$$name.log 2>&1 & jobs="$$jobs $$!"; \
 	done; for job in $$jobs; do wait $$job || status=1; done; \
 	for name in $(2); do echo "== $$name"; tail -3 $(BUILD_DIR)/signoff/$$name.log; done; exit $$status
@@ -91,10 +94,18 @@ signoff-lane:
 signoff-top:
 	$(call signoff_level,isu,$(call signoff_names,isu))
 
-# The four-state reset run and the mutant proofs read only the RTL, so they run once.
+# The outlines go side by side, each with its log in build/. The four-state reset run and
+# the mutant proofs read only the RTL, so they run once.
 signoff:
-	status=0; for outline in $(OUTLINES); do $(MAKE) OUTLINE=$$outline signoff-outline || status=1; done; \
-	for step in four-state mutant-proofs; do $(MAKE) $$step || status=1; done; exit $$status
+	mkdir -p $(BUILD_DIR)
+	status=0; jobs=; for outline in $(OUTLINES); do \
+	  $(MAKE) --no-print-directory OUTLINE=$$outline signoff-outline > $(BUILD_DIR)/signoff-$$outline.log 2>&1 & \
+	  jobs="$$jobs $$!"; \
+	done; for job in $$jobs; do wait $$job || status=1; done; \
+	for step in four-state mutant-proofs; do $(MAKE) --no-print-directory $$step || status=1; done; \
+	for outline in $(OUTLINES); do echo "== outline $$outline, build/signoff-$$outline.log"; \
+	  grep -E '^(== |SIGNOFF|check_top:.*(PASS|FAIL)|flat_timing: (PASS|FAIL)|make.*Error)' $(BUILD_DIR)/signoff-$$outline.log; \
+	done; exit $$status
 
 signoff-outline:
 	status=0; \

@@ -327,6 +327,7 @@ FLAT_LANE_SIGNOFF ?= $(call signoff_out,isu_lane,$(FLAT_GRADE))
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_SIGNOFF)/layout/final.v
 FLAT_LANE_NETLIST ?= $(TOP_LANE_NETLIST)
 FLAT_BUILD := $(TOP_BUILD)/flat
+# The two corners of a mode go side by side, about 3.4 GB each, and the modes one after another.
 FLAT_GRADE_BUILD := $(FLAT_BUILD)/$(FLAT_GRADE)
 # Registers on the top's port paths, the lanes' included, must be clocked within 5% of the
 # functional period of the mean arrival that the port budgets count from, rounded down to
@@ -366,7 +367,7 @@ flat-timing-grade: $(FLAT_MENDED)
 	cmp -s $(FLAT_LANE_NETLIST) $(FLAT_LANE_SIGNOFF)/layout/final.v || { echo "flat-timing:" \
 	  "$(FLAT_LANE_SIGNOFF) did not extract the lane of $(FLAT_LANE_NETLIST); run the lane's sign-off first" >&2; exit 1; }
 	mkdir -p $(FLAT_GRADE_BUILD) && rm -f $(FLAT_GRADE_BUILD)/*.txt
-	status=0; jobs=; for mode in $(TOP_MODES); do for corner in slow fast; do \
+	status=0; for mode in $(TOP_MODES); do jobs=; for corner in slow fast; do \
 	  case $$corner in slow) libs="$(call mended_libs,$(SLOW_LIBS))"; rc=SS;; \
 	    fast) libs="$(call mended_libs,$(FAST_LIBS))"; rc=FF;; esac; \
 	  case $$mode in func) untimed="$(FLAT_UNTIMED_func)";; bist) untimed="$(FLAT_UNTIMED_bist)";; \
@@ -377,7 +378,7 @@ flat-timing-grade: $(FLAT_MENDED)
 	    FLAT_PORT_SKEW=$(FLAT_PORT_SKEW) FLAT_LANE_SDC=$(FLAT_LANE_TIMING)/$$mode/$$rc/effective.sdc \
 	    FLAT_UNTIMED="$$untimed" FLAT_OUT=$(FLAT_GRADE_BUILD)/$$mode.$$corner.txt \
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT_GRADE_BUILD)/$$mode.$$corner.log 2>&1 & jobs="$$jobs $$!"; \
-	done; done; for job in $$jobs; do wait $$job || status=1; done; \
+	done; for job in $$jobs; do wait $$job || status=1; done; done; \
 	for mode in $(TOP_MODES); do for corner in slow fast; do \
 	  grep -E '^flat_timing: (mode|clk mean|top clk|port register skew|lane budgets|FAIL|PASS|no |unread|untimed|[A-Z_]+ is not)' \
 	    $(FLAT_GRADE_BUILD)/$$mode.$$corner.log; \
