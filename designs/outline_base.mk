@@ -36,6 +36,8 @@ TOP_BUMP_PITCH :=
 # top's logic cells, and every point of both lies within 22 um of a grid point.
 TOP_SPARE_WEST := 2 22
 TOP_SPARE_EAST := 1 22
+# Hold margin of the top's ECO, ps (*Jinzhou-ISU plan*, section Margins)
+TOP_HOLD_MARGIN := 12
 # Release 2.0's top stages read the SDC before their wires' parasitics, so the port budgets'
 # reference register was picked on a tree timed without wires. The top stays as released.
 TOP_LATE_SDC := 0

@@ -32,6 +32,11 @@ TOP_FROZEN :=
 TOP_BUMP_PITCH := 35.8
 TOP_SPARE_WEST := 2 22
 TOP_SPARE_EAST := 1 22
+# Hold margin of the top's ECO, ps. The tree from the north edge clocks the south lanes
+# late: at 12 ps flat timing read hold at FF 2.0 ps short at u_lane0's write-back data
+# registers, whose clock came 22 ps after the mean, where the top's own timing with the
+# lanes' views read them above 12 ps.
+TOP_HOLD_MARGIN := 16
 # The top's stages behind the tree read the SDC once their wires have parasitics. Picked
 # before, the port budgets' reference register came out 113 ps after the top's mean at FF on
 # the global route's wires, and the repair padded 6,032 hold buffers at the lanes' operand

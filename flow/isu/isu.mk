@@ -77,7 +77,7 @@ TOP_CLOCK_WIRE_MAX := 80
 # copies shift by the lanes' latency, and flat timing read the packet inputs 7.8 ps below
 # the top's own sign-off, since its mean arrival takes in the lanes' registers. At 12 ps
 # sign-off read +5.9 ps and flat timing +2.3 ps, for 1,486 more hold buffers.
-TOP_HOLD_MARGIN := 12
+# The ECO's margin, TOP_HOLD_MARGIN, is the outline's: 12 ps on release 2.0's outline.
 TOP_TREE_HOLD_MARGIN := -1.2
 TOP_GRT_HOLD_MARGIN := -9.8
 # Every port of the top is timed from the mean arrival of its registers, about
