@@ -68,3 +68,19 @@ isu_lane_1106,setup_slack_ns,0.025156
 isu_lane_1106,synth_cells,11976
 isu_lane_1106,timed_endpoints,15001
 isu_lane_1106,wire_length_um,218117
+isu_lane_tall,bench_forward_latency,2
+isu_lane_tall,bench_gops,3.932
+isu_lane_tall,bench_issue_latency,5
+isu_lane_tall,bench_mbist_cycles,1286
+isu_lane_tall,cell_area_um2,2172.73
+isu_lane_tall,core_area_um2,8159.9
+isu_lane_tall,die_area_um2,8440.07
+isu_lane_tall,excepted_endpoints,0
+isu_lane_tall,exceptions,8
+isu_lane_tall,hold_slack_ns,0.003103
+isu_lane_tall,period_ns,1.01725
+isu_lane_tall,power_mw,63.6775
+isu_lane_tall,setup_slack_ns,0.033453
+isu_lane_tall,synth_cells,11961
+isu_lane_tall,timed_endpoints,15001
+isu_lane_tall,wire_length_um,200599

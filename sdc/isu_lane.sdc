@@ -123,8 +123,23 @@ set_output_delay {*}$outside -min 0 [get_ports opnd_*]
 
 # scan ports, west
 # In shift the top's scan ports drive and take the lanes' chains straight, so the top's
-# 2 ns outside and its wire down the west column both come out of the lane's cycle.
-if {$lane_mode eq "shift"} {
+# 2 ns outside and its wire down the west column both come out of the lane's cycle. On the
+# derivative's outline (LANE_OUTLINE tall) that wire runs about 600 um from the north edge
+# to u_lane0, and the top took up to 2875 ps in and 2864 ps out.
+if {[info exists ::LANE_OUTLINE]} {
+  set lane_outline $::LANE_OUTLINE
+} elseif {[info exists ::env(LANE_OUTLINE)]} {
+  set lane_outline $::env(LANE_OUTLINE)
+} else {
+  set lane_outline base
+}
+if {$lane_outline ni {base tall}} {
+  error "isu_lane.sdc: unknown outline $lane_outline"
+}
+if {$lane_mode eq "shift" && $lane_outline eq "tall"} {
+  set scan_in_budget 2920
+  set scan_out_budget 2910
+} elseif {$lane_mode eq "shift"} {
   set scan_in_budget 2840
   set scan_out_budget 2800
 } else {

@@ -4,17 +4,17 @@ include = ["signoff/isu_lane_tall.limits.toml", "signoff/isu_lane_tall_build.tom
 [[mode]]
 name = "func"
 sdc = ["sdc/isu_lane.sdc"]
-vars = { CORE_PERIOD = "1017.25" }
+vars = { CORE_PERIOD = "1017.25", LANE_OUTLINE = "tall" }
 
 [[mode]]
 name = "bist"
 sdc = ["sdc/isu_lane.sdc"]
-vars = { CORE_PERIOD = "1017.25" }
+vars = { CORE_PERIOD = "1017.25", LANE_OUTLINE = "tall" }
 
 [[mode]]
 name = "shift"
 sdc = ["sdc/isu_lane.sdc"]
-vars = { CORE_PERIOD = "1017.25" }
+vars = { CORE_PERIOD = "1017.25", LANE_OUTLINE = "tall" }
 
 # Each input's latest arrival and each output's required time keep their share of the
 # cycle, and the earliest arrival is the top's less a margin (the plan's lane port budgets).
@@ -62,17 +62,17 @@ input_ns = [0.02, 0.85]
 name = ["opnd_*"]
 output_ns = [0.0, 0.56]
 
-# scan ports, west: in shift the top's scan ports and its west column, and like the west
-# control in the other modes
+# scan ports, west: in shift the top's scan ports and its west column, about 600 um from
+# the north edge to u_lane0 on this outline, and like the west control in the other modes
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.017, 2.840]
+input_ns = [0.017, 2.920]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
-output_ns = [0.0, 2.800]
+output_ns = [0.0, 2.910]
 
 [[timing.port]]
 name = ["scan_in*"]

@@ -109,7 +109,8 @@ $(LANE_BUILD)/% lane-checks: THREADS := 8
 $(LANE_NETLIST): THREADS := $(THREADS)
 
 # The layout runs time the mode "flow" of the constraints: func with the test pins free.
-LANE_ENV := DESIGN_TOP=isu_lane DESIGN_SDC=$(LANE_SDC) SIGNOFF_MODE=flow CLOCK_WIRE_LAYER=$(LANE_CLOCK_WIRE_LAYER)
+LANE_ENV := DESIGN_TOP=isu_lane DESIGN_SDC=$(LANE_SDC) SIGNOFF_MODE=flow CLOCK_WIRE_LAYER=$(LANE_CLOCK_WIRE_LAYER) \
+  LANE_OUTLINE=$(OUTLINE)
 
 # Each stage's settings go to a file that changes only with them, so a stage reruns when
 # its own settings, scripts or input database change, and not otherwise.
