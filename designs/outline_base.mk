@@ -36,6 +36,8 @@ TOP_BUMP_PITCH :=
 # top's logic cells, and every point of both lies within 22 um of a grid point.
 TOP_SPARE_WEST := 2 22
 TOP_SPARE_EAST := 1 22
+# The top's copy of the lane's abstract leaves its edge pins' holes open whole.
+TOP_LANE_ABSTRACT_FLAGS := 
 # Hold margin of the top's ECO, ps (*Jinzhou-ISU plan*, section Margins)
 TOP_HOLD_MARGIN := 12
 # Release 2.0's top stages read the SDC before their wires' parasitics, so the port budgets'

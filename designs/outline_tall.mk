@@ -32,6 +32,10 @@ TOP_FROZEN :=
 TOP_BUMP_PITCH := 35.8
 TOP_SPARE_WEST := 2 22
 TOP_SPARE_EAST := 1 22
+# The top's copy of the lane's abstract keeps the tracks inside its edge pins' holes that
+# carry no pin closed. Open, a top wire ended on one 34 nm from the lane's own wire end at
+# u_lane0 and u_lane5, against M4's 40 nm (sign-off's DRC, M4.S.2).
+TOP_LANE_ABSTRACT_FLAGS := --close-free-tracks
 # Hold margin of the top's ECO, ps. The tree from the north edge clocks the south lanes
 # late: at 12 ps flat timing read hold at FF 2.0 ps short at u_lane0's write-back data
 # registers, whose clock came 22 ps after the mean, where the top's own timing with the

@@ -147,7 +147,7 @@ top-lane-views:
 	test -f $(LANE_BUILD)/isu_lane_typical.lib || { echo "no $(LANE_BUILD)/isu_lane_typical.lib"; exit 1; }
 	cmp -s $(LANE_BUILD)/isu_lane_typical.lib $(TOP_LANE)/isu_lane_typical.lib || \
 	  cp $(LANE_BUILD)/isu_lane_typical.lib $(TOP_LANE)/isu_lane_typical.lib
-	python3 flow/isu/lane_abstract.py --lef $(LANE_BUILD)/isu_lane.lef --output $(TOP_LANE_LEF).new
+	python3 flow/isu/lane_abstract.py --lef $(LANE_BUILD)/isu_lane.lef --output $(TOP_LANE_LEF).new $(TOP_LANE_ABSTRACT_FLAGS)
 	cmp -s $(TOP_LANE_LEF).new $(TOP_LANE_LEF) || mv $(TOP_LANE_LEF).new $(TOP_LANE_LEF)
 	rm -f $(TOP_LANE_LEF).new
 	test -f $(LANE_SIGNOFF)/layout/final.v || { echo "no $(LANE_SIGNOFF)/layout/final.v"; exit 1; }

@@ -2,6 +2,7 @@
 """The top's copy of the lane's LEF, with its edge pins cut out of the obstructions."""
 import argparse
 import collections
+import math
 import re
 
 # The abstract covers each routing layer of the lane whole, its own pins too, so
@@ -13,6 +14,12 @@ import re
 MARGIN = {"M4": 0.08, "M6": 0.08}
 REACH = 0.1
 EDGE = 0.5
+
+# With --close-free-tracks the tracks inside a hole that carry no pin keep a strip of
+# obstruction as wide as a wire. The lane routes its own wires on them up to its edge, and
+# a top wire that ends on such a track at the edge comes closer to the lane's wire end
+# than the layer's end-to-end spacing allows. Offset, pitch and wire width of each layer.
+TRACKS = {"M4": (0.012, 0.048, 0.024), "M6": (0.016, 0.064, 0.032)}
 
 
 def merge(intervals):
@@ -41,6 +48,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--close-free-tracks", action="store_true",
+                        help="keep the tracks inside each hole that carry no pin obstructed")
     args = parser.parse_args()
 
     text = open(args.lef).read()
@@ -52,6 +61,7 @@ def main():
 
     # Signal pin shapes by layer and edge
     holes = collections.defaultdict(lambda: {"west": [], "east": []})
+    pins = collections.defaultdict(lambda: {"west": [], "east": []})
     reach = collections.defaultdict(lambda: {"west": 0.0, "east": width})
     for name, pin in re.findall(r"PIN\s+(\S+)(.*?)END\s+\1(?=\s)", body, re.S):
         if re.search(r"USE\s+(POWER|GROUND)", pin):
@@ -64,12 +74,31 @@ def main():
                     raise SystemExit(f"{args.lef}: pin {name} on {layer}, which has no margin")
                 if x0 <= EDGE:
                     holes[layer]["west"].append((y0 - margin, y1 + margin))
+                    pins[layer]["west"].append((y0, y1))
                     reach[layer]["west"] = max(reach[layer]["west"], x1 + REACH)
                 elif x1 >= width - EDGE:
                     holes[layer]["east"].append((y0 - margin, y1 + margin))
+                    pins[layer]["east"].append((y0, y1))
                     reach[layer]["east"] = min(reach[layer]["east"], x0 - REACH)
                 else:
                     raise SystemExit(f"{args.lef}: pin {name} lies inside the lane, not on an edge")
+
+    closed = collections.Counter()
+
+    def free_tracks(layer, edge, x0, x1):
+        if layer not in TRACKS:
+            raise SystemExit(f"{args.lef}: no tracks known for {layer}")
+        offset, pitch, wire = TRACKS[layer]
+        strips = []
+        for low, high in merge(holes[layer][edge]):
+            track = offset + pitch * math.ceil(round((low + wire / 2 - offset) / pitch, 6))
+            while track + wire / 2 <= high:
+                if not any(pin_low < track + wire / 2 and track - wire / 2 < pin_high
+                           for pin_low, pin_high in pins[layer][edge]):
+                    strips.append((x0, track - wire / 2, x1, track + wire / 2))
+                track += pitch
+        closed[layer] += len(strips)
+        return strips
 
     # Each obstruction of a pin layer becomes the middle of the lane, and strips
     # along both edges broken at the pins.
@@ -84,6 +113,8 @@ def main():
         rects = [(west, 0.0, east, height)]
         rects += [(0.0, low, west, high) for low, high in gaps(holes[layer]["west"], 0.0, height)]
         rects += [(east, low, width, high) for low, high in gaps(holes[layer]["east"], 0.0, height)]
+        if args.close_free_tracks:
+            rects += free_tracks(layer, "west", 0.0, west) + free_tracks(layer, "east", east, width)
         lines = "".join(f"     RECT  {x0:.4f} {max(y0, 0):.4f} {x1:.4f} {min(y1, height):.4f} ;\n"
                         for x0, y0, x1, y1 in rects if x1 > x0 and min(y1, height) > max(y0, 0))
         return f"    LAYER {layer} ;\n{lines}"
@@ -96,7 +127,8 @@ def main():
     open(args.output, "w").write(text)
     counts = ", ".join(f"{layer} {len(merge(edges['west']))} west and {len(merge(edges['east']))} east holes"
                        for layer, edges in sorted(holes.items()))
-    print(f"lane_abstract: {counts}")
+    closed_text = "".join(f", {count} free {layer} tracks closed" for layer, count in sorted(closed.items()))
+    print(f"lane_abstract: {counts}{closed_text}")
 
 
 if __name__ == "__main__":

@@ -52,4 +52,51 @@ foreach via [[block] getVias] {
   }
 }
 
+# Where an M5 strap crosses the east end of a macro's supply bar, pdngen makes a fixed via of
+# only their overlap, whose M4 again spans the bar's 96 nm. Such vias get a copy whose M4 is
+# one minimum width tall around the cuts, and the grid's instances of them take the copy.
+set narrower [dict create]
+foreach via [[block] getVias] {
+  if {[$via hasParams]} {
+    continue
+  }
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] ne "M4" || [$box getDY] % (2 * $m4_width) != 0} {
+      continue
+    }
+    set copy [odb::dbVia_create [block] "[$via getName]_M4"]
+    foreach part [$via getBoxes] {
+      set y1 [$part yMin]
+      set y2 [$part yMax]
+      if {$part eq $box} {
+        set middle [expr {($y1 + $y2) / 2}]
+        set y1 [expr {$middle - $m4_width / 2}]
+        set y2 [expr {$middle + $m4_width / 2}]
+      }
+      odb::dbBox_create $copy [$part getTechLayer] [$part xMin] $y1 [$part xMax] $y2
+    }
+    dict set narrower $via $copy
+    break
+  }
+}
+set swapped 0
+foreach net [[block] getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [set via [$sbox getBlockVia]] eq "NULL" || ![dict exists $narrower $via]} {
+        continue
+      }
+      lassign [$sbox getViaXY] x y
+      set type [$sbox getWireShapeType]
+      odb::dbSBox_destroy $sbox
+      odb::dbSBox_create $swire [dict get $narrower $via] $x $y $type
+      incr swapped
+    }
+  }
+}
+puts "pdn: [dict size $narrower] fixed vias narrowed on M4, $swapped instances"
+
 save_stage
