@@ -130,3 +130,73 @@ the bench run, assertion or layout run that covers each case.
        controller repeats a request whose response does not return.
      - Bench runs ``resets`` (ring reset in mid-message) and ``ring``
        (dropped partial messages)
+
+Derivative on a 4:1 outline
+---------------------------
+
+The plan's section on the derivative was reviewed in the same way, against
+the requirements and release 2.0's figures, before its first layout. The
+fixes are in the plan (section Derivative on a 4:1 outline) and in the
+derivative's design configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - On the core's 35.8 um grid, 16 um pads fit five columns across
+       179.01 um but only four across 155.0 um, and 17 rows along 620 um, so
+       68 bumps feed the top against 75. Scaled from release 2.0's 1.97%, the
+       top's drop comes to about 2.17% against its 2.3% share, and a die
+       offset that loses a row or a column gives 64 bumps (2.31%) or 51
+       (2.90%).
+     - Medium
+     - The bumps stand on the core's own 35.8 um pitch, one column over the
+       lanes' centre line and the rows centred, which lands four columns by
+       17 rows, 68 bumps. The split of 0.7% and 2.3% stays.
+     - Sign-off's ``ir`` check of ``isu_tall`` and ``make top-checks`` (sum
+       of both levels' drops) on the derivative
+   * - D2
+     - 584 um over eight lanes gives 73.02 um, 270.46 rows, and with
+       3.024 um channels a lane pitch of 75.924 um, 395.44 steps of the
+       0.192 um grid that M4 and M6 share. Lanes 1 to 7 and all their east
+       pins then sit off the top's tracks.
+     - Medium
+     - Lanes of 270 rows (72.90 um) and a pitch rounded up to 396 steps
+       (76.032 um): 3.132 um channels and an 11.964 um middle channel.
+     - ``make top-checks`` (``check_top.py channels``: every lane origin on
+       the 0.192 um grid, channels at most 12 um), sign-off's routing check
+       of ``isu_tall``
+   * - D3
+     - Slot control and tag return run east and west, so they get about 13%
+       shorter. The vertical paths grow: the write-back tag fan-out to
+       ``u_lane0`` (266 to 307 um, where the lane's worst hold end already
+       is), the BIST broadcast and the reset release to ``u_lane0``, and the
+       lanes' control inputs from about 310 um against the 250 um that the
+       lane budgets assumed.
+     - Low
+     - The plan lists the growing paths, and the lanes' budgets are derived
+       again from release 2.0's flat timing scaled to the derivative's
+       distances (section Lane budgets of the derivative). Every group keeps
+       its budget.
+     - ``make flat-timing`` of the derivative in ``func`` and ``bist`` at SS
+       and FF, the lanes' budgets at every lane pin, the BIST broadcast to
+       ``u_lane0`` among them
+   * - D4
+     - Two rows of 28 um macros 9.85 um apart need 65.85 um, more than the
+       released lane's 61.56 um core, so the plan's rows did not describe
+       the released lane. Keeping its x spread in a 115.7 um lane leaves the
+       crossbar and east registers about 20% less area.
+     - Low
+     - The plan gives the released rows (5.46 um apart, x pitch 9.655 um)
+       and places the derivative's macros again against its 266 rows: the
+       stagger is kept, the rows stand 15.73 um apart, and the east bound
+       keeps the crossbar's area (x pitch 7.953 um).
+     - Global route of the derivative's lane with no overflow, its
+       congestion map in ``runs/isu_lane_tall_congestion.png``, and the lane's
+       floorplan check (no x range blocked over the full height)

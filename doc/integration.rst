@@ -598,6 +598,113 @@ port budgets count from: 21 flops in a lane and 44 in the top, against about
 1,850 and 2,800 registers. The tree and the hold repair of each level are
 built with the clusters in place.
 
+Derivative on a 4:1 outline
+---------------------------
+
+The small-cell SoC takes the same block in a tile four times as tall as it is
+wide, for slots whose pins lie along an east edge of about 620 um. The
+derivative is the same RTL, cycle for cycle, with the same ports, modes and
+budgets at 983.04 MHz. It is not built for 1105.92 MHz. Its sign-off
+configurations are ``isu_lane_tall`` and ``isu_tall``, ``make OUTLINE=tall``
+builds it, and ``make OUTLINE=tall handoff`` writes its views into
+``build/handoff_tall/`` under the same names as the 3:1 block's, with its own
+east pin order, test port map and spare cells in ``views/isu_tall_*`` and
+``views/isu_lane_tall_spares.csv`` (*Jinzhou-ISU plan*, section Derivative on
+a 4:1 outline).
+
+====================================== ========================= =========================
+Figure                                 3:1 (release 2.0)         4:1 (derivative)
+====================================== ========================= =========================
+Die                                    179.01 x 537.03 um        154.98 x 619.92 um
+Die area, aspect                       96,133.7 um2, 3.00        96,075.2 um2, 4.00
+Lane                                   134.676 x 62.640 um       115.776 x 72.900 um
+Lanes at x                             40.068 um                 34.938 um
+Lane pitch, channels, middle channel   65.664, 3.024, 11.856 um  76.032, 3.132, 11.964 um
+West column, east strip, north strip   40.1, 4.27, 5.9 um        34.9, 4.27, 6.0 um
+Signal and supply layers               M2 to M7, M8 and M9       the same
+====================================== ========================= =========================
+
+The pins keep their sides, layers and order. Only their positions change.
+
+=========== ========================================== =========================== ==========================
+Side        Ports                                      3:1, position (um)          4:1, position (um)
+=========== ========================================== =========================== ==========================
+West        ``pkt<t>_*``, thread 0 at the south        y = 179.1 to 357.9          y = 206.8 to 413.1
+East        ``slot_<s>_*``, ``wb_<s>_valid``, ``_tag`` y = 259.7 to 271.4          y = 301.1 to 312.9
+North       ``clk`` to ``ring_out_*``                  x = 1.2 to 16.7             x = 1.2 to 14.8
+North       ``scan_in[i]``, ``scan_out[i]``            x = 17.1 to 175.4           x = 15.1 to 151.4
+=========== ========================================== =========================== ==========================
+
+The east data pins stand level with each lane's own pins, as in the 3:1
+block, at about 13 per micron rather than 15:
+
+===== ============================ ============================ ========================
+Lane  3:1 data pins, y (um)        4:1 data pins, y (um)        Top bits
+===== ============================ ============================ ========================
+0     0.540 to 62.076              0.540 to 72.348              0 to 63
+1     66.204 to 127.740            76.572 to 148.380            64 to 127
+2     131.868 to 193.404           152.604 to 224.412           128 to 191
+3     197.532 to 259.068           228.636 to 300.444           192 to 255
+4     272.028 to 333.564           313.500 to 385.308           256 to 319
+5     337.692 to 399.228           389.532 to 461.340           320 to 383
+6     403.356 to 464.892           465.564 to 537.372           384 to 447
+7     469.020 to 530.556           541.596 to 613.404           448 to 511
+===== ============================ ============================ ========================
+
+The core's bumps stand on its own 35.8 um grid. On the narrower die four
+columns of 16 um pads fit, at x = 21.23, 57.03, 92.83 and 128.63 um, the
+third over the lanes' centre line, and 17 rows, at y = 23.56 um and every
+35.8 um above it: 34 VDD and 34 VSS bumps, against 75 on the 3:1 die, with
+VDD at the south-west bump and the rails alternating. The chip's bumps must
+stand at these positions over each derivative block. The grid inside is the
+3:1 block's, with the M7 pairs on a 10.8 um pitch from x = 6.426 um and a
+pair in the east strip at x = 152.847 um.
+
+The budgets of every port are those of the 3:1 block at 983.04 MHz (see `Port
+budgets`_), counted from the block's own mean register clock arrival, and the
+lanes' budgets inside are the same too. The clock tree is fed from the north
+edge and reaches further south, so its insertion delay is the derivative's
+own (flat timing of its layouts):
+
+====================================================== ============== ============== ======================
+Figure (ps)                                            3:1, SS        4:1, SS        Run
+====================================================== ============== ============== ======================
+``clk``, mean register arrival over both levels, flat  390.2          401.8          ``make flat-timing``
+``clk``, the top's own registers, flat                 403.8          412.7          ``make flat-timing``
+Lanes' clock pins, flat                                230.3 to 239.4 238.2 to 261.7 ``make flat-timing``
+Port registers of both levels off their mean           26.1           30.4           ``make flat-timing``
+====================================================== ============== ============== ======================
+
+The tree reaches the south lanes later than the middle ones: ``u_lane1``'s
+clock pin comes 23.5 ps after ``u_lane3``'s at SS. The top's hold repair on
+this outline pads to 16 ps rather than 12 ps, so that the write-back data
+that the east ports hand straight to the south lanes meet hold in flat
+timing (*Jinzhou-ISU plan*, section Settings of the derivative).
+
+The derivative's figures at 983.04 MHz come from its sign-off runs and the
+project's checks on its layouts (*Derivative: first layouts on the 4:1
+outline*), not from a release run:
+
+=========================================== ================= ================= ===========================
+Result at 983.04 MHz                        3:1 (release 2.0) 4:1 (derivative)  Run
+=========================================== ================= ================= ===========================
+Setup at SS, top with lane views            +81.8 ps          +7.3 ps           top sign-off
+Hold at FF, top with lane views             +5.5 ps           +11.5 ps          top sign-off
+Setup at SS, lane                           +41.5 ps          +33.5 ps          lane sign-off
+Hold at SS and at FF, lane                  +1.4, +3.0 ps     +8.4, +3.1 ps     lane sign-off
+Setup at SS, flat over both levels          +93.8 ps          +15.7 ps          ``make flat-timing``
+Hold at FF, flat                            +3.1 ps           +3.1 ps           ``make flat-timing``
+Lanes' budgets, every lane pin, every mode  kept              kept              ``make flat-timing``
+Static drop, top, VDD and VSS (limit 2.3%)  1.97%, 1.92%      1.70%, 1.86%      top sign-off
+Static drop, lane, VDD and VSS (limit 0.7%) 0.47%, 0.45%      0.46%, 0.45%      lane sign-off
+=========================================== ================= ================= ===========================
+
+The derivative's top was built at 983.04 MHz, where release 2.0's was built
+at 1105.92 MHz, so its setup margin at 983.04 MHz is much smaller, and its
+lanes' budgets in ``shift`` are 2,920 ps in and 2,910 ps out for the scan
+ports. Every other budget, inside the block and at its ports, is release
+2.0's at 983.04 MHz.
+
 What was checked
 ----------------
 

@@ -35,6 +35,14 @@ Clock                                983.04 MHz grade   1105.92 MHz grade
 ``ring_clk``                         100 MHz            100 MHz
 ==================================== ================== ==================
 
+The small-cell SoC takes a derivative of the block on an outline four times
+as tall as it is wide (154.98 x 619.92 um against 179.01 x 537.03 um), at
+983.04 MHz only. It has the same ports, the same behaviour, cycle for cycle,
+and the same budgets at 983.04 MHz, and its pins keep their sides, layers and
+order along each edge. Only their positions change, since the east data pins
+stand level with each lane's own. *Jinzhou-ISU integration notes*, section
+Derivative on a 4:1 outline, gives the positions of both outlines.
+
 Register numbers are written ``v0`` to ``v63``. A *tag* is the 8-bit value
 ``{thread[1:0], register[5:0]}``.
 

@@ -777,6 +777,275 @@ at the top. The drops of the new layout at both grades are measured by
 sign-off (see the release 2.0 record), and so are its setup, hold, port
 register and slew figures.
 
+Derivative on a 4:1 outline
+---------------------------
+
+The small-cell SoC takes the same core in a taller tile, whose execution slots
+present their pins over an east edge of about 620 um. The derivative keeps
+the RTL, the bench, the ports and the east pin order, and every budget, mode,
+margin and limit of the 3:1 design at 983.04 MHz. Only the outline changes,
+and with it the places of the lanes, macros, pins, bumps and straps and the
+clock trees. The faster grade is not a target. Its sign-off configurations are
+``isu_lane_tall`` and ``isu_tall``, and its builds sit in ``build/isu_lane_tall``
+and ``build/isu_tall``.
+
+The flow takes the outline as an input. Each outline has a design
+configuration (``designs/outline_base.mk`` for release 2.0's 3:1 outline,
+``designs/outline_tall.mk`` for the derivative) that gives the lane's outline
+and macro span, the top's aspect, the bump pitch, the spare grids and the
+speed grades, and ``make OUTLINE=tall`` builds the derivative. The
+floorplan, pin, grid, bump and clock scripts derive every place from those
+figures and from the lane's abstract, and find lanes, macros and pins by
+query, so no script is copied per outline. With ``OUTLINE=base`` the flow
+writes release 2.0's outline and bumps unchanged.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We size it in the same order as the 3:1 outline, from release 2.0's routed
+lane (the floorplan check of commit c153fc6's lane: 50.6% of a 132.52 x
+61.56 um core, 4,128 um2 of cells and macros).
+
+1. Lane origins stay on the 0.192 um grid that the M4 (48 nm) and M6 (64 nm)
+   tracks share, so that every lane's east pins sit on the top's tracks. A
+   lane of 270 rows (72.90 um) with a 3.0 um channel rounds up to a pitch of
+   396 steps (76.032 um), which leaves 3.132 um channels. The middle channel
+   rounds down to 442 steps (84.864 um), 11.964 um, inside the 12 um limit.
+   Eight lanes then stack to 613.956 um. A lane of 73 um, as an earlier sum
+   had it, gives a pitch of 395.44 steps and puts lanes 1 to 7 off the grid.
+2. The lane core is 266 rows (71.82 um), 10.26 um taller than release 2.0's.
+   We keep its core area, 113.616 x 71.82 um (8,160 um2 against 8,158 um2),
+   so that the routed content and its growth from synthesis carry over: the
+   lane comes to 50.6%, inside the specification's 52% +/- 2. The lane is
+   115.776 x 72.900 um, 8,440 um2 against the limit of 8,610 um2.
+3. Release 2.0's macros do not overlap in height: port 0 of each bank sits
+   against the south edge of the core (y 0.58 to 28.58 um) and port 1 against
+   the north edge (34.03 to 62.03 um), 5.46 um apart, at an x pitch of
+   9.655 um over 4% to 55% of the width. The derivative keeps the stagger and
+   the edges, so the rows stand 15.73 um apart and leave a band across the
+   whole width for the data that crosses the lane. The macros' east bound is
+   set so that the crossbar and the east registers keep release 2.0's area
+   (3,153 um2 against 3,157 um2), at 54% of the width. The first macro
+   stands at 5% (x = 6.76 um), 3.7 um in from the core's edge, so that a
+   spare cluster fits beside it and reaches the core's south-west corner.
+   The x pitch is then 7.953 um. Scaling release 2.0's x spread to the
+   narrower lane would have taken about 20% of the crossbar's area.
+4. A lane's 932 east pins spread over the 71.82 um core at 13.0 per micron,
+   against 15.1 in release 2.0, on the same every-second-track slots of M4
+   and M6.
+5. The die is four times as tall as it is wide and on the row grid. With the
+   5.4 um north strip at least, the narrowest width is 154.98 um (574 rows),
+   which leaves a 34.94 um west column and a 4.27 um east strip, and the die
+   is 154.98 x 619.92 um (96,075 um2 against 96,140 um2), with a 5.96 um
+   north strip. The west column holds 21,450 um2, against 21,640 um2 of
+   release 2.0's 40.1 um column, for 2,790 um2 of the top's synthesised
+   cells.
+6. The supply bumps are the core's, 16 um pads on its 35.8 um grid, with
+   VDD and VSS alternating. The columns count from the one over the lanes'
+   centre line (x = 92.83 um), which puts the others at 21.23, 57.03 and
+   128.63 um, every pad inside the die, and 17 rows centred on the height.
+   That lands 68 bumps (34 of each rail) against release 2.0's 75, each
+   feeding about 10% more area. A column lost to the offset would leave 51.
+   Scaled from release 2.0's 1.97%, the top's drop comes to about 2.17%
+   against its 2.3% share. The M8 and M9 mesh of release 2.0 (2 um straps at
+   6 um, two thirds of each layer) is kept, and sign-off's drop analysis of
+   the first layout decides whether it needs more.
+
+========================== ====================== ====================== ===================
+Figure                     Release 2.0 (3:1)      Derivative (4:1)       Rule
+========================== ====================== ====================== ===================
+Die (um)                   179.01 x 537.03        154.98 x 619.92        aspect, row grid
+Lane (um)                  134.676 x 62.640       115.776 x 72.900       core area kept
+Lane core rows             228                    266                    lane on the grid
+Lane pitch (um)            65.664                 76.032                 0.192 um steps
+Channels (um)              3.024, middle 11.856   3.132, middle 11.964   at most 12
+West column (um)           40.07                  34.94
+East strip (um)            4.27                   4.27
+North strip (um)           5.91                   5.96                   at least 5.4
+East pins per micron       15.1                   13.0
+Macro x pitch (um)         9.655                  7.953                  crossbar area kept
+Gap between macro rows     5.46                   15.73
+Bumps                      75 (5 x 15)            68 (4 x 17)            core's 35.8 um grid
+========================== ====================== ====================== ===================
+
+Paths that grow
+~~~~~~~~~~~~~~~
+
+The paths that run east and west (slot control in the middle channel, the
+tag return from the east strip, the operands leaving each lane) get about 13%
+shorter with the narrower die. The vertical ones grow. The merge decision and
+the dispatch trunk reach the farthest lane's west edge about 310 um from
+mid-height, against 268 um. The write-back tag fan-out in the east strip runs
+about 307 um from the middle channel to ``u_lane0``, against 266 um, and the
+lane's worst hold end is already at those tags. The BIST broadcast and the
+core reset release reach ``u_lane0`` from wherever the placement puts the
+BIST controller and the reset synchroniser, up to about 620 um from the north
+end, and the clock tree, fed from the north edge, reaches 83 um further south.
+Release 2.0's top met 983.04 MHz by 81.8 ps and flat hold by 3.1 ps at FF, so
+we expect setup to close by placement and the tree alone, and hold to need
+the repair margins checked. Flat timing of ``isu_tall`` in ``func`` and
+``bist`` at SS and FF checks the lanes' budgets at every lane pin, the BIST
+broadcast to ``u_lane0`` among them.
+
+Lane budgets of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative can keep release 2.0's lane budgets at 983.04 MHz, and with
+them the lane's constraint file, only if its top still delivers inside them
+over the longer vertical wires of the 4:1 outline (*Jinzhou-ISU
+architecture*, section Derivative on a 4:1 outline). We estimate what it
+delivers from release 2.0's flat timing at 983.04 MHz (``make flat-timing``
+on commit c153fc6's layouts), which reports every pin of all eight lanes in
+``func``, ``bist`` and ``shift`` at SS and FF. For each pin group of the
+budget table and each lane we take the latest and the earliest arrival over
+the group's pins. For the outputs these are the top's share of the cycle
+after the pin, as flat timing reports them. The ``func`` and ``bist`` tables
+are the same pin for pin, and in both modes the scan ports are idle, so they
+have figures in ``shift`` only. ``rst_n`` is idle in ``shift``.
+
+The groups that run vertically grow with the distance between the lane and
+the logic that drives or captures them. For the operand selects, the read
+controls and the write-back valids and tags that is the middle channel
+(y = 265.56 um in release 2.0). For the BIST inputs, ``mbist_fail*`` and
+``rst_n`` it is the BIST controller and the reset synchroniser. The plan
+puts them at the north end, but release 2.0's final top, the layout that
+flat timing read, places their registers in the west column at y = 398.1 um
+and 398.0 um, beside ``u_lane5`` and ``u_lane6``. The arrivals follow that
+place, because ``u_lane5`` and ``u_lane6`` are the earliest lanes and not
+``u_lane7``. Fitted against the distance from the north edge, the BIST inputs
+and ``mbist_fail*`` reach an R² of only 0.42 to 0.71. Fitted against the
+distance from the registers, they reach 0.81 to 0.95. The scan ports count
+from the top's own scan ports on the north edge.
+
+We fit each group's latest and earliest arrival per lane against the
+distance from the lane's centre to its source, by least squares over the
+eight lanes, at each mode and corner. The selects, read controls, valids and
+tags fit well (R² 0.82 to 0.98, no lane more than 33 ps off the line). The
+BIST inputs and ``mbist_fail*`` fit fairly (0.81 to 0.95, single lanes up to
+96 ps off the line at SS), and so do the scan ports (0.86 to 0.95, up to
+127 ps off at SS). ``rst_n`` fits poorly
+(0.65 to 0.71, up to 97 ps off). It is one pin per lane fed by a buffered
+tree, and ``u_lane3`` gets it 43 ps before ``u_lane4`` at SS although it lies
+farther from the synchroniser.
+
+Each lane's figure is then moved by the slope times the change in its own
+distance on the derivative's outline. Its lanes are 72.9 um tall at origins
+0, 76.032, 152.064, 228.096, 312.960, 388.992, 465.024 and 541.056 um, so the
+middle channel is centred at 306.98 um and the north edge is at 619.92 um.
+The BIST controller and the reset synchroniser stand at the north end of
+the west column (613.96 um), as the architecture places them. The table
+gives the worst lane of each group at the worst mode and corner, which is SS for the latest and FF for
+the earliest arrival. The write-back data and the operands run east and
+west and keep release 2.0's figures. With the architecture's 11.772 um
+middle channel the upper four lanes sit 0.192 um lower, which moves no
+figure by more than 0.3 ps. ``scripts/derive_budgets.py`` rebuilds every figure
+below from the flat timing tables, the outline and the placed top.
+
+====================================== ==== ======= ======== ====== ======== ========== ========== ====== ======== ====== ========
+Lane ports (ps)                        Dir  2.0     2.0      ps/um  ps/um    Derivative Derivative Budget Budget   Margin Margin
+                                            latest  earliest latest earliest latest     earliest   latest earliest latest earliest
+====================================== ==== ======= ======== ====== ======== ========== ========== ====== ======== ====== ========
+``ctl_sel*``                           in   701.1   72.5     0.727  0.380    727.5      74.5       850.1  45       122.6  29.5
+``ctl_rd_*``                           in   726.3   81.3     0.603  0.323    748.2      83.0       870.0  60       121.8  23.0
+``mbist_*`` inputs                     in   524.0   48.3     0.828  0.402    698.5      76.7       760.0  40       61.5   36.7
+``rst_n``                              in   518.1   98.6     0.558  0.299    635.8      121.4      660.0  60       24.2   61.4
+``mbist_fail*``                        out  568.7   25.9     1.072  0.431    794.6      83.3       680.1  0        -114.5 83.3
+``wb_*_data*``                         in   614.4   5.0                      614.4      5.0        740.1  -5       125.7  10.0
+``wb_*_valid``                         in   704.2   32.0     0.290  0.223    714.7      33.2       820.1  20       105.4  13.2
+``wb_*_tag*``                          in   747.2   38.7     0.320  0.182    758.8      39.6       850.1  20       91.3   19.6
+``opnd_*``                             out  447.2   44.7                     447.2      44.7       560.0  0        112.8  44.7
+``scan_in*``, ``shift``                in   2668.2  67.9     1.012  0.340    2744.9     69.7       2840   17       95.1   52.7
+``scan_out*``, ``shift``               out  2696.5  115.5    1.020  0.324    2765.2     117.2      2800   0        34.8   117.2
+``scan_*``, ``func`` and ``bist``      both idle    idle                                           600.0  17, 0
+====================================== ==== ======= ======== ====== ======== ========== ========== ====== ======== ====== ========
+
+The latest margin is the budget less the expected latest arrival, and the
+earliest margin is the expected earliest arrival less the budget. The
+farthest lane from the BIST controller moves from 367 um to 578 um, so the
+figures of the BIST inputs, ``mbist_fail*`` and ``rst_n`` are extrapolated
+well beyond the distances that were fitted. Three things are left out.
+Release 2.0's top was built and repaired at 904.22 ps, so at 983.04 MHz it
+delivers well inside the budgets. Rebuilt at 983.04 MHz its repair only has
+to reach those budgets, so the latest arrivals can come out later than the
+table's, and the latest margins are what release 2.0's repair effort gives.
+The derivative's clock tree reaches 83 um further south. Every budget counts
+from the lane's own reference register, and in release 2.0 the lanes' clock
+pins lay within 9.1 ps of each other at SS (230.3 to 239.4 ps) over the
+whole stack, so we take the derivative's tree to balance the lanes as well.
+The shorter east-west legs of the narrower die would lower the earliest
+arrivals of the write-back data and the operands a little.
+
+Every group but ``mbist_fail*`` keeps release 2.0's budgets at 983.04 MHz,
+with the same shares and the same earliest figures, so the same constraint
+file serves. Their earliest margins are 10.0 ps or more, within or above the
+rule's 10 to 15 ps, and the write-back data keep the 10.0 ps that release
+2.0 already had. The selects, read controls, valids, tags, write-back data
+and operands keep at least 91 ps of their latest budgets, the scan inputs
+95.1 ps and the BIST inputs 61.5 ps, all above the 45 ps that the rule adds
+at most. ``rst_n`` keeps 24.2 ps and the scan outputs 34.8 ps of the 10 ns
+cycle, both inside the rule. ``rst_n`` has the poorest fit, so the
+derivative's first flat timing has to confirm it.
+
+With the BIST controller at the north end, ``mbist_fail*`` misses its latest
+budget by 114.5 ps at ``u_lane0``. A new budget from the plan's rule would be
+805 to 840 ps (79.1% to 82.5% of the cycle). That leaves the lane 178 to
+213 ps of the cycle for its path to the pin, against 337 ps now, and these
+figures do not show whether the lane's setup allows it. The other way is to
+keep the budget and place the BIST controller and the reset synchroniser no
+higher than about 498 um, where every latest budget of these groups keeps
+10 ps and ``mbist_fail*`` is the one that binds.
+
+The derivative's first layout that met every other check (``top-tall-3``,
+*Derivative: first layouts on the 4:1 outline*) bore the table out in
+``func`` and ``bist``, where all 8,472 lane pins kept their budgets, but not
+for the scan ports in ``shift``. The top took up to 2,875 ps to bring
+``scan_in`` down to ``u_lane0`` and 2,864 ps after ``scan_out`` of
+``u_lane1``, against 2,840 and 2,800 ps, because the flow repairs setup in
+``func`` alone and the scan wires of about 600 um were buffered for slew
+only. The scaling had given 2,744.9 and 2,765.2 ps. In ``shift`` the lane
+has about 6.9 ns of setup to spare, so the derivative's lane takes 2,920 ps
+in and 2,910 ps out, the latest plus 45 ps. The constraint file keeps one
+text for both outlines and chooses these two figures by ``LANE_OUTLINE``.
+The flow times the lane in ``func``, so its layout does not change.
+
+Release 2.0's placement put the BIST controller and the reset synchroniser
+beside ``u_lane5``, not at the north end, because the placer pulls them
+toward the lanes they feed, and the derivative's placement is free to do the
+same. We keep the budget of ``mbist_fail*`` and with it one lane constraint
+file for both outlines, and the derivative's flat timing checks it at every
+lane pin.
+
+Settings of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's first layouts (*Derivative: first layouts on the 4:1
+outline*) changed five settings of its design configuration against release
+2.0's, each for a cause found there. Release 2.0's outline keeps its own, so
+that its layouts stay as released.
+
+================================ ============== ============== ==================================================
+Setting                          Release 2.0    Derivative     Cause
+================================ ============== ============== ==================================================
+SDC read after the extraction,   no             yes            the input budgets' reference register, picked
+lane's ECO                                                     before the wires, read hold at SS 6 ps better
+                                                               than sign-off (*Lane hold spread at the slow
+                                                               corner*)
+SDC read on the wires, top's     no             yes            picked before the wires, the reference register
+stages behind the tree                                         sat 113 ps after the mean at FF, and the repair
+                                                               padded 6,032 hold buffers into the east strip
+Top's ECO hold margin            12 ps          16 ps          the south lanes are clocked late by the tree from
+                                                               the north edge, and flat hold read 2.0 ps short
+Lane's scan budgets in ``shift`` 2,840, 2,800   2,920, 2,910   the scan wires from the north edge to ``u_lane0``
+                                 ps             ps
+Top's abstract of the lane       holes open     free tracks    a top wire ended 34 nm from a lane wire end on a
+                                                closed         track between two pins (M4.S.2)
+================================ ============== ============== ==================================================
+
+The lane's grid step also narrows the M4 of fixed vias that span a macro's
+96 nm supply bar (M4.W.3). That case arises only where an M5 strap crosses a
+bar's end, which release 2.0's lane does not have, so the step changes only
+the derivative.
+
 Release 1.3's metal-only ECO
 ----------------------------
 

@@ -33,6 +33,13 @@ Release          Commit    What changed                                         
                            chains
 ================ ========= ===================================================== ==============================
 
+The next release, 3.0, is to add the derivative on a 4:1 outline for the
+small-cell SoC beside release 2.0. It is not released yet. The flow builds
+both outlines from one commit (``make OUTLINE=tall`` for the derivative), and
+on release 2.0's outline it rebuilds release 2.0's layouts byte for byte.
+The derivative's state is in the README and in *Derivative: first layouts on
+the 4:1 outline*.
+
 An earlier release is built again from its own commit with the same
 commands. Its records stay in ``runs/``. Release 1.3's ECO stages, its
 digest of release 1.2's base and the checks of the base's layers exist only

@@ -402,3 +402,20 @@ cell rules agree with it (262 LIG.SDT.S.8, 832 V0.S.1, 524 V1.S.4). Release 1.3'
 the development build's GDS, which equals the clean build's in content, not on
 the clean build's own file.
 Sign-off's own ``drc`` check was not run.
+
+The derivative's lane
+---------------------
+
+``make drc-deck`` ran the whole deck on the derivative's routed lane
+(``DRC_DECK_GDS=build/isu_lane_tall/isu_lane.gds``, commit 5cf97cc's build,
+the lane with the narrowed fixed vias): 14 of 14 parts, 328 rules run and
+none left out, 1.52 CPU hours. M4.W.3 and M4.S.2, which sign-off's DRC of the
+derivative's first top had flagged (*Derivative: first layouts on the 4:1
+outline*), have no marker. Markers lie in 15 rules, each of them in the
+classes of this record's earlier runs: M4.AUX.1 159,098 and M5.AUX.1 69,286
+(grid section), V2.M3.AUX.2 28,672, V5.M6.AUX.2 19,759, M4.S.5 2,758,
+LIG.LISD.S.7 2,584, M1.S.2 1,796, LIG.S.4-5 1,607, V0.S.1 926, M5.S.5 902,
+V1.S.4 524, V4.M5.AUX.2 431, LIG.SDT.S.8 262, M4.S.3 45 and M4.S.4 41.
+ACTIVE.LUP.1 has none. The deck did not run on the derivative's merged top,
+which takes about 13 CPU hours; sign-off's DRC of that top draws 199 of its
+992 windows.
