@@ -177,3 +177,36 @@ Still open
   sign-off's DRC checks a sample of windows. Dynamic drop and current
   density are not checked. Four mutants of sign-off's draw survive, as in
   release 1.3.
+
+One uninterrupted run of the 3:1 outline
+----------------------------------------
+
+After the flow came to take the outline as an input, one ``make signoff
+OUTLINES=base SIGNOFF_RECORD=--release`` ran without a stop on a clean
+checkout of commit 6df4718 (started 17:44), on the build inputs of release
+2.0's outline. It rebuilt both levels from the sources, and the lane's
+``6_2_eco.def`` and ``6_2_eco.spef`` and the top's ``6_3_vt.def`` equal those
+of commit c153fc6's build byte for byte (``cmp``; the merged GDS differs in
+its header's date only). The four sign-off runs took the release bars, each
+against this record:
+
+=================== ============ ====================================================
+Run                 Clock        Verdict
+=================== ============ ====================================================
+``isu_lane``        983.04 MHz   SIGNOFF PASS, 29 checks, record 18 of 18
+``isu_lane_1106``   1105.92 MHz  SIGNOFF PASS, 29 checks, record 18 of 18
+``isu``             983.04 MHz   SIGNOFF PASS, 31 checks, record 20 of 20
+``isu_1106``        1105.92 MHz  SIGNOFF PASS, 31 checks, record 21 of 21
+=================== ============ ====================================================
+
+Every project check it runs passed: ``make top-equiv`` (equivalent),
+``make top-checks`` (channels, SLVT 34.0%, pin order, 142 scan chains, spares
+of both levels, and at each clock the drop of both levels and clock slew at
+every clock pin), ``make flat-timing`` at both clocks (12 of 12 mode and
+corner runs, 0 of 8,472 lane pins missed, least margin 8.3 ps), ``make
+scan-shift``, ``make bist-gate``, ``make four-state`` and ``make
+mutant-proofs`` (three mutants proved equal, the control mutant different).
+The call ended with exit 0 after 3 hours 29 minutes, beside the
+derivative's development runs and a CI run. Release 2.0's figures therefore
+stand as recorded above, now from one uninterrupted run of the sign-off and
+the project's checks.

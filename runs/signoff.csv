@@ -84,3 +84,21 @@ isu_lane_tall,setup_slack_ns,0.033453
 isu_lane_tall,synth_cells,11961
 isu_lane_tall,timed_endpoints,15001
 isu_lane_tall,wire_length_um,200599
+isu_tall,aspect,4
+isu_tall,bench_forward_latency,2
+isu_tall,bench_gops,3.932
+isu_tall,bench_issue_latency,5
+isu_tall,bench_mbist_cycles,1286
+isu_tall,cell_area_um2,5420.42
+isu_tall,core_area_um2,96075.2
+isu_tall,die_area_um2,96075.2
+isu_tall,excepted_endpoints,11610
+isu_tall,exceptions,19
+isu_tall,hold_slack_ns,0.011462
+isu_tall,max_delays_ns,11.0173
+isu_tall,period_ns,1.01725
+isu_tall,power_mw,527.721
+isu_tall,setup_slack_ns,0.007337
+isu_tall,synth_cells,19986
+isu_tall,timed_endpoints,33704
+isu_tall,wire_length_um,491721
