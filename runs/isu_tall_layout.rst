@@ -205,7 +205,7 @@ project's checks on the same layout:
   flat_timing: mode func, corner fast: setup 218.3 ps (tns 0.0 ps), hold 3.1 ps
   flat_timing: port register skew -30.4 ps at u_lane3/u_writeback.data_q[21]$_DFF_P_/CLK (clk at 371.4 ps, mean 401.8 ps), 0 of 8913 over 50.8 ps
   scan shift isu: 142 of 142 chains shift in exactly their listed length and polarity, 17582 of 17582 flops in listed order
-  eqcheck: Verdict: EQUIVALENT (the routed top against the RTL, scan held off)
+  top-equiv: EQUIVALENT (the routed top against the RTL, scan held off)
 
 ``make OUTLINE=tall top-checks`` passed on channels (3.132 and 11.964 um,
 every lane origin on the 0.192 um grid), SLVT (15,317 of 48,814 cells,
