@@ -82,14 +82,16 @@ module isu_lane (
   logic [WORD_ADDR_BITS-1:0] bist_address_q;
   logic [1:0] bist_data_q;
 
+  // bist_active_q steers the collars' multiplexers between the BIST and the
+  // functional macro inputs, so it has no reset: an asserting core reset
+  // clears the enables at once and moves the multiplexers only at the next
+  // edge, when mbist_active, cleared by the same reset, arrives.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_active_q <= 1'b0;
       bist_clear_q <= 1'b0;
       bist_write_q <= 1'b0;
       bist_read_q <= 1'b0;
     end else begin
-      bist_active_q <= mbist_active;
       bist_clear_q <= mbist_clear;
       bist_write_q <= mbist_write;
       bist_read_q <= mbist_read;
@@ -97,6 +99,7 @@ module isu_lane (
   end
 
   always_ff @(posedge clk) begin
+    bist_active_q <= mbist_active;
     bist_address_q <= mbist_addr;
     bist_data_q <= mbist_data;
   end

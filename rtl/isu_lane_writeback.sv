@@ -76,13 +76,29 @@ module isu_lane_writeback (
 
   assign stage_data[0] = data_q;
 
+  // The write stage's selects have no reset and only its bank enables are
+  // cleared by a core reset, so an asserting reset changes no macro address or
+  // data input between clock edges: the enables fall while the address and
+  // data hold, and only the word being written at that edge is at risk.
+  logic [BANKS-1:0] write_q;
+
+  function automatic logic [BANKS-1:0] any_slot(input logic [BANKS-1:0][SLOTS-1:0] select);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      any_slot[bank] = |select[bank];
+    end
+  endfunction
+
   if (WRITE_STAGE == 0) begin : g_early_select
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        select_q[0] <= '0;
+        write_q <= '0;
       end else begin
-        select_q[0] <= lowest_slot(accepted, wb_tag);
+        write_q <= any_slot(lowest_slot(accepted, wb_tag));
       end
+    end
+
+    always_ff @(posedge clk) begin
+      select_q[0] <= lowest_slot(accepted, wb_tag);
     end
   end else begin : g_late_select
     assign select_q[0] = '0;
@@ -90,13 +106,37 @@ module isu_lane_writeback (
 
   // valid, select and tag up to the write stage
   for (genvar stage = 1; stage <= WRITE_STAGE; stage++) begin : g_tag_stage
+    logic [BANKS-1:0][SLOTS-1:0] select_next;
+
+    assign select_next = stage == 1 ? lowest_slot(valid_q[0], tag_q[0]) : select_q[stage-1];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         valid_q[stage] <= '0;
-        select_q[stage] <= '0;
       end else begin
         valid_q[stage] <= valid_q[stage-1];
-        select_q[stage] <= stage == 1 ? lowest_slot(valid_q[0], tag_q[0]) : select_q[stage-1];
+      end
+    end
+
+    if (stage < WRITE_STAGE) begin : g_select_reset
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          select_q[stage] <= '0;
+        end else begin
+          select_q[stage] <= select_next;
+        end
+      end
+    end else begin : g_write_stage
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          write_q <= '0;
+        end else begin
+          write_q <= any_slot(select_next);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        select_q[stage] <= select_next;
       end
     end
 
@@ -135,7 +175,7 @@ module isu_lane_writeback (
   // bank write multiplexers
   always_comb begin
     for (int bank = 0; bank < BANKS; bank++) begin
-      bank_write[bank] = |select_q[WRITE_STAGE][bank];
+      bank_write[bank] = write_q[bank];
       bank_address[bank] = '0;
       bank_data[bank] = '0;
       for (int slot = 0; slot < SLOTS; slot++) begin

@@ -28,26 +28,26 @@ module isu_mbist_ctrl
   localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
   // start edge
+  // The synchroniser and the edge's history have no reset, so they follow the
+  // pin through a core reset: a rise while rst_n is low, or a level that is
+  // already high when it rises, has passed by the time the controller leaves
+  // reset and starts no run. The edge is taken one stage after the
+  // synchroniser, so that a rise in the cycle in which rst_n rises reaches the
+  // controller after mbist_active has loaded BIST mode.
+  logic start_meta;
   logic start_sync;
+  logic start_late;
   logic start_before;
   logic start;
 
-  isu_sync u_start_sync (
-    .clk(clk),
-    .rst_n(rst_n),
-    .d(mbist_start),
-    .q(start_sync)
-  );
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      start_before <= 1'b0;
-    end else begin
-      start_before <= start_sync;
-    end
+  always_ff @(posedge clk) begin
+    start_meta <= mbist_start;
+    start_sync <= start_meta;
+    start_late <= start_sync;
+    start_before <= start_late;
   end
 
-  assign start = start_sync && !start_before;
+  assign start = start_late && !start_before;
 
   // March C- elements
   // 0 up (w0), 1 up (r0, w1), 2 up (r1, w0), 3 down (r0, w1),
