@@ -386,7 +386,9 @@ Reset          Minimum low  Effect
                periods      keeps its contents, except a word written at the edge
                             where the reset is asserted. After the release the core
                             loads its configuration from the ring and raises
-                            ``pkt<t>_ready`` within 10 ``ring_clk`` cycles
+                            ``pkt<t>_ready`` within 10 ``ring_clk`` cycles after
+                            the later of the releases of ``rst_n`` and
+                            ``ring_rst_n``
 ``ring_rst_n`` 20 ns, two   Returns the ring registers to their reset values, drops
                ``ring_clk`` any part of a message and holds ``ring_in_ready`` and
                periods      ``ring_out_valid`` low. The core keeps running on its

@@ -19,7 +19,8 @@ All ports of the core domain are synchronous to the rising edge of ``clk``,
 and the ring ports to the rising edge of ``ring_clk``. We number the edges of
 ``clk``. Cycle *n* is the time between edge *n* and edge *n+1*. An input is
 sampled at the edge that ends its cycle, and a transfer on a valid/ready port
-happens in a cycle in which both are high. Every output of the block comes
+happens in a cycle in which both are high. Until the transfer, the sender may
+lower valid or change the data. Every output of the block comes
 straight from a register.
 
 The block comes in two speed grades, which differ only in the frequency of
@@ -180,6 +181,11 @@ that passes leaves every register with the last March background (see
 ``0xAAAA_AAAA_AAAA_AAAA`` in every slice and the others
 ``0x5555_5555_5555_5555``.
 
+Operands are defined only while every result returns as `Write-back`_ says.
+After a result that sets ``TAG_ERR`` or is lost to a lower slot, operands that
+read the registers it named or should have written are undefined until those
+registers are written again.
+
 An operand whose source is not used, and all operands of a slot that is not
 valid in a cycle, are zero (see `Resets and start-up`_ for the first cycles of
 a core reset). ``slot_<s>_write``, ``_func`` and ``_tag`` are
@@ -290,8 +296,9 @@ one. A response is sent on unchanged. While a core receives, a byte with
 and bytes without ``first`` outside a message are taken and dropped. While
 the core sends, ``ring_in_ready`` is low. A message can be lost when a core
 of the ring is reset in its middle. Reads have no side effects and every
-write is idempotent, so the ring's controller repeats a request whose
-response does not come back.
+write but ERR_CLEAR is idempotent, so the ring's controller repeats a request
+whose response does not come back. A repeated ERR_CLEAR also clears errors
+raised since the first one took effect.
 
 Register map
 ~~~~~~~~~~~~
@@ -328,7 +335,7 @@ ports drop a packet in that cycle, it names the lowest-numbered thread. Later
 illegal packets leave it alone until ``PKT_ERR`` is cleared. A write of
 ERR_CLEAR clears it with ``PKT_ERR``, and a packet that is dropped in the
 same core cycle as the clear takes effect sets both again, with its own
-thread. ``PKT_THREAD`` reads 0 while ``PKT_ERR`` is 0, and a core reset
+thread. A write-back error in that cycle sets ``TAG_ERR`` again. ``PKT_THREAD`` reads 0 while ``PKT_ERR`` is 0, and a core reset
 clears it with ``PKT_ERR``.
 
 While ``CORE_RESET`` is 1, bits 7:1 of STATUS and every MBIST_FAIL register
@@ -337,6 +344,7 @@ STATUS whose last byte is taken at a ``ring_clk`` edge after ``rst_n`` has
 fallen returns ``CORE_RESET`` = 1. Status read through the ring follows the core's state with a delay of
 at most 10 ``ring_clk`` cycles. A write of CTRL or ERR_CLEAR takes effect in
 the core within 10 ``ring_clk`` cycles after the byte that ends the request.
+A ring reset in those 10 cycles can cancel an ERR_CLEAR.
 Macro *m* of a lane is macro ``2*bank + port``: port 0 of a bank is the macro
 in the lane's south half, port 1 the one in its north half.
 
@@ -351,20 +359,20 @@ scoreboards and the sticky errors, ends any BIST run, and clears
 ``mbist_done`` and ``mbist_pass``. While it lasts, every ``pkt<t>_ready`` and
 every ``slot_<s>_valid`` is low and write-back is ignored. The operand
 registers have no reset of their own: they are zero from the second rising
-edge of ``clk`` after ``rst_n`` falls, and until then hold their last value
-(or an unknown one after power-up). The slots ignore operands while their
+edge of ``clk`` after ``rst_n`` falls, and undefined until then. The slots ignore operands while their
 slot is not valid.
 The ring keeps working: a ring read returns at once, and STATUS reads
 ``CORE_RESET`` = 1. After the release the core loads its copy of CTRL from the
 ring domain, and only then is it *running* and raises ``pkt<t>_ready``. This
-takes at most 10 ``ring_clk`` cycles. ``rst_n`` must stay low for at least
+takes at most 10 ``ring_clk`` cycles after the later of the releases of
+``rst_n`` and ``ring_rst_n``. ``rst_n`` must stay low for at least
 three ``ring_clk`` periods (30 ns) so that the ring domain sees it.
 
 A ring reset (``ring_rst_n`` low) returns the ring registers to their reset
 values, drops any part-received or part-sent message, and holds
 ``ring_in_ready`` and ``ring_out_valid`` low. The core goes on running on the
-configuration it holds, then loads the reset values of CTRL once the ring
-domain is out of reset. Traffic in the core is not interrupted. After the
+configuration it holds, then loads the reset values of CTRL within 10
+``ring_clk`` cycles of the release of ``ring_rst_n``. Traffic in the core is not interrupted. After the
 release the ring drops incoming bytes until one with ``first`` set.
 ``ring_rst_n`` must stay low for at least two ``ring_clk`` periods (20 ns).
 
@@ -408,7 +416,9 @@ Several threads want one slot                    The first in pointer order issu
 Bank read or write limit reached by a later head That head waits; heads after it are still looked at
 One register named by several sources            One bank read for all of them
 Two results for one bank in a cycle              The lower slot's write takes place; ``TAG_ERR``
-A read and a write of one word at one edge       Never happens: forwarding covers that read
+A read and a write of one word at one edge       Never happens while results return on time, since
+                                                 forwarding covers that read; otherwise the operand
+                                                 is undefined
 Ring read during a core reset                    Answered at once; STATUS shows ``CORE_RESET``
 Ring write during a core reset                   Held in the ring domain and loaded after the reset
 Ring reset during a configuration transfer       The core keeps the complete old value, then loads the reset values

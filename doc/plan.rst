@@ -330,7 +330,8 @@ the ring's synchronised copy of ``rst_n``, or'ed with a "not configured" bit
 that comes with the status. A configuration transfer is owed after a ring
 reset, after a write of CTRL or ERR_CLEAR, and for as long as the flag is
 high. An ERR_CLEAR write sets a clear bit that travels once with the next
-configuration word, so it can never be lost or repeated by a reset.
+configuration word, so no reset repeats it, and a ring reset before it
+reaches the core cancels it.
 
 Crossings
 ~~~~~~~~~

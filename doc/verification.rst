@@ -349,13 +349,6 @@ What is not covered
   injects on reads.
 * Delays. Every simulation is zero-delay, and the macro model stands in for
   the kit's register file, so timing rests on the sign-off timing checks.
-* The six flip-flops of ``PKT_THREAD`` (``pkt_thread``, bits 71:70 of the
-  status holding register and of the ring's mirror) are spare flops outside
-  the scan chains. Their inputs, the 24 spare gates of the encoder, the
-  mask, the hold selects and the read of bits 7:6, and their own outputs
-  are therefore reached by scan only where they end at a chained register
-  (``message_data[7:6]``), and the project has no scan capture patterns in
-  any case.
 * The bench's other runs on both routed netlists together. The sign-off
   command's gate-level check runs every bench run on each level's final
   netlist with the other level as RTL, and ``make bist-gate`` runs the BIST
