@@ -383,8 +383,11 @@ Reset          Minimum low  Effect
 ============== ============ ==========================================================
 ``rst_n``      30 ns, three Empties the queues, pipeline and scoreboards, clears the
                ``ring_clk`` sticky errors and ends a BIST run. The register file
-               periods      keeps its contents, except a word written at the edge
-                            where the reset is asserted. After the release the core
+               periods      keeps its contents, but the results of the last three
+                            cycles are lost, and a fall within 50 ps of an edge can
+                            leave the word written at that edge undefined (see
+                            *Jinzhou-ISU interface*, Register values). After the
+                            release the core
                             loads its configuration from the ring and raises
                             ``pkt<t>_ready`` within 10 ``ring_clk`` cycles after
                             the later of the releases of ``rst_n`` and
@@ -470,7 +473,7 @@ interface*, section Memory BIST). A run goes as follows.
 #. Raise ``mbist_start``. It is asynchronous and must stay high and then low
    for at least three ``clk`` cycles each. Its rising edge clears the fail
    bits, ``mbist_done`` and ``mbist_pass``.
-#. Wait for ``mbist_done``. The run takes 1,286 cycles from the rising edge
+#. Wait for ``mbist_done``. The run takes 1,287 cycles from the rising edge
    of ``mbist_start`` (bench run ``bist`` in the top's sign-off runs), 1.31 us at
    983.04 MHz and 1.16 us at 1105.92 MHz. The interface bounds it by 1,400
    cycles and the specification by 15,000.
@@ -490,7 +493,7 @@ gives the register file known contents after power-up.
 
 The bench's two BIST runs also passed on the final netlists of both levels
 together (``make bist-gate``), at zero delay from unknown start
-values. The passing run took 1,286 cycles, as on the RTL, and read 00 from
+values. The passing run took 1,287 cycles, as on the RTL, and read 00 from
 every lane's fail register. With a bit of macro 7 in ``u_lane7`` stuck (the
 bench's ``bist_fail`` run, seed 7), ``mbist_pass`` stayed 0 and register 0x0F
 read 0x80, and with a bit stuck in every macro all eight registers read 0xFF

@@ -173,8 +173,12 @@ Each operand of an issued operation carries the value of its source register
 as written by the latest result of an earlier packet of the same thread that
 writes that register. A packet never sees its own results. Registers that
 were never written since power-up hold no defined value. A core reset leaves
-the registers as they are, but results in flight are lost, and a write at the
-edge where the reset is asserted can leave its word undefined. A BIST run
+the registers as they are, except for the results it loses. If ``rst_n``
+falls in cycle *f*, the results returned in cycles *f-2* to *f* are lost, as
+are those returned during the reset, and their registers keep their old
+values. A fall within the macros' setup or hold time of an edge (50 ps on
+either side) can leave undefined the one word written at that edge: the
+result of cycle *f-3* at edge *f*, or of cycle *f-2* at edge *f+1*. A BIST run
 that passes leaves every register with the last March background (see
 `Memory BIST`_): in each 64-bit lane slice, bit *i* of register *r* is
 ``i[0] XOR r[2]``, so registers with ``r[2]`` = 0 read
@@ -404,7 +408,10 @@ read with the expected word and keeps a sticky fail bit. At the end
 takes at most 1,400 cycles from the rising edge of ``mbist_start`` to the
 rise of ``mbist_done``. ``mbist_start`` must stay high and then low for at
 least three ``clk`` cycles each. Outside BIST mode it is ignored, and
-``mbist_done`` and ``mbist_pass`` are 0.
+``mbist_done`` and ``mbist_pass`` are 0. A rising edge while ``rst_n`` is low,
+or a level that is already high when it rises, starts no run. Both pins are
+sampled by ``clk``, so a rise after the last edge of ``clk`` before ``rst_n``
+rises counts as a rise at the release and starts a run.
 
 Where requests meet
 -------------------

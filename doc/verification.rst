@@ -140,7 +140,7 @@ of *Design review*.
        macros of its bank against the March background
      - Memory BIST, Register values
      - R5
-     - ``mbist_cycles`` 1286 (at most 1,400)
+     - ``mbist_cycles`` 1287 (at most 1,400)
    * - bist_fail
      - One stuck bit (lane 1, macro 5) in two runs, then a bit stuck at 0 in
        all 64 macros on an even bit of an even word and on an odd bit of an
@@ -236,7 +236,7 @@ twice, never runs there with both routed netlists together. ``make
 bist-gate`` runs the bench's two BIST runs on the top's final netlist with
 the lane's routed netlist in all eight lanes, from X at zero delay, with
 ``scan_en`` and ``test_mode`` at 0. The passing run (``+test=bist``) must
-give ``mbist_pass`` high and 1,286 cycles, as on the RTL, and read 00 from
+give ``mbist_pass`` high and 1,287 cycles, as on the RTL, and read 00 from
 every lane's fail register over the ring. The faulty run (``+test=bist_fail
 +seed=7``) sticks bit 21 of word 37 of macro 7 in ``u_lane7``, and must give
 ``mbist_pass`` low and read 80 from lane 7 and 00 from the others. The
@@ -343,8 +343,10 @@ What is not covered
   configuration and status handshakes rely on the ring clock being the
   slower one.
 * Scan capture and test patterns. The scan shift check covers shifting only.
-* A write at the edge where ``rst_n`` falls, whose word the interface
-  document leaves undefined, and register values after power-up.
+* The value of a word written at an edge within 50 ps of the fall of
+  ``rst_n``, which the interface document leaves undefined, and register
+  values after power-up. The macro model flags any change of a write address
+  or write data between clock edges while the write enable is high.
 * Macro faults other than one stuck bit at a time, which the macro model
   injects on reads.
 * Delays. Every simulation is zero-delay, and the macro model stands in for

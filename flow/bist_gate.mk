@@ -9,7 +9,7 @@ BIST_LANE_NETLIST ?= $(LANE_SIGNOFF)/layout/final.v
 BIST_GATE_THREADS ?= 2
 
 # mbist_cycles of the RTL run
-BIST_RTL_CYCLES := 1286
+BIST_RTL_CYCLES := 1287
 BIST_GATE_RUNS := +test=errors
 
 bist-gate:
