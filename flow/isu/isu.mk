@@ -406,7 +406,7 @@ timing-classes: $(FLAT_MENDED)
 
 # Own checks of the routed top: channels, SLVT share, east pin order, scan chains
 # of both levels and the spare cells, then at each grade the drop of both levels on
-# each rail and clock slew
+# each rail and the clock slew of both levels
 TOP_CHECK_DEF := $(TOP_BUILD)/final.def
 .PHONY: top-checks top-grade-checks
 top-checks: $(TOP_BUILD)/final.def
@@ -429,10 +429,11 @@ top-grade-checks: $(FLAT_MENDED)
 	python3 scripts/check_top.py ir --top-report $(FLAT_TOP_SIGNOFF)/report.json --lane-report $(FLAT_LANE_SIGNOFF)/report.json || status=1; \
 	mkdir -p $(FLAT_GRADE_BUILD); \
 	for mode in $(TOP_MODES); do for corner in slow fast; do \
-	  case $$corner in slow) libs="$(call mended_libs,$(SLOW_LIBS)) $(TOP_LANE_LIB)"; rc=SS;; \
-	    fast) libs="$(call mended_libs,$(FAST_LIBS)) $(TOP_LANE_FAST_LIB)"; rc=FF;; esac; \
+	  case $$corner in slow) libs="$(call mended_libs,$(SLOW_LIBS))"; rc=SS;; \
+	    fast) libs="$(call mended_libs,$(FAST_LIBS))"; rc=FF;; esac; \
 	  SIGNOFF_MODE=$$mode SLEW_CORNER=$$corner SLEW_LIBS="$$libs" SLEW_NETLIST=$(FLAT_TOP_NETLIST) \
-	    SLEW_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$$rc.spef SLEW_OUT=$(FLAT_GRADE_BUILD)/clock_slew.$$mode.$$corner.txt \
+	    SLEW_SPEF=$(FLAT_TOP_SIGNOFF)/parasitics/$$rc.spef SLEW_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+	    SLEW_LANE_SPEF=$(FLAT_LANE_SIGNOFF)/parasitics/$$rc.spef SLEW_OUT=$(FLAT_GRADE_BUILD)/clock_slew.$$mode.$$corner.txt \
 	    sta -no_init -no_splash -exit scripts/clock_slew.tcl > $(FLAT_GRADE_BUILD)/clock_slew.$$mode.$$corner.log 2>&1 & jobs="$$jobs $$!"; \
 	done; done; for job in $$jobs; do wait $$job || status=1; done; \
 	for mode in $(TOP_MODES); do for corner in slow fast; do \
