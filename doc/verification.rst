@@ -21,6 +21,16 @@ operation that writes four cycles later with its tag and a result that mixes
 the operands and the function code (the reference model's slot function), so
 a wrong operand also spoils every later reader of the result.
 
+The macro model (``tb/fakeregfile_64x64.sv``) checks its own write port. At
+zero delay the write address and data of a macro move only at rising edges
+of its clock, so a move at any other time while the write enable is high, or
+was high in the same time step, means that an asynchronous reset reached
+them. In silicon that can write a partly cleared address, which is another
+word. Each such move is reported with ``$error`` and fails the run, in the
+bench, the gate-level runs, the scan shift check and the BIST runs on the
+final netlists alike. Moves at the time of a clock edge, in any order within
+that time step, and moves before the first edge (power-up) are legal.
+
 Two directed cases, ``latency`` and ``merge``, come from the Python reference
 model, which writes the expected outputs of every cycle into
 ``tests/cases``. The bench compares each cycle of those traces, with the

@@ -11,6 +11,13 @@ package fakeregfile_fault;
 
 endpackage
 
+// Write inputs that moved between clock edges, counted over every macro
+package fakeregfile_check;
+
+  int write_input_moves = 0;
+
+endpackage
+
 module fakeregfile_64x64 (
   output logic [63:0] rdata_out,
   input  logic [63:0] wdata_in,
@@ -99,6 +106,69 @@ module fakeregfile_64x64 (
         end
       end
     end
+  end
+
+  // write inputs between clock edges
+  // At zero delay the write address and data move only at rising edges of
+  // wclk. A move at another time while the enable is high, or was high in the
+  // same time step, is an asynchronous reset reaching them, which in silicon
+  // can write a partly cleared address. The order within a time step is the
+  // simulator's, so each step is judged when the next one begins. Steps before
+  // the first edge are power-up, when no word holds a value yet.
+  realtime step_time = -1.0;
+  bit step_enabled = 1'b0;
+  bit step_moved = 1'b0;
+  bit step_edge = 1'b0;
+  bit step_clocked = 1'b0;
+  bit clocked = 1'b0;
+
+  function automatic void judge_step();
+    if (step_moved && step_enabled && !step_edge && step_clocked) begin
+      fakeregfile_check::write_input_moves++;
+      if (fakeregfile_check::write_input_moves <= 20) begin
+        $error("write address or data moved at time %0t, between clock edges, with the write enable high",
+               step_time);
+      end
+    end
+  endfunction
+
+  function automatic void next_step();
+    if ($realtime != step_time) begin
+      judge_step();
+      step_time = $realtime;
+      step_enabled = 1'b0;
+      step_moved = 1'b0;
+      step_edge = 1'b0;
+      step_clocked = clocked;
+    end
+  endfunction
+
+  always @(posedge wclk) begin
+    next_step();
+    step_edge = 1'b1;
+    clocked = 1'b1;
+  end
+
+  always @(wen_in) begin
+    next_step();
+    step_enabled |= wen_in === 1'b1;
+  end
+
+  // A falling enable was high earlier in this step. Four-state simulators
+  // also count a fall from X.
+  always @(negedge wen_in) begin
+    next_step();
+    step_enabled = 1'b1;
+  end
+
+  always @(waddr_in or wdata_in) begin
+    next_step();
+    step_moved = 1'b1;
+    step_enabled |= wen_in === 1'b1;
+  end
+
+  final begin
+    judge_step();
   end
 
   // read port

@@ -169,6 +169,11 @@ module isu_tb;
   endtask
 
   task automatic finish_run();
+    if (!finished && fakeregfile_check::write_input_moves != 0) begin
+      errors++;
+      $display("ERROR %s cycle %0d (%0t): write inputs of the macros moved %0d times between clock edges", test_name,
+               cycle, $realtime, fakeregfile_check::write_input_moves);
+    end
     finished = 1'b1;
     if (errors == 0) begin
       $display("BENCH PASS");
