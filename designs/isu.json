@@ -61,11 +61,11 @@
       "+test=contention",
       "+test=random",
       "+test=random +seed=2",
-      "+test=resets",
+      "+test=resets,reset_write",
       "+test=handshake",
       "+test=ring",
       "+test=errors",
-      "+test=bist",
+      "+test=bist,bist_start",
       "+test=bist_fail",
       "+test=legality"
     ]

@@ -77,8 +77,11 @@ Runs
 ----
 
 The bench has twelve runs, listed in the design files of both levels. The
-``xcheck`` run is used by the four-state check alone. Review cases are those
-of *Design review*.
+sign-off command takes twelve at most, so two runs carry a second test, which
+starts after the first in the same simulation (``+test=resets,reset_write``
+and ``+test=bist,bist_start``). Each test also runs alone. The ``xcheck`` run
+is used by the four-state check alone. Review cases are those of *Design
+review*.
 
 .. list-table::
    :header-rows: 1
@@ -123,6 +126,16 @@ of *Design review*.
      - Resets and start-up, Register map, Where requests meet
      - R4, S2, S3
      -
+   * - reset_write
+     - Six core resets amid the workload, each falling in the cycle before
+       the edge that writes a thread 3 packet's four results (v60 to v63,
+       MAC0 with tag 0xFF), at 10 ps, 1/4, 1/2 and 4/5 of the cycle, and
+       10 ps and 3 ps before its end. The registers whose results were not
+       yet written are forgotten, and every other register of every thread
+       is read back through both macros of its bank
+     - Register values, Resets and start-up, Write-back
+     -
+     -
    * - handshake
      - CTRL transfer with a core or a ring reset stepped over 40 offsets of
        3.37 ns. ``pkt<t>_ready`` may only show the old or the new
@@ -151,6 +164,15 @@ of *Design review*.
      - Memory BIST, Register values
      - R5
      - ``mbist_cycles`` 1286 (at most 1,400)
+   * - bist_start
+     - ``mbist_start`` held high from functional mode through a reset into
+       BIST mode, risen 10 ns into a reset and two cycles before its release.
+       None may start a run within 1,400 cycles of the release, and the next
+       rise must. Then a rise at 0, 1/4, 1/2, 3/4, 1, 1.5, 2, 3, 4 and 5
+       cycles after a release, each of which must start a passing run
+     - Memory BIST
+     -
+     -
    * - bist_fail
      - One stuck bit (lane 1, macro 5) in two runs, then a bit stuck at 0 in
        all 64 macros on an even bit of an even word and on an odd bit of an
@@ -190,7 +212,7 @@ read 1 before the write and 3 at the end. A STATUS read during the long core
 reset that follows must give 0x01 and one after it 0x00, and a packet dropped
 on thread 2 then sets ``PKT_THREAD`` to 2.
 
-All twelve runs take 4.3 s together in Verilator (limit 40 s).
+All twelve runs take about 11 s together in Verilator (limit 40 s).
 
 Four-state check
 ----------------

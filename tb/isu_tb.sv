@@ -7,15 +7,26 @@ module isu_tb;
   import isu_tb_pkg::*;
 
   // run selection
+  // +test takes one test or several separated by commas, run one after the
+  // other in one simulation.
   string test_name = "workload";
+  string test_names [$];
   int seed = 1;
   real period_ns = 1.01725;
   real ring_period_ns = 10.0;
 
   initial begin
+    int start;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    start = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        test_names.push_back(test_name.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
   end
 
   // clocks
@@ -379,6 +390,14 @@ module isu_tb;
   vector_t shadow [THREADS][REGS];
   bit known [THREADS][REGS];
   longint last_result_cycle [THREADS][REGS];
+  longint east_cycle [THREADS][REGS];
+
+  // A result that left the east edge at cycle n is written into the macros at
+  // edge n+6. While keep_registers is set, a core reset forgets only the
+  // registers whose results had not been written before it.
+  localparam int MACRO_WRITE_CYCLES = SLOT_LATENCY + FWD_DEPTH - 1;
+  bit keep_registers = 1'b0;
+  longint reset_cycle = -1;
 
   // packets taken and not yet seen on the east edge, in program order
   packet_t outstanding [THREADS][$];
@@ -423,7 +442,9 @@ module isu_tb;
   task automatic forget_registers();
     for (int thread = 0; thread < THREADS; thread++) begin
       for (int reg_index = 0; reg_index < REGS; reg_index++) begin
-        known[thread][reg_index] = 1'b0;
+        if (!keep_registers || east_cycle[thread][reg_index] + MACRO_WRITE_CYCLES >= cycle) begin
+          known[thread][reg_index] = 1'b0;
+        end
       end
       outstanding[thread].delete();
       outstanding_taken[thread].delete();
@@ -528,6 +549,7 @@ module isu_tb;
           due_old_known[index][slot] = known[thread][dest];
           shadow[thread][dest] = result_of(slot);
           known[thread][dest] = 1'b1;
+          east_cycle[thread][dest] = cycle;
         end
       end
     end
@@ -815,6 +837,7 @@ module isu_tb;
       end
       if (in_reset) begin
         if (model_running || !was_in_reset) begin
+          reset_cycle = cycle;
           forget_registers();
           tag_err_expected = 1'b0;
           pkt_err_expected = 1'b0;
@@ -1466,9 +1489,8 @@ module isu_tb;
   endtask
 
   // Every register of every thread holds the last March background after a
-  // passing run. Each packet reads two registers of every bank, and every
-  // register is read once through each macro of its bank. Nothing was written
-  // since the run, so every source is a bank read.
+  // passing run. Nothing was written since the run, so every source is a bank
+  // read.
   task automatic read_background();
     @(negedge clk);
     hold = 1'b1;
@@ -1477,6 +1499,15 @@ module isu_tb;
         shadow[thread][reg_index] = {LANES{reg_index[2] ? 64'h5555_5555_5555_5555 : 64'hAAAA_AAAA_AAAA_AAAA}};
         known[thread][reg_index] = 1'b1;
       end
+    end
+    read_every_register();
+  endtask
+
+  // Each packet reads two registers of every bank, and every register is read
+  // once through each macro of its bank.
+  task automatic read_every_register();
+    hold = 1'b1;
+    for (int thread = 0; thread < THREADS; thread++) begin
       for (int row = 0; row < REGS / BANKS / 2; row++) begin
         for (int order = 0; order < 2; order++) begin
           int registers [OPERANDS];
@@ -1508,6 +1539,108 @@ module isu_tb;
     fakeregfile_fault::stuck_bit = 21;
     fakeregfile_fault::stuck_value = 1'b1;
     bist_session(lane, macro);
+  endtask
+
+  // BIST starts across a core reset. A rise of mbist_start while rst_n is low,
+  // or a level that is already high when rst_n rises, starts no run. A rise
+  // after the release does, from the release itself on.
+  task automatic bist_rise(output longint start_cycle);
+    mbist_start = 1'b1;
+    start_cycle = cycle;
+    wait_cycles_core(4);
+    mbist_start = 1'b0;
+  endtask
+
+  task automatic expect_bist_run(input longint start_cycle, input string what);
+    while (mbist_done !== 1'b1 && cycle - start_cycle <= 1400) begin
+      @(negedge clk);
+    end
+    if (mbist_done !== 1'b1 || mbist_pass !== 1'b1) begin
+      fail($sformatf("%s: mbist_done %b mbist_pass %b after %0d cycles, limit 1400", what, mbist_done, mbist_pass,
+                     cycle - start_cycle));
+    end
+    mbist_done_expected = 1'b1;
+    mbist_pass_expected = 1'b1;
+    wait_cycles_core(4);
+  endtask
+
+  task automatic expect_no_bist_run(input string what);
+    longint release_cycle;
+    release_cycle = cycle;
+    while (mbist_done !== 1'b1 && cycle - release_cycle <= 1410) begin
+      @(negedge clk);
+    end
+    if (mbist_done !== 1'b0) begin
+      fail($sformatf("%s: mbist_done rose %0d cycles after the release", what, cycle - release_cycle));
+    end
+  endtask
+
+  // A core reset of at least 35 ns whose release comes 0.3 of a cycle after a
+  // clock edge. RISE 1 raises mbist_start 10 ns into the reset, RISE 2 two
+  // cycles before the release.
+  task automatic bist_reset(input bit mode, input int rise = 0);
+    @(negedge clk);
+    rst_n = 1'b0;
+    #5;
+    mbist_mode = mode;
+    #5;
+    if (rise == 1) begin
+      mbist_start = 1'b1;
+    end
+    #25;
+    @(posedge clk);
+    if (rise == 2) begin
+      #(period_ns * 0.3);
+      mbist_start = 1'b1;
+      repeat (2) @(posedge clk);
+    end
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic run_bist_start();
+    longint start_cycle;
+    real delays [10];
+    reset_all();
+
+    // held high from functional mode into BIST mode
+    wait_cycles_core(20);
+    mbist_start = 1'b1;
+    wait_cycles_core(4);
+    bist_reset(1'b1);
+    expect_no_bist_run("mbist_start held across the reset into BIST mode");
+    expect_status();
+    mbist_start = 1'b0;
+    wait_cycles_core(4);
+    bist_rise(start_cycle);
+    expect_bist_run(start_cycle, "first start after a held level");
+    expect_status();
+
+    // risen early and late in a reset in BIST mode, held through the release
+    for (int rise = 1; rise <= 2; rise++) begin
+      bist_reset(1'b1, rise);
+      expect_no_bist_run($sformatf("mbist_start risen %s in the reset", rise == 1 ? "early" : "late"));
+      expect_status();
+      mbist_start = 1'b0;
+      wait_cycles_core(4);
+      bist_rise(start_cycle);
+      expect_bist_run(start_cycle, "first start after a rise in reset");
+    end
+
+    // a rise at each delay after the release
+    delays = '{0.0, 0.25, 0.5, 0.75, 1.0, 1.5, 2.0, 3.0, 4.0, 5.0};
+    foreach (delays[index]) begin
+      bist_reset(1'b1);
+      #(delays[index] * period_ns);
+      bist_rise(start_cycle);
+      expect_bist_run(start_cycle, $sformatf("start %0.2f cycles after the release", delays[index]));
+    end
+    expect_status();
+
+    // back to functional mode
+    bist_reset(1'b0);
+    wait_running();
+    expect_status();
   endtask
 
   task automatic run_ring();
@@ -1938,6 +2071,72 @@ module isu_tb;
     expect_status();
   endtask
 
+  // Core resets that fall while the write stage holds a result for every bank.
+  // Thread 3's marker packet writes v60 to v63 from its four slots, and rst_n
+  // falls in the cycle before the edge that writes them, at points from 10 ps
+  // after an edge to 3 ps before the next. The other threads run the workload
+  // around it. Every register whose result was still in flight is forgotten,
+  // and every other register must read back its value.
+  task automatic run_reset_write();
+    real offsets [6];
+    packet_t marker;
+    offsets = '{0.010, 0.25 * period_ns, 0.5 * period_ns, 0.8 * period_ns, period_ns - 0.010, period_ns - 0.003};
+    marker = packet_of(write_op(63, 1, 2, 0, 3'b011), write_op(60, 5, 0, 0, 3'b001), write_op(61, 6, 0, 0, 3'b001),
+                       write_op(62, 3, 0, 0, 3'b001));
+    reset_all();
+    keep_registers = 1'b1;
+    foreach (offsets[point]) begin
+      longint marker_cycle;
+      int kept;
+      init_registers();
+
+      hold = 1'b1;
+      program_workload(12 + 3 * point);
+      add_packet(3, 0, marker);
+      program_workload(20);
+      start_programs();
+
+      // the marker on the east edge, then the reset before its write edge
+      marker_cycle = -1;
+      for (int count = 0; count < 200 && marker_cycle < 0; count++) begin
+        @(negedge clk);
+        if (slot_valid[SLOT_MAC0] === 1'b1 && slot_tag[SLOT_MAC0] === 8'hFF) begin
+          marker_cycle = cycle;
+        end
+      end
+      if (marker_cycle < 0) begin
+        fail("the marker packet did not reach the east edge");
+        break;
+      end
+      repeat (MACRO_WRITE_CYCLES) @(posedge clk);
+      #(offsets[point]);
+      rst_n = 1'b0;
+      stop_programs();
+      #(30.0);
+      rst_n = 1'b1;
+      wait_running();
+      if (reset_cycle != marker_cycle + MACRO_WRITE_CYCLES) begin
+        fail($sformatf("reset at %0.3f ns into the cycle acted at cycle %0d, the marker's write edge is %0d",
+                       offsets[point], reset_cycle, marker_cycle + MACRO_WRITE_CYCLES));
+      end
+
+      // at most six bundles were in flight
+      kept = 0;
+      for (int thread = 0; thread < THREADS; thread++) begin
+        for (int reg_index = 0; reg_index < REGS; reg_index++) begin
+          kept += known[thread][reg_index];
+        end
+      end
+      if (kept < THREADS * REGS - MACRO_WRITE_CYCLES * SLOTS || known[3][63]) begin
+        fail($sformatf("%0d registers kept across the reset", kept));
+      end
+      @(negedge clk);
+      read_every_register();
+    end
+    keep_registers = 1'b0;
+    expect_status();
+  endtask
+
   // Step a reset over the cycles of a CTRL transfer to the core. The ports are
   // idle, so pkt_ready shows THREAD_EN, which must only ever take whole values.
   task automatic run_handshake();
@@ -2196,24 +2395,37 @@ module isu_tb;
     for (int thread = 0; thread < THREADS; thread++) begin
       for (int reg_index = 0; reg_index < REGS; reg_index++) begin
         last_result_cycle[thread][reg_index] = -1000;
+        east_cycle[thread][reg_index] = -1000;
       end
       thread_ops[thread] = 0;
     end
-    case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "contention": run_contention();
-      "random": run_random();
-      "resets": run_resets();
-      "handshake": run_handshake();
-      "ring": run_ring();
-      "errors": run_errors();
-      "bist": run_bist();
-      "bist_fail": run_bist_fail();
-      "legality": run_legality();
-      "xcheck": run_xcheck();
-      default: fail({"unknown test ", test_name});
-    endcase
+    for (int index = 0; index < test_names.size(); index++) begin
+      test_name = test_names[index];
+
+      // A later test resets both domains at once, so it starts between ring
+      // clock edges, as the first one does.
+      if (index > 0) begin
+        @(negedge ring_clk);
+        @(negedge clk);
+      end
+      case (test_name)
+        "workload": run_workload();
+        "latency": run_latency();
+        "contention": run_contention();
+        "random": run_random();
+        "resets": run_resets();
+        "reset_write": run_reset_write();
+        "handshake": run_handshake();
+        "ring": run_ring();
+        "errors": run_errors();
+        "bist": run_bist();
+        "bist_fail": run_bist_fail();
+        "bist_start": run_bist_start();
+        "legality": run_legality();
+        "xcheck": run_xcheck();
+        default: fail({"unknown test ", test_name});
+      endcase
+    end
     finish_run();
   end
 
