@@ -25,7 +25,8 @@ puts "cts: [llength $macro_pins] macro clock pins off the tree"
 if {[env_list LANE_CLOCK_BUFFERS] ne ""} {
   set_cts_config -buf_list $::env(LANE_CLOCK_BUFFERS) -root_buf $::env(LANE_CLOCK_ROOT)
 }
-build_clock_tree $::env(LANE_CTS_MAX_SKEW) $::env(LANE_CTS_MAX_SLEW) $::env(LANE_CTS_CLUSTER_SIZE)
+build_clock_tree $::env(LANE_CTS_MAX_SKEW) $::env(LANE_CTS_MAX_SLEW) $::env(LANE_CTS_CLUSTER_SIZE) \
+  $::env(LANE_CLOCK_WIRE_MAX)
 
 # Whether a clock net lies behind a clock gate, traced up through the tree's buffers.
 proc behind_gate {net} {
@@ -121,6 +122,22 @@ foreach macro $macros {
   $buffer setLocation [expr {$pin_x + [dbu $::env(LANE_MACRO_CLOCK_OFFSET)]}] $pin_y
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s clocked by clkbuf_macro_%d from %s" $name $index [$best getName]]
+}
+
+# The macros' buffers join nets that the tree builder has already sized, each with
+# 2.3 fF of input and its wire, so the buffer that drives each such net is swapped for a
+# stronger one.
+set feed_master [[$block getDb] findMaster $::env(LANE_MACRO_FEED_BUFFER)]
+set feeds [lsort -unique [lmap macro $macros {[[[$block findInst clkbuf_macro_[lsearch $macros $macro]] findITerm A] getNet] getName}]]
+foreach feed $feeds {
+  foreach iterm [[$block findNet $feed] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {[string match {BUF*} [[$driver getMaster] getName]]} {
+      puts [format "cts: %s drives %s, now a %s" [$driver getName] $feed $::env(LANE_MACRO_FEED_BUFFER)]
+      $driver swapMaster $feed_master
+    }
+  }
 }
 detailed_placement
 global_connect

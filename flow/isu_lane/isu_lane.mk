@@ -53,11 +53,15 @@ LANE_CLOCK_LAYERS := M4-M6
 # clock tree
 # Clock wires are estimated on M5, which has under half the resistance per micron of the
 # platform's default clock estimate. The skew bound keeps port registers near the mean
-# arrival, and the slew aim leaves room under the 60 ps that sign-off allows at typical.
+# arrival, and the slew aim leaves room under the 60 ps that the clock slew check allows
+# at every clock pin at SS.
 LANE_CLOCK_WIRE_LAYER := M5
 LANE_CTS_MAX_SKEW := 40
 LANE_CTS_MAX_SLEW := 50
 LANE_CTS_CLUSTER_SIZE := 20
+# Longest wire between two cells of the tree, in um. Unbounded, the root's and the
+# halves' nets reached 60 to 62 ps at the slow corner on sign-off's extraction.
+LANE_CLOCK_WIRE_MAX := 50
 # SLVT buffers. The top's registers are clocked with the lanes' registers, so the lane's
 # insertion delay counts at both levels, and every port path carries the 5% derates on all
 # of it. The lane's tree came to 150 to 171 ps rather than 179 to 190 ps at placement, and
@@ -68,6 +72,9 @@ LANE_CLOCK_ROOT := BUFx16f_ASAP7_75t_SL
 # BUFx4 took 70 ps at the fast corner there and gave 79 ps of slew, and the macros'
 # clock pins came 29 ps after the registers' at FF (release 1.1).
 LANE_MACRO_CLOCK_BUFFER := BUFx12f_ASAP7_75t_SL
+# The nets that feed the macros' buffers take five or six of them, 2.3 fF each, after the
+# tree is sized: as BUFx12f their drivers gave 61 to 69 ps at those buffers' inputs at SS.
+LANE_MACRO_FEED_BUFFER := BUFx24_ASAP7_75t_SL
 LANE_MACRO_CLOCK_OFFSET := 3.0
 # Levels above the nearest register leaf's feed that each macro's buffer takes its clock
 # from. With the BUFx12f, one level up clocked the macros ahead of the registers, and the
@@ -101,7 +108,7 @@ export LANE_UTILISATION LANE_GROWTH LANE_DIE LANE_ASPECT LANE_MARGIN_X LANE_MARG
   LANE_MACRO_PATTERN LANE_MACRO_WEST LANE_MACRO_EAST LANE_MACRO_HALO LANE_TAP_DISTANCE \
   LANE_TAP_REACH LANE_EAST_PINS LANE_PIN_FILL LANE_M5_STRAP LANE_M6_STRAP LANE_SCAN_MAX_LENGTH \
   LANE_SCAN_NO_END LANE_SPARE_GRID LANE_PLACE_DENSITY LANE_LAYERS LANE_CLOCK_LAYERS LANE_CTS_MAX_SKEW \
-  LANE_CTS_MAX_SLEW LANE_CTS_CLUSTER_SIZE LANE_CLOCK_BUFFERS LANE_CLOCK_ROOT LANE_MACRO_CLOCK_BUFFER LANE_MACRO_CLOCK_OFFSET LANE_MACRO_CLOCK_LEVELS_UP LANE_SETUP_MARGIN LANE_ECO_SETUP_MARGIN LANE_ECO_LATE_SDC LANE_HOLD_MARGIN LANE_ROUTE_ITERATIONS \
+  LANE_CTS_MAX_SLEW LANE_CTS_CLUSTER_SIZE LANE_CLOCK_WIRE_MAX LANE_CLOCK_BUFFERS LANE_CLOCK_ROOT LANE_MACRO_CLOCK_BUFFER LANE_MACRO_FEED_BUFFER LANE_MACRO_CLOCK_OFFSET LANE_MACRO_CLOCK_LEVELS_UP LANE_SETUP_MARGIN LANE_ECO_SETUP_MARGIN LANE_ECO_LATE_SDC LANE_HOLD_MARGIN LANE_ROUTE_ITERATIONS \
   LANE_ROUTE_SEED LANE_FILL_CELLS
 
 # Layout runs take 8 threads, synthesis the machine's default, so that both repeat exactly.
@@ -126,7 +133,7 @@ LANE_VARS_3_2_scan := LANE_SCAN_MAX_LENGTH LANE_SCAN_NO_END LANE_SPARE_GRID $(SP
 LANE_VARS_3_3_resize := LANE_PLACE_DENSITY LANE_LAYERS LANE_CLOCK_LAYERS
 LANE_VARS_3_4_detail :=
 LANE_VARS_4_1_cts := LANE_LAYERS LANE_CLOCK_LAYERS LANE_CLOCK_WIRE_LAYER LANE_CTS_MAX_SKEW LANE_CTS_MAX_SLEW \
-  LANE_CTS_CLUSTER_SIZE LANE_CLOCK_BUFFERS LANE_CLOCK_ROOT LANE_MACRO_CLOCK_BUFFER LANE_MACRO_CLOCK_OFFSET LANE_MACRO_CLOCK_LEVELS_UP LANE_SETUP_MARGIN LANE_REPAIR_CORNERS
+  LANE_CTS_CLUSTER_SIZE LANE_CLOCK_WIRE_MAX LANE_CLOCK_BUFFERS LANE_CLOCK_ROOT LANE_MACRO_CLOCK_BUFFER LANE_MACRO_FEED_BUFFER LANE_MACRO_CLOCK_OFFSET LANE_MACRO_CLOCK_LEVELS_UP LANE_SETUP_MARGIN LANE_REPAIR_CORNERS
 LANE_VARS_4_2_hold := LANE_CLOCK_WIRE_LAYER LANE_SETUP_MARGIN LANE_HOLD_MARGIN LANE_REPAIR_CORNERS
 LANE_VARS_5_1_grt := LANE_LAYERS LANE_CLOCK_LAYERS LANE_CLOCK_WIRE_LAYER LANE_SETUP_MARGIN LANE_HOLD_MARGIN \
   LANE_REPAIR_CORNERS
