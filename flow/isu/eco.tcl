@@ -11,7 +11,7 @@ if {[late_constraints]} {
 # Fill comes out so that new cells find room, and goes back after routing.
 remove_fillers
 global_route -start_incremental
-repair_setup_and_hold -hold_margin $::env(ISU_HOLD_MARGIN) -max_buffer_percent $::env(ISU_HOLD_BUFFER_PCT)
+repair_setup_and_hold -setup_margin $::env(ISU_ECO_SETUP_MARGIN) -hold_margin $::env(ISU_HOLD_MARGIN) -max_buffer_percent $::env(ISU_HOLD_BUFFER_PCT)
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $::env(STAGE_OUT).drc.rpt -droute_end_iter $::env(ISU_ROUTE_ITERATIONS) \

@@ -64,8 +64,9 @@ TOP_CLOCK_MAX_SKEW := 30
 TOP_CLOCK_MAX_SLEW := 45
 TOP_CLOCK_CLUSTER := 20
 # Longest wire between two cells of the tree, in um: the 106 um trunk net of release 1.1
-# came to 60.9 ps at the slow corner, so 80 um leaves about a quarter in hand.
-TOP_CLOCK_WIRE_MAX := 80
+# came to 60.9 ps at the slow corner. At 80 um a BUFx12f into three more over 24 fF of
+# wire still gave 63.2 ps at SS on sign-off's extraction, so 60 um.
+TOP_CLOCK_WIRE_MAX := 60
 # Hold margins, each from what sign-off read against the stage's own estimate at the
 # ends near the margin (scripts/hold_spread.py, *Hold recovery for release 1.2*). The
 # ECO times the layout tool's extraction, which sign-off read lower by 1.1 ps at the 99th
@@ -79,6 +80,10 @@ TOP_CLOCK_WIRE_MAX := 80
 # sign-off read +5.9 ps and flat timing +2.3 ps, for 1,486 more hold buffers.
 # The ECO's margin, TOP_HOLD_MARGIN, is the outline's: 12 ps on release 2.0's outline.
 TOP_TREE_HOLD_MARGIN := -1.2
+# The ECO also keeps setup 5 ps in hand at SS. Without it the repair stopped at 0.0 ps on
+# the write-back tags' paths into the lanes at 904.22 ps, where sign-off's extraction can
+# read a few ps either way.
+TOP_ECO_SETUP_MARGIN := 5
 TOP_GRT_HOLD_MARGIN := -9.8
 # Every port of the top is timed from the mean arrival of its registers, about
 # 450 ps down the tree, so the derates leave the west and east inputs short of
@@ -104,7 +109,7 @@ TOP_ENV = DESIGN_TOP=isu DESIGN_SDC=$(TOP_SDC) SIGNOFF_MODE=flow CORNERS="slow f
   ISU_PORT_BUFFER=$(TOP_PORT_BUFFER) ISU_PLACE_DENSITY=$(TOP_PLACE_DENSITY) ISU_LAYERS=$(TOP_LAYERS) \
   ISU_CLOCK_LAYERS=$(TOP_CLOCK_LAYERS) ISU_CLOCK_BUFFERS="$(TOP_CLOCK_BUFFERS)" ISU_CLOCK_ROOT=$(TOP_CLOCK_ROOT) \
   ISU_CLOCK_MAX_SKEW=$(TOP_CLOCK_MAX_SKEW) \
-  ISU_CLOCK_MAX_SLEW=$(TOP_CLOCK_MAX_SLEW) ISU_CLOCK_CLUSTER=$(TOP_CLOCK_CLUSTER) ISU_CLOCK_WIRE_MAX=$(TOP_CLOCK_WIRE_MAX) ISU_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ISU_TREE_HOLD_MARGIN=$(TOP_TREE_HOLD_MARGIN) ISU_GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) ISU_HOLD_BUFFER_PCT=$(TOP_HOLD_BUFFER_PCT) \
+  ISU_CLOCK_MAX_SLEW=$(TOP_CLOCK_MAX_SLEW) ISU_CLOCK_CLUSTER=$(TOP_CLOCK_CLUSTER) ISU_CLOCK_WIRE_MAX=$(TOP_CLOCK_WIRE_MAX) ISU_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ISU_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ISU_TREE_HOLD_MARGIN=$(TOP_TREE_HOLD_MARGIN) ISU_GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) ISU_HOLD_BUFFER_PCT=$(TOP_HOLD_BUFFER_PCT) \
   ISU_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) ISU_ROUTE_SEED=$(TOP_ROUTE_SEED) ISU_FILLERS="$(TOP_FILLERS)" \
   LATE_SDC=$(TOP_LATE_SDC)
 
