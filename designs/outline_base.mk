@@ -40,6 +40,8 @@ TOP_SPARE_EAST := 1 22
 TOP_LANE_ABSTRACT_FLAGS := 
 # Hold margin of the top's ECO, ps (*Jinzhou-ISU plan*, section Margins)
 TOP_HOLD_MARGIN := 12
-# Release 2.0's top stages read the SDC before their wires' parasitics, so the port budgets'
-# reference register was picked on a tree timed without wires. The top stays as released.
-TOP_LATE_SDC := 0
+# The top's stages behind the tree read the SDC once their wires have parasitics, so that
+# the port budgets count from the register that sign-off takes. Read before, on the first
+# layout of release 2.1, the stages timed the packet inputs 9 ps better than sign-off,
+# which read -6.9 ps at 904.22 ps from a reference register of its own.
+TOP_LATE_SDC := 1
