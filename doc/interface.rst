@@ -411,7 +411,8 @@ least three ``clk`` cycles each. Outside BIST mode it is ignored, and
 ``mbist_done`` and ``mbist_pass`` are 0. A rising edge while ``rst_n`` is low,
 or a level that is already high when it rises, starts no run. Both pins are
 sampled by ``clk``, so a rise after the last edge of ``clk`` before ``rst_n``
-rises counts as a rise at the release and starts a run.
+rises counts as a rise at the release and starts a run. A run that a core
+reset ends leaves the registers undefined.
 
 Where requests meet
 -------------------

@@ -621,7 +621,11 @@ Each register-file macro takes its clock from its own BUFx12f beside its
 clock pins, fed from the net that feeds the nearest register leaf, so that
 it is clocked with the registers around it. The BUFx4 of release 1.1 took
 70 ps at FF into the macros' 50 fF and put them 22 to 29 ps after the
-registers.
+registers. The nets that feed the macros' buffers take five or six of their
+2.3 fF inputs after the tree is sized, so their drivers become BUFx24, and
+the lane's tree bounds its wires to 50 um (the top's to 60 um). Without
+these, release 2.1's first layout read up to 68.7 ps of clock slew at SS in
+the lanes and 63.2 ps at the top.
 
 Speed grade 1105.92 MHz
 -----------------------
@@ -756,9 +760,15 @@ The lane's ECO keeps only 5 ps of setup in hand, not the 20 ps of its earlier
 stages, because at 904.22 ps it left hold misses at the write-back tag
 registers rather than spend those 20 ps.
 
-The 60 ps limit on clock slew bounds the edge at every clock pin. It is not a
-share of the cycle and stays at 60 ps. The trees keep their own aims of 45 ps
-at the top and 50 ps in a lane.
+The 60 ps limit on clock slew bounds the edge at every clock pin of both
+levels, the lanes' trees and macro clock pins included. It is not a share of
+the cycle and stays at 60 ps. The trees keep their own aims of 45 ps at the
+top and 50 ps in a lane.
+
+The top's ECO also keeps 5 ps of setup in hand at SS. Its stages read the
+constraints on their wires, as sign-off does, so that the port budgets count
+from the same reference register; read before the wires, the first layout
+of release 2.1 timed a packet input 9 ps better than sign-off did.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

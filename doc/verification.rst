@@ -325,14 +325,15 @@ The sign-off command's mutants check draws 30 mutants over all modules and
 ========================= ======== ========== =========================
 Draw                      Caught   Required   Replaced, proved equivalent
 ========================= ======== ========== =========================
-All modules               28 of 30 26         3
+All modules               27 of 30 26         2
 Control logic             18 of 20 14         1
 ========================= ======== ========== =========================
 
 Line and branch coverage of the RTL are both 100% (required 90%).
 
-Four mutants survive. None of them changes an output under the inputs and
-clocks that the interface document allows, so no test can show them.
+Five mutants survive. None of them changes an output under the inputs and
+clocks that the interface document allows, so no test can show them. They
+rest on the reasons below, not on proofs.
 
 .. list-table::
    :header-rows: 1
@@ -353,6 +354,19 @@ clocks that the interface document allows, so no test can show them.
        the cycle after a real read and the collar compares only after a BIST
        read, so the extra data is never used, including the X that the macro
        model returns for a word written at the same edge.
+   * - A lane's ``bist_read_q`` never reset
+     - A core reset then leaves the BIST read enable high until the next edge
+       of ``clk``, and the collars stay on their BIST inputs until that edge
+       too, since ``bist_active_q`` has no reset. The macros read once more
+       at that edge. The compare flop ``check_q`` is cleared by the same
+       reset, and the operand selects are cleared with it, so the read data
+       reaches neither a fail bit nor an operand. From that edge on the flop
+       holds the controller's read enable, which the reset has cleared.
+   * - A lane's ``bist_write_q`` never reset
+     - A core reset during a BIST write then lets the macros write that word
+       at the next edge of ``clk``, since the collars stay on their BIST
+       inputs until that edge. Only the register file's contents can show
+       it, and a run that a core reset ends leaves them undefined.
    * - ``settle != 0`` stuck at 1 in the logic of the BIST controller's write
        value
      - A start then keeps the March write value instead of clearing it. The
