@@ -152,8 +152,9 @@ review*.
      -
    * - errors
      - Illegal packets among legal ones, write-back with a wrong tag, a
-       missing and an unasked result, two results in one bank, ERR_CLEAR,
-       then ``PKT_THREAD`` (see below)
+       missing and an unasked result, two results in one bank for each of
+       the four banks (the wrongly tagged result on the lower slot and on the
+       higher one), ERR_CLEAR, then ``PKT_THREAD`` (see below)
      - Write-back, Register map, Resets and start-up
      - S1
      -

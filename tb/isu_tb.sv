@@ -1914,11 +1914,23 @@ module isu_tb;
               packet_of(read_op(8, 8, 8, 3'b001), '0, '0, '0));
     tag_fault(3, SLOT_PERM, 8'h8D, '0, packet_of('0, '0, read_op(13, 1, 0, 3'b011), '0));
 
-    // two results in one bank: the lower slot writes
+    // two results in one bank, in each bank: the lower slot writes
     tag_fault(1, SLOT_PERM, 8'h05, packet_of('0, '0, write_op(1, 0, 0, 0, 3'b000), write_op(2, 0, 0, 0, 3'b000)),
               packet_of(read_op(1, 2, 5, 3'b111), '0, '0, '0));
     tag_fault(1, SLOT_MAC0, 8'h09, packet_of(write_op(4, 0, 0, 0, 3'b000), '0, write_op(1, 0, 0, 0, 3'b000), '0),
               packet_of('0, '0, read_op(1, 9, 0, 3'b011), read_op(4, 4, 0, 3'b001)));
+    tag_fault(1, SLOT_ALU, 8'h08, packet_of('0, write_op(0, 0, 0, 0, 3'b000), write_op(3, 0, 0, 0, 3'b000), '0),
+              packet_of(read_op(0, 8, 3, 3'b111), '0, '0, '0));
+    tag_fault(1, SLOT_MAC0, 8'h10, packet_of(write_op(5, 0, 0, 0, 3'b000), '0, '0, write_op(12, 0, 0, 0, 3'b000)),
+              packet_of('0, '0, read_op(16, 12, 0, 3'b011), read_op(5, 5, 0, 3'b001)));
+    tag_fault(1, SLOT_PERM, 8'h0E, packet_of(write_op(2, 0, 0, 0, 3'b000), '0, '0, write_op(7, 0, 0, 0, 3'b000)),
+              packet_of('0, read_op(2, 14, 7, 3'b111), '0, '0));
+    tag_fault(1, SLOT_MAC1, 8'h0A, packet_of('0, write_op(1, 0, 0, 0, 3'b000), write_op(6, 0, 0, 0, 3'b000), '0),
+              packet_of('0, '0, read_op(10, 6, 0, 3'b011), read_op(1, 1, 0, 3'b001)));
+    tag_fault(1, SLOT_PERM, 8'h0B, packet_of('0, '0, write_op(3, 0, 0, 0, 3'b000), write_op(4, 0, 0, 0, 3'b000)),
+              packet_of('0, read_op(3, 11, 4, 3'b111), '0, '0));
+    tag_fault(1, SLOT_MAC0, 8'h13, packet_of(write_op(8, 0, 0, 0, 3'b000), write_op(15, 0, 0, 0, 3'b000), '0, '0),
+              packet_of('0, '0, read_op(19, 15, 0, 3'b011), read_op(8, 8, 0, 3'b001)));
 
     packet_thread_cases();
   endtask
