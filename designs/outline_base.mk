@@ -38,6 +38,10 @@ TOP_SPARE_WEST := 2 22
 TOP_SPARE_EAST := 1 22
 # The top's copy of the lane's abstract leaves its edge pins' holes open whole.
 TOP_LANE_ABSTRACT_FLAGS := 
+# Skew bound of the top's tree, ps. At 30 ps the first layouts of release 2.1 read setup
+# at 904.22 ps down to -7.3 ps on a queue's read pointer, launched 26.5 ps after its
+# capture once pessimism was removed; at 20 ps the same flow read +5.1 ps.
+TOP_CLOCK_MAX_SKEW := 20
 # Hold margin of the top's ECO, ps (*Jinzhou-ISU plan*, section Margins)
 TOP_HOLD_MARGIN := 12
 # The top's stages behind the tree read the SDC once their wires have parasitics, so that

@@ -41,6 +41,8 @@ TOP_LANE_ABSTRACT_FLAGS := --close-free-tracks
 # registers, whose clock came 22 ps after the mean, where the top's own timing with the
 # lanes' views read them above 12 ps.
 TOP_HOLD_MARGIN := 16
+# Skew bound of the top's tree, ps
+TOP_CLOCK_MAX_SKEW := 30
 # The top's stages behind the tree read the SDC once their wires have parasitics. Picked
 # before, the port budgets' reference register came out 113 ps after the top's mean at FF on
 # the global route's wires, and the repair padded 6,032 hold buffers at the lanes' operand

@@ -60,7 +60,8 @@ TOP_CLOCK_LAYERS := M4-M7
 TOP_CLOCK_BUFFERS := BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 TOP_CLOCK_ROOT := BUFx16f_ASAP7_75t_SL
 TOP_CLOCK_WIRE_LAYER := M5
-TOP_CLOCK_MAX_SKEW := 30
+# The skew bound is the outline's, TOP_CLOCK_MAX_SKEW: 20 ps on the 3:1 outline, 30 ps on
+# the derivative's.
 TOP_CLOCK_MAX_SLEW := 45
 TOP_CLOCK_CLUSTER := 20
 # Longest wire between two cells of the tree, in um: the 106 um trunk net of release 1.1
