@@ -152,9 +152,10 @@ review*.
      -
    * - errors
      - Illegal packets among legal ones, write-back with a wrong tag, a
-       missing and an unasked result, two results in one bank for each of
-       the four banks (the wrongly tagged result on the lower slot and on the
-       higher one), ERR_CLEAR, then ``PKT_THREAD`` (see below)
+       missing and an unasked result, two results in one bank for every
+       pair of slots in each of the four banks (the wrongly tagged result on
+       the lower slot and on the higher one, the lost result's word having a
+       bit the winner's lacks), ERR_CLEAR, then ``PKT_THREAD`` (see below)
      - Write-back, Register map, Resets and start-up
      - S1
      -

@@ -1914,7 +1914,7 @@ module isu_tb;
               packet_of(read_op(8, 8, 8, 3'b001), '0, '0, '0));
     tag_fault(3, SLOT_PERM, 8'h8D, '0, packet_of('0, '0, read_op(13, 1, 0, 3'b011), '0));
 
-    // two results in one bank, in each bank: the lower slot writes
+    // two results in one bank, every pair of slots in each bank: the lower slot writes
     tag_fault(1, SLOT_PERM, 8'h05, packet_of('0, '0, write_op(1, 0, 0, 0, 3'b000), write_op(2, 0, 0, 0, 3'b000)),
               packet_of(read_op(1, 2, 5, 3'b111), '0, '0, '0));
     tag_fault(1, SLOT_MAC0, 8'h09, packet_of(write_op(4, 0, 0, 0, 3'b000), '0, write_op(1, 0, 0, 0, 3'b000), '0),
@@ -1931,6 +1931,44 @@ module isu_tb;
               packet_of('0, read_op(3, 11, 4, 3'b111), '0, '0));
     tag_fault(1, SLOT_MAC0, 8'h13, packet_of(write_op(8, 0, 0, 0, 3'b000), write_op(15, 0, 0, 0, 3'b000), '0, '0),
               packet_of('0, '0, read_op(19, 15, 0, 3'b011), read_op(8, 8, 0, 3'b001)));
+
+    // The winner's word OR the loser's has a bit the winner's lacks, so a result let
+    // through beside the winner moves the write to another word.
+    tag_fault(1, SLOT_MAC0, 8'h08, packet_of(write_op(5, 0, 0, 0, 3'b000), write_op(20, 0, 0, 0, 3'b000), '0, '0),
+              packet_of('0, '0, read_op(8, 20, 0, 3'b011), read_op(5, 5, 0, 3'b001)));
+    tag_fault(1, SLOT_ALU, 8'h18, packet_of(write_op(0, 0, 0, 0, 3'b000), '0, write_op(6, 0, 0, 0, 3'b000), '0),
+              packet_of('0, read_op(0, 6, 24, 3'b111), '0, '0));
+    tag_fault(1, SLOT_MAC1, 8'h04, packet_of('0, write_op(9, 0, 0, 0, 3'b000), '0, write_op(28, 0, 0, 0, 3'b000)),
+              packet_of('0, '0, read_op(4, 28, 0, 3'b011), read_op(9, 9, 0, 3'b001)));
+    tag_fault(1, SLOT_PERM, 8'h20, packet_of('0, '0, write_op(12, 0, 0, 0, 3'b000), write_op(3, 0, 0, 0, 3'b000)),
+              packet_of(read_op(12, 3, 32, 3'b111), '0, '0, '0));
+
+    tag_fault(1, SLOT_MAC1, 8'h11, packet_of(write_op(13, 0, 0, 0, 3'b000), write_op(2, 0, 0, 0, 3'b000), '0, '0),
+              packet_of(read_op(13, 2, 17, 3'b111), '0, '0, '0));
+    tag_fault(1, SLOT_MAC0, 8'h19, packet_of(write_op(7, 0, 0, 0, 3'b000), '0, write_op(21, 0, 0, 0, 3'b000), '0),
+              packet_of('0, '0, read_op(25, 21, 0, 3'b011), read_op(7, 7, 0, 3'b001)));
+    tag_fault(1, SLOT_ALU, 8'h1D, packet_of('0, write_op(1, 0, 0, 0, 3'b000), write_op(11, 0, 0, 0, 3'b000), '0),
+              packet_of(read_op(1, 11, 29, 3'b111), '0, '0, '0));
+    tag_fault(1, SLOT_MAC1, 8'h05, packet_of('0, write_op(14, 0, 0, 0, 3'b000), '0, write_op(33, 0, 0, 0, 3'b000)),
+              packet_of('0, '0, read_op(5, 33, 0, 3'b011), read_op(14, 14, 0, 3'b001)));
+
+    tag_fault(1, SLOT_MAC0, 8'h0A, packet_of(write_op(3, 0, 0, 0, 3'b000), write_op(18, 0, 0, 0, 3'b000), '0, '0),
+              packet_of('0, '0, read_op(10, 18, 0, 3'b011), read_op(3, 3, 0, 3'b001)));
+    tag_fault(1, SLOT_ALU, 8'h16, packet_of(write_op(6, 0, 0, 0, 3'b000), '0, write_op(0, 0, 0, 0, 3'b000), '0),
+              packet_of('0, read_op(6, 0, 22, 3'b111), '0, '0));
+    tag_fault(1, SLOT_PERM, 8'h1A, packet_of('0, write_op(2, 0, 0, 0, 3'b000), '0, write_op(9, 0, 0, 0, 3'b000)),
+              packet_of(read_op(2, 9, 26, 3'b111), '0, '0, '0));
+    tag_fault(1, SLOT_ALU, 8'h22, packet_of('0, '0, write_op(13, 0, 0, 0, 3'b000), write_op(30, 0, 0, 0, 3'b000)),
+              packet_of('0, '0, read_op(34, 30, 0, 3'b011), read_op(13, 13, 0, 3'b001)));
+
+    tag_fault(1, SLOT_ALU, 8'h17, packet_of(write_op(7, 0, 0, 0, 3'b000), '0, write_op(4, 0, 0, 0, 3'b000), '0),
+              packet_of('0, read_op(7, 4, 23, 3'b111), '0, '0));
+    tag_fault(1, SLOT_MAC0, 8'h0B, packet_of(write_op(1, 0, 0, 0, 3'b000), '0, '0, write_op(27, 0, 0, 0, 3'b000)),
+              packet_of('0, '0, read_op(11, 27, 0, 3'b011), read_op(1, 1, 0, 3'b001)));
+    tag_fault(1, SLOT_MAC1, 8'h23, packet_of('0, write_op(8, 0, 0, 0, 3'b000), write_op(31, 0, 0, 0, 3'b000), '0),
+              packet_of('0, '0, read_op(35, 31, 0, 3'b011), read_op(8, 8, 0, 3'b001)));
+    tag_fault(1, SLOT_PERM, 8'h27, packet_of('0, write_op(3, 0, 0, 0, 3'b000), '0, write_op(6, 0, 0, 0, 3'b000)),
+              packet_of(read_op(3, 6, 39, 3'b111), '0, '0, '0));
 
     packet_thread_cases();
   endtask
