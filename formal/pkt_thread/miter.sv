@@ -46,14 +46,29 @@ module pkt_thread_miter (
   `CONTROL(mutant_control, mutant)
 
   // inputs
-  // Both resets are asserted in the first step and free after it, and the
-  // registers without a reset power up at any value in each copy. pkt_error is
-  // held to the OR of packet_error, as in isu, because the mutants of the
-  // encoder's default value and of the mask show on the ring without it.
+  // Both resets are asserted in the first step, and rst_n stays low for the
+  // first five edges of clk, as the interface's 30 ns minimum with clk running
+  // allows. The registers without a reset power up at any value in each copy,
+  // and the BIST start's synchroniser and history, which have none, agree in
+  // both copies once four edges have shifted mbist_start through them.
+  // pkt_error is held to the OR of packet_error, as in isu, because the
+  // mutants of the encoder's default value and of the mask show on the ring
+  // without it.
+  reg [2:0] reset_edges = 3'd0;
+
+  always @(posedge clk) begin
+    if (reset_edges != 3'd7) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+  end
+
   always @* begin
     if ($initstate) begin
       assume (!rst_n);
       assume (!ring_rst_n);
+    end
+    if (reset_edges < 3'd5) begin
+      assume (!rst_n);
     end
     assume (pkt_error == |packet_error);
   end
