@@ -4,8 +4,9 @@ Jinzhou-ISU releases
 Jinzhou-ISU is the issue unit and vector register file of one DSP core,
 built in ASAP7 at 983.04 MHz and, from release 2.0, also at 1105.92 MHz.
 Releases 1.0 to 1.2 come from the RTL frozen at commit 3250551, release 1.3
-adds ``PKT_THREAD`` to it as a metal-only ECO, and release 2.0 lays both
-levels out afresh from release 1.3's RTL for both speed grades. Each release
+adds ``PKT_THREAD`` to it as a metal-only ECO, release 2.0 lays both levels
+out afresh from release 1.3's RTL for both speed grades, and release 2.1
+mends two reset faults of the RTL and lays both levels out again. Each release
 is one layout of both levels, signed off and handed off from a clean
 checkout of its commit. The chip team takes the views that ``make handoff``
 builds from that layout.
@@ -31,14 +32,16 @@ Release          Commit    What changed                                         
                            and pin order, and signed off at both clocks; SLVT
                            clock trees; ``PKT_THREAD``'s flops on the scan
                            chains
+2.1              5736b6d   a core reset moves no macro address or data input     *Release 2.1*
+                           between clock edges; a held ``mbist_start`` starts
+                           no BIST run after a reset; clock slew checked and
+                           met at every clock pin of both levels; both levels
+                           laid out afresh on release 2.0's outline and pins
 ================ ========= ===================================================== ==============================
 
-The next release, 3.0, is to add the derivative on a 4:1 outline for the
-small-cell SoC beside release 2.0. It is not released yet. The flow builds
-both outlines from one commit (``make OUTLINE=tall`` for the derivative), and
-on release 2.0's outline it rebuilds release 2.0's layouts byte for byte.
-The derivative's state is in the README and in *Derivative: first layouts on
-the 4:1 outline*.
+The derivative on a 4:1 outline for the small-cell SoC is built from the
+same commit (``make OUTLINE=tall``) but is not released. Its state is in the
+README and in *Derivative: first layouts on the 4:1 outline*.
 
 An earlier release is built again from its own commit with the same
 commands. Its records stay in ``runs/``. Release 1.3's ECO stages, its
@@ -72,31 +75,31 @@ Documents                 interface, plan, design review, verification and
 Results
 -------
 
-================================== ================== ===================== ===================== ===================== ===================== ====================================
-Figure                             Target             Release 1.0           Release 1.1           Release 1.2           Release 1.3           Release 2.0, 983.04 / 1105.92 MHz
-================================== ================== ===================== ===================== ===================== ===================== ====================================
-Sign-off, lane and top             SIGNOFF PASS       PASS, PASS            PASS, PASS            PASS, PASS            PASS, PASS            PASS, PASS at each clock
-Release runs, lane and top         SIGNOFF PASS       PASS, PASS            PASS, PASS            PASS, PASS            PASS, PASS            PASS, PASS at each clock
-Setup at SS, flat over both levels 0 ps               +11.2 ps              +4.6 ps               +28.9 ps              +28.8 ps              +93.8 / +9.1 ps
-Hold at FF, flat                   0 ps               +8.7 ps               +6.6 ps               +0.9 ps               +0.8 ps               +3.1 ps
-Port registers off the mean clock  at most 50.9 ps    21.5 ps               16.3 ps               24.1 ps               24.1 ps               26.1 ps
-Lanes' budgets at every lane pin   kept               not checked           kept (6.2 ps least)   kept (5.5 ps least)   kept (5.5 ps least)   kept (8.3 ps least)
-Clock slew, every clock pin, SS    60 ps (own check)  54.4 ps (layout        66.2 ps, 4 pins over  50.8 ps              50.8 ps               48.4 ps
+================================== ================== ===================== ===================== ===================== ===================== ==================================== ====================================
+Figure                             Target             Release 1.0           Release 1.1           Release 1.2           Release 1.3           Release 2.0, 983.04 / 1105.92 MHz    Release 2.1, 983.04 / 1105.92 MHz
+================================== ================== ===================== ===================== ===================== ===================== ==================================== ====================================
+Sign-off, lane and top             SIGNOFF PASS       PASS, PASS            PASS, PASS            PASS, PASS            PASS, PASS            PASS, PASS at each clock             PASS, PASS at each clock
+Release runs, lane and top         SIGNOFF PASS       PASS, PASS            PASS, PASS            PASS, PASS            PASS, PASS            PASS, PASS at each clock             not made
+Setup at SS, flat over both levels 0 ps               +11.2 ps              +4.6 ps               +28.9 ps              +28.8 ps              +93.8 / +9.1 ps                      +81.7 / +11.4 ps
+Hold at FF, flat                   0 ps               +8.7 ps               +6.6 ps               +0.9 ps               +0.8 ps               +3.1 ps                              +4.9 ps
+Port registers off the mean clock  at most 50.9 ps    21.5 ps               16.3 ps               24.1 ps               24.1 ps               26.1 ps                              20.4 ps
+Lanes' budgets at every lane pin   kept               not checked           kept (6.2 ps least)   kept (5.5 ps least)   kept (5.5 ps least)   kept (8.3 ps least)                  kept (9.5 ps least)
+Clock slew, every clock pin, SS    60 ps (own check)  54.4 ps (layout        66.2 ps, 4 pins over  50.8 ps              50.8 ps               48.4 ps                              56.1 ps, both levels
                                                       tool's extraction)
-Throughput                         3.9 G op/s         3.932 G op/s          3.932 G op/s          3.932 G op/s          3.932 G op/s          3.932 / 4.424 G op/s
-Packet to operands                 7 cycles           5 cycles              5 cycles              5 cycles              5 cycles              5 cycles
-Static drop, both levels           3% per rail        2.44% VDD, 2.37% VSS  2.44% VDD, 2.38% VSS  2.43% VDD, 2.37% VSS  2.43% VDD, 2.37% VSS  2.44 / 2.73% VDD
-Memory BIST                        15,000 cycles      1,286 cycles          1,286 cycles          1,286 cycles          1,286 cycles          1,286 cycles
-Scan                               400 flops a chain  142 chains of 123 to  142 chains of 123 to  142 chains of 123 to  142 chains of 123 to  142 chains of 123 to
-                                                      128 flops             128 flops             128 flops             128 flops             130 flops
-Die                                96,140 um2, 3:1    179.01 x 537.03 um    179.01 x 537.03 um    179.01 x 537.03 um    179.01 x 537.03 um    179.01 x 537.03 um
-Power, bench workload at TT                           531 mW                532 mW                528 mW                528 mW                530 / 593 mW
-Mean register clock arrival, top,                     445.5 ps (sign-off)   425.5 ps              447.8 ps              448.2 ps              403.8 ps
+Throughput                         3.9 G op/s         3.932 G op/s          3.932 G op/s          3.932 G op/s          3.932 G op/s          3.932 / 4.424 G op/s                 3.932 / 4.424 G op/s
+Packet to operands                 7 cycles           5 cycles              5 cycles              5 cycles              5 cycles              5 cycles                             5 cycles
+Static drop, both levels           3% per rail        2.44% VDD, 2.37% VSS  2.44% VDD, 2.38% VSS  2.43% VDD, 2.37% VSS  2.43% VDD, 2.37% VSS  2.44 / 2.73% VDD                     2.44 / 2.73% VDD
+Memory BIST                        15,000 cycles      1,286 cycles          1,286 cycles          1,286 cycles          1,286 cycles          1,286 cycles                         1,287 cycles
+Scan                               400 flops a chain  142 chains of 123 to  142 chains of 123 to  142 chains of 123 to  142 chains of 123 to  142 chains of 123 to                 142 chains of 123 to
+                                                      128 flops             128 flops             128 flops             128 flops             130 flops                            130 flops
+Die                                96,140 um2, 3:1    179.01 x 537.03 um    179.01 x 537.03 um    179.01 x 537.03 um    179.01 x 537.03 um    179.01 x 537.03 um                   179.01 x 537.03 um
+Power, bench workload at TT                           531 mW                532 mW                528 mW                528 mW                530 / 593 mW                         530 / 593 mW
+Mean register clock arrival, top,                     445.5 ps (sign-off)   425.5 ps              447.8 ps              448.2 ps              403.8 ps                             428.2 ps
 SS
-Hold buffers, whole design                            27,107 (1,794 a lane) 27,626 (1,821 a lane) 11,235 (928 a lane)   11,235 (928 a lane)   8,983 (504 a lane)
-Cells, placed                      about 167,000      186,931               192,848 (3,700 spare) 176,065 (3,700 spare) 176,065 (3,700 spare, 175,840 (3,700 spare)
+Hold buffers, whole design                            27,107 (1,794 a lane) 27,626 (1,821 a lane) 11,235 (928 a lane)   11,235 (928 a lane)   8,983 (504 a lane)                   not counted
+Cells, placed                      about 167,000      186,931               192,848 (3,700 spare) 176,065 (3,700 spare) 176,065 (3,700 spare, 175,840 (3,700 spare)                176,709 (3,700 spare)
                                                                                                                         30 used)
-================================== ================== ===================== ===================== ===================== ===================== ====================================
+================================== ================== ===================== ===================== ===================== ===================== ==================================== ====================================
 
 The figures of each release come from its ``make signoff`` on a clean
 checkout and the release runs that followed it.
@@ -155,5 +158,23 @@ Known limits
 * Release 2.0: the start file of the top's ``frozen`` check places the eight
   lanes as well as the die, rows and pins, since the check stops on a start
   with no cell.
-* Four mutants survive that no test at the specified clocks can show
-  (*Jinzhou-ISU verification*, section Mutants and coverage).
+* Releases 1.0 to 2.0: a fall of ``rst_n`` within the macros' setup or
+  hold time of a write edge can write a wrong word of the register file,
+  because the lanes' write stage clears its bank selects, from which the
+  macros' write address and data are made, asynchronously. A level of
+  ``mbist_start`` that is high when a core reset ends starts a BIST run,
+  which leaves every register with the March background. Release 2.1
+  mends both.
+* Releases 1.0 to 2.0: the own clock slew check read the top's clock pins
+  alone and stopped at each lane's clock pin. On release 2.1's first layout
+  the lanes' trees read up to 68.7 ps at SS against the 60 ps limit; the
+  lanes of earlier releases were not measured. Release 2.1 checks and meets
+  the limit at every clock pin of both levels.
+* Release 2.1: setup at 1105.92 MHz is met by +9.6 ps at the top with the
+  lanes' views and +11.4 ps flat, and hold by +4.9 ps in the lane and flat
+  and +8.5 ps at the top, at FF. Its release runs with the release bars were
+  not made, and ``make handoff`` was not run on its layouts, so the
+  committed test port map still gives 1,286 BIST cycles where the block
+  takes 1,287 (*Release 2.1*).
+* Mutants of sign-off's draw survive that no test at the specified clocks
+  can show (*Jinzhou-ISU verification*, section Mutants and coverage).

@@ -250,8 +250,8 @@ doesn't finish fail the check.
 ======= ====== ====== ============ ======
 Level   Chains Flops  Shift cycles Result
 ======= ====== ====== ============ ======
-Lane    15     1,848  188          pass
-Top     142    17,576 192          pass
+Lane    15     1,852  188          pass
+Top     142    17,615 194          pass
 ======= ====== ====== ============ ======
 
 The check was seen to fail on two bad copies of the lane netlist. With the
@@ -322,18 +322,22 @@ Mutants and coverage
 --------------------
 
 The sign-off command's mutants check draws 30 mutants over all modules and
-20 in control logic. With the runs above it gives the following.
+20 in control logic, on each level. With the runs above it gives the
+following.
 
 ========================= ======== ========== =========================
 Draw                      Caught   Required   Replaced, proved equivalent
 ========================= ======== ========== =========================
-All modules               27 of 30 26         2
-Control logic             18 of 20 14         1
+Top, all modules          27 of 30 26         2
+Top, control logic        18 of 20 14         1
+Lane, all modules         30 of 30 26         0
+Lane, control logic       19 of 20 14         5
 ========================= ======== ========== =========================
 
 Line and branch coverage of the RTL are both 100% (required 90%).
 
-Five mutants survive. None of them changes an output under the inputs and
+Five mutants survive, four of the top's draw and one of the lane's (a
+lane's ``bist_write_q`` never reset). None of them changes an output under the inputs and
 clocks that the interface document allows, so no test can show them. They
 rest on the reasons below, not on proofs.
 

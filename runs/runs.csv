@@ -76,3 +76,16 @@ top-tall-3,isu,4:1,6_3_vt,1017.25,0.7,0.0,15.6,0,0,,isu_tall_layout.rst
 top-signoff-tall-2,isu,4:1,6_3_vt,1017.25,6.6,0.0,13.1,,62,5360,isu_tall_layout.rst
 lane-signoff-tall-2,isu_lane,4:1,6_2_eco,1017.25,33.5,0.0,3.1,0,0,2173,isu_tall_layout.rst
 top-tall-4,isu,4:1,6_3_vt,1017.25,4.3,0.0,16.0,0,0,,isu_tall_layout.rst
+top-reset-1,isu,3:1,6_3_vt,904.22,2.0,0.0,11.9,,,,isu_release_2_1.rst
+top-signoff-14,isu,3:1,6_3_vt,904.22,-6.9,-7.4,,,,,isu_release_2_1.rst
+top-reset-2,isu,3:1,6_3_vt,904.22,4.2,0.0,10.0,,,,isu_release_2_1.rst
+top-reset-3,isu,3:1,6_3_vt,904.22,-7.5,-29.3,10.6,,,,isu_release_2_1.rst
+top-reset-4,isu,3:1,6_3_vt,904.22,6.5,0.0,,,,,isu_release_2_1.rst
+top-reset-5,isu,3:1,6_3_vt,904.22,10.7,0.0,,,,,isu_release_2_1.rst
+top-reset-6,isu,3:1,6_3_vt,904.22,5.6,0.0,8.9,,,,isu_release_2_1.rst
+lane-signoff-13,isu_lane,3:1,6_2_eco,1017.25,35.6,0.0,4.9,0,0,2208,isu_release_2_1.rst
+lane-signoff-13,isu_lane,3:1,6_2_eco,904.22,17.0,0.0,4.9,0,0,2208,isu_release_2_1.rst
+top-signoff-15,isu,3:1,6_3_vt,1017.25,78.3,0.0,8.5,,0,5208,isu_release_2_1.rst
+top-signoff-15,isu,3:1,6_3_vt,904.22,9.6,0.0,8.5,,0,5208,isu_release_2_1.rst
+lane-signoff-tall-3,isu_lane,4:1,6_2_eco,1017.25,33.3,0.0,4.2,0,0,2169,isu_release_2_1.rst
+top-signoff-tall-3,isu,4:1,6_3_vt,1017.25,14.0,0.0,11.8,,0,5679,isu_release_2_1.rst
