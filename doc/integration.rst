@@ -13,18 +13,14 @@ blocks, and these notes give what is needed to place, supply, clock,
 constrain and test them. What the ports do is in *Jinzhou-ISU interface*,
 and how the block is built in *Jinzhou-ISU plan*.
 
-Release 2.0 is one new layout of both levels on release 1.3's outline, pins
-and pin order. It serves both speed grades and is signed off at each. Its
-figures come from the sign-off runs of one ``make signoff`` on a clean
-checkout of commit 1de9cf4, named here by their sign-off configurations:
+Release 2.1 is one new layout of both levels on release 1.3's outline, pins
+and pin order, which release 2.0 kept. It serves both speed grades and is
+signed off at each. Its figures come from the sign-off runs of one ``make
+signoff`` at commit 65ba80c, named here by their sign-off configurations:
 ``isu_lane`` and ``isu`` at 983.04 MHz, ``isu_lane_1106`` and ``isu_1106`` at
-1105.92 MHz. All four ended SIGNOFF PASS. Commit c153fc6 then put 2,844 of
-the top's SLVT cells back to LVT in place (stage ``6_3_vt``), and the top's
-timing, power and own checks ran again on that final top in the same
-checkout; figures that it moved are given as the final top's. Rows that name
-a make target come from the same build. Where a
-figure does not depend on the clock, the runs of both grades give the same
-value and it is given once.
+1105.92 MHz. All four ended SIGNOFF PASS. Rows that name a make target come
+from the same build. Where a figure does not depend on the clock, the runs of
+both grades give the same value and it is given once.
 
 Deliverables
 ------------
@@ -65,10 +61,10 @@ the routed top at SS, the budgets' reference arrival included, so a
 chip-level timer reads it alone. Read back into a fresh timer it must give
 the same worst slack as the original.
 
-Masks of release 2.0
+Masks of release 2.1
 --------------------
 
-Release 2.0 is a new layout of both levels, so every mask is new. The
+Release 2.1 is again a new layout of both levels, so every mask is new. The
 outline, the pins, their shapes and their order are release 1.3's: the
 top's sign-off holds the final layout to ``views/isu_outline_pins.def``
 (release 1.3's die, rows and pins) with its ``frozen`` check, which found
@@ -112,8 +108,8 @@ North       ``scan_in[i]``, ``scan_out[i]`` in pairs           M5     x = 17.1 t
 South       none
 =========== ================================================== ====== =========================
 
-Positions are those of release 2.0's layout, which keeps release 1.3's pins
-(see `Masks of release 2.0`_). Pins alternate
+Positions are those of release 2.1's layout, which keeps release 1.3's pins
+(see `Masks of release 2.1`_). Pins alternate
 between M4 and M6, starting on M4, and the north pins keep 0.5 um clear of
 the M7 supply pairs.
 
@@ -185,34 +181,35 @@ is the chip's share. The drop grows with the clock, since the current does.
 ========================== ======== ================= ================= ===========================
 Static drop, VDD and VSS   Limit    983.04 MHz        1105.92 MHz       Run
 ========================== ======== ================= ================= ===========================
-Lane, from its M6 pins     0.7%     0.468%, 0.448%    0.525%, 0.503%    lane sign-off
-                                    (3.28, 3.14 mV)   (3.68, 3.52 mV)
-Top, from the bumps        2.3%     1.969%, 1.924%    2.203%, 2.152%    top sign-off
-                                    (13.8, 13.5 mV)   (15.4, 15.1 mV)
-Both levels                3%       2.437%, 2.372%    2.729%, 2.655%    ``make top-checks``, sum of
+Lane, from its M6 pins     0.7%     0.467%, 0.447%    0.524%, 0.502%    lane sign-off
+                                    (3.27 mV VDD)     (3.67 mV VDD)
+Top, from the bumps        2.3%     1.972%, 1.926%    2.206%, 2.155%    top sign-off
+                                    (13.8 mV VDD)     (15.4 mV VDD)
+Both levels                3%       2.439%, 2.373%    2.731%, 2.657%    ``make top-checks``, sum of
                                                                         the two runs of the grade
 Bumps, package, chip grid  chip     not modelled here
 ========================== ======== ================= ================= ===========================
 
-The top's drop is worst on the lanes' centre line, for VDD in ``u_lane0`` at
+In release 2.0's layout, not located again for release 2.1, the top's drop
+was worst on the lanes' centre line, for VDD in ``u_lane0`` at
 (107.406, 31.137) um and for VSS in ``u_lane7`` at (107.406, 499.233) um. The
 lane's is worst at a register-file macro, ``g_macro[2]`` at (29.87, 14.50) um
-in lane coordinates, on both rails. The places are the same at both grades.
+in lane coordinates, on both rails, at both grades.
 
 ============================== ============ ============= =====================
 Power, bench run ``workload``  983.04 MHz   1105.92 MHz   Run
 ============================== ============ ============= =====================
-Block, mode func, TT           530.5 mW     593.2 mW      top sign-off
-Eight lanes                    512.2 mW     573.1 mW      top sign-off
-One lane                       64.02 mW     71.63 mW      lane sign-off
-Register files, one lane       55.9 mW      62.8 mW       lane sign-off
-Top's cells                    18.5 mW      20.3 mW       top sign-off
+Block, mode func, TT           530.2 mW     593.0 mW      top sign-off
+Eight lanes                    512.8 mW     573.8 mW      top sign-off
+One lane                       64.10 mW     71.73 mW      lane sign-off
+Register files, one lane       55.9 mW      62.7 mW       lane sign-off
+Top's cells                    17.4 mW      19.2 mW       top sign-off
 Density                        5.5 W/mm2    6.2 W/mm2     top sign-off
 24 blocks                      12.7 W       14.2 W        from the block figure
 ============================== ============ ============= =====================
 
 Each top configuration counts the eight lanes with the power of the lane's
-run at its own grade, 64.02 mW a lane in ``isu`` and 71.63 mW in
+run at its own grade, 64.10 mW a lane in ``isu`` and 71.73 mW in
 ``isu_1106``. The workload fills all four slots in each cycle, the block's
 full issue rate (3.932 G operations/s at 983.04 MHz, 4.424 G operations/s at
 1105.92 MHz). Its activity comes from a simulation without cell delays,
@@ -244,7 +241,7 @@ Port registers off the mean arrival, limit      50.8 ps          45.2 ps
 Bound between the clocks, asynchronous inputs   1017.25 ps       904.22 ps
 =============================================== ================ =================
 
-Both levels' clock trees are built of SLVT buffers in release 2.0, from
+Both levels' clock trees are built of SLVT buffers, from
 ``BUFx4_ASAP7_75t_SL`` to ``BUFx16f_ASAP7_75t_SL``. The insertion delay below
 is the mean register clock arrival from the clock pin, the reference that the
 port budgets count from. Sign-off measures it with the lanes by their timing
@@ -256,18 +253,18 @@ period, so one set of figures serves both grades, and only the limits differ.
 ============================================================== ======= ======= ======= ======================
 Figure (ps)                                                    SS      TT      FF      Run
 ============================================================== ======= ======= ======= ======================
-``clk``, mean register arrival                                 403.8   314.4   266.2   top sign-off
-``clk``, the same registers in flat timing                     403.8           266.2   ``make flat-timing``
-``clk``, port registers of the top off its mean                15.6    14.1    13.4    top sign-off
-``clk``, port registers of both levels off their mean          26.1            18.0    ``make flat-timing``
-``ring_clk``, mean register arrival                            115.8   88.2    74.2    top sign-off
-Slew on the registers' clock pins (limit 60)                           33.0            top sign-off
-Slew on every clock pin of the top (own limit 60)              48.4            38.4    ``make top-checks``
+``clk``, mean register arrival                                 428.2   330.3   278.5   top sign-off
+``clk``, the same registers in flat timing                     428.2           278.5   ``make flat-timing``
+``clk``, port registers of both levels off their mean          20.4            16.9    ``make flat-timing``
+``ring_clk``, mean register arrival                            114.4   87.2    73.4    top sign-off
+Slew on the registers' clock pins (limit 60)                           29.7            top sign-off
+Slew on every clock pin of both levels (own limit 60)          56.1            39.6    ``make top-checks``
 ============================================================== ======= ======= ======= ======================
 
 The port registers are held to 50.8 ps at 983.04 MHz and 45.2 ps at
 1105.92 MHz. In the row for both levels each port register of the top and the
-lanes counts from the mean over both levels.
+lanes counts from the mean over both levels. Sign-off reads the top's own port
+registers within 11.8 ps of the top's mean at the worst corner.
 
 The port budgets count from the block's mean register clock arrival, not
 from the ``clk`` pin. The chip's tree should therefore treat the ``clk`` pin
@@ -275,22 +272,22 @@ of each block as a sink with the insertion delay above, at SS and at FF, and
 balance it so that this mean lines up with the clock at the registers that
 drive the packet ports and at the execution slots' registers. Any skew left
 between them comes out of the outside's share of the budgets. The figures
-hold for this layout only. Release 2.0's SLVT trees put the top's mean
-arrival 44.4 ps earlier at SS and 9.7 ps earlier at FF than release 1.3's
-(448.2 and 275.9 ps), so a new layout needs its own figures.
+hold for this layout only. Release 2.1's trees put the top's mean arrival
+24.4 ps later at SS and 12.3 ps later at FF than release 2.0's (403.8 and
+266.2 ps), so a new layout needs its own figures.
 
 Inside the block the top's tree takes each lane's ``clk`` pin as a sink with
 the lane's mean latency at its port registers plus 20 ps at SS, scaled by the
 insertion at FF, so that the top's registers are clocked with the lanes'
 (*Jinzhou-ISU plan*, section Lane clock latency in the top's tree). The tree
-has a buffer at least every 80 um, to keep the slew of every clock pin under
-the limit.
+has a buffer at least every 60 um, and each lane's tree one every 50 um, to
+keep the slew of every clock pin of both levels under the limit.
 
-In release 2.0 the lane's mean latency at its port registers is 146.8 ps at
-SS and 98.7 ps at FF, so the top's tree takes each lane's ``clk`` pin at
-166.8 ps at SS and 112.1 ps at FF. Flat timing puts the mean over both
-levels' registers at 390.3 ps at SS and 263.9 ps at FF, 13.5 ps before the
-top's own registers at SS and 2.3 ps before them at FF.
+In release 2.1 the lane's mean latency at its port registers is 144.8 ps at
+SS and 96.6 ps at FF, so the top's tree takes each lane's ``clk`` pin at
+164.8 ps at SS and 109.9 ps at FF. Flat timing puts the mean over both
+levels' registers at 423.9 ps at SS and 281.0 ps at FF, 4.3 ps before the
+top's own registers at SS and 2.5 ps after them at FF.
 
 ``ring_clk`` has no phase relation to ``clk``. It clocks only the ring node
 and the ring side of two handshakes, which cross through two-stage
@@ -552,14 +549,14 @@ with the platform's wire values.
 Level          Area                     Clusters Gates   Flops   Share of logic  Farthest point
                                                                  cells
 ============== ======================== ======== ======= ======= =============== ===============
-``isu_lane``   core, 7 x 3 grid         21       252     21      1.61%           21.7 um
-``isu``        west column, 2 x 22 grid 44       528     44      1.64% (both)    22.3 um
+``isu_lane``   core, 7 x 3 grid         21       252     21      1.59%           21.7 um
+``isu``        west column, 2 x 22 grid 44       528     44      1.67% (both)    22.3 um
 ``isu``        east strip, 1 x 22 grid  22       242     0                       14.3 um
 ============== ======================== ======== ======= ======= =============== ===============
 
 The spares of one lane appear in all eight, so the whole block holds 3,700
-spare cells and ties, and every one of them is free in release 2.0. The
-figures are release 2.0's as ``make lane-checks`` and ``make top-checks``
+spare cells and ties, and every one of them is free in release 2.1. The
+figures are release 2.1's as ``make lane-checks`` and ``make top-checks``
 report them. The positions of every spare and tie, by cluster, are in
 ``views/isu_lane_spares.csv`` (lane coordinates) and ``views/isu_spares.csv``,
 which ``make spares-views`` writes from the final DEFs. The hand-off writes
@@ -618,7 +615,7 @@ east pin order, test port map and spare cells in ``views/isu_tall_*`` and
 a 4:1 outline).
 
 ====================================== ========================= =========================
-Figure                                 3:1 (release 2.0)         4:1 (derivative)
+Figure                                 3:1 (release 2.1)         4:1 (derivative)
 ====================================== ========================= =========================
 Die                                    179.01 x 537.03 um        154.98 x 619.92 um
 Die area, aspect                       96,133.7 um2, 3.00        96,075.2 um2, 4.00
@@ -674,41 +671,45 @@ own (flat timing of its layouts):
 ====================================================== ============== ============== ======================
 Figure (ps)                                            3:1, SS        4:1, SS        Run
 ====================================================== ============== ============== ======================
-``clk``, mean register arrival over both levels, flat  390.2          401.8          ``make flat-timing``
-``clk``, the top's own registers, flat                 403.8          412.7          ``make flat-timing``
-Lanes' clock pins, flat                                230.3 to 239.4 238.2 to 261.7 ``make flat-timing``
-Port registers of both levels off their mean           26.1           30.4           ``make flat-timing``
+``clk``, mean register arrival over both levels, flat  423.9          432.2          ``make flat-timing``
+``clk``, the top's own registers, flat                 428.2          426.8          ``make flat-timing``
+Port registers of both levels off their mean           20.4           29.1           ``make flat-timing``
 ====================================================== ============== ============== ======================
 
-The tree reaches the south lanes later than the middle ones: ``u_lane1``'s
-clock pin comes 23.5 ps after ``u_lane3``'s at SS. The top's hold repair on
+The tree reaches the south lanes later than the middle ones: in the
+derivative's first layouts ``u_lane1``'s clock pin came 23.5 ps after
+``u_lane3``'s at SS. The top's hold repair on
 this outline pads to 16 ps rather than 12 ps, so that the write-back data
 that the east ports hand straight to the south lanes meet hold in flat
 timing (*Jinzhou-ISU plan*, section Settings of the derivative).
 
-The derivative's figures at 983.04 MHz come from its sign-off runs and the
-project's checks on its layouts (*Derivative: first layouts on the 4:1
-outline*), not from a release run:
+The derivative's figures at 983.04 MHz come from its sign-off runs in the
+same ``make signoff`` at commit 65ba80c and the project's checks on its
+layouts, not from a release run:
 
 =========================================== ================= ================= ===========================
-Result at 983.04 MHz                        3:1 (release 2.0) 4:1 (derivative)  Run
+Result at 983.04 MHz                        3:1 (release 2.1) 4:1 (derivative)  Run
 =========================================== ================= ================= ===========================
-Setup at SS, top with lane views            +81.8 ps          +7.3 ps           top sign-off
-Hold at FF, top with lane views             +5.5 ps           +11.5 ps          top sign-off
-Setup at SS, lane                           +41.5 ps          +33.5 ps          lane sign-off
-Hold at SS and at FF, lane                  +1.4, +3.0 ps     +8.4, +3.1 ps     lane sign-off
-Setup at SS, flat over both levels          +93.8 ps          +15.7 ps          ``make flat-timing``
-Hold at FF, flat                            +3.1 ps           +3.1 ps           ``make flat-timing``
-Lanes' budgets, every lane pin, every mode  kept              kept              ``make flat-timing``
-Static drop, top, VDD and VSS (limit 2.3%)  1.97%, 1.92%      1.70%, 1.86%      top sign-off
+Setup at SS, top with lane views            +78.3 ps          +14.0 ps          top sign-off
+Hold at FF, top with lane views             +8.5 ps           +11.8 ps          top sign-off
+Setup at SS, lane                           +35.6 ps          +33.3 ps          lane sign-off
+Hold at SS and at FF, lane                  +7.5, +4.9 ps     +4.8, +4.2 ps     lane sign-off
+Setup at SS, flat over both levels          +81.7 ps          +8.4 ps           ``make flat-timing``
+Hold at FF, flat                            +4.9 ps           +4.2 ps           ``make flat-timing``
+Lanes' budgets, every lane pin, every mode  kept              1 pin missed      ``make flat-timing``
+Static drop, top, VDD and VSS (limit 2.3%)  1.97%, 1.93%      1.70%, 1.86%      top sign-off
 Static drop, lane, VDD and VSS (limit 0.7%) 0.47%, 0.45%      0.46%, 0.45%      lane sign-off
 =========================================== ================= ================= ===========================
 
-The derivative's top was built at 983.04 MHz, where release 2.0's was built
+The lane pin that the derivative misses is ``u_lane0``'s ``mbist_fail[7]``,
+9.6 ps after its output budget at SS in every mode, so the derivative is not
+signed off in this build.
+
+The derivative's top was built at 983.04 MHz, where release 2.1's was built
 at 1105.92 MHz, so its setup margin at 983.04 MHz is much smaller, and its
 lanes' budgets in ``shift`` are 2,920 ps in and 2,910 ps out for the scan
 ports. Every other budget, inside the block and at its ports, is release
-2.0's at 983.04 MHz.
+2.1's at 983.04 MHz.
 
 What was checked
 ----------------
@@ -722,35 +723,31 @@ the lane's run of its own grade. The lane's runs ``isu_lane`` and
 ``isu_lane_1106`` each passed all 28 of theirs. The project's own checks in
 the same build pass on the channels, the east pin order, the 142 scan chains,
 the spare cells of both levels, the drop of both levels and the slew at every
-clock pin at each grade, the lane's macro paths and flat timing with the
-lanes' budgets at every pin at each grade, the equivalence of the routed top
-with the RTL, scan shift, the four-state reset check, BIST on the final
-netlists and the proofs of the ``PKT_THREAD`` mutants. At commit 1de9cf4 one
-failed: the SLVT share of the top, 19,142 of its 47,936 cells or 39.9%, was
-over the 35% limit of ``make top-checks``. The final top's is 34.0%, and
-every check passes on it.
+clock pin of both levels at each grade, the lane's macro paths and flat
+timing with the lanes' budgets at every pin at each grade, the equivalence
+of the routed top with the RTL, scan shift, the four-state reset check and
+BIST on the final netlists. The proofs of the ``PKT_THREAD`` mutants passed
+at commit 5736b6d, which changes their harness alone.
 
 ========================================== ================ ================ ======================
 Result                                     983.04 MHz       1105.92 MHz      Run
 ========================================== ================ ================ ======================
-Setup at SS, top with lane views           +81.8 ps         +9.1 ps          top sign-off
-Hold at FF, top with lane views            +5.5 ps          +5.5 ps          top sign-off
-Setup at SS, lane                          +41.5 ps         +25.2 ps         lane sign-off
-Hold at SS and at FF, lane                 +1.4, +3.0 ps    +1.4, +3.0 ps    lane sign-off
-Setup at SS, flat over both levels         +93.8 ps         +9.1 ps          ``make flat-timing``
-Hold at SS and at FF, flat                 +15.8, +3.1 ps   +15.8, +3.1 ps   ``make flat-timing``
-Lane budgets, every pin of eight lanes     0 missed, 8.3 ps 0 missed, 8.3 ps ``make flat-timing``
+Setup at SS, top with lane views           +78.3 ps         +9.6 ps          top sign-off
+Hold at FF, top with lane views            +8.5 ps          +8.5 ps          top sign-off
+Setup at SS, lane                          +35.6 ps         +17.0 ps         lane sign-off
+Hold at SS and at FF, lane                 +7.5, +4.9 ps    +7.5, +4.9 ps    lane sign-off
+Setup at SS, flat over both levels         +81.7 ps         +11.4 ps         ``make flat-timing``
+Hold at SS and at FF, flat                 +17.4, +4.9 ps   +17.4, +4.9 ps   ``make flat-timing``
+Lane budgets, every pin of eight lanes     0 missed, 9.5 ps 0 missed, 9.5 ps ``make flat-timing``
                                            least margin     least margin
-Macro paths at SS, lane, into / out of     +289.0 /         +176.0 /         ``make lane-checks``
-the register-file macros                   +308.1 ps        +195.1 ps
-SLVT share of the top's cells (limit 35%)  34.0%            34.0%            ``make top-checks``
+Macro paths at SS, lane, into / out of     +302.4 /         +189.3 /         ``make lane-checks``
+the register-file macros                   +299.3 ps        +186.3 ps
+SLVT share of the top's cells (limit 35%)  28.9%            28.9%            ``make top-checks``
 Throughput, bench ``workload``             3.932 G op/s     4.424 G op/s     top sign-off
 Packet to operands, bench ``latency``      5 cycles         5 cycles         top sign-off
 ========================================== ================ ================ ======================
 
-The lanes' least margin is on ``mbist_addr[5]`` of ``u_lane5`` at FF, which
-the top delivers 8.3 ps after the earliest time that the lane's budget
-allows (3.2 ps before the last stage). ``make mutant-proofs`` proved that the three mutants of
+``make mutant-proofs`` proved that the three mutants of
 ``PKT_THREAD``'s logic that the bench misses change no output, and found the
 control mutant different, as it must.
 
@@ -762,7 +759,7 @@ What was not checked
   to their pins only.
 * Sign-off's DRC runs on a sample of windows, 195 of the top's 972 and 36 of
   the lane's 98. The kit has no antenna rules. The flow's whole DRC deck did
-  not run on release 2.0's layouts in this build. On the merged tops of
+  not run on release 2.1's layouts in this build. On the merged tops of
   releases 1.0 and 1.3 and on release 1.1's lane every marker that it found
   lay in a rule that stock blocks break, and ACTIVE.LUP.1 had none (*Top
   DRC: the flow's whole deck on the merged GDS*).
@@ -777,14 +774,14 @@ What was not checked
   the faster grade's power run simulates ``clk`` at 1105.92 MHz, and that
   grade rests on the same function, cycle for cycle, and on its own timing
   sign-off.
-* No ECO uses the spare cells in release 2.0. Their ties, open outputs,
+* No ECO uses the spare cells in release 2.1. Their ties, open outputs,
   clocks and reach are checked, but no spare has been wired in and signed
   off. The six flops of ``PKT_THREAD`` are on the scan chains (see `Scan`_).
 * The proofs of the ``PKT_THREAD`` mutants assume that ``pkt_error`` is the
   OR of ``packet_error``, as the top wires it.
-* Four mutants survive (28 of 30 and 18 of 20 caught in both top sign-off
-  runs), none of which changes an output under the inputs and clocks that
-  the interface allows (*Jinzhou-ISU verification*, section Mutants and
+* Five mutants survive (27 of 30 and 18 of 20 caught in both top sign-off
+  runs, 30 of 30 and 19 of 20 in both lane runs), none of which changes an
+  output under the inputs and clocks that the interface allows (*Jinzhou-ISU verification*, section Mutants and
   coverage).
 
 Open items
