@@ -182,19 +182,18 @@ is the chip's share. The drop grows with the clock, since the current does.
 Static drop, VDD and VSS   Limit    983.04 MHz        1105.92 MHz       Run
 ========================== ======== ================= ================= ===========================
 Lane, from its M6 pins     0.7%     0.467%, 0.447%    0.524%, 0.502%    lane sign-off
-                                    (3.27 mV VDD)     (3.67 mV VDD)
+                                    (3.27, 3.13 mV)   (3.67, 3.51 mV)
 Top, from the bumps        2.3%     1.972%, 1.926%    2.206%, 2.155%    top sign-off
-                                    (13.8 mV VDD)     (15.4 mV VDD)
+                                    (13.8, 13.5 mV)   (15.4, 15.1 mV)
 Both levels                3%       2.439%, 2.373%    2.731%, 2.657%    ``make top-checks``, sum of
                                                                         the two runs of the grade
 Bumps, package, chip grid  chip     not modelled here
 ========================== ======== ================= ================= ===========================
 
-In release 2.0's layout, not located again for release 2.1, the top's drop
-was worst on the lanes' centre line, for VDD in ``u_lane0`` at
+The top's drop is worst on the lanes' centre line, for VDD in ``u_lane0`` at
 (107.406, 31.137) um and for VSS in ``u_lane7`` at (107.406, 499.233) um. The
 lane's is worst at a register-file macro, ``g_macro[2]`` at (29.87, 14.50) um
-in lane coordinates, on both rails, at both grades.
+in lane coordinates, on both rails. The places are the same at both grades.
 
 ============================== ============ ============= =====================
 Power, bench run ``workload``  983.04 MHz   1105.92 MHz   Run
@@ -203,7 +202,7 @@ Block, mode func, TT           530.2 mW     593.0 mW      top sign-off
 Eight lanes                    512.8 mW     573.8 mW      top sign-off
 One lane                       64.10 mW     71.73 mW      lane sign-off
 Register files, one lane       55.9 mW      62.7 mW       lane sign-off
-Top's cells                    17.4 mW      19.2 mW       top sign-off
+Top's cells                    17.4 mW      19.1 mW       top sign-off
 Density                        5.5 W/mm2    6.2 W/mm2     top sign-off
 24 blocks                      12.7 W       14.2 W        from the block figure
 ============================== ============ ============= =====================
@@ -242,9 +241,11 @@ Bound between the clocks, asynchronous inputs   1017.25 ps       904.22 ps
 =============================================== ================ =================
 
 Both levels' clock trees are built of SLVT buffers, from
-``BUFx4_ASAP7_75t_SL`` to ``BUFx16f_ASAP7_75t_SL``. The insertion delay below
-is the mean register clock arrival from the clock pin, the reference that the
-port budgets count from. Sign-off measures it with the lanes by their timing
+``BUFx4_ASAP7_75t_SL`` to ``BUFx16f_ASAP7_75t_SL``, and the lane's tree
+drives the feed nets of its macros' clock buffers with
+``BUFx24_ASAP7_75t_SL``. The insertion delay below is the mean register
+clock arrival from the clock pin, the reference that the port budgets count
+from. Sign-off measures it with the lanes by their timing
 views, and flat timing over both levels reads the same figure for the same
 registers, since both time sign-off's own extraction (*Top: one clock
 reference for the port budgets*). The tree's delays do not depend on the
@@ -330,36 +331,29 @@ Ports                                      Clock        983.04 MHz 1105.92 MHz W
 ``test_mode``, ``scan_en``, ``mbist_mode`` none         static     static      constant in each mode, see `Scan`_
 ========================================== ============ ========== =========== ======================================
 
-With these budgets the top meets setup at SS by 81.8 ps at 983.04 MHz, on
-``pkt3_data[79]`` into the queue of thread 3. At 1105.92 MHz its worst path,
-9.2 ps, lies inside the top (from thread 0's queue read pointer to the
-scoreboard), and its worst port path is the same ``pkt3_data[79]`` with
-13.2 ps. Hold at FF is met by 5.9 ps at both grades, on ``wb_alu_data[507]``
-into ``u_lane7``. The table gives the least slack of each group of ports, as
-the top's sign-off runs at commit 1de9cf4 list it (each register's or
-output's worst path). The final top's last stage, which slows only cells
-with slack to spare, left its worst setup at 1105.92 MHz at 9.1 ps and its
-worst hold at FF at 5.5 ps.
-The ring inputs have no hold figure because no register's worst hold path
-starts at one.
+With these budgets the top meets setup at SS by 78.3 ps at 983.04 MHz and
+by 9.6 ps at 1105.92 MHz, both on ``pkt1_data[134]`` into the queue of
+thread 1. Hold at FF is met by 8.5 ps at both grades, on ``wb_perm_tag[5]``
+into ``u_lane3``. The table gives the least slack of each group of ports, as
+the top's sign-off runs list it (each register's or output's worst path).
 
 ========================================== ============== ============== ==============
 Ports                                      Setup at SS,   Setup at SS,   Hold at FF,
                                            983.04 MHz     1105.92 MHz    both grades
 ========================================== ============== ============== ==============
-``pkt<t>_valid``, ``pkt<t>_data`` in       81.8 ps        13.2 ps        8.1 ps
-``pkt<t>_ready`` out                       336.0 ps       273.0 ps       47.3 ps
-``opnd_*``, ``slot_<s>_*`` out             233.9 ps       172.1 ps       40.9 ps
-``wb_<s>_valid``, ``_tag``, ``_data`` in   120.6 ps       68.7 ps        5.9 ps
-``mbist_done``, ``mbist_pass`` out         216.6 ps       159.0 ps       91.2 ps
-``ring_in_*``, ``ring_out_ready`` in       5,488.6 ps     5,488.6 ps
-``ring_in_ready``, ``ring_out_*`` out      5,608.5 ps     5,608.5 ps     118.3 ps
-``scan_in``, ``scan_out``, in ``shift``    7,069.9 ps     7,069.9 ps     44.5 ps
+``pkt<t>_valid``, ``pkt<t>_data`` in       78.3 ps        9.6 ps         11.1 ps
+``pkt<t>_ready`` out                       317.6 ps       254.6 ps       59.3 ps
+``opnd_*``, ``slot_<s>_*`` out             258.1 ps       196.3 ps       36.4 ps
+``wb_<s>_valid``, ``_tag``, ``_data`` in   97.6 ps        45.7 ps        8.5 ps
+``mbist_done``, ``mbist_pass`` out         200.5 ps       143.0 ps       101.6 ps
+``ring_in_*``, ``ring_out_ready`` in       5,503.4 ps     5,503.4 ps     60.6 ps
+``ring_in_ready``, ``ring_out_*`` out      5,602.1 ps     5,602.1 ps     109.4 ps
+``scan_in``, ``scan_out``, in ``shift``    7,074.4 ps     7,074.4 ps     42.6 ps
 ========================================== ============== ============== ==============
 
-So the worst output has 216.6 ps to spare at 983.04 MHz and 159.0 ps at
+So the worst output has 200.5 ps to spare at 983.04 MHz and 143.0 ps at
 1105.92 MHz, both on ``mbist_done``, and the ring ports meet their 4 ns
-budgets by at least 5.49 ns in ``func`` and ``shift``.
+budgets by at least 5.50 ns in ``func`` and ``shift``.
 
 Hold is met with little to spare by design, because each repair pads an end
 only to its margin (*Jinzhou-ISU plan*, section Hold repair). The ring ports'
@@ -438,7 +432,7 @@ Chains                    Part         Clock        Flops each
 ========================= ============ ============ ===========
 
 Over all 142 chains the lengths run from 123 to 130 flops, a spread of 5.4%
-(``make top-checks``, 17,582 flops in all). The scan shift check passes on
+(``make top-checks``, 17,615 flops in all). The scan shift check passes on
 the final netlists, through all 142 chains in 194 cycles and through the
 lane's 15 chains alone in 188 (``make scan-shift``).
 
@@ -673,12 +667,12 @@ Figure (ps)                                            3:1, SS        4:1, SS   
 ====================================================== ============== ============== ======================
 ``clk``, mean register arrival over both levels, flat  423.9          432.2          ``make flat-timing``
 ``clk``, the top's own registers, flat                 428.2          426.8          ``make flat-timing``
+Lanes' clock pins, flat                                268.4 to 280.3 260.3 to 280.4 ``make flat-timing``
 Port registers of both levels off their mean           20.4           29.1           ``make flat-timing``
 ====================================================== ============== ============== ======================
 
-The tree reaches the south lanes later than the middle ones: in the
-derivative's first layouts ``u_lane1``'s clock pin came 23.5 ps after
-``u_lane3``'s at SS. The top's hold repair on
+The tree reaches the south lanes later than the middle ones: ``u_lane1``'s
+clock pin comes 20.1 ps after ``u_lane3``'s at SS. The top's hold repair on
 this outline pads to 16 ps rather than 12 ps, so that the write-back data
 that the east ports hand straight to the south lanes meet hold in flat
 timing (*Jinzhou-ISU plan*, section Settings of the derivative).
@@ -696,14 +690,16 @@ Setup at SS, lane                           +35.6 ps          +33.3 ps          
 Hold at SS and at FF, lane                  +7.5, +4.9 ps     +4.8, +4.2 ps     lane sign-off
 Setup at SS, flat over both levels          +81.7 ps          +8.4 ps           ``make flat-timing``
 Hold at FF, flat                            +4.9 ps           +4.2 ps           ``make flat-timing``
-Lanes' budgets, every lane pin, every mode  kept              1 pin missed      ``make flat-timing``
+Lanes' budgets, every lane pin, every mode  kept              2 pins missed     ``make flat-timing``
 Static drop, top, VDD and VSS (limit 2.3%)  1.97%, 1.93%      1.70%, 1.86%      top sign-off
 Static drop, lane, VDD and VSS (limit 0.7%) 0.47%, 0.45%      0.46%, 0.45%      lane sign-off
 =========================================== ================= ================= ===========================
 
-The lane pin that the derivative misses is ``u_lane0``'s ``mbist_fail[7]``,
-9.6 ps after its output budget at SS in every mode, so the derivative is not
-signed off in this build.
+The derivative's flat timing misses two lane budgets at SS, both at
+``u_lane0``: ``mbist_fail[7]`` leaves the lane at 689.7 ps against its
+680.1 ps in ``func`` and ``bist``, and ``scan_in[13]`` arrives at 2,959.1 ps
+against its 2,920 ps in ``shift``. So ``make flat-timing`` fails on the 4:1
+outline, and the derivative is not signed off in this build.
 
 The derivative's top was built at 983.04 MHz, where release 2.1's was built
 at 1105.92 MHz, so its setup margin at 983.04 MHz is much smaller, and its
@@ -721,13 +717,18 @@ power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
 constrained, exceptions, levels and goals. Each one's ``levels`` check read
 the lane's run of its own grade. The lane's runs ``isu_lane`` and
 ``isu_lane_1106`` each passed all 28 of theirs. The project's own checks in
-the same build pass on the channels, the east pin order, the 142 scan chains,
-the spare cells of both levels, the drop of both levels and the slew at every
-clock pin of both levels at each grade, the lane's macro paths and flat
-timing with the lanes' budgets at every pin at each grade, the equivalence
-of the routed top with the RTL, scan shift, the four-state reset check and
-BIST on the final netlists. The proofs of the ``PKT_THREAD`` mutants passed
-at commit 5736b6d, which changes their harness alone.
+the same build pass on the channels, the SLVT share, the east pin order, the
+142 scan chains, the spare cells of both levels, the drop of both levels and
+the slew at every clock pin of both levels at each grade, the lane's macro
+paths and flat timing with the lanes' budgets at every pin at each grade,
+the equivalence of the routed top with the RTL, scan shift, the four-state
+reset check and BIST on the final netlists. The ``make signoff`` call was
+stopped during flat timing, whose run at 983.04 MHz went on to its end, and
+flat timing at 1105.92 MHz, scan shift and BIST then ran as their own make
+targets on the same build. Apart from the derivative's flat timing (see
+`Derivative on a 4:1 outline`_), one check failed in the call: ``make
+mutant-proofs`` found all four ``PKT_THREAD`` mutants different from the
+RTL, the three that must prove equal included.
 
 ========================================== ================ ================ ======================
 Result                                     983.04 MHz       1105.92 MHz      Run
@@ -747,9 +748,15 @@ Throughput, bench ``workload``             3.932 G op/s     4.424 G op/s     top
 Packet to operands, bench ``latency``      5 cycles         5 cycles         top sign-off
 ========================================== ================ ================ ======================
 
-``make mutant-proofs`` proved that the three mutants of
-``PKT_THREAD``'s logic that the bench misses change no output, and found the
-control mutant different, as it must.
+The lanes' least margin is on ``wb_mac0_data[58]`` of ``u_lane3`` at FF,
+which the top delivers 9.5 ps after the earliest time that the lane's budget
+allows. The proofs of the ``PKT_THREAD`` mutants compared two copies of the
+control logic from a reset held for one step, while the BIST start's
+synchroniser now has no reset. With the proof's reset held for the first
+five edges of ``clk`` (commit 5736b6d, the RTL unchanged), ``make
+mutant-proofs`` proved that the three mutants of ``PKT_THREAD``'s logic that
+the bench misses change no output, and found the control mutant different,
+as it must.
 
 What was not checked
 --------------------
@@ -778,30 +785,32 @@ What was not checked
   clocks and reach are checked, but no spare has been wired in and signed
   off. The six flops of ``PKT_THREAD`` are on the scan chains (see `Scan`_).
 * The proofs of the ``PKT_THREAD`` mutants assume that ``pkt_error`` is the
-  OR of ``packet_error``, as the top wires it.
+  OR of ``packet_error``, as the top wires it, and that ``rst_n`` is held
+  low for the first five edges of ``clk``.
 * Five mutants survive (27 of 30 and 18 of 20 caught in both top sign-off
   runs, 30 of 30 and 19 of 20 in both lane runs), none of which changes an
-  output under the inputs and clocks that the interface allows (*Jinzhou-ISU verification*, section Mutants and
-  coverage).
+  output under the inputs and clocks that the interface allows
+  (*Jinzhou-ISU verification*, section Mutants and coverage).
 
 Open items
 ----------
 
 The four sign-off runs pass, and the list of known failures that sign-off
-may carry is empty. Every project check passes on the final top; at commit
-1de9cf4 the top's SLVT share, 39.9%, failed the 35% limit, and the last
-stage brought it to 34.0%. ``make handoff`` built and checked every view from the final layouts, the spare cells' positions included, with each mode's constraints at both grades.
+may carry is empty. Every project check on release 2.1's layouts passes. The
+proofs of the ``PKT_THREAD`` mutants failed at commit 65ba80c and pass with
+the proof's reset of commit 5736b6d (see `What was checked`_). ``make
+handoff`` has not been run on release 2.1's layouts.
 
 Hold is met at both levels and flat with little to spare, because each
 repair pads an end only to its margin. The thinnest ends are the lane's
-+1.4 ps at SS (``wb_perm_tag[6]``) and +3.0 ps at FF, the top's +5.5 ps at
-FF, +3.1 ps at FF in flat timing, and the lanes' budgets with 8.3 ps at FF.
-The hold repair put in 4,951 hold buffers in the top and 504 in each lane,
-8,983 in the block. A change to the layout must be signed off again, and a
++7.5 ps at SS (``wb_perm_tag[7]``) and +4.9 ps at FF, the top's +8.5 ps at
+FF, +4.9 ps at FF in flat timing, and the lanes' budgets with 9.5 ps at FF.
+The hold repair put in 5,198 hold buffers in the top and 742 in each lane,
+11,134 in the block. A change to the layout must be signed off again, and a
 change to the east strip or to the top's hold repair must also be judged
 with ``make flat-timing``, which checks the lanes' budgets (*Jinzhou-ISU
 plan*, section Lane port budgets).
 
 The faster grade leaves little to spare as well. Setup at SS is met by
-9.1 ps at the top and in flat timing, and the top's static drop reads 2.203%
-on VDD against its 2.3% limit.
+9.6 ps at the top and 11.4 ps in flat timing, and the top's static drop
+reads 2.206% on VDD against its 2.3% limit.

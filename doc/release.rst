@@ -173,8 +173,7 @@ Known limits
 * Release 2.1: setup at 1105.92 MHz is met by +9.6 ps at the top with the
   lanes' views and +11.4 ps flat, and hold by +4.9 ps in the lane and flat
   and +8.5 ps at the top, at FF. Its release runs with the release bars were
-  not made, and ``make handoff`` was not run on its layouts, so the
-  committed test port map still gives 1,286 BIST cycles where the block
-  takes 1,287 (*Release 2.1*).
+  not made, and ``make handoff`` was not run on its layouts; its test port
+  map and spare cell views were written again from them (*Release 2.1*).
 * Mutants of sign-off's draw survive that no test at the specified clocks
   can show (*Jinzhou-ISU verification*, section Mutants and coverage).

@@ -181,15 +181,17 @@ Flat timing                    983.04 MHz           1105.92 MHz          Derivat
 Setup at SS, func and bist     +81.7 ps             +11.4 ps             +8.4 ps
 Hold at FF                     +4.9 ps              +4.9 ps              +4.2 ps
 Port registers off the mean    20.4 ps SS, 16.9 FF  20.4 ps SS, 16.9 FF  29.1 ps SS, 19.5 FF
-Lane budgets                   0 of 8,472 missed,   0 of 8,472 missed,   1 missed at SS in
-                               least margin 9.5 ps  least margin 9.5 ps  every mode
+Lane budgets                   0 of 8,472 missed,   0 of 8,472 missed,   2 missed at SS
+                               least margin 9.5 ps  least margin 9.5 ps
 ============================== ==================== ==================== ====================
 
-The derivative passed every project check but flat timing, where
-``u_lane0``'s ``mbist_fail[7]`` leaves the lane at 689.7 ps against its
-output budget of 680.1 ps at SS. Flat setup still holds (+8.4 ps), since the
-top's share of that path is not used up, but the lane's budget is missed, and
-the derivative is not signed off in this run. Its clock slew reads 59.8 ps
+The derivative passed every project check but flat timing, where two of
+``u_lane0``'s budgets are missed at SS: ``mbist_fail[7]`` leaves the lane at
+689.7 ps against its output budget of 680.1 ps in ``func`` and ``bist``, and
+``scan_in[13]`` arrives at 2,959.1 ps against its input budget of 2,920 ps in
+``shift``. Flat setup still holds (+8.4 ps), since the other level's share
+of each path is not used up, but the lane's budgets are missed, and the
+derivative is not signed off in this run. Its clock slew reads 59.8 ps
 at SS at ``u_lane0``'s macro clock buffer.
 
 ====================================== ====================== ====================== ======================
@@ -215,9 +217,10 @@ What failed or went unchecked
 
 The release runs with the release bars were not made; the figures above
 were written to ``runs/signoff.csv`` by ``--record`` in this run. ``make
-handoff`` was not run on these layouts, so the committed test port map still
-gives release 2.0's 1,286 BIST cycles; the spare cells' views were written
-again from the final layouts and are unchanged. The flow's whole DRC deck did
+handoff`` was not run on these layouts. The 3:1 outline's test port map
+(``make views/isu_test_ports.rst``, 1,287 cycles) and both outlines' spare
+cell views were written again from them; the derivative's test port map
+still gives 1,286 cycles. The flow's whole DRC deck did
 not run; sign-off's DRC checked its sampled windows. The derivative's clock
 slew is 59.8 ps at SS at ``u_lane0``'s macro clock buffer, 0.2 ps under the
 limit, since its top's tree from the north edge delivers a slower edge to the

@@ -68,9 +68,10 @@ their make targets beside the call once its sign-off runs had ended, and
 the proofs of the `PKT_THREAD` mutants ran at a later commit that changes
 their harness alone (`runs/isu_release_2_1.rst`). The derivative, laid out
 again from the same commit, passes every project check but one: flat timing
-at SS reads `u_lane0`'s `mbist_fail[7]` 9.6 ps after the lane's output
-budget (689.7 against 680.1 ps) in every mode, although flat setup is met
-(+8.4 ps). Its last layouts that passed every check are those of commit
+at SS misses two of `u_lane0`'s budgets, `mbist_fail[7]` 9.6 ps after its
+output budget in `func` and `bist` (689.7 against 680.1 ps) and
+`scan_in[13]` 39.1 ps after its input budget in `shift` (2,959.1 against
+2,920 ps), although flat setup is met (+8.4 ps). Its last layouts that passed every check are those of commit
 5cf97cc, which predate the mends. The release runs with the release bars
 were not made.
 
@@ -89,7 +90,7 @@ section Known limits).
 | Hold, lane (worst corner) | >= 0 | +4.9 ps (FF; +7.5 ps at SS) | the same | +4.2 ps (FF; +4.8 ps at SS) | lane sign-off |
 | Hold at FF, top, flat | >= 0 | +8.5 ps, +4.9 ps | +8.5 ps, +4.9 ps | +11.8 ps, +4.2 ps | top sign-off, `make flat-timing` |
 | Port registers against the mean clock, both levels | <= 5% of the period | 20.4 ps at SS, 16.9 ps at FF (limit 50.8 ps) | 20.4 ps at SS, 16.9 ps at FF (limit 45.2 ps) | 29.1 ps at SS, 19.5 ps at FF (limit 50.8 ps) | `make flat-timing` |
-| Lane budgets at every lane pin, every mode | kept | 0 of 8,472 pins missed; least margin 9.5 ps | 0 of 8,472 pins missed; least margin 9.5 ps | 1 of 8,472 pins missed at SS in every mode: `u_lane0`'s `mbist_fail[7]` 9.6 ps after its output budget | `make flat-timing` |
+| Lane budgets at every lane pin, every mode | kept | 0 of 8,472 pins missed; least margin 9.5 ps | 0 of 8,472 pins missed; least margin 9.5 ps | 2 pins missed at SS: `u_lane0`'s `mbist_fail[7]` 9.6 ps late in func and bist, `scan_in[13]` 39.1 ps late in shift | `make flat-timing` |
 | Throughput | >= 3.9 and 4.3875 G op/s | 3.932 G op/s | 4.424 G op/s | 3.932 G op/s | bench `workload` |
 | Packet to operands | <= 7 cycles | 5 | 5 | 5 | bench `latency` |
 | Write-back to dependent operand | <= 3 cycles | 2 | 2 | 2 | bench `latency` |
@@ -125,9 +126,9 @@ the records beside it.
 Open items: none in `signoff/pending`. Not done in this work: the release
 runs with the release bars (`SIGNOFF_RECORD=--release`; the figures above
 were recorded by `--record` in the same run), `make handoff` from these
-layouts (the committed test port map still gives release 2.0's 1,286 BIST
-cycles, and the spare cells' positions were written again and are
-unchanged), the flow's whole DRC deck on the merged tops (sign-off's DRC
+layouts (the 3:1 outline's test port map and both outlines' spare cell
+views were written again from them; the derivative's test port map still
+gives 1,286 BIST cycles where the block takes 1,287), the flow's whole DRC deck on the merged tops (sign-off's DRC
 checks a sample of windows), and CI's time on a quiet machine (`.ci/run`
 on a fresh clone of commit 65ba80c passed 4 of 4 in 47.7 minutes beside
 three top sign-off runs). Weaknesses: the derivative's lane clock slew at
