@@ -34,15 +34,21 @@ module isu_mbist_ctrl
   // reset and starts no run. The edge is taken one stage after the
   // synchroniser, so that a rise in the cycle in which rst_n rises reaches the
   // controller after mbist_active has loaded BIST mode.
-  logic start_meta;
   logic start_sync;
   logic start_late;
   logic start_before;
   logic start;
 
+  isu_sync #(
+    .RESET(1'b0)
+  ) u_start_sync (
+    .clk(clk),
+    .rst_n(1'b1),
+    .d(mbist_start),
+    .q(start_sync)
+  );
+
   always_ff @(posedge clk) begin
-    start_meta <= mbist_start;
-    start_sync <= start_meta;
     start_late <= start_sync;
     start_before <= start_late;
   end
