@@ -118,7 +118,7 @@ Module                  Work
 ``isu_cdc_handshake``   Holding register and four-phase handshake between the clocks
 ``isu_mbist_ctrl``      March C- controller, broadcast to the lanes' collars
 ``isu_reset_sync``      Reset synchroniser wrapper, bypassed in ``test_mode``
-``isu_sync``            Two-stage synchroniser wrapper
+``isu_sync``            Two-stage synchroniser wrapper, with or without a reset
 ``isu_clock_gate``      Clock gate wrapper (ICG cell, test enable ``test_mode``)
 ======================= ====================================================================
 
@@ -352,7 +352,8 @@ Signal                           From, to            Structure
 ``ring_rst_n``                   pin, ``ring_clk``   ``isu_reset_sync``
 ``rst_n``                        pin, ``ring_clk``   ``isu_reset_sync``, the ring's view of a
                                                      core reset
-``mbist_start``                  pin, ``clk``        ``isu_sync``, then edge detection
+``mbist_start``                  pin, ``clk``        ``isu_sync`` with no reset, then edge
+                                                     detection
 ``mbist_mode``                   static pin, ``clk`` one register; changes only in reset
 request of each handshake        sender, receiver    ``isu_sync``, reset value 1
 acknowledge of each handshake    receiver, sender    ``isu_sync``, reset value 1
@@ -420,6 +421,22 @@ Clock gates are the ``isu_clock_gate`` wrapper, whose test enable is
 ``test_mode``. The reset synchronisers are bypassed in ``test_mode`` through
 a kit AND-OR cell, so that the raw reset reaches no flip-flop while
 ``test_mode`` is low.
+
+The first stage of a synchroniser may feed only its second stage, so no chain
+ends on one. Every synchroniser is an ``isu_sync`` or ``isu_reset_sync``, whose
+first stage is the flip-flop ``meta``, and the stitching step finds first
+stages by that name. The top holds eight: the three reset synchronisers, the
+BIST start's, and the request and acknowledge of each of the two handshakes;
+the lanes hold none. ``scripts/check_sync_stages.py`` finds the first stages
+from the netlist's structure instead, as the flip-flops whose data reaches an
+asynchronous input or a register of the other clock through logic alone, or
+whose reset comes from an asynchronous input through buffers alone and whose
+data comes from no flip-flop reset so. It fails unless they are exactly the
+flip-flops that the name finds and there are eight of them. It reads the
+holding registers as qualified crossings, follows a reset synchroniser's test
+bypass through its synchronised input alone and the scan path not at all, and
+it runs on the synthesised top in CI and on both final netlists in ``make
+top-checks``.
 
 Memory BIST
 ~~~~~~~~~~~

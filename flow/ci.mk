@@ -14,11 +14,14 @@ ci-function:
 	$(SIGNOFF) run signoff/isu.toml -j $(CI_CORES) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/ci-isu
 
 # The early run of the top needs only its netlist, synthesised from the RTL against
-# the routed lane's own slow view. Both grades' runs go side by side.
+# the routed lane's own slow view. Both grades' runs go side by side, after the
+# check of the netlist's synchroniser first stages.
 ci-top-early:
 	$(MAKE) lane-views
 	$(MAKE) TOP_LANE_LIB=$(LANE_BUILD)/isu_lane_slow.lib TOP_LANE_LEF=$(LANE_BUILD)/isu_lane.lef $(TOP_NETLIST)
-	status=0; jobs=; for name in $(foreach grade,$(GRADES),$(call signoff_name,isu,$(grade))); do \
+	status=0; jobs=; \
+	$(call top_sync_stages,$(TOP_NETLIST)) || status=1; \
+	for name in $(foreach grade,$(GRADES),$(call signoff_name,isu,$(grade))); do \
 	  $(SIGNOFF) run signoff/$$name.toml -j $(CI_CORES) --early $(TOP_NETLIST) --out $(BUILD_DIR)/signoff/ci-$$name-early \
 	    > $(BUILD_DIR)/signoff/ci-$$name-early.log 2>&1 & jobs="$$jobs $$!"; \
 	done; for job in $$jobs; do wait $$job || status=1; done; \

@@ -41,6 +41,21 @@ TOP_SCAN_CHAINS := 21 1
 TOP_SCAN_MAX_LENGTH := 400
 TOP_SCAN_NO_END := *.meta*
 
+# Synchroniser first stages, found from the netlist's structure, must be exactly the
+# flops that TOP_SCAN_NO_END names: the class of each input (a clock, asynchronous
+# or static) and the holding registers that the constraints read as qualified
+# crossings. The top holds eight: three reset synchronisers, the BIST start's and
+# the four of the two handshakes. The lane holds none.
+TOP_SYNC_PORTS := clk:clock ring_clk:clock rst_n:async ring_rst_n:async mbist_start:async \
+  test_mode:static scan_en:static scan_in*:static mbist_mode:static ring_in_*:ring_clk ring_out_ready:ring_clk *:clk
+TOP_SYNC_QUALIFIED := u_control.u_config.holding* u_control.u_status.holding*
+TOP_SYNC_STAGES := 8
+LANE_SYNC_PORTS := clk:clock test_mode:static scan_en:static scan_in*:static *:clk
+top_sync_stages = python3 scripts/check_sync_stages.py --netlist $(1) --module isu --ports '$(TOP_SYNC_PORTS)' \
+  --qualified '$(TOP_SYNC_QUALIFIED)' --no-end '$(TOP_SCAN_NO_END)' --expect $(TOP_SYNC_STAGES)
+lane_sync_stages = python3 scripts/check_sync_stages.py --netlist $(1) --module isu_lane --clocks clk \
+  --ports '$(LANE_SYNC_PORTS)' --no-end '$(TOP_SCAN_NO_END)' --expect 0
+
 # Spare clusters on grids over the west column (w00 on) and the east strip (e00 on,
 # without the flop), TOP_SPARE_WEST and TOP_SPARE_EAST, are the outline's.
 TOP_SPARE_NO_FLOP := e*
@@ -414,6 +429,11 @@ timing-classes: $(FLAT_MENDED)
 # of both levels and the spare cells, then at each grade the drop of both levels on
 # each rail and the clock slew of both levels
 TOP_CHECK_DEF := $(TOP_BUILD)/final.def
+
+# The synchroniser first stages of the synthesised top, ahead of layout
+.PHONY: top-sync-stages
+top-sync-stages: $(TOP_NETLIST)
+	$(call top_sync_stages,$(TOP_NETLIST))
 .PHONY: top-checks top-grade-checks
 top-checks: $(TOP_BUILD)/final.def
 	status=0; \
@@ -423,6 +443,8 @@ top-checks: $(TOP_BUILD)/final.def
 	python3 scripts/check_top_scan.py --top $(TOP_BUILD)/final.v --lane $(FLAT_LANE_NETLIST) \
 	  --lane-chains $(LANE_SCAN_CHAINS) --max-length $(TOP_SCAN_MAX_LENGTH) --no-end '$(TOP_SCAN_NO_END)' \
 	  --spare-prefix $(SPARE_PREFIX) || status=1; \
+	$(call top_sync_stages,$(TOP_BUILD)/final.v) || status=1; \
+	$(call lane_sync_stages,$(FLAT_LANE_NETLIST)) || status=1; \
 	$(SPARE_CHECK) --def $(TOP_CHECK_DEF) --lef $(CELL_LEFS) $(MACRO_LEF) $(TOP_LANE_LEF) \
 	  --chains $(TOP_BUILD)/3_2_scan.chains --no-flop '$(TOP_SPARE_NO_FLOP)' --outline $(TOP_OUTLINE).json \
 	  --region west_column --region east_strip || status=1; \
