@@ -261,6 +261,35 @@ place``. With the flops at positions 40 and 41 exchanged through three
 connections, ``scan_out`` is unchanged and it reports ``2 flops out of
 place``.
 
+Synchroniser first-stage check
+------------------------------
+
+No scan chain may end on the first stage of a synchroniser, whose output may
+feed only its second stage. The stitching step keeps first stages off the
+ends by name, ``*.meta*``, the first flop of ``isu_sync`` and
+``isu_reset_sync``. ``scripts/check_sync_stages.py`` finds the first stages
+from the netlist's structure instead and fails unless the name finds exactly
+those flops and the count is the one the plan gives (*Jinzhou-ISU plan*,
+section Test): eight in the top and none in the lane. A flop is a first
+stage when its data reaches an asynchronous input or a register of the other
+clock through logic alone, or when an asynchronous input releases its reset
+through buffers alone and its data comes from no flop released so. The
+handshakes' holding registers count as qualified crossings, a reset
+synchroniser's test bypass is followed through its synchronised input, and
+the scan path is not followed. Every input needs a class (a clock's, or
+asynchronous, or static), and an input without one, an undriven net or a
+named pin that a cell lacks fails the check. It runs on the synthesised top
+in CI and on the final netlists of both levels in ``make top-checks``.
+
+On the routed tops of release 2.1, of both outlines, it fails: it finds
+eight first stages, of which ``u_control.u_mbist.start_meta`` is not matched
+by the name, since that release wrote the BIST start's synchroniser out in
+the controller. ``tests/test_sync_stages.py``, run by CI, sees it fail on
+small netlists with a first stage outside the name, an unsynchronised
+crossing, a holding register not declared qualified, a reset synchroniser's
+first stage under another name, a second stage inside the name, a wrong
+count and an input without a class, and pass on a netlist without faults.
+
 BIST on the final netlists
 --------------------------
 
