@@ -13,10 +13,12 @@ blocks, and these notes give what is needed to place, supply, clock,
 constrain and test them. What the ports do is in *Jinzhou-ISU interface*,
 and how the block is built in *Jinzhou-ISU plan*.
 
-Release 2.1 is one new layout of both levels on release 1.3's outline, pins
-and pin order, which release 2.0 kept. It serves both speed grades and is
+Release 2.2 is one layout of both levels on release 1.3's outline, pins
+and pin order, which release 2.0 kept. The lanes are release 2.1's, and the
+top, laid out again, came out as release 2.1's but for the names of two
+flops (see `Masks of release 2.2`_). It serves both speed grades and is
 signed off at each. Its figures come from the sign-off runs of one ``make
-signoff`` at commit 65ba80c, named here by their sign-off configurations:
+signoff`` at commit 898bc3a, named here by their sign-off configurations:
 ``isu_lane`` and ``isu`` at 983.04 MHz, ``isu_lane_1106`` and ``isu_1106`` at
 1105.92 MHz. All four ended SIGNOFF PASS. Rows that name a make target come
 from the same build. Where a figure does not depend on the clock, the runs of
@@ -61,10 +63,14 @@ the routed top at SS, the budgets' reference arrival included, so a
 chip-level timer reads it alone. Read back into a fresh timer it must give
 the same worst slack as the original.
 
-Masks of release 2.1
+Masks of release 2.2
 --------------------
 
-Release 2.1 is again a new layout of both levels, so every mask is new. The
+Release 2.2's masks are release 2.1's. Its lanes are release 2.1's, and its
+top's routed DEF equals release 2.1's line for line once release 2.1's two
+BIST start flops take their new names, ``u_start_sync.meta`` and
+``u_start_sync.q``; release 2.1 was a new layout of both levels, so against
+release 2.0 every mask is new. The
 outline, the pins, their shapes and their order are release 1.3's: the
 top's sign-off holds the final layout to ``views/isu_outline_pins.def``
 (release 1.3's die, rows and pins) with its ``frozen`` check, which found
@@ -108,8 +114,8 @@ North       ``scan_in[i]``, ``scan_out[i]`` in pairs           M5     x = 17.1 t
 South       none
 =========== ================================================== ====== =========================
 
-Positions are those of release 2.1's layout, which keeps release 1.3's pins
-(see `Masks of release 2.1`_). Pins alternate
+Positions are those of release 2.2's layout, which keeps release 1.3's pins
+(see `Masks of release 2.2`_). Pins alternate
 between M4 and M6, starting on M4, and the north pins keep 0.5 um clear of
 the M7 supply pairs.
 
@@ -273,7 +279,8 @@ of each block as a sink with the insertion delay above, at SS and at FF, and
 balance it so that this mean lines up with the clock at the registers that
 drive the packet ports and at the execution slots' registers. Any skew left
 between them comes out of the outside's share of the budgets. The figures
-hold for this layout only. Release 2.1's trees put the top's mean arrival
+hold for this layout only. Release 2.2 keeps release 2.1's trees, which put
+the top's mean arrival
 24.4 ps later at SS and 12.3 ps later at FF than release 2.0's (403.8 and
 266.2 ps), so a new layout needs its own figures.
 
@@ -284,7 +291,7 @@ insertion at FF, so that the top's registers are clocked with the lanes'
 has a buffer at least every 60 um, and each lane's tree one every 50 um, to
 keep the slew of every clock pin of both levels under the limit.
 
-In release 2.1 the lane's mean latency at its port registers is 144.8 ps at
+In release 2.2 the lane's mean latency at its port registers is 144.8 ps at
 SS and 96.6 ps at FF, so the top's tree takes each lane's ``clk`` pin at
 164.8 ps at SS and 109.9 ps at FF. Flat timing puts the mean over both
 levels' registers at 423.9 ps at SS and 281.0 ps at FF, 4.3 ps before the
@@ -434,7 +441,11 @@ Chains                    Part         Clock        Flops each
 Over all 142 chains the lengths run from 123 to 130 flops, a spread of 5.4%
 (``make top-checks``, 17,615 flops in all). The scan shift check passes on
 the final netlists, through all 142 chains in 194 cycles and through the
-lane's 15 chains alone in 188 (``make scan-shift``).
+lane's 15 chains alone in 188 (``make scan-shift``). No chain ends on the
+first stage of a synchroniser, of which the top has eight (the three reset
+synchronisers, the BIST start's and the four of the two handshakes) and
+the lanes none (``make top-checks``, *Jinzhou-ISU verification*, section
+Synchroniser first-stage check).
 
 ========== ============= =========== ============== ===================== ==============
 Mode       ``test_mode`` ``scan_en`` ``mbist_mode`` ``clk``               ``ring_clk``
@@ -549,8 +560,8 @@ Level          Area                     Clusters Gates   Flops   Share of logic 
 ============== ======================== ======== ======= ======= =============== ===============
 
 The spares of one lane appear in all eight, so the whole block holds 3,700
-spare cells and ties, and every one of them is free in release 2.1. The
-figures are release 2.1's as ``make lane-checks`` and ``make top-checks``
+spare cells and ties, and every one of them is free in release 2.2. The
+figures are release 2.2's as ``make lane-checks`` and ``make top-checks``
 report them. The positions of every spare and tie, by cluster, are in
 ``views/isu_lane_spares.csv`` (lane coordinates) and ``views/isu_spares.csv``,
 which ``make spares-views`` writes from the final DEFs. The hand-off writes
@@ -609,7 +620,7 @@ east pin order, test port map and spare cells in ``views/isu_tall_*`` and
 a 4:1 outline).
 
 ====================================== ========================= =========================
-Figure                                 3:1 (release 2.1)         4:1 (derivative)
+Figure                                 3:1 (release 2.2)         4:1 (derivative)
 ====================================== ========================= =========================
 Die                                    179.01 x 537.03 um        154.98 x 619.92 um
 Die area, aspect                       96,133.7 um2, 3.00        96,075.2 um2, 4.00
@@ -678,11 +689,11 @@ that the east ports hand straight to the south lanes meet hold in flat
 timing (*Jinzhou-ISU plan*, section Settings of the derivative).
 
 The derivative's figures at 983.04 MHz come from its sign-off runs in the
-same ``make signoff`` at commit 65ba80c and the project's checks on its
+same ``make signoff`` at commit 898bc3a and the project's checks on its
 layouts, not from a release run:
 
 =========================================== ================= ================= ===========================
-Result at 983.04 MHz                        3:1 (release 2.1) 4:1 (derivative)  Run
+Result at 983.04 MHz                        3:1 (release 2.2) 4:1 (derivative)  Run
 =========================================== ================= ================= ===========================
 Setup at SS, top with lane views            +78.3 ps          +14.0 ps          top sign-off
 Hold at FF, top with lane views             +8.5 ps           +11.8 ps          top sign-off
@@ -701,11 +712,11 @@ The derivative's flat timing misses two lane budgets at SS, both at
 against its 2,920 ps in ``shift``. So ``make flat-timing`` fails on the 4:1
 outline, and the derivative is not signed off in this build.
 
-The derivative's top was built at 983.04 MHz, where release 2.1's was built
+The derivative's top was built at 983.04 MHz, where release 2.2's was built
 at 1105.92 MHz, so its setup margin at 983.04 MHz is much smaller, and its
 lanes' budgets in ``shift`` are 2,920 ps in and 2,910 ps out for the scan
 ports. Every other budget, inside the block and at its ports, is release
-2.1's at 983.04 MHz.
+2.2's at 983.04 MHz.
 
 What was checked
 ----------------
@@ -721,14 +732,11 @@ the same build pass on the channels, the SLVT share, the east pin order, the
 142 scan chains, the spare cells of both levels, the drop of both levels and
 the slew at every clock pin of both levels at each grade, the lane's macro
 paths and flat timing with the lanes' budgets at every pin at each grade,
-the equivalence of the routed top with the RTL, scan shift, the four-state
-reset check and BIST on the final netlists. The ``make signoff`` call was
-stopped during flat timing, whose run at 983.04 MHz went on to its end, and
-flat timing at 1105.92 MHz, scan shift and BIST then ran as their own make
-targets on the same build. Apart from the derivative's flat timing (see
-`Derivative on a 4:1 outline`_), one check failed in the call: ``make
-mutant-proofs`` found all four ``PKT_THREAD`` mutants different from the
-RTL, the three that must prove equal included.
+the equivalence of the routed top with the RTL, the synchroniser first
+stages of both levels, scan shift, the four-state reset check, BIST on the
+final netlists and the proofs of the ``PKT_THREAD`` mutants. Apart from the
+derivative's flat timing (see `Derivative on a 4:1 outline`_), no check
+failed in the call.
 
 ========================================== ================ ================ ======================
 Result                                     983.04 MHz       1105.92 MHz      Run
@@ -750,13 +758,9 @@ Packet to operands, bench ``latency``      5 cycles         5 cycles         top
 
 The lanes' least margin is on ``wb_mac0_data[58]`` of ``u_lane3`` at FF,
 which the top delivers 9.5 ps after the earliest time that the lane's budget
-allows. The proofs of the ``PKT_THREAD`` mutants compared two copies of the
-control logic from a reset held for one step, while the BIST start's
-synchroniser now has no reset. With the proof's reset held for the first
-five edges of ``clk`` (commit 5736b6d, the RTL unchanged), ``make
-mutant-proofs`` proved that the three mutants of ``PKT_THREAD``'s logic that
-the bench misses change no output, and found the control mutant different,
-as it must.
+allows. ``make mutant-proofs`` proved that the three mutants of
+``PKT_THREAD``'s logic that the bench misses change no output, and found the
+control mutant different, as it must.
 
 What was not checked
 --------------------
@@ -766,7 +770,7 @@ What was not checked
   to their pins only.
 * Sign-off's DRC runs on a sample of windows, 195 of the top's 972 and 36 of
   the lane's 98. The kit has no antenna rules. The flow's whole DRC deck did
-  not run on release 2.1's layouts in this build. On the merged tops of
+  not run on release 2.2's layouts in this build. On the merged tops of
   releases 1.0 and 1.3 and on release 1.1's lane every marker that it found
   lay in a rule that stock blocks break, and ACTIVE.LUP.1 had none (*Top
   DRC: the flow's whole deck on the merged GDS*).
@@ -781,7 +785,7 @@ What was not checked
   the faster grade's power run simulates ``clk`` at 1105.92 MHz, and that
   grade rests on the same function, cycle for cycle, and on its own timing
   sign-off.
-* No ECO uses the spare cells in release 2.1. Their ties, open outputs,
+* No ECO uses the spare cells in release 2.2. Their ties, open outputs,
   clocks and reach are checked, but no spare has been wired in and signed
   off. The six flops of ``PKT_THREAD`` are on the scan chains (see `Scan`_).
 * The proofs of the ``PKT_THREAD`` mutants assume that ``pkt_error`` is the
@@ -796,10 +800,8 @@ Open items
 ----------
 
 The four sign-off runs pass, and the list of known failures that sign-off
-may carry is empty. Every project check on release 2.1's layouts passes. The
-proofs of the ``PKT_THREAD`` mutants failed at commit 65ba80c and pass with
-the proof's reset of commit 5736b6d (see `What was checked`_). ``make
-handoff`` has not been run on release 2.1's layouts.
+may carry is empty. Every project check on release 2.2's layouts passes, and
+``make handoff`` built and checked every view from them.
 
 Hold is met at both levels and flat with little to spare, because each
 repair pads an end only to its margin. The thinnest ends are the lane's

@@ -5,8 +5,10 @@ Jinzhou-ISU is the issue unit and vector register file of one DSP core,
 built in ASAP7 at 983.04 MHz and, from release 2.0, also at 1105.92 MHz.
 Releases 1.0 to 1.2 come from the RTL frozen at commit 3250551, release 1.3
 adds ``PKT_THREAD`` to it as a metal-only ECO, release 2.0 lays both levels
-out afresh from release 1.3's RTL for both speed grades, and release 2.1
-mends two reset faults of the RTL and lays both levels out again. Each release
+out afresh from release 1.3's RTL for both speed grades, release 2.1
+mends two reset faults of the RTL and lays both levels out again, and
+release 2.2 puts the BIST start's synchroniser behind its wrapper and lays
+the top out again, which gave release 2.1's layout. Each release
 is one layout of both levels, signed off and handed off from a clean
 checkout of its commit. The chip team takes the views that ``make handoff``
 builds from that layout.
@@ -37,6 +39,11 @@ Release          Commit    What changed                                         
                            no BIST run after a reset; clock slew checked and
                            met at every clock pin of both levels; both levels
                            laid out afresh on release 2.0's outline and pins
+2.2              898bc3a   the BIST start's synchroniser is an ``isu_sync``      *Release 2.2*
+                           without a reset, so that the scan rule for first
+                           stages covers it; a check of every synchroniser's
+                           first stage; the top laid out again, the same
+                           layout as release 2.1's but for two flops' names
 ================ ========= ===================================================== ==============================
 
 The derivative on a 4:1 outline for the small-cell SoC is built from the
@@ -76,7 +83,7 @@ Results
 -------
 
 ================================== ================== ===================== ===================== ===================== ===================== ==================================== ====================================
-Figure                             Target             Release 1.0           Release 1.1           Release 1.2           Release 1.3           Release 2.0, 983.04 / 1105.92 MHz    Release 2.1, 983.04 / 1105.92 MHz
+Figure                             Target             Release 1.0           Release 1.1           Release 1.2           Release 1.3           Release 2.0, 983.04 / 1105.92 MHz    Releases 2.1 and 2.2, 983.04 / 1105.92 MHz
 ================================== ================== ===================== ===================== ===================== ===================== ==================================== ====================================
 Sign-off, lane and top             SIGNOFF PASS       PASS, PASS            PASS, PASS            PASS, PASS            PASS, PASS            PASS, PASS at each clock             PASS, PASS at each clock
 Release runs, lane and top         SIGNOFF PASS       PASS, PASS            PASS, PASS            PASS, PASS            PASS, PASS            PASS, PASS at each clock             not made
@@ -170,10 +177,19 @@ Known limits
   the lanes' trees read up to 68.7 ps at SS against the 60 ps limit; the
   lanes of earlier releases were not measured. Release 2.1 checks and meets
   the limit at every clock pin of both levels.
-* Release 2.1: setup at 1105.92 MHz is met by +9.6 ps at the top with the
-  lanes' views and +11.4 ps flat, and hold by +4.9 ps in the lane and flat
-  and +8.5 ps at the top, at FF. Its release runs with the release bars were
-  not made, and ``make handoff`` was not run on its layouts; its test port
-  map and spare cell views were written again from them (*Release 2.1*).
+* Releases 2.1 and 2.2: setup at 1105.92 MHz is met by +9.6 ps at the top
+  with the lanes' views and +11.4 ps flat, and hold by +4.9 ps in the lane
+  and flat and +8.5 ps at the top, at FF. The release runs with the release
+  bars were not made for either. ``make handoff`` was not run on release
+  2.1's layouts; its test port map and spare cell views were written again
+  from them (*Release 2.1*). ``make handoff`` built and checked every view
+  from release 2.2's layouts (*Release 2.2*).
+* Release 2.1 only: the BIST start's synchroniser is written out in the
+  controller (``start_meta``, ``start_sync``) instead of being an
+  ``isu_sync``, so the stitching step's rule for first stages, which finds
+  them by the name ``*.meta*``, does not cover it, and the top's scan check
+  would not report a chain that ended on it. No chain of either outline's
+  layout ends on it: it is the 110th of 127 flops of chain 140 in both.
+  Release 2.2 mends it (*Release 2.2*).
 * Mutants of sign-off's draw survive that no test at the specified clocks
   can show (*Jinzhou-ISU verification*, section Mutants and coverage).

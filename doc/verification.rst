@@ -278,7 +278,10 @@ handshakes' holding registers count as qualified crossings, a reset
 synchroniser's test bypass is followed through its synchronised input, and
 the scan path is not followed. Every input needs a class (a clock's, or
 asynchronous, or static), and an input without one, an undriven net or a
-named pin that a cell lacks fails the check. It runs on the synthesised top
+named pin that a cell lacks fails the check. The top's list
+(``TOP_SYNC_PORTS`` in ``flow/isu/isu.mk``) names the asynchronous, static
+and ring inputs and takes every other input as timed on ``clk``, so a new
+asynchronous input is found only once it is named there. It runs on the synthesised top
 in CI and on the final netlists of both levels in ``make top-checks``.
 
 On the routed tops of release 2.1, of both outlines, it fails: it finds

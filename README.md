@@ -24,62 +24,53 @@ in `runs/isu_lane_layout.png` and `runs/isu_lane_tall_layout.png`.
 
 ## Status
 
-Release 2.1 (commit 5736b6d, whose layouts and sign-off runs come from
-commit 65ba80c) is the released design, signed off at both clocks on
-release 2.0's 3:1 outline, pins and pin order. It mends two faults of the RTL and a
-check that read less than the specification asks for, and lays both levels
-out afresh:
+Release 2.2 (commit 898bc3a, whose layouts and sign-off runs come from
+that commit; the commits after it change records, documents and the
+derivative's test port map alone) is the released design, signed off at both clocks on
+release 2.0's 3:1 outline, pins and pin order. Its RTL puts the BIST start's
+synchroniser behind the synchroniser wrapper (`isu_sync`, here without a
+reset), so that the scan flow's rule for synchroniser first stages, which
+finds them by name, covers it as it covers the other seven. A new check,
+`scripts/check_sync_stages.py`, finds the first stages from the netlist's
+structure and fails unless the name finds exactly them: eight in the top,
+none in the lane. It fails on release 2.1's routed tops and passes on the
+synthesised and routed tops of this release, in CI and in `make top-checks`.
+The behaviour at the ports is release 2.1's (*Jinzhou-ISU interface*,
+section Memory BIST; a run takes 1,287 cycles), and the layout flow, run
+again from synthesis, gave both outlines' routed tops, netlist and DEF,
+equal to release 2.1's but for the two renamed flops
+(`runs/isu_release_2_2.rst`).
 
-- A core reset moves no macro address or data input between clock edges.
-  The lanes' write stage cleared its bank selects asynchronously, and the
-  macros' write address and data are made from them, so a fall of `rst_n`
-  inside a write's setup or hold time could write another word. Now only the
-  bank enables are cleared by the reset, and the collars' multiplexers move
-  at the next edge. The interface gives the results a reset loses, counted
-  from the cycle in which `rst_n` falls.
-- A level of `mbist_start` that is high when a core reset ends, or a rise
-  while `rst_n` is low, starts no BIST run. A run takes 1,287 cycles, one
-  more than before.
-- The clock slew check reads every clock pin of both levels, the lanes'
-  trees and macro clock pins included, at SS and FF in every mode. It failed
-  on the first layout of the mended RTL (68.7 ps at SS in the lanes, 63.2 ps
-  at the top), and the lanes' and the top's trees were mended until it
-  passed.
-
-The bench gained the tests that show each fault (`reset_write`,
-`bist_start`, and a macro model that fails any run whose write address or
-data moves between clock edges with the write enable high), each seen to
-fail on the RTL before the mend, and the `errors` run now collides every
-pair of slots in every bank. `runs/isu_release_2_1.rst` has the causes, the
-runs and the figures.
-
-One `make signoff` at commit 65ba80c built both outlines and ran the
+One `make signoff` at commit 898bc3a built both outlines and ran the
 sign-off command on each level at each clock: SIGNOFF PASS on `isu_lane`
 and `isu_lane_1106` (28 checks each), `isu` and `isu_1106` (30 each), and on
 the derivative's `isu_lane_tall` (28) and `isu_tall` (30). The table's
-figures come from those runs. On the 3:1 outline every project check passed
-at both clocks: the top's equivalence proof, the floorplan, scan, spare and
+figures come from those runs and equal release 2.1's. On the 3:1 outline
+every project check passed at both clocks in the same call: the top's
+equivalence proof, the floorplan, scan, synchroniser first-stage, spare and
 pin-order checks, the IR sum of both levels, clock slew at every clock pin
 of both levels (56.1 ps at SS), flat timing in every mode with the lanes'
 budgets at every pin, scan shift, and BIST and the bench's `errors` run on
-the final netlists; the four-state check passed. To fit the session, the
-3:1 outline's flat timing at 1105.92 MHz, scan shift and BIST checks ran as
-their make targets beside the call once its sign-off runs had ended, and
-the proofs of the `PKT_THREAD` mutants ran at a later commit that changes
-their harness alone (`runs/isu_release_2_1.rst`). The derivative, laid out
-again from the same commit, passes every project check but one: flat timing
-at SS misses two of `u_lane0`'s budgets, `mbist_fail[7]` 9.6 ps after its
-output budget in `func` and `bist` (689.7 against 680.1 ps) and
+the final netlists; the four-state check and the proofs of the
+`PKT_THREAD` mutants passed. The derivative, laid out again in the same
+call, passes every project check but flat timing, which misses the same
+two of `u_lane0`'s budgets at SS as before, `mbist_fail[7]` 9.6 ps after
+its output budget in `func` and `bist` (689.7 against 680.1 ps) and
 `scan_in[13]` 39.1 ps after its input budget in `shift` (2,959.1 against
-2,920 ps), although flat setup is met (+8.4 ps). Its last layouts that passed every check are those of commit
-5cf97cc, which predate the mends. The release runs with the release bars
-were not made.
+2,920 ps), although flat setup is met (+8.4 ps); its last layouts that
+passed every check are those of commit 5cf97cc, which predate release
+2.1's mends. `make handoff` then built and checked the chip team's views
+from the 3:1 outline's layouts, and `make OUTLINE=tall handoff` the
+derivative's, whose test port map now gives 1,287 BIST cycles. The release
+runs with the release bars were not made.
 
-Release 2.0 (commit c153fc6) and releases 1.3 (a2a6ab0), 1.2 (4d3cc13), 1.1
-(fa22c70) and 1.0 (45c80e3) are recorded beside it, and each builds again
-from its own commit. Release 2.0 and earlier carry the two faults above, and
-their clock slew check read the top's pins alone (*Jinzhou-ISU releases*,
-section Known limits).
+Release 2.1 (commit 5736b6d), 2.0 (c153fc6) and releases 1.3 (a2a6ab0), 1.2
+(4d3cc13), 1.1 (fa22c70) and 1.0 (45c80e3) are recorded beside it, and each
+builds again from its own commit. Release 2.0 and earlier carry the two
+reset faults that release 2.1 mended, and their clock slew check read the
+top's pins alone; in release 2.1 the BIST start's first stage is outside the
+name that keeps first stages off the ends of the chains, though no chain of
+its layouts ends on it (*Jinzhou-ISU releases*, section Known limits).
 
 | Target (specification) | Limit | 3:1, 983.04 MHz | 3:1, 1105.92 MHz | 4:1 derivative, 983.04 MHz | Run |
 |---|---|---|---|---|---|
@@ -125,19 +116,17 @@ the records beside it.
 
 Open items: none in `signoff/pending`. Not done in this work: the release
 runs with the release bars (`SIGNOFF_RECORD=--release`; the figures above
-were recorded by `--record` in the same run), `make handoff` from these
-layouts (the 3:1 outline's test port map and both outlines' spare cell
-views were written again from them; the derivative's test port map still
-gives 1,286 BIST cycles where the block takes 1,287), the flow's whole DRC deck on the merged tops (sign-off's DRC
-checks a sample of windows), and CI's time on a quiet machine (`.ci/run`
-on a fresh clone of commit 65ba80c passed 4 of 4 in 47.7 minutes beside
-three top sign-off runs). Weaknesses: the derivative's lane clock slew at
-SS is 59.8 ps at `u_lane0`'s macro clock buffer against the 60 ps limit,
-since its tree from the north edge delivers a slower edge to the south
-lanes; the 3:1 outline's setup at 1105.92 MHz is +9.6 ps at the top, and
-the top's repair varied by about 20 ps between runs of near settings
-(`runs/isu_release_2_1.rst`), so a change to either level must be signed
-off again at both clocks; hold is met with little to spare (the lane
+were recorded by `--record` in the same run), the flow's whole DRC deck on
+the merged tops (sign-off's DRC checks a sample of windows), and CI's time
+on a quiet machine (`.ci/run` with an empty HOME on a fresh clone of commit
+d8e99e3 passed 4 of 4 in 26.3 minutes beside the sign-off call's flat
+timing). The derivative is not released, since it misses two lane budgets
+(above), and its lane clock slew at SS is 59.8 ps at `u_lane0`'s macro
+clock buffer against the 60 ps limit, since its tree from the north edge
+delivers a slower edge to the south lanes. Weaknesses: the 3:1 outline's setup at 1105.92 MHz is +9.6 ps at the
+top, and the top's repair varied by about 20 ps between runs of near
+settings (`runs/isu_release_2_1.rst`), so a change to either level must be
+signed off again at both clocks; hold is met with little to spare (the lane
 +4.9 ps at FF, the top +8.5 ps at FF). The lane's input budgets still pick
 their reference register before the ECO's extraction on the 3:1 outline
 (`runs/isu_lane_hold_spread.rst`); the derivative's lane and both tops read
@@ -151,7 +140,10 @@ timer does not, so its port slacks near zero are good to about 2 ps. The
 start file of the top's `frozen` check places the eight lanes besides the
 die, rows and pins, because the check stops on a start without any cell.
 The proofs of the three `PKT_THREAD` mutants rest on PDR alone and on
-`pkt_error` being the OR of `packet_error`, as the top wires it. The bench
+`pkt_error` being the OR of `packet_error`, as the top wires it. The
+synchroniser first-stage check classes each top input by hand
+(`TOP_SYNC_PORTS`), with every input not named there taken as timed on
+`clk`, so a new asynchronous input must be added to that list. The bench
 runs at 983.04 MHz, and at 1105.92 MHz only for the workload's power; its
 verdicts, zero-delay and counted in cycles, hold at both. Dynamic drop and
 current density are not checked.
@@ -192,19 +184,21 @@ placement with its floorplan and scan check and an equivalence proof against
 the RTL, sign-off's early run on the placed lane, and sign-off's early run on
 the top's netlist. The early runs are `isu_lane` and `isu_lane_1106`, `isu`
 and `isu_1106` for the 3:1 outline, and `isu_lane_tall` and `isu_tall` for
-the derivative. `.ci/run` with an empty HOME passed all four steps in a fresh clone of
-commit 65ba80c in 47.7 minutes, beside three top sign-off runs on this
-15-core machine. No quiet machine was available for it in this work, so its
-time alone is not measured (release 1.3's took 11.2 minutes on a quiet
-machine, before the derivative's steps joined).
+the derivative. CI also runs the synchroniser first-stage check on each
+outline's synthesised top, and the check's own tests with the model's.
+`.ci/run` with an empty HOME passed all four steps in a fresh clone of
+commit d8e99e3 in 26.3 minutes, beside the flat timing of a sign-off call
+on this 15-core machine. No quiet machine was available for it in this
+work, so its time alone is not measured (release 1.3's took 11.2 minutes on
+a quiet machine, before the derivative's steps joined).
 
 `make signoff` rebuilds every level of both outlines from a clean checkout to
 GDS, the two outlines side by side with their logs in
 `build/signoff-base.log` and `build/signoff-tall.log`. For each outline it
 runs the sign-off command on each level at each of the outline's clocks (the
 two clocks' runs of a level side by side) and then the project's own checks:
-the equivalence proof of the routed top, the floorplan, scan, spare-cell and
-pin-order checks, at each clock the IR sum of both levels, the clock slew at every clock pin of both levels and
+the equivalence proof of the routed top, the floorplan, scan, synchroniser
+first-stage, spare-cell and pin-order checks, at each clock the IR sum of both levels, the clock slew at every clock pin of both levels and
 flat timing with the port-register skew and the lanes' budgets at every lane
 pin, then scan shift, BIST and the bench's `errors` run on the final
 netlists. The four-state reset check and the proofs of the `PKT_THREAD`
