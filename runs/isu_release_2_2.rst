@@ -175,6 +175,8 @@ sampled windows. The derivative misses two lane budgets, as above, and is
 not released. CI (``.ci/run`` with an empty HOME on a fresh clone of commit
 d8e99e3, which holds every input of this run) passed 4 of 4 in 26.3
 minutes beside the call's flat timing; the first attempt was stopped and
-started again, because two copies of it had been started in one folder.
+started again, because two copies of it had been started in one folder. On
+a fresh clone of commit ca01d52, which adds the records, it passed 4 of 4 in
+19.4 minutes with no other run on the machine.
 The synchroniser first-stage check classes each top input by hand, and an
 input that its list does not name counts as timed on ``clk``.

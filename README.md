@@ -117,10 +117,7 @@ the records beside it.
 Open items: none in `signoff/pending`. Not done in this work: the release
 runs with the release bars (`SIGNOFF_RECORD=--release`; the figures above
 were recorded by `--record` in the same run), the flow's whole DRC deck on
-the merged tops (sign-off's DRC checks a sample of windows), and CI's time
-on a quiet machine (`.ci/run` with an empty HOME on a fresh clone of commit
-d8e99e3 passed 4 of 4 in 26.3 minutes beside the sign-off call's flat
-timing). The derivative is not released, since it misses two lane budgets
+the merged tops (sign-off's DRC checks a sample of windows). The derivative is not released, since it misses two lane budgets
 (above), and its lane clock slew at SS is 59.8 ps at `u_lane0`'s macro
 clock buffer against the 60 ps limit, since its tree from the north edge
 delivers a slower edge to the south lanes. Weaknesses: the 3:1 outline's setup at 1105.92 MHz is +9.6 ps at the
@@ -187,10 +184,7 @@ and `isu_1106` for the 3:1 outline, and `isu_lane_tall` and `isu_tall` for
 the derivative. CI also runs the synchroniser first-stage check on each
 outline's synthesised top, and the check's own tests with the model's.
 `.ci/run` with an empty HOME passed all four steps in a fresh clone of
-commit d8e99e3 in 26.3 minutes, beside the flat timing of a sign-off call
-on this 15-core machine. No quiet machine was available for it in this
-work, so its time alone is not measured (release 1.3's took 11.2 minutes on
-a quiet machine, before the derivative's steps joined).
+commit ca01d52 in 19.4 minutes, with no other run on this 15-core machine.
 
 `make signoff` rebuilds every level of both outlines from a clean checkout to
 GDS, the two outlines side by side with their logs in
