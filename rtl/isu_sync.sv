@@ -1,5 +1,6 @@
-// Two-stage synchroniser for one level signal. Every synchroniser of the design
-// is an instance of this wrapper, so that its first stage is the flop named meta.
+// Two-stage synchroniser for one level signal. Every level synchroniser of the
+// design is an instance of this wrapper, so that its first stage is the flop
+// named meta.
 // With RESET at 0 the two stages have no reset and rst_n is not read: they then
 // follow the input through a reset of their own clock domain.
 module isu_sync #(

@@ -25,8 +25,8 @@ in `runs/isu_lane_layout.png` and `runs/isu_lane_tall_layout.png`.
 ## Status
 
 Release 2.2 (commit 898bc3a, whose layouts and sign-off runs come from
-that commit; the commits after it change records, documents and the
-derivative's test port map alone) is the released design, signed off at both clocks on
+that commit; the commits after it change records, documents, one comment
+of the RTL and the derivative's test port map alone) is the released design, signed off at both clocks on
 release 2.0's 3:1 outline, pins and pin order. Its RTL puts the BIST start's
 synchroniser behind the synchroniser wrapper (`isu_sync`, here without a
 reset), so that the scan flow's rule for synchroniser first stages, which
