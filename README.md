@@ -114,7 +114,7 @@ sign-off run, spare cells and their ties included. Logic cells are sign-off's
 run that changed it and the clock it was timed at, is in `runs/runs.csv` and
 the records beside it.
 
-Open items: none in `signoff/pending`. Not done in this work: the release
+Open items in `signoff/pending`: the derivative's flat timing (`isu_tall-flat-timing`), which misses two lane budgets. Not done in this work: the release
 runs with the release bars (`SIGNOFF_RECORD=--release`; the figures above
 were recorded by `--record` in the same run), the flow's whole DRC deck on
 the merged tops (sign-off's DRC checks a sample of windows). The derivative is not released, since it misses two lane budgets
