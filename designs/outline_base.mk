@@ -38,6 +38,11 @@ TOP_SPARE_WEST := 2 22
 TOP_SPARE_EAST := 1 22
 # The top's copy of the lane's abstract leaves its edge pins' holes open whole.
 TOP_LANE_ABSTRACT_FLAGS := 
+# The top's copies of the lane's views hold only the input budgets, and the layout flow
+# leaves the scan ports untimed. This outline's layouts keep the output and shift budgets
+# by their margins (make flat-timing).
+TOP_LANE_VIEW_FLAGS :=
+TOP_FLOW_SCAN_DELAY :=
 # Skew bound of the top's tree, ps. At 30 ps the first layouts of release 2.1 read setup
 # at 904.22 ps down to -7.3 ps on a queue's read pointer, launched 26.5 ps after its
 # capture once pessimism was removed; at 20 ps the same flow read +5.1 ps.

@@ -36,6 +36,19 @@ TOP_SPARE_EAST := 1 22
 # carry no pin closed. Open, a top wire ended on one 34 nm from the lane's own wire end at
 # u_lane0 and u_lane5, against M4's 40 nm (sign-off's DRC, M4.S.2).
 TOP_LANE_ABSTRACT_FLAGS := --close-free-tracks
+# The top's copies of the lane's views hold the output budgets too, so that the top's repair
+# gives the path from each lane output no more than its budget. Without them, the top read
+# u_lane0's mbist_fail[7] 79 ps inside the cycle on the lane's own arc, and flat timing found
+# it 9.6 ps after its 680.1 ps budget: the top's wire from the pin ran 600 um through twelve
+# BUFx2 that only its slew repair had placed.
+TOP_LANE_VIEW_FLAGS := --output-budgets
+# The layout flow times the core chains' scan ports at the functional period with this
+# latest outside delay, ps, so that its repair holds each scan wire to a lane within the
+# lane's shift budgets: the lane's 600 ps scan budget of the functional cycle less the
+# 920 ps that its 2,920 ps shift budget leaves the top after the 2 ns outside (2,910 ps out
+# leaves 910). Untimed, the scan wire to u_lane0's scan_in[13] ran 952 ps through 28 BUFx2
+# and arrived 39.1 ps after the lane's budget in shift.
+TOP_FLOW_SCAN_DELAY := -320
 # Hold margin of the top's ECO, ps. The tree from the north edge clocks the south lanes
 # late: at 12 ps flat timing read hold at FF 2.0 ps short at u_lane0's write-back data
 # registers, whose clock came 22 ps after the mean, where the top's own timing with the

@@ -157,6 +157,17 @@ set_input_delay {*}$ring_outside -min 0 $ring_scan_in
 set_output_delay {*}$ring_outside -max 2000 $ring_scan_out
 set_output_delay {*}$ring_outside -min 0 $ring_scan_out
 
+# The layout flow may time the core chains' scan ports at the functional period, where they
+# are otherwise idle, so that its repair holds each scan wire to a lane within the lane's
+# budgets of shift. ISU_FLOW_SCAN_DELAY then gives their latest outside delay in ps: the
+# lane's scan budget of the functional cycle less what the shift budget leaves the top
+# after the 2 ns outside.
+set flow_scan [expr {$mode eq "flow" && [info exists ::env(ISU_FLOW_SCAN_DELAY)] && $::env(ISU_FLOW_SCAN_DELAY) ne ""}]
+if {$flow_scan} {
+  set_input_delay {*}$core_outside -max $::env(ISU_FLOW_SCAN_DELAY) $core_scan_in
+  set_output_delay {*}$core_outside -max $::env(ISU_FLOW_SCAN_DELAY) $core_scan_out
+}
+
 # Ports idle in a mode
 if {$mode eq "shift"} {
   # The functional ports carry nothing during scan shift, which times only
@@ -164,7 +175,7 @@ if {$mode eq "shift"} {
   set_false_path -from [concat $packet_inputs $writeback_inputs]
   # Functional outputs only toggle with the shifted data, so nothing is timed to them.
   set_false_path -to [concat [get_ports pkt*_ready] $east_outputs $bist_outputs]
-} else {
+} elseif {!$flow_scan} {
   # Scan ports carry data only in shift mode, where they are timed. In the
   # other modes scan_en is low or free and the chains' ends are unused.
   set_false_path -from [get_ports {scan_in[*]}]

@@ -127,7 +127,7 @@ TOP_ENV = DESIGN_TOP=isu DESIGN_SDC=$(TOP_SDC) SIGNOFF_MODE=flow CORNERS="slow f
   ISU_CLOCK_MAX_SKEW=$(TOP_CLOCK_MAX_SKEW) \
   ISU_CLOCK_MAX_SLEW=$(TOP_CLOCK_MAX_SLEW) ISU_CLOCK_CLUSTER=$(TOP_CLOCK_CLUSTER) ISU_CLOCK_WIRE_MAX=$(TOP_CLOCK_WIRE_MAX) ISU_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ISU_ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ISU_TREE_HOLD_MARGIN=$(TOP_TREE_HOLD_MARGIN) ISU_GRT_HOLD_MARGIN=$(TOP_GRT_HOLD_MARGIN) ISU_HOLD_BUFFER_PCT=$(TOP_HOLD_BUFFER_PCT) \
   ISU_ROUTE_ITERATIONS=$(TOP_ROUTE_ITERATIONS) ISU_ROUTE_SEED=$(TOP_ROUTE_SEED) ISU_FILLERS="$(TOP_FILLERS)" \
-  LATE_SDC=$(TOP_LATE_SDC)
+  LATE_SDC=$(TOP_LATE_SDC) $(if $(TOP_FLOW_SCAN_DELAY),ISU_FLOW_SCAN_DELAY=$(TOP_FLOW_SCAN_DELAY))
 
 # The layout tool runs on 8 threads at the top, pinned so that runs repeat.
 TOP_THREADS := 8
@@ -187,7 +187,7 @@ top-lane-views:
 	rm -f $(TOP_LANE_INSERTION).new
 	for corner in slow fast; do \
 	  python3 flow/isu/lane_views.py --lib $(LANE_BUILD)/isu_lane_$$corner.lib --insertion $(TOP_LANE_INSERTION) \
-	    --corner $$corner --extra $(TOP_LANE_EXTRA_LATENCY) \
+	    --corner $$corner --extra $(TOP_LANE_EXTRA_LATENCY) $(TOP_LANE_VIEW_FLAGS) \
 	    --budgets $(LANE_SIGNOFF)/timing/func/$$([ $$corner = slow ] && echo SS || echo FF)/effective.sdc \
 	    --output $(TOP_LANE)/isu_lane_$$corner.lib.new || exit 1; \
 	  cmp -s $(TOP_LANE)/isu_lane_$$corner.lib.new $(TOP_LANE)/isu_lane_$$corner.lib || \

@@ -1,17 +1,19 @@
 #!/usr/bin/env python3
-"""The top's copy of a lane timing view: the clock insertion of the lane's port registers, and
-setup arcs no looser than the lane's own latest-arrival budgets."""
+"""The top's copy of a lane timing view: the clock insertion of the lane's port registers, setup
+arcs no looser than the lane's own latest-arrival budgets and, with --output-budgets, clock-to-output
+arcs no earlier than the lane's output budgets allow."""
 import argparse
 import re
 
-BUDGET = re.compile(r"^set_input_delay (\S+) -clock \[get_clocks \{clk\}\] -max -add_delay "
+BUDGET = re.compile(r"^set_(input|output)_delay (\S+) -clock \[get_clocks \{clk\}\] -max -add_delay "
                     r"-reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(\S+)\}\]$")
 
 
 def read_budgets(path):
-    """Latest input budgets (ps), the period and setup uncertainty (ps) and the reference pin
-    from the lane's constraints as its sign-off read them."""
-    budgets, references = {}, set()
+    """Latest input budgets and output budgets (ps), the period and setup uncertainty (ps) and
+    the reference pin from the lane's constraints as its sign-off read them."""
+    budgets = {"input": {}, "output": {}}
+    references = set()
     period = uncertainty = None
     for line in open(path):
         line = line.strip()
@@ -19,13 +21,13 @@ def read_budgets(path):
             period = 1000.0 * float(re.search(r"-period (\S+)", line).group(1))
         elif line.startswith("set_clock_uncertainty -setup "):
             uncertainty = 1000.0 * float(line.split()[2])
-        elif line.startswith("set_input_delay") and " -max " in line:
+        elif line.startswith(("set_input_delay", "set_output_delay")) and " -max " in line:
             match = BUDGET.match(line)
             if not match:
                 raise SystemExit(f"{path}: unread budget: {line}")
-            budgets[match.group(3)] = 1000.0 * float(match.group(1))
-            references.add(match.group(2))
-    if period is None or uncertainty is None or not budgets or len(references) != 1:
+            budgets[match.group(1)][match.group(4)] = 1000.0 * float(match.group(2))
+            references.add(match.group(3))
+    if period is None or uncertainty is None or not budgets["input"] or len(references) != 1:
         raise SystemExit(f"{path}: no clock, setup uncertainty, budget or single reference pin")
     return budgets, period, uncertainty, references.pop()
 
@@ -39,16 +41,18 @@ def main():
     parser.add_argument("--extra", type=float, default=0.0,
                         help="ps of latency added to the measured one at the slow corner")
     parser.add_argument("--budgets", required=True, help="the lane's constraints as its sign-off read them")
+    parser.add_argument("--output-budgets", action="store_true",
+                        help="hold the clock-to-output arcs of every budgeted output to its budget too")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
     measured = {}
     for line in open(args.insertion):
-        corner, latency, _, _, reference_late = line.split()
-        measured[corner] = (float(latency), float(reference_late))
+        corner, latency, _, reference_early, reference_late = line.split()
+        measured[corner] = (float(latency), float(reference_early), float(reference_late))
     if args.corner not in measured or "slow" not in measured:
         raise SystemExit(f"{args.insertion}: no latency for the {args.corner} and slow corners")
-    latency, reference_late = measured[args.corner]
+    latency, reference_early, reference_late = measured[args.corner]
     # The extra latency scales with the tree from corner to corner, as the insertion does.
     target = latency + args.extra * latency / measured["slow"][0]
 
@@ -78,6 +82,10 @@ def main():
     # latest budget after the late clock at the reference register, less the uncertainty
     # that the top's check adds.
     budgets, period, uncertainty, _ = read_budgets(args.budgets)
+    inputs = budgets["input"]
+    outputs = budgets["output"] if args.output_budgets else {}
+    if args.output_budgets and not outputs:
+        raise SystemExit(f"{args.budgets}: no output budget")
     raised = pins = 0
 
     def setup_arc(match, floor):
@@ -95,24 +103,71 @@ def main():
 
         return re.sub(r"(values\()(.*?)(\);)", table, match.group(0), flags=re.S)
 
+    # An output budget is the top's share of the cycle after the pin, counted from the early
+    # clock at the reference register, as the lane's sign-off and flat timing take it. Each
+    # clock-to-output arc of a budgeted output gains a copy whose delays leave the pin no
+    # earlier than the period less the uncertainty and the budget after that clock, so the
+    # top's own repair gives its path from the pin no more than the budget. Static timing
+    # takes the latest of parallel arcs for setup and the earliest for hold, so hold still
+    # reads the lane's own arcs. The early clock at the top's copy of the pin comes before
+    # the late one that launches the arc, so the top keeps the budget with the spread of its
+    # own tree to the pin to spare.
+    output_raised = output_pins = 0
+
+    def output_arcs(body, floor):
+        nonlocal output_raised
+        copies = []
+        for arc in re.findall(r"\n      timing\(\) \{\n.*?\n      \}", body, flags=re.S):
+            if "timing_type : rising_edge;" not in arc:
+                continue
+            # Static timing keeps one of the arcs of a pin that share a type and a condition,
+            # so each copy takes a condition of its own.
+            copy = re.sub(r"\n\s*sdf_cond : [^\n]*", "", arc)
+            copy = copy.replace("timing_type : rising_edge;",
+                                f'timing_type : rising_edge;\n        sdf_cond : "output_budget_{len(copies)}";')
+
+            def delay_table(values):
+                nonlocal output_raised
+                numbers = [float(value) for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", values.group(2))]
+                if min(numbers) < floor:
+                    output_raised += 1
+                rows = [row for row in values.group(2).split('"') if row.strip(", \\\n")]
+                new_rows = ['"' + ",".join(f"{max(float(value), floor):.2f}" for value in row.split(",")) + '"'
+                            for row in rows]
+                return values.group(1) + ", \\\n ".join(new_rows) + values.group(3)
+
+            copies.append(re.sub(r"(cell_(?:rise|fall)\(\w*\) \{\n\s*values\()(.*?)(\);)", delay_table, copy,
+                                 flags=re.S))
+        if not copies:
+            raise SystemExit(f"{args.lib}: a budgeted output has no clock-to-output arc")
+        return "".join(copies)
+
     def pin(match):
-        nonlocal pins
+        nonlocal pins, output_pins
         name = match.group(1)
-        if name not in budgets:
-            return match.group(0)
-        pins += 1
-        floor = period - uncertainty - reference_late - budgets[name]
-        return re.sub(r"timing_type : setup_rising;.*?\n\s*\}\s*\n\s*\}", lambda arc: setup_arc(arc, floor),
-                      match.group(0), flags=re.S)
+        if name in inputs:
+            pins += 1
+            floor = period - uncertainty - reference_late - inputs[name]
+            return re.sub(r"timing_type : setup_rising;.*?\n\s*\}\s*\n\s*\}", lambda arc: setup_arc(arc, floor),
+                          match.group(0), flags=re.S)
+        if name in outputs:
+            output_pins += 1
+            floor = reference_early + period - uncertainty - outputs[name]
+            body = match.group(0)
+            closing = "\n    }\n"
+            return body[:-len(closing)] + output_arcs(body, floor) + closing
+        return match.group(0)
 
     text = re.sub(r'pin\("([^"]+)"\) \{.*?\n    \}\n', pin, text, flags=re.S)
-    missing = set(budgets) - set(re.findall(r'pin\("([^"]+)"\)', text))
-    if missing or pins != len(budgets):
-        raise SystemExit(f"{args.lib}: {len(budgets) - pins} budgeted pins without a pin group, "
-                         f"such as {sorted(missing)[:3]}")
+    names = set(re.findall(r'pin\("([^"]+)"\)', text))
+    missing = (set(inputs) | set(outputs)) - names
+    if missing or pins != len(inputs) or output_pins != len(outputs):
+        raise SystemExit(f"{args.lib}: {len(inputs) + len(outputs) - pins - output_pins} budgeted pins without a "
+                         f"pin group, such as {sorted(missing)[:3]}")
     open(args.output, "w").write(text)
     print(f"lane_views: {args.corner} view, {tables} clock tree path tables moved to {target:.1f} ps, "
-          f"{raised} setup tables of {pins} pins raised to their budgets")
+          f"{raised} setup tables of {pins} pins raised to their budgets"
+          + (f", {output_raised} delay tables of {output_pins} outputs raised to theirs" if args.output_budgets else ""))
 
 
 if __name__ == "__main__":
