@@ -157,15 +157,15 @@ set_input_delay {*}$ring_outside -min 0 $ring_scan_in
 set_output_delay {*}$ring_outside -max 2000 $ring_scan_out
 set_output_delay {*}$ring_outside -min 0 $ring_scan_out
 
-# The layout flow may time the core chains' scan ports at the functional period, where they
-# are otherwise idle, so that its repair holds each scan wire to a lane within the lane's
-# budgets of shift. ISU_FLOW_SCAN_DELAY then gives their latest outside delay in ps: the
+# The layout flow may time the core chains' scan ports for setup at the functional period,
+# where they are otherwise idle, so that its repair holds each scan wire to a lane within the
+# lane's budgets of shift. ISU_FLOW_SCAN_DELAY then gives their outside delay in ps: the
 # lane's scan budget of the functional cycle less what the shift budget leaves the top
-# after the 2 ns outside.
+# after the 2 ns outside. Hold stays unchecked there, as it is with the ports idle.
 set flow_scan [expr {$mode eq "flow" && [info exists ::env(ISU_FLOW_SCAN_DELAY)] && $::env(ISU_FLOW_SCAN_DELAY) ne ""}]
 if {$flow_scan} {
-  set_input_delay {*}$core_outside -max $::env(ISU_FLOW_SCAN_DELAY) $core_scan_in
-  set_output_delay {*}$core_outside -max $::env(ISU_FLOW_SCAN_DELAY) $core_scan_out
+  set_input_delay {*}$core_outside $::env(ISU_FLOW_SCAN_DELAY) $core_scan_in
+  set_output_delay {*}$core_outside $::env(ISU_FLOW_SCAN_DELAY) $core_scan_out
 }
 
 # Ports idle in a mode
@@ -181,6 +181,11 @@ if {$mode eq "shift"} {
   set_false_path -from [get_ports {scan_in[*]}]
   # Scan outputs are unused outside shift mode, where they are timed.
   set_false_path -to [get_ports {scan_out[*]}]
+} else {
+  # The flow times the scan ports for setup alone (see the scan ports above).
+  set_false_path -hold -from [get_ports {scan_in[*]}]
+  # The flow times the scan outputs for setup alone.
+  set_false_path -hold -to [get_ports {scan_out[*]}]
 }
 
 # Crossings between clk and ring_clk
