@@ -574,7 +574,15 @@ The top keeps the budgets in two ways. Its copies of the lane's
 timing views hold every setup arc at a budgeted pin to at least the latest
 budget (the period less the setup uncertainty, the late latency of the
 reference register and the budget), so the top's own repair delivers no later
-than the budget. The earliest budgets are not built into the views, because
+than the budget. On the derivative the copies also hold the clock-to-output
+arcs of every budgeted output (``mbist_fail*``, ``opnd_*``, ``scan_out*``)
+no earlier than the period less the setup uncertainty and the budget after
+the early clock at the reference register, each through a parallel copy of
+the lane's arc, so that the top's repair gives its path from the pin no more
+than the budget; setup reads the latest of parallel arcs and hold the
+earliest, so hold still reads the lane's own arcs. The 3:1 outline's views
+hold the input budgets alone, and its layouts keep the output budgets by
+their margin. The earliest budgets are not built into the views, because
 the lane pads its own hold 5 ps beyond them and a view raised to the budget
 would only add hold buffers at the top. They hold by their margin below what
 the top delivers, which the check below confirms. ``make flat-timing`` checks every pin of all eight lanes in
@@ -1028,13 +1036,12 @@ The derivative's first layout that met every other check (``top-tall-3``,
 ``func`` and ``bist``, where all 8,472 lane pins kept their budgets, but not
 for the scan ports in ``shift``. The top took up to 2,875 ps to bring
 ``scan_in`` down to ``u_lane0`` and 2,864 ps after ``scan_out`` of
-``u_lane1``, against 2,840 and 2,800 ps, because the flow repairs setup in
-``func`` alone and the scan wires of about 600 um were buffered for slew
-only. The scaling had given 2,744.9 and 2,765.2 ps. In ``shift`` the lane
-has about 6.9 ns of setup to spare, so the derivative's lane takes 2,920 ps
-in and 2,910 ps out, the latest plus 45 ps. The constraint file keeps one
-text for both outlines and chooses these two figures by ``LANE_OUTLINE``.
-The flow times the lane in ``func``, so its layout does not change.
+``u_lane1``, against 2,840 and 2,800 ps. The scaling had given 2,744.9 and
+2,765.2 ps. In ``shift`` the lane has about 6.9 ns of setup to spare, so the
+derivative's lane takes 2,920 ps in and 2,910 ps out, the latest plus 45 ps.
+The constraint file keeps one text for both outlines and chooses these two
+figures by ``LANE_OUTLINE``. The flow times the lane in ``func``, so its
+layout does not change.
 
 Release 2.0's placement put the BIST controller and the reset synchroniser
 beside ``u_lane5``, not at the north end, because the placer pulls them
@@ -1043,13 +1050,32 @@ same. We keep the budget of ``mbist_fail*`` and with it one lane constraint
 file for both outlines, and the derivative's flat timing checks it at every
 lane pin.
 
+The top's flow holds both. On the 3:1 outline its views hold only the
+input budgets and it leaves the scan ports untimed, so that the scan wires
+are buffered for slew alone and the path after ``mbist_fail*`` is repaired
+only against the lane's own clock-to-output arc, which leaves the pin well
+before the budget. On the 4:1 outline that let the scan wire to
+``u_lane0``'s ``scan_in[13]`` take 952 ps through 28 BUFx2 and the wire
+after its ``mbist_fail[7]`` 480 ps through twelve. So the derivative's views
+hold the output budgets too (section Lane port budgets), and its flow times
+the core chains' scan ports for setup at the functional period, with an
+outside delay of -320 ps: the lane's 600 ps scan budget of the functional
+cycle less the 920 ps that the shift budget of 2,920 ps leaves the top after
+the 2 ns outside (2,910 ps out leaves 910 ps, so outputs get 10 ps more than
+they need). Hold stays unchecked on the scan ports in the flow, as with the
+ports idle, and sign-off's ``shift`` mode checks it. Both of the flow's checks
+count from the early clock at the top's copy of the lane's pin, where flat
+timing counts from the lane's own reference register, so they are stricter
+than flat timing by the spread of the top's tree to the pin, about 27 ps at
+SS.
+
 Settings of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's first layouts (*Derivative: first layouts on the 4:1
-outline*) changed five settings of its design configuration against release
-2.0's, each for a cause found there. Release 2.0's outline keeps its own, so
-that its layouts stay as released.
+The derivative changes seven settings of its design configuration against
+release 2.0's, each for a cause found in its layouts (*Derivative: first
+layouts on the 4:1 outline* and *Derivative: lane budgets held by the top*).
+Release 2.0's outline keeps its own, so that its layouts stay as released.
 
 ================================ ============== ============== ==================================================
 Setting                          Release 2.0    Derivative     Cause
@@ -1067,6 +1093,12 @@ Lane's scan budgets in ``shift`` 2,840, 2,800   2,920, 2,910   the scan wires fr
                                  ps             ps
 Top's abstract of the lane       holes open     free tracks    a top wire ended 34 nm from a lane wire end on a
                                                 closed         track between two pins (M4.S.2)
+Output budgets in the top's      no             yes            ``u_lane0``'s ``mbist_fail[7]`` left 9.6 ps after
+copies of the lane views                                       its budget in flat timing, the top's wire from the
+                                                               pin repaired for slew alone
+Scan ports timed in the flow     no             -320 ps        the scan wire to ``u_lane0``'s ``scan_in[13]``
+(outside delay)                                                took 952 ps of the 920 ps that its shift budget
+                                                               leaves the top
 ================================ ============== ============== ==================================================
 
 The lane's grid step also narrows the M4 of fixed vias that span a macro's
