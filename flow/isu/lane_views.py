@@ -88,18 +88,20 @@ def main():
         raise SystemExit(f"{args.budgets}: no output budget")
     raised = pins = 0
 
-    def setup_arc(match, floor):
-        nonlocal raised
+    def floored(values, floor):
+        """A table's values( ... ) with every entry no lower than floor, and whether any was."""
+        numbers = [float(value) for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", values.group(2))]
+        rows = [row for row in values.group(2).split('"') if row.strip(", \\\n")]
+        new_rows = ['"' + ",".join(f"{max(float(value), floor):.2f}" for value in row.split(",")) + '"'
+                    for row in rows]
+        return values.group(1) + ", \\\n ".join(new_rows) + values.group(3), min(numbers) < floor
 
+    def setup_arc(match, floor):
         def table(values):
             nonlocal raised
-            numbers = [float(value) for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", values.group(2))]
-            if min(numbers) < floor:
-                raised += 1
-            rows = [row for row in values.group(2).split('"') if row.strip(", \\\n")]
-            new_rows = ['"' + ",".join(f"{max(float(value), floor):.2f}" for value in row.split(",")) + '"'
-                        for row in rows]
-            return values.group(1) + ", \\\n ".join(new_rows) + values.group(3)
+            text, lower = floored(values, floor)
+            raised += lower
+            return text
 
         return re.sub(r"(values\()(.*?)(\);)", table, match.group(0), flags=re.S)
 
@@ -128,13 +130,9 @@ def main():
 
             def delay_table(values):
                 nonlocal output_raised
-                numbers = [float(value) for value in re.findall(r"-?[\d.]+(?:e-?\d+)?", values.group(2))]
-                if min(numbers) < floor:
-                    output_raised += 1
-                rows = [row for row in values.group(2).split('"') if row.strip(", \\\n")]
-                new_rows = ['"' + ",".join(f"{max(float(value), floor):.2f}" for value in row.split(",")) + '"'
-                            for row in rows]
-                return values.group(1) + ", \\\n ".join(new_rows) + values.group(3)
+                text, lower = floored(values, floor)
+                output_raised += lower
+                return text
 
             copies.append(re.sub(r"(cell_(?:rise|fall)\(\w*\) \{\n\s*values\()(.*?)(\);)", delay_table, copy,
                                  flags=re.S))
