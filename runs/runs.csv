@@ -97,3 +97,10 @@ top-signoff-16,isu,3:1,6_3_vt,1017.25,78.3,0.0,8.5,,0,5208,isu_release_2_2.rst
 top-signoff-16,isu,3:1,6_3_vt,904.22,9.6,0.0,8.5,,0,5208,isu_release_2_2.rst
 lane-signoff-tall-4,isu_lane,4:1,6_2_eco,1017.25,33.3,0.0,4.2,0,0,2169,isu_release_2_2.rst
 top-signoff-tall-4,isu,4:1,6_3_vt,1017.25,14.0,0.0,11.8,,0,5679,isu_release_2_2.rst
+top-tall-5,isu,4:1,6_3_vt,1017.25,7.4,0.0,16.0,,0,,isu_tall_budgets.rst
+lane-signoff-15,isu_lane,3:1,6_2_eco,1017.25,35.6,0.0,4.9,0,0,2208,isu_tall_budgets.rst
+lane-signoff-15,isu_lane,3:1,6_2_eco,904.22,17.0,0.0,4.9,0,0,2208,isu_tall_budgets.rst
+top-signoff-17,isu,3:1,6_3_vt,1017.25,78.3,0.0,8.5,,0,5208,isu_tall_budgets.rst
+top-signoff-17,isu,3:1,6_3_vt,904.22,9.6,0.0,8.5,,0,5208,isu_tall_budgets.rst
+lane-signoff-tall-5,isu_lane,4:1,6_2_eco,1017.25,33.3,0.0,4.2,0,0,2169,isu_tall_budgets.rst
+top-signoff-tall-5,isu,4:1,6_3_vt,1017.25,14.0,0.0,11.4,,0,5487,isu_tall_budgets.rst

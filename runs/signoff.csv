@@ -89,16 +89,16 @@ isu_tall,bench_forward_latency,2
 isu_tall,bench_gops,3.932
 isu_tall,bench_issue_latency,5
 isu_tall,bench_mbist_cycles,1287
-isu_tall,cell_area_um2,5679.41
+isu_tall,cell_area_um2,5486.63
 isu_tall,core_area_um2,96075.2
 isu_tall,die_area_um2,96075.2
-isu_tall,excepted_endpoints,11604
+isu_tall,excepted_endpoints,11600
 isu_tall,exceptions,19
-isu_tall,hold_slack_ns,0.011784
+isu_tall,hold_slack_ns,0.011432
 isu_tall,max_delays_ns,11.0173
 isu_tall,period_ns,1.01725
-isu_tall,power_mw,528.539
-isu_tall,setup_slack_ns,0.013956
-isu_tall,synth_cells,20264
-isu_tall,timed_endpoints,33709
-isu_tall,wire_length_um,496824
+isu_tall,power_mw,528.276
+isu_tall,setup_slack_ns,0.014004
+isu_tall,synth_cells,20016
+isu_tall,timed_endpoints,33713
+isu_tall,wire_length_um,502513
