@@ -676,41 +676,43 @@ own (flat timing of its layouts):
 ====================================================== ============== ============== ======================
 Figure (ps)                                            3:1, SS        4:1, SS        Run
 ====================================================== ============== ============== ======================
-``clk``, mean register arrival over both levels, flat  423.9          432.2          ``make flat-timing``
-``clk``, the top's own registers, flat                 428.2          426.8          ``make flat-timing``
-Lanes' clock pins, flat                                268.4 to 280.3 260.3 to 280.4 ``make flat-timing``
-Port registers of both levels off their mean           20.4           29.1           ``make flat-timing``
+``clk``, mean register arrival over both levels, flat  423.9          471.5          ``make flat-timing``
+``clk``, the top's own registers, flat                 428.2          483.9          ``make flat-timing``
+Lanes' clock pins, flat                                268.4 to 280.3 302.3 to 317.0 ``make flat-timing``
+Port registers of both levels off their mean           20.4           31.7           ``make flat-timing``
 ====================================================== ============== ============== ======================
 
-The tree reaches the south lanes later than the middle ones: ``u_lane1``'s
-clock pin comes 20.1 ps after ``u_lane3``'s at SS. The top's hold repair on
-this outline pads to 16 ps rather than 12 ps, so that the write-back data
-that the east ports hand straight to the south lanes meet hold in flat
-timing (*Jinzhou-ISU plan*, section Settings of the derivative).
+The lanes' clock pins lie within 14.7 ps of each other at SS, from
+``u_lane7`` to ``u_lane3``. The top's hold repair on this outline pads to
+16 ps rather than 12 ps, so that the write-back data that the east ports
+hand straight to the south lanes meet hold in flat timing (*Jinzhou-ISU
+plan*, section Settings of the derivative).
 
-The derivative's figures at 983.04 MHz come from its sign-off runs in the
-same ``make signoff`` at commit 898bc3a and the project's checks on its
+The derivative's figures at 983.04 MHz come from its sign-off runs at
+commit 18c4ab2 (``make OUTLINE=tall signoff-outline``, its top laid out
+again there, its lane release 2.2's) and the project's checks on its
 layouts, not from a release run:
 
 =========================================== ================= ================= ===========================
 Result at 983.04 MHz                        3:1 (release 2.2) 4:1 (derivative)  Run
 =========================================== ================= ================= ===========================
 Setup at SS, top with lane views            +78.3 ps          +14.0 ps          top sign-off
-Hold at FF, top with lane views             +8.5 ps           +11.8 ps          top sign-off
+Hold at FF, top with lane views             +8.5 ps           +11.4 ps          top sign-off
 Setup at SS, lane                           +35.6 ps          +33.3 ps          lane sign-off
 Hold at SS and at FF, lane                  +7.5, +4.9 ps     +4.8, +4.2 ps     lane sign-off
-Setup at SS, flat over both levels          +81.7 ps          +8.4 ps           ``make flat-timing``
+Setup at SS, flat over both levels          +81.7 ps          +19.2 ps          ``make flat-timing``
 Hold at FF, flat                            +4.9 ps           +4.2 ps           ``make flat-timing``
-Lanes' budgets, every lane pin, every mode  kept              2 pins missed     ``make flat-timing``
+Lanes' budgets, every lane pin, every mode  kept              kept              ``make flat-timing``
 Static drop, top, VDD and VSS (limit 2.3%)  1.97%, 1.93%      1.70%, 1.86%      top sign-off
 Static drop, lane, VDD and VSS (limit 0.7%) 0.47%, 0.45%      0.46%, 0.45%      lane sign-off
 =========================================== ================= ================= ===========================
 
-The derivative's flat timing misses two lane budgets at SS, both at
-``u_lane0``: ``mbist_fail[7]`` leaves the lane at 689.7 ps against its
-680.1 ps in ``func`` and ``bist``, and ``scan_in[13]`` arrives at 2,959.1 ps
-against its 2,920 ps in ``shift``. So ``make flat-timing`` fails on the 4:1
-outline, and the derivative is not signed off in this build.
+The derivative's flat timing keeps every lane budget at every pin in every
+mode at SS and FF, with 6.7 ps to spare at the least (``ctl_sel[3]`` of
+``u_lane4``, earliest arrival at FF). Its top's flow holds the lanes' output
+budgets and its scan wires to the lanes' shift budgets (*Jinzhou-ISU plan*,
+section Settings of the derivative). Its clock slew at SS is 59.8 ps at
+``u_lane1``'s clock input buffer, against the 60 ps limit.
 
 The derivative's top was built at 983.04 MHz, where release 2.2's was built
 at 1105.92 MHz, so its setup margin at 983.04 MHz is much smaller, and its
@@ -734,9 +736,11 @@ the slew at every clock pin of both levels at each grade, the lane's macro
 paths and flat timing with the lanes' budgets at every pin at each grade,
 the equivalence of the routed top with the RTL, the synchroniser first
 stages of both levels, scan shift, the four-state reset check, BIST on the
-final netlists and the proofs of the ``PKT_THREAD`` mutants. Apart from the
-derivative's flat timing (see `Derivative on a 4:1 outline`_), no check
-failed in the call.
+final netlists and the proofs of the ``PKT_THREAD`` mutants. No check
+failed in release 2.2's call, but for the derivative's flat timing of that
+call's layouts, which its layouts of commit 18c4ab2 pass (see `Derivative
+on a 4:1 outline`_). The 3:1 outline's layouts were signed off again at
+commit 18c4ab2 with the same results.
 
 ========================================== ================ ================ ======================
 Result                                     983.04 MHz       1105.92 MHz      Run

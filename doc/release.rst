@@ -46,9 +46,12 @@ Release          Commit    What changed                                         
                            layout as release 2.1's but for two flops' names
 ================ ========= ===================================================== ==============================
 
-The derivative on a 4:1 outline for the small-cell SoC is built from the
-same commit (``make OUTLINE=tall``) but is not released. Its state is in the
-README and in *Derivative: first layouts on the 4:1 outline*.
+The derivative on a 4:1 outline for the small-cell SoC is built by
+``make OUTLINE=tall`` and is not released, since its release runs were not
+made. Its layouts of commit 18c4ab2, whose flow holds the lanes' output and
+shift budgets at the top, pass sign-off and every project check. Its state
+is in the README, in *Derivative: first layouts on the 4:1 outline* and in
+*Derivative: lane budgets held by the top*.
 
 An earlier release is built again from its own commit with the same
 commands. Its records stay in ``runs/``. Release 1.3's ECO stages, its
