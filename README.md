@@ -199,9 +199,9 @@ and `isu_1106` for the 3:1 outline, and `isu_lane_tall` and `isu_tall` for
 the derivative. CI also runs the synchroniser first-stage check on each
 outline's synthesised top, and the check's own tests with the model's.
 `.ci/run` with an empty HOME passed all four steps in a fresh clone of
-commit b8e7177 in 26.1 minutes beside the project's checks of two outlines,
-and in a fresh clone of commit ca01d52 in 19.4 minutes with no other run on
-this 15-core machine.
+commit 3373479 in 23.9 minutes with no other run on this 15-core machine,
+and in a fresh clone of commit b8e7177 in 26.1 minutes beside the project's
+checks of two outlines.
 
 `make signoff` rebuilds every level of both outlines from a clean checkout to
 GDS, the two outlines side by side with their logs in
